@@ -147,6 +147,27 @@ package mkc_pkg;
   localparam int TID_GEN = 7;
 
   // ==========================================================================
+  // BIST control word
+  // ==========================================================================
+
+  localparam int BIST_W     = 16;
+  localparam int BIST_RUN   = 0;
+  localparam int BIST_CLEAR = 1;
+  localparam int BIST_WE    = 2;
+  localparam int BIST_RE    = 3;
+  localparam int BIST_CMP   = 4;
+  localparam int BIST_INV   = 5;
+  localparam int BIST_BG    = 6;       // two bits
+  localparam int BIST_ADDR  = 8;       // eight bits
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  localparam logic [5:0]  RING_NODE_ID = 6'h21;
+  localparam logic [15:0] RING_ID_VALUE = 16'h4D4B;
+
+  // ==========================================================================
   // Key hash
   // ==========================================================================
 
