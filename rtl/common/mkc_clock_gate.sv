@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// mkc_clock_gate.sv
+// Integrated clock gate, kit cell
+// ----------------------------------------------------------------------------
+
+module mkc_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK (gclk),
+    .ENA  (en),
+    .SE   (test_en),
+    .CLK  (clk)
+  );
+
+endmodule

@@ -1,0 +1,99 @@
+// ----------------------------------------------------------------------------
+// mkc_sram_256x128.sv
+// 256x128 SRAM wrapper with BIST collar
+// ----------------------------------------------------------------------------
+
+module mkc_sram_256x128
+  import mkc_pkg::*;
+#(
+  parameter bit CLOCK_GATE = 1'b0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              test_mode,       // unused with a free clock
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic              ce,
+  input  logic              we,
+  input  logic [7:0]        addr,
+  input  logic [127:0]      wdata,
+  output logic [127:0]      rdata,
+  input  logic [BIST_W-1:0] bist_ctl,
+  output logic              bist_fail
+);
+
+  // ==========================================================================
+  // Collar
+  // ==========================================================================
+
+  logic         bist_run;
+  logic         bist_read;
+  logic         bist_write;
+  logic [7:0]   bist_addr;
+  logic [127:0] bist_wdata;
+
+  mkc_bist_collar #(
+    .DATA_W (128),
+    .ADDR_W (8)
+  ) u_collar (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .bist_ctl (bist_ctl),
+    .rd_data  (rdata),
+    .run      (bist_run),
+    .read     (bist_read),
+    .write    (bist_write),
+    .addr     (bist_addr),
+    .wdata    (bist_wdata),
+    .fail     (bist_fail)
+  );
+
+  // Input multiplexers
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wd;
+
+  assign macro_ce   = bist_run ? (bist_read | bist_write) : ce;
+  assign macro_we   = bist_run ? bist_write : we;
+  assign macro_addr = bist_run ? bist_addr : addr;
+  assign macro_wd   = bist_run ? bist_wdata : wdata;
+
+  // ==========================================================================
+  // Macro clock
+  // ==========================================================================
+
+  // The gate adds its insertion delay to the macro's clock-to-output time.
+  // Tag and page-tag macros feed a compare in the cycle of their read, so
+  // they keep the free clock; descriptor instances set CLOCK_GATE.
+  logic macro_clk;
+
+  if (CLOCK_GATE) begin : g_gate
+    logic gate_en;
+
+    assign gate_en = bist_run ? (bist_read | bist_write) : (ce | we);
+
+    mkc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (gate_en),
+      .test_en (test_mode),
+      .gclk    (macro_clk)
+    );
+  end else begin : g_free
+    assign macro_clk = clk;
+  end
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
+
+  fakeram_256x128 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wd),
+    .rd_out  (rdata)
+  );
+
+endmodule
