@@ -1,0 +1,236 @@
+// ----------------------------------------------------------------------------
+// mkc_top_fetch_arb.sv
+// Fetch request arbiter toward the DMA engine
+// ----------------------------------------------------------------------------
+
+module mkc_top_fetch_arb
+  import mkc_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_mode,
+  input  logic                           generation,
+  input  logic                           quarantine,
+  input  logic [VA_W-1:0]                desc_base,
+  input  logic [VA_W-1:0]                page_base,
+
+  input  logic [NPIPE-1:0]               pipe_valid,
+  output logic [NPIPE-1:0]               pipe_ready,
+  input  logic [NPIPE-1:0]               pipe_page,
+  input  logic [NPIPE-1:0][ENTRY_W-1:0]  pipe_entry,
+  input  logic [NPIPE-1:0][PI_W-1:0]     pipe_index,
+
+  output logic                           fetch_valid,
+  input  logic                           fetch_ready,
+  output logic [FETCH_W-1:0]             fetch_data
+);
+
+  localparam int PIPE_W = $clog2(NPIPE);
+  localparam int ITEM_W = 1 + ENTRY_W + PI_W;
+  localparam int OUT_W  = FETCH_KIND + 1;
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  // The slice drives valid from a register and sees ready one cycle before
+  // this register does, so a transfer is the pair of the two registered bits.
+  logic [NPIPE-1:0]              in_valid;
+  logic [NPIPE-1:0]              in_ready;
+  logic [NPIPE-1:0]              in_page;
+  logic [NPIPE-1:0][ENTRY_W-1:0] in_entry;
+  logic [NPIPE-1:0][PI_W-1:0]    in_index;
+  logic [NPIPE-1:0]              take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+      in_ready <= '0;
+    end else begin
+      in_valid <= pipe_valid;
+      in_ready <= pipe_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_page  <= pipe_page;
+    in_entry <= pipe_entry;
+    in_index <= pipe_index;
+  end
+
+  assign take = in_valid & in_ready;
+
+  // ==========================================================================
+  // Queues per pipe
+  // ==========================================================================
+
+  logic [NPIPE-1:0]             waiting;
+  logic [NPIPE-1:0][ITEM_W-1:0] head_item;
+  logic [NPIPE-1:0]             grant;
+
+  for (genvar p = 0; p < NPIPE; p++) begin : g_pipe
+    logic [1:0] count;
+    logic       empty_next;
+
+    mkc_top_queue #(
+      .WIDTH (ITEM_W),
+      .DEPTH (2)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .push      (take[p]),
+      .push_data ({in_page[p], in_entry[p], in_index[p]}),
+      .pop       (grant[p]),
+      .nonempty  (waiting[p]),
+      .count     (count),
+      .head_data (head_item[p])
+    );
+
+    // Ready only into an empty queue: one transfer may still be on its way.
+    assign empty_next = (count == 2'd0) ? ~take[p] : ((count == 2'd1) & grant[p] & ~take[p]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pipe_ready[p] <= 1'b0;
+      end else begin
+        pipe_ready[p] <= empty_next;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Round-robin over the pipes
+  // ==========================================================================
+
+  logic             out_ready;
+  logic             pick_valid;
+  logic             pick_free;
+  logic [NPIPE-1:0] request;
+
+  assign pick_free = ~pick_valid | out_ready;
+  assign request   = waiting & {NPIPE{pick_free & ~quarantine}};
+
+  mkc_top_rr_arb #(
+    .N (NPIPE)
+  ) u_arb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (request),
+    .advance (1'b1),
+    .grant   (grant)
+  );
+
+  logic [ITEM_W-1:0] item;
+  logic [PIPE_W-1:0] pipe;
+
+  always_comb begin
+    item = '0;
+    pipe = '0;
+    for (int p = 0; p < NPIPE; p++) begin
+      item = item | ({ITEM_W{grant[p]}} & head_item[p]);
+      pipe = pipe | ({PIPE_W{grant[p]}} & PIPE_W'(p));
+    end
+  end
+
+  // ==========================================================================
+  // Pick register
+  // ==========================================================================
+
+  logic              pick_page;
+  logic [TID_W-1:0]  pick_tid;
+  logic [VA_W-1:0]   pick_base;
+  logic [VA_W-1:0]   pick_displacement;
+  logic              pick_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (pick_free) begin
+      pick_valid <= |grant;
+    end
+  end
+
+  mkc_clock_gate u_pick_gate (
+    .clk     (clk),
+    .en      (|grant),
+    .test_en (test_mode),
+    .gclk    (pick_clk)
+  );
+
+  // Descriptor entries are 64 bytes and page entries 8 bytes. Base and
+  // displacement are chosen before this register, so only the sum follows.
+  logic              item_page;
+  logic [PI_W-1:0]   item_index;
+
+  assign item_page  = item[ITEM_W-1];
+  assign item_index = item[PI_W-1:0];
+
+  // Transaction identifier: generation, pipe, miss entry
+  always_ff @(posedge pick_clk) begin
+    pick_page <= item_page;
+    pick_tid  <= {generation, pipe, item[PI_W +: ENTRY_W]};
+    if (item_page) begin
+      pick_base         <= page_base;
+      pick_displacement <= {{(VA_W - PI_W - 3){1'b0}}, item_index, 3'b0};
+    end else begin
+      pick_base         <= desc_base;
+      pick_displacement <= {{(VA_W - 30){1'b0}}, item_index[KEY_W-1:8], 6'b0};
+    end
+  end
+
+  // ==========================================================================
+  // Host address
+  // ==========================================================================
+
+  logic [OUT_W-1:0] out_next;
+
+  always_comb begin
+    out_next = '0;
+    out_next[FETCH_ADDR_LSB +: VA_W] = pick_base + pick_displacement;
+    out_next[FETCH_TID_LSB +: TID_W] = pick_tid;
+    out_next[FETCH_KIND]             = pick_page;
+  end
+
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+
+  // fetch_ready moves only the read pointer of this two-entry queue, and
+  // fetch_data is its entry at that pointer.
+  logic [OUT_W-1:0] out_data;
+  logic [1:0]       out_count;
+  logic             out_full;
+
+  assign out_full  = (out_count == 2'd2);
+  assign out_ready = ~out_full;
+
+  mkc_top_queue #(
+    .WIDTH (OUT_W),
+    .DEPTH (2)
+  ) u_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .push      (pick_valid & out_ready),
+    .push_data (out_next),
+    .pop       (fetch_ready),
+    .nonempty  (fetch_valid),
+    .count     (out_count),
+    .head_data (out_data)
+  );
+
+  assign fetch_data = {{(FETCH_W - OUT_W){1'b0}}, out_data};
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  for (genvar p = 0; p < NPIPE; p++) begin : g_check
+    no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      take[p] |-> g_pipe[p].count != 2'd2 || grant[p]);
+  end
+`endif
+
+endmodule

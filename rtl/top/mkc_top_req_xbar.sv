@@ -1,0 +1,268 @@
+// ----------------------------------------------------------------------------
+// mkc_top_req_xbar.sv
+// Request crossbar from the ports to the pipes
+// ----------------------------------------------------------------------------
+
+module mkc_top_req_xbar
+  import mkc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+
+  input  logic [PORTS-1:0]              port_valid,
+  output logic [PORTS-1:0]              port_ready,
+  input  logic [PORTS-1:0][REQ_W-1:0]   port_data,
+  input  logic [PORTS-1:0][NPIPE-1:0]   port_pipe,
+  input  logic [PORTS-1:0][SET_W-1:0]   port_set,
+
+  input  logic                          inv_valid,
+  output logic                          inv_ready,
+  input  logic [INV_W-1:0]              inv_data,
+  input  logic [NPIPE-1:0]              inv_pipe,
+  input  logic [SET_W-1:0]              inv_set,
+
+  input  logic [NPIPE-1:0]              rsv_valid,
+  input  logic [NPIPE-1:0]              rsv_pair,
+  input  logic [NPIPE-1:0]              rsv_replay,
+  input  logic [NPIPE-1:0][PORT_W-1:0]  rsv_port,
+
+  input  logic [NPIPE-1:0]              rel_valid,
+  input  logic [NPIPE-1:0]              done_credit,
+
+  output logic [NPIPE-1:0]              lk_valid,
+  output logic [NPIPE-1:0]              lk_inv,
+  output logic [NPIPE-1:0][SET_W-1:0]   lk_set,
+  output logic [NPIPE-1:0][PORT_W-1:0]  lk_port,
+  output logic [NPIPE-1:0][REQ_W-1:0]   lk_data,
+  output logic [NPIPE-1:0]              lk_rsv
+);
+
+  localparam int SRC     = PORTS + 1;
+  localparam int INV_SRC = PORTS;
+  localparam int ITEM_W  = REQ_W + NPIPE + SET_W;
+  localparam int IITEM_W = INV_W + NPIPE + SET_W;
+  localparam int PARK_W  = $clog2(SLOTS + 1);
+  localparam int INVC_W  = $clog2(INV_ENTRIES + 1);
+
+  // ==========================================================================
+  // Input skids
+  // ==========================================================================
+
+  // The grant is taken from these registered heads, so a lost grant never
+  // reaches back into T2 and T1 in the same cycle. A grant moves only the
+  // read pointer of its two-entry queue, never the data.
+  logic [PORTS-1:0]            head_valid;
+  logic [PORTS-1:0][REQ_W-1:0] head_data;
+  logic [PORTS-1:0][NPIPE-1:0] head_pipe;
+  logic [PORTS-1:0][SET_W-1:0] head_set;
+  logic [SRC-1:0]              pop;
+
+  for (genvar s = 0; s < PORTS; s++) begin : g_skid
+    logic [1:0] count;
+
+    assign port_ready[s] = (count != 2'd2);
+
+    mkc_top_queue #(
+      .WIDTH (ITEM_W),
+      .DEPTH (2)
+    ) u_skid (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .push      (port_valid[s] & port_ready[s]),
+      .push_data ({port_set[s], port_pipe[s], port_data[s]}),
+      .pop       (pop[s]),
+      .nonempty  (head_valid[s]),
+      .count     (count),
+      .head_data ({head_set[s], head_pipe[s], head_data[s]})
+    );
+  end
+
+  logic             inv_head_valid;
+  logic [INV_W-1:0] inv_head_data;
+  logic [NPIPE-1:0] inv_head_pipe;
+  logic [SET_W-1:0] inv_head_set;
+  logic [1:0]       inv_count;
+
+  assign inv_ready = (inv_count != 2'd2);
+
+  mkc_top_queue #(
+    .WIDTH (IITEM_W),
+    .DEPTH (2)
+  ) u_inv_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .push      (inv_valid & inv_ready),
+    .push_data ({inv_set, inv_pipe, inv_data}),
+    .pop       (pop[INV_SRC]),
+    .nonempty  (inv_head_valid),
+    .count     (inv_count),
+    .head_data ({inv_head_set, inv_head_pipe, inv_head_data})
+  );
+
+  // ==========================================================================
+  // Reserved slots
+  // ==========================================================================
+
+  logic [NPIPE-1:0] rsv_slot;
+  logic [PORTS-1:0] port_block;
+
+  mkc_top_rsv_sched u_rsv (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rsv_valid  (rsv_valid),
+    .rsv_pair   (rsv_pair),
+    .rsv_replay (rsv_replay),
+    .rsv_port   (rsv_port),
+    .slot       (rsv_slot),
+    .port_block (port_block)
+  );
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  logic [NPIPE-1:0][PARK_W-1:0] park_credit;
+  logic [NPIPE-1:0][INVC_W-1:0] inv_credit;
+  logic [NPIPE-1:0]             park_ok;
+  logic [NPIPE-1:0]             inv_ok;
+  logic [NPIPE-1:0]             issue_lookup;
+  logic [NPIPE-1:0]             issue_inv;
+
+  for (genvar p = 0; p < NPIPE; p++) begin : g_credit
+    assign park_ok[p] = (park_credit[p] != '0);
+    assign inv_ok[p]  = (inv_credit[p] != '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        park_credit[p] <= PARK_W'(SLOTS);
+        inv_credit[p]  <= INVC_W'(INV_ENTRIES);
+      end else begin
+        if (issue_lookup[p] & ~rel_valid[p]) begin
+          park_credit[p] <= park_credit[p] - 1'b1;
+        end else if (rel_valid[p] & ~issue_lookup[p]) begin
+          park_credit[p] <= park_credit[p] + 1'b1;
+        end
+        if (issue_inv[p] & ~done_credit[p]) begin
+          inv_credit[p] <= inv_credit[p] - 1'b1;
+        end else if (done_credit[p] & ~issue_inv[p]) begin
+          inv_credit[p] <= inv_credit[p] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // T3 grant per pipe
+  // ==========================================================================
+
+  logic [NPIPE-1:0][SRC-1:0] request;
+  logic [NPIPE-1:0][SRC-1:0] grant;
+
+  always_comb begin
+    for (int p = 0; p < NPIPE; p++) begin
+      for (int s = 0; s < PORTS; s++) begin
+        request[p][s] = head_valid[s] & head_pipe[s][p] & park_ok[p] & ~port_block[s] & ~rsv_slot[p];
+      end
+      request[p][INV_SRC] = inv_head_valid & inv_head_pipe[p] & inv_ok[p] & ~rsv_slot[p];
+    end
+  end
+
+  for (genvar p = 0; p < NPIPE; p++) begin : g_grant
+    mkc_top_rr_arb #(
+      .N (SRC)
+    ) u_arb (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (request[p]),
+      .advance (1'b1),
+      .grant   (grant[p])
+    );
+
+    assign issue_lookup[p] = |grant[p][PORTS-1:0];
+    assign issue_inv[p]    = grant[p][INV_SRC];
+  end
+
+  always_comb begin
+    pop = '0;
+    for (int p = 0; p < NPIPE; p++) begin
+      pop = pop | grant[p];
+    end
+  end
+
+  // ==========================================================================
+  // T3 data multiplexer
+  // ==========================================================================
+
+  logic [NPIPE-1:0][REQ_W-1:0]  data_next;
+  logic [NPIPE-1:0][SET_W-1:0]  set_next;
+  logic [NPIPE-1:0][PORT_W-1:0] port_next;
+
+  always_comb begin
+    for (int p = 0; p < NPIPE; p++) begin
+      data_next[p] = {{(REQ_W - INV_W){1'b0}}, {INV_W{grant[p][INV_SRC]}} & inv_head_data};
+      set_next[p]  = {SET_W{grant[p][INV_SRC]}} & inv_head_set;
+      port_next[p] = '0;
+      for (int s = 0; s < PORTS; s++) begin
+        data_next[p] = data_next[p] | ({REQ_W{grant[p][s]}} & head_data[s]);
+        set_next[p]  = set_next[p] | ({SET_W{grant[p][s]}} & head_set[s]);
+        port_next[p] = port_next[p] | ({PORT_W{grant[p][s]}} & PORT_W'(s));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // T4 register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_valid <= '0;
+      lk_inv   <= '0;
+      lk_rsv   <= '0;
+    end else begin
+      lk_valid <= issue_lookup | issue_inv;
+      lk_inv   <= issue_inv;
+      lk_rsv   <= rsv_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lk_data <= data_next;
+    lk_set  <= set_next;
+    lk_port <= port_next;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  for (genvar p = 0; p < NPIPE; p++) begin : g_check
+    park_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      rel_valid[p] && !issue_lookup[p] |-> park_credit[p] < PARK_W'(SLOTS));
+    inv_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      done_credit[p] && !issue_inv[p] |-> inv_credit[p] < INVC_W'(INV_ENTRIES));
+    one_issue : assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0({rsv_slot[p], grant[p]}));
+  end
+
+  logic [SRC-1:0][NPIPE-1:0] grant_by_source;
+
+  always_comb begin
+    for (int s = 0; s < SRC; s++) begin
+      for (int p = 0; p < NPIPE; p++) begin
+        grant_by_source[s][p] = grant[p][s];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SRC; s++) begin : g_check_source
+    one_pipe : assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(grant_by_source[s]));
+  end
+`endif
+
+endmodule
