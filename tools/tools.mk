@@ -7,3 +7,7 @@ SYNTH ?= gatesyn
 PNR   ?= laypnr
 SIM   ?= poppy sim
 LEC   ?= eqcheck
+
+# Synthesis and layout runs of the flow, four threads each
+SYNTH_RUN ?= $(SYNTH)
+PNR_RUN   ?= $(PNR) -threads $(FLOW_THREADS) -no_splash -exit
