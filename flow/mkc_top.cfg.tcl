@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# mkc_top.cfg.tcl
+# Top settings by flow stage
+# ----------------------------------------------------------------------------
+
+set design    mkc_top
+set sdc_modes {func bist shift}
+set flow_sdc  constraints/mkc_top_func.sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The slice is hardened on its own and stands here as a block. Only its
+# module declaration is read.
+set slice_rtl [lindex [glob rtl/slice/mkc_slice.sv rtl/mkc_slice.sv] 0]
+set rtl_files [concat \
+  rtl/mkc_pkg.sv \
+  [lsort [glob -nocomplain rtl/common/*.sv]] \
+  [lsort [glob -nocomplain rtl/models/*.v]] \
+  [list $slice_rtl] \
+  [lsort [glob -nocomplain rtl/top/*.sv]]]
+set rtl_blackboxes {mkc_slice fakeram_256x128 fakeram7_256x256}
+set macro_cells    {fakeram_256x128 fakeram7_256x256}
+
+set slice_dir       build/flow/mkc_slice
+set block_lef_files [glob -nocomplain $slice_dir/mkc_slice.lef]
+set block_lib_files [glob -nocomplain $slice_dir/mkc_slice_slow.lib]
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set channel      10.8
+set spine_width  130.0
+set page_channel 14.04
+set core_margin  1.08
+
+# M6 bands of the slice abstract, counted from the slice's own origin
+set band_height  11.52
+set band_pitch   34.56
+set band_offset  5.76
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set min_signal_layer M2
+set max_signal_layer M7
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set m5_width   0.216
+set m5_spacing 0.24
+set m5_pitch   2.16
+set m5_offset  0.54
+set m6_width   0.544
+set m6_spacing 0.896
+set m6_pitch   2.88
+set m7_width   0.544
+set m7_spacing 0.896
+set m7_pitch   5.76
+
+# ============================================================================
+# Placement and scan
+# ============================================================================
+
+set place_density    0.55
+set place_padding    1
+set scan_chain_bits  {64 65 66 67 68 69 70 71}
+set sync_first_stage {u_\w*sync\w*\.meta_q}
