@@ -7,6 +7,11 @@ FLOW_BUILD   := build/flow
 FLOW_THREADS := 4
 RTL_SOURCES  := $(sort $(shell find rtl -name '*.sv' -o -name '*.v'))
 
+# The slice is keyed on its own sources only, so a change at the top does
+# not rebuild the hardened slice.
+mkc_slice_RTL := $(sort rtl/mkc_pkg.sv $(shell find rtl/common rtl/slice rtl/models -name '*.sv' -o -name '*.v'))
+mkc_top_RTL   := $(RTL_SOURCES)
+
 # ============================================================================
 # Content keys
 # ============================================================================
@@ -23,7 +28,7 @@ COMMON_FLOW := flow/common.cfg.tcl flow/setup.tcl
 stamp = $(FLOW_BUILD)/$(2)/$(1).$(3).done
 
 define level_keys
-$(1)_SYNTH_KEY     := $$(call chain_key,$(2),$(RTL_SOURCES) $$(wildcard constraints/$(1)*.sdc) \
+$(1)_SYNTH_KEY     := $$(call chain_key,$(2),$$($(1)_RTL) $$(wildcard constraints/$(1)*.sdc) \
                         tools/synth.tcl flow/common.cfg.tcl flow/$(1).cfg.tcl)
 $(1)_FLOORPLAN_KEY := $$(call chain_key,$$($(1)_SYNTH_KEY),$(COMMON_FLOW) flow/floorplan.tcl \
                         flow/$(1).floorplan.tcl flow/$(1).cfg.tcl)
