@@ -1,0 +1,65 @@
+{
+  "top": "mkc_slice",
+  "files": [
+    "rtl/mkc_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mkc_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/mkc_tb_pkg.sv",
+      "tb/mkc_ref_model.sv",
+      "tb/mkc_req_driver.sv",
+      "tb/mkc_inv_driver.sv",
+      "tb/mkc_result_monitor.sv",
+      "tb/mkc_host_memory.sv",
+      "tb/mkc_ring_master.sv",
+      "tb/mkc_port_checker.sv",
+      "tb/mkc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mkc_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mkc_slice.cfg.tcl",
+    "sdc": [
+      "constraints/mkc_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
