@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Project checks beyond sign-off, with a summary
+# ----------------------------------------------------------------------------
+
+CHECKS_BUILD  := build/checks
+CHECKS_PYTHON := python3
+CHECKS_LEVELS := mkc_slice mkc_top
+
+# Simulator options for a run from a random register state ({seed} is
+# replaced per run) and for gate-level runs. They are the simulator's own,
+# so they are given with the simulator's other settings.
+SIM_RANDOM_START ?=
+SIM_NETLIST      ?=
+XCHECK_SEEDS     ?= 1 2
+
+CHECK_TARGETS := check-floorplan check-scan check-slvt check-collars sim-no-x sim-scan check-ir
+
+.PHONY: checks $(CHECK_TARGETS) ir-estimate
+
+# ============================================================================
+# Layout and netlist checks
+# ============================================================================
+
+check-floorplan:
+	@$(CHECKS_PYTHON) scripts/check_floorplan.py
+
+check-scan:
+	@$(CHECKS_PYTHON) scripts/check_scan.py
+
+check-slvt:
+	@$(CHECKS_PYTHON) scripts/check_slvt.py
+
+check-collars:
+	@$(CHECKS_PYTHON) scripts/check_collars.py
+
+# ============================================================================
+# Simulations
+# ============================================================================
+
+sim-no-x:
+	@$(CHECKS_PYTHON) scripts/sim_no_x.py --sim "$(SIM)" --random-start "$(SIM_RANDOM_START)" \
+	  --seeds "$(XCHECK_SEEDS)" --work $(CHECKS_BUILD)/xcheck
+
+# The top run includes all four slices as gates, so it takes longer.
+sim-scan:
+	@status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  $(CHECKS_PYTHON) scripts/sim_scan.py --level $$level --sim "$(SIM)" \
+	    --sim-flags "$(SIM_NETLIST)" --work $(CHECKS_BUILD)/scan || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# IR estimate
+# ============================================================================
+
+# The slice goes first, because the top takes each slice's power from it.
+ir-estimate:
+	@mkdir -p $(CHECKS_BUILD)/ir
+	@rm -f $(CHECKS_BUILD)/ir/*.rpt
+	@for level in $(CHECKS_LEVELS); do \
+	  FLOW_LEVEL=$$level FLOW_DIR=$(FLOW_BUILD)/$$level $(PNR_RUN) scripts/ir_estimate.tcl \
+	    > $(CHECKS_BUILD)/ir/$$level.log 2>&1 || { tail -5 $(CHECKS_BUILD)/ir/$$level.log; exit 1; }; \
+	done
+
+check-ir:
+	@$(MAKE) --no-print-directory ir-estimate || echo "IR estimate did not finish"
+	@$(CHECKS_PYTHON) scripts/check_ir_split.py --estimates $(CHECKS_BUILD)/ir
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  log=$(CHECKS_BUILD)/$$target.log; \
+	  $(MAKE) --no-print-directory $$target > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep '^CHECK ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ -n "$$verdict" ] && ! grep -q '^CHECK .* FAIL' $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-16s %s\n' $$target "$$(grep '^CHECK ' $$log | tr '\n' ' ')"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

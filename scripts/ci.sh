@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Integration steps run on every landing
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# A sign-off run passes on PASS, OPEN or PARTIAL and fails on FAIL or ERROR.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" > "$out.log" 2>&1
+  local status=$?
+  tail -40 "$out.log"
+  return $status
+}
+
+mkdir -p build/ci
+
+# Lock and function
+step lock signoff lock
+step function_top signoff_step build/ci/function_top signoff/mkc_top.toml --only lock,design,bench
+step function_slice signoff_step build/ci/function_slice signoff/mkc_slice.toml --only lock,design,bench
+
+# Flow at full size, as far as it goes
+step flow_slice make -s ci-flow-slice
+step flow_top make -s ci-flow-top
+step flow_gate python3 scripts/flow_gate.py
+
+# Constraints and taps on the placed layouts
+step early_slice signoff_step build/ci/early_slice signoff/mkc_slice.toml --early build/flow/mkc_slice/5_place.def
+step early_top signoff_step build/ci/early_top signoff/mkc_top.toml --early build/flow/mkc_top/5_place.def
+
+# Floorplan and scan targets
+step floorplan make -s check-floorplan
+step scan make -s check-scan
+
+echo
+for name in "${failed_steps[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
