@@ -38,7 +38,18 @@
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=workload",
+      "+test=merge",
+      "+test=invalidate",
+      "+test=parking",
+      "+test=errors",
+      "+test=pages",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# bench.mk
+# Top-level testbench runs in both simulators
+# ----------------------------------------------------------------------------
+
+BENCH_BUILD  := build/tb
+BENCH_PERIOD := 0.64
+BENCH_LIMIT  := 120
+
+BENCH_RTL := rtl/mkc_pkg.sv \
+             $(sort $(wildcard rtl/models/*.v)) \
+             $(sort $(wildcard rtl/common/*.sv)) \
+             $(sort $(wildcard rtl/slice/*.sv)) \
+             $(sort $(wildcard rtl/top/*.sv))
+BENCH_TB  := $(shell cat tb/mkc_tb.f)
+
+# Kit cells that the clock gate and clock multiplexer wrappers instantiate
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_LIBS  := $(addprefix -v $(BENCH_CELLS)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
+                 asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v)
+
+# One entry per run, plusargs joined by commas
+BENCH_RUNS := test=basic \
+              test=workload \
+              test=merge \
+              test=invalidate \
+              test=parking \
+              test=errors \
+              test=pages \
+              test=reset_core \
+              test=reset_ring \
+              test=reset_both \
+              test=bist \
+              test=random,seed=1
+
+BENCH_EXE := $(BENCH_BUILD)/verilator/Vmkc_tb
+
+.PHONY: bench bench-build bench-4state
+
+# ============================================================================
+# Two-state runs, built as sign-off builds them
+# ============================================================================
+
+bench-build: $(BENCH_EXE)
+
+$(BENCH_EXE): $(BENCH_RTL) $(BENCH_TB) tb/mkc_tb.f
+	@mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module mkc_tb -j 4 \
+	  --Mdir $(BENCH_BUILD)/verilator $(BENCH_LIBS) $(BENCH_RTL) $(BENCH_TB) \
+	  > $(BENCH_BUILD)/verilator.log 2>&1 || (tail -30 $(BENCH_BUILD)/verilator.log; exit 1)
+
+# A run passes when it exits cleanly and its last own line is BENCH PASS.
+# Lines starting with "- " are the simulator's closing report.
+bench: $(BENCH_EXE)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(BENCH_BUILD)/$$(echo $$run | tr ',=' '_-').log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_LIMIT) $(BENCH_EXE) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  printf '%-22s %-4s %6.2f s  %s\n' "$$args" $$verdict $$seconds "$$(grep -m1 '%Error' $$log | cut -c1-160)"; \
+	  grep '^FIGURE' $$log | sed 's/^/                       /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Four-state runs
+# ============================================================================
+
+bench-4state:
+	@mkdir -p $(BENCH_BUILD)/4state
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(BENCH_BUILD)/4state/$$(echo $$run | tr ',=' '_-').log; \
+	  $(SIM) $(SIM_BENCH_FLAGS) $(BENCH_LIBS) \
+	    $(BENCH_RTL) -f tb/mkc_tb.f $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  printf '%-22s %s\n' "$$args" $$verdict; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,1510 @@
+// ----------------------------------------------------------------------------
+// mkc_tb.sv
+// Self-checking top-level testbench of the cache
+// ----------------------------------------------------------------------------
+
+module mkc_tb;
+
+  import mkc_pkg::*;
+  import mkc_tb_pkg::*;
+  import mkc_ref_model::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_period = 0.64;
+  real ring_period = 4.0;
+  real scan_period = 10.0;
+
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // Phases are offset so that no two clocks share edges.
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.173;
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // ==========================================================================
+  // Block under test
+  // ==========================================================================
+
+  // Both resets start released, so that the power-up reset has a falling edge.
+  logic               core_rst_n = 1'b1;
+  logic               ring_rst_n = 1'b1;
+  logic               test_mode  = 1'b0;
+  logic               bist_mode  = 1'b0;
+  logic               scan_en    = 1'b0;
+  logic [CHAINS-1:0]  scan_in    = '0;
+  logic [CHAINS-1:0]  scan_out;
+
+  logic [PORTS-1:0]   req_valid;
+  logic [PORTS-1:0]   req_ready;
+  logic [REQ_W-1:0]   req_data [PORTS];
+  logic [PORTS-1:0]   res_valid;
+  logic [RES_W-1:0]   res_data [PORTS];
+
+  logic               inv_valid;
+  logic               inv_ready;
+  logic [INV_W-1:0]   inv_data;
+  logic               inv_done_valid;
+  logic [INVID_W-1:0] inv_done_id;
+
+  logic               fetch_valid;
+  logic               fetch_ready;
+  logic [FETCH_W-1:0] fetch_data;
+  logic               cpl_tvalid;
+  logic               cpl_tready;
+  logic [CPL_W-1:0]   cpl_tdata;
+  logic               cpl_tlast;
+  logic [TID_W-1:0]   cpl_tid;
+  logic               cpl_tuser;
+
+  logic               ring_in_valid;
+  logic [RING_W-1:0]  ring_in_data;
+  logic               ring_out_valid;
+  logic [RING_W-1:0]  ring_out_data;
+
+  mkc_top dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (test_mode),
+    .bist_mode      (bist_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req0_valid     (req_valid[0]),
+    .req0_ready     (req_ready[0]),
+    .req0_data      (req_data[0]),
+    .req1_valid     (req_valid[1]),
+    .req1_ready     (req_ready[1]),
+    .req1_data      (req_data[1]),
+    .req2_valid     (req_valid[2]),
+    .req2_ready     (req_ready[2]),
+    .req2_data      (req_data[2]),
+    .req3_valid     (req_valid[3]),
+    .req3_ready     (req_ready[3]),
+    .req3_data      (req_data[3]),
+    .req4_valid     (req_valid[4]),
+    .req4_ready     (req_ready[4]),
+    .req4_data      (req_data[4]),
+    .req5_valid     (req_valid[5]),
+    .req5_ready     (req_ready[5]),
+    .req5_data      (req_data[5]),
+    .req6_valid     (req_valid[6]),
+    .req6_ready     (req_ready[6]),
+    .req6_data      (req_data[6]),
+    .req7_valid     (req_valid[7]),
+    .req7_ready     (req_ready[7]),
+    .req7_data      (req_data[7]),
+    .res0_valid     (res_valid[0]),
+    .res0_data      (res_data[0]),
+    .res1_valid     (res_valid[1]),
+    .res1_data      (res_data[1]),
+    .res2_valid     (res_valid[2]),
+    .res2_data      (res_data[2]),
+    .res3_valid     (res_valid[3]),
+    .res3_data      (res_data[3]),
+    .res4_valid     (res_valid[4]),
+    .res4_data      (res_data[4]),
+    .res5_valid     (res_valid[5]),
+    .res5_data      (res_data[5]),
+    .res6_valid     (res_valid[6]),
+    .res6_data      (res_data[6]),
+    .res7_valid     (res_valid[7]),
+    .res7_data      (res_data[7]),
+    .inv_valid      (inv_valid),
+    .inv_ready      (inv_ready),
+    .inv_data       (inv_data),
+    .inv_done_valid (inv_done_valid),
+    .inv_done_id    (inv_done_id),
+    .fetch_valid    (fetch_valid),
+    .fetch_ready    (fetch_ready),
+    .fetch_data     (fetch_data),
+    .cpl_tvalid     (cpl_tvalid),
+    .cpl_tready     (cpl_tready),
+    .cpl_tdata      (cpl_tdata),
+    .cpl_tlast      (cpl_tlast),
+    .cpl_tid        (cpl_tid),
+    .cpl_tuser      (cpl_tuser),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    mkc_req_driver #(.PORT(port)) u_driver (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .valid      (req_valid[port]),
+      .ready      (req_ready[port]),
+      .data       (req_data[port])
+    );
+
+    mkc_result_monitor #(.PORT(port)) u_monitor (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .valid      (res_valid[port]),
+      .data       (res_data[port])
+    );
+  end
+
+  mkc_inv_driver u_inv (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .valid      (inv_valid),
+    .ready      (inv_ready),
+    .data       (inv_data),
+    .done_valid (inv_done_valid),
+    .done_id    (inv_done_id)
+  );
+
+  mkc_host_memory u_host (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready),
+    .fetch_data  (fetch_data),
+    .cpl_tvalid  (cpl_tvalid),
+    .cpl_tready  (cpl_tready),
+    .cpl_tdata   (cpl_tdata),
+    .cpl_tlast   (cpl_tlast),
+    .cpl_tid     (cpl_tid),
+    .cpl_tuser   (cpl_tuser)
+  );
+
+  mkc_ring_master u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (ring_in_valid),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_data   (ring_out_data)
+  );
+
+  mkc_port_checker u_checker (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .bist_mode      (bist_mode),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .res_valid      (res_valid),
+    .inv_valid      (inv_valid),
+    .inv_ready      (inv_ready),
+    .inv_done_valid (inv_done_valid),
+    .fetch_valid    (fetch_valid),
+    .cpl_tvalid     (cpl_tvalid),
+    .cpl_tready     (cpl_tready),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int SCRUB_CYCLES      = 256;
+  localparam int QUARANTINE_CYCLES = 4096;
+  localparam int DRAIN_LIMIT       = 20000;
+
+  logic [31:0]     traffic_keys [PORTS][$];
+  bit              traffic_on     = 1'b0;
+  bit              traffic_paused = 1'b0;
+  string           test_name;
+  longint unsigned seed;
+  real             watchdog_ns;
+  longint unsigned last_core_reset;
+  int unsigned     fetches_before_measure;
+
+  task automatic finish_run();
+    if (errors == 0 && outstanding_lookups() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void read_plusargs();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_seed(seed);
+  endfunction
+
+  // The run sequence reads the plusargs at time zero, before the first edge.
+  initial begin
+    @(posedge core_clk);
+    case (test_name)
+      "reset_core": watchdog_ns = 60000.0;
+      "reset_both": watchdog_ns = 120000.0;
+      "random":     watchdog_ns = 60000.0;
+      default:      watchdog_ns = 40000.0;
+    endcase
+    #(watchdog_ns);
+    bench_error($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Resets are asserted and released away from the clock edges, as an
+  // asynchronous source would.
+  task automatic core_edge_offset();
+    @(negedge core_clk);
+    #(core_period * 0.1);
+  endtask
+
+  task automatic after_core_release(input bit combined);
+    core_reset_released();
+    u_host.core_reset_released(combined);
+    u_checker.core_released(combined);
+    u_ring.core_release_ring_cycle = ring_cycle + 1;
+    last_core_reset = cycle;
+  endtask
+
+  // Completions of fetches from before a core reset must all be back before
+  // the next one, which the spacing of core resets gives.
+  task automatic core_reset_rules();
+    if (last_core_reset != 0 && cycle < last_core_reset + QUARANTINE_CYCLES)
+      bench_error("bench error: two core resets closer than 4,096 cycles");
+    if (u_host.old_outstanding() != 0)
+      bench_error("bench error: a completion from before the last core reset is still outstanding");
+  endtask
+
+  // bist_mode may change only inside a core reset.
+  task automatic core_reset(input int cycles, input bit next_bist_mode);
+    core_reset_rules();
+    core_edge_offset();
+    core_rst_n    = 1'b0;
+    core_in_reset = 1'b1;
+    repeat (cycles / 2) @(posedge core_clk);
+    bist_mode = next_bist_mode;
+    if (traffic_paused)
+      flush_queues();
+    repeat (cycles - cycles / 2) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    after_core_release(1'b0);
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    @(negedge ring_clk);
+    #(ring_period * 0.1);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Both asserted together, each released after its own minimum
+  task automatic combined_reset(input bit next_bist_mode);
+    core_reset_rules();
+    core_edge_offset();
+    core_rst_n    = 1'b0;
+    ring_rst_n    = 1'b0;
+    core_in_reset = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES / 2) @(posedge core_clk);
+        bist_mode = next_bist_mode;
+        if (traffic_paused)
+          flush_queues();
+        repeat (CORE_RESET_CYCLES - CORE_RESET_CYCLES / 2) @(posedge core_clk);
+        #(core_period * 0.3);
+        core_rst_n = 1'b1;
+        after_core_release(1'b1);
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(ring_period * 0.3);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The port checker judges how the readies rise; this only waits for it.
+  task automatic wait_ready();
+    int unsigned waited;
+    waited = 0;
+    while (u_checker.rise_pending && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic wait_quarantine();
+    while (u_checker.in_quarantine())
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_reset_spacing();
+    while (cycle < last_core_reset + QUARANTINE_CYCLES + 4 || u_host.old_outstanding() != 0)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  localparam logic [7:0] REG_ID          = 8'h00;
+  localparam logic [7:0] REG_BIST_CTRL   = 8'h01;
+  localparam logic [7:0] REG_BIST_STATUS = 8'h02;
+  localparam logic [7:0] REG_DESC_BASE   = 8'h04;
+  localparam logic [7:0] REG_PAGE_BASE   = 8'h08;
+  localparam logic [7:0] REG_BIST_FAIL   = 8'h10;
+  localparam logic [7:0] REG_UNUSED      = 8'h3C;
+
+  task automatic write_bases();
+    for (int i = 0; i < 4; i++) begin
+      u_ring.write_checked(REG_DESC_BASE + i, desc_base[16*i +: 16]);
+      u_ring.write_checked(REG_PAGE_BASE + i, page_base[16*i +: 16]);
+    end
+  endtask
+
+  // Only the words that differ from the reset value, quick enough to finish
+  // inside the scrub after a core reset
+  task automatic write_bases_fast();
+    for (int i = 0; i < 4; i++) begin
+      if (desc_base[16*i +: 16] != 0)
+        u_ring.write_checked(REG_DESC_BASE + i, desc_base[16*i +: 16]);
+      if (page_base[16*i +: 16] != 0)
+        u_ring.write_checked(REG_PAGE_BASE + i, page_base[16*i +: 16]);
+    end
+    if (!u_checker.rise_pending)
+      $display("NOTE %0d: bases written after the readies rose", cycle);
+  endtask
+
+  task automatic check_bases(input logic [63:0] desc_expected, input logic [63:0] page_expected);
+    for (int i = 0; i < 4; i++) begin
+      u_ring.read_expect(REG_DESC_BASE + i, desc_expected[16*i +: 16]);
+      u_ring.read_expect(REG_PAGE_BASE + i, page_expected[16*i +: 16]);
+    end
+  endtask
+
+  task automatic configure();
+    u_ring.read_expect(REG_ID, RING_ID_VALUE);
+    write_bases();
+    check_bases(desc_base, page_base);
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  logic [23:0] key_cursor = 24'h01_2345;
+
+  // A fresh live key of a pipe, and of a set when set >= 0
+  function automatic logic [31:0] fresh_key(input int pipe, input int set);
+    logic [31:0] key;
+    for (int tries = 0; tries < 1 << 20; tries++) begin
+      key_cursor = key_cursor + 24'd1;
+      key = live_key(key_cursor);
+      if (key_pipe(key) == pipe && (set < 0 || key_set(key) == set))
+        return key;
+    end
+    bench_error("bench error: no key found");
+    return '0;
+  endfunction
+
+  // A fresh live key whose region has at least the given number of pages
+  function automatic logic [31:0] roomy_key(input int pipe, input int unsigned pages);
+    logic [31:0] key;
+    for (int tries = 0; tries < 4096; tries++) begin
+      key = fresh_key(pipe, -1);
+      if (region_pages(host_desc(key[31:8]).desc) >= pages)
+        return key;
+    end
+    bench_error("bench error: no roomy key found");
+    return key;
+  endfunction
+
+  // A key of a live host entry whose low byte is not the live one
+  function automatic logic [31:0] dead_key(input int pipe);
+    logic [31:0] key;
+    for (int tries = 0; tries < 1 << 20; tries++) begin
+      key_cursor = key_cursor + 24'd1;
+      key = {key_cursor, live_variant(key_cursor) ^ 8'h5A};
+      if (key_pipe(key) == pipe)
+        return key;
+    end
+    return '0;
+  endfunction
+
+  function automatic int unsigned region_pages(input logic [127:0] desc);
+    return desc_length(desc) >> (12 + desc_shift(desc));
+  endfunction
+
+  // A lookup that passes the descriptor checks, in page page_number of the region
+  function automatic logic [REQ_W-1:0] good_lookup(input int port, input logic [31:0] key,
+                                                   input int unsigned page_number, input logic [3:0] access);
+    desc_version_t entry;
+    logic [63:0]   page_size;
+    logic [63:0]   va;
+    logic [19:0]   length;
+    entry     = host_desc(key[31:8]);
+    page_size = 64'd4096 << desc_shift(entry.desc);
+    page_number = page_number % region_pages(entry.desc);
+    length    = 20'd1 + rand_range(0, 255);
+    va        = {16'd0, desc_start(entry.desc)} + page_number * page_size + rand_range(0, page_size - 256 - 1);
+    return make_request(key, va, length, desc_pd(entry.desc), access & desc_rights(entry.desc), take_tag(port));
+  endfunction
+
+  function automatic logic [3:0] random_access();
+    return rand64() & 4'hF;
+  endfunction
+
+  function automatic void send(input int port, input logic [REQ_W-1:0] req, input int unsigned delay);
+    push_request(port, req, delay);
+  endfunction
+
+  function automatic void send_strict(input int port, input logic [REQ_W-1:0] req, input logic [3:0] status,
+                                      input int unsigned delay);
+    require_status(port, req_tag(req), status);
+    push_request(port, req, delay);
+  endfunction
+
+  // New version of a host descriptor: other domain and start, same key
+  function automatic void change_desc(input logic [31:0] key);
+    logic [127:0] desc;
+    desc = make_desc(rand64());
+    write_host_desc(key[31:8], key, desc);
+  endfunction
+
+  task automatic drain(input string what);
+    int unsigned waited;
+    waited = 0;
+    while ((queued_requests() != 0 || outstanding_lookups() != 0 || outstanding_invalidates() != 0) &&
+           waited < DRAIN_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= DRAIN_LIMIT)
+      bench_error($sformatf("%s: %0d queued, %0d lookups and %0d invalidates outstanding after %0d cycles",
+                            what, queued_requests(), outstanding_lookups(), outstanding_invalidates(), DRAIN_LIMIT));
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_accepted();
+    while (queued_requests() != 0)
+      @(negedge core_clk);
+  endtask
+
+  // Without contention every hit takes the same time, at most 20 cycles.
+  localparam int HIT_LATENCY_LIMIT = 20;
+
+  task automatic print_latency();
+    if (measured_results == 0) begin
+      bench_error("no hit latency was measured");
+      return;
+    end
+    $display("FIGURE hit_latency_cycles %0d", max_latency);
+    if (min_latency != max_latency)
+      bench_error($sformatf("hit latency varies from %0d to %0d cycles without contention", min_latency, max_latency));
+    if (max_latency > HIT_LATENCY_LIMIT)
+      bench_error($sformatf("hit latency %0d cycles, limit %0d", max_latency, HIT_LATENCY_LIMIT));
+  endtask
+
+  // Key k of a pipe uses pages k*pages .. k*pages+pages-1, so that every page
+  // entry of a bank sits in a row of its own and no fill can evict another.
+  function automatic int unsigned hit_page(input int k, input int pages, input int j);
+    return k * pages + j;
+  endfunction
+
+  task automatic warm(input logic [31:0] keys [PORTS][$], input int pages);
+    for (int port = 0; port < PORTS; port++)
+      for (int k = 0; k < keys[port].size(); k++)
+        for (int page = 0; page < pages; page++)
+          send(port, good_lookup(port, keys[port][k], hit_page(k, pages, page), 4'h0), 0);
+    drain("warm-up");
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [31:0]     keys [PORTS][$];
+    int unsigned     count_start [PORTS];
+    int unsigned     lowest;
+    int unsigned     total;
+    longint unsigned window;
+
+    // Each port owns one pipe, so no two ports meet in a cycle.
+    for (int port = 0; port < PORTS; port++)
+      for (int k = 0; k < 4; k++)
+        keys[port].push_back(roomy_key(port, 8));
+    warm(keys, 2);
+
+    fetches_before_measure = u_host.fetch_count;
+    measure_latency = 1'b1;
+    for (int port = 0; port < PORTS; port++)
+      for (int n = 0; n < 1600; n++) begin
+        int k;
+        k = rand_range(0, 3);
+        send(port, good_lookup(port, keys[port][k], hit_page(k, 2, rand_range(0, 1)), random_access()), 0);
+      end
+
+    // The window opens at the first result of the measured phase.
+    while (measured_results == 0)
+      @(posedge core_clk);
+    window = 1000;
+    total  = 0;
+    for (int port = 0; port < PORTS; port++)
+      count_start[port] = g_count(port);
+    wait_cycles(window);
+    lowest = '1;
+    for (int port = 0; port < PORTS; port++) begin
+      int unsigned retired;
+      retired = g_count(port) - count_start[port];
+      total += retired;
+      if (retired < lowest)
+        lowest = retired;
+    end
+    if (queued_requests() == 0)
+      bench_error("the measured phase ended inside the window");
+    drain("workload");
+    if (u_host.fetch_count != fetches_before_measure)
+      bench_error($sformatf("%0d fetches in the measured phase, where every lookup should hit",
+                            u_host.fetch_count - fetches_before_measure));
+    $display("FIGURE pipe_lookups_per_kcycle %0d", total * 1000 / (PORTS * window));
+    $display("FIGURE lookups_per_kcycle %0d", total * 1000 / window);
+    $display("NOTE slowest port retired %0d results in the window", lowest);
+    print_latency();
+  endtask
+
+  function automatic int unsigned g_count(input int port);
+    case (port)
+      0: return g_port[0].u_monitor.count;
+      1: return g_port[1].u_monitor.count;
+      2: return g_port[2].u_monitor.count;
+      3: return g_port[3].u_monitor.count;
+      4: return g_port[4].u_monitor.count;
+      5: return g_port[5].u_monitor.count;
+      6: return g_port[6].u_monitor.count;
+      default: return g_port[7].u_monitor.count;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Hits without contention
+  // ==========================================================================
+
+  // Status codes in the order of their ranks, on a region that grants local
+  // write and remote read, with page 0 not present and page 1 read only
+  task automatic status_ranks();
+    logic [31:0]      key;
+    logic [127:0]     desc;
+    logic [63:0]      start;
+    logic [63:0]      page_size;
+    logic [23:0]      pd;
+    desc_version_t    entry;
+    key   = roomy_key(6, 2);
+    entry = host_desc(key[31:8]);
+    desc  = entry.desc;
+    desc[DESC_RIGHT_LSB +: 4] = 4'b0011;
+    write_host_desc(key[31:8], key, desc);
+    start     = {16'd0, desc_start(desc)};
+    page_size = 64'd4096 << desc_shift(desc);
+    pd        = desc_pd(desc);
+    write_host_page(page_index(desc, start), build_page_entry(40'h00_1234_5678, 8'h3C, 1'b0, 1'b1));
+    write_host_page(page_index(desc, start + page_size), build_page_entry(40'h00_2345_6789, 8'hC3, 1'b1, 1'b0));
+
+    send_strict(0, make_request({key[31:8], ~key[7:0]}, start - 1, 20'd8, pd ^ 1, 4'hC, take_tag(0)), ST_BAD_KEY, 0);
+    send_strict(1, make_request(key, start - 1, 20'd8, pd ^ 1, 4'hC, take_tag(1)), ST_BOUNDS, 0);
+    send_strict(2, make_request(key, start + 8, 20'd8, pd ^ 1, 4'hC, take_tag(2)), ST_RIGHTS, 0);
+    send_strict(3, make_request(key, start + 8, 20'd8, pd ^ 1, 4'h3, take_tag(3)), ST_DOMAIN, 0);
+    send_strict(4, make_request(key, start + 8, 20'd8, pd, 4'h1, take_tag(4)), ST_NOT_MAPPED, 0);
+    send_strict(5, make_request(key, start + page_size + 8, 20'd8, pd, 4'h1, take_tag(5)), ST_READ_ONLY, 0);
+    send_strict(6, make_request(key, start + page_size + 8, 20'd8, pd, 4'h2, take_tag(6)), ST_OK, 0);
+    send_strict(7, make_request(key, start + page_size + 8, 20'd8, pd, 4'h0, take_tag(7)), ST_OK, 0);
+    drain("status ranks");
+  endtask
+
+  // Registers that functional use can reach
+  task automatic register_map();
+    u_ring.read_expect(REG_ID, RING_ID_VALUE);
+    u_ring.write_checked(REG_ID, 16'h1234);
+    u_ring.read_expect(REG_ID, RING_ID_VALUE);
+    u_ring.read_expect(REG_BIST_CTRL, 16'h0000);
+    u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
+    for (int i = 0; i < 5; i++)
+      u_ring.read_expect(REG_BIST_FAIL + i, 16'h0000);
+    u_ring.write_checked(REG_UNUSED, 16'h1234);
+    u_ring.read_expect(REG_UNUSED, 16'h0000);
+    u_ring.write_checked(REG_DESC_BASE + 3, 16'hBEEF);
+    u_ring.read_expect(REG_DESC_BASE + 3, 16'hBEEF);
+    u_ring.write_checked(REG_DESC_BASE + 3, desc_base[63:48]);
+    check_bases(desc_base, page_base);
+    u_ring.pass_through(u_ring.header(1'b0, 6'h22, REG_ID), 16'hA5A5);
+    u_ring.pass_through(u_ring.header(1'b1, RING_NODE_ID, REG_DESC_BASE) | 16'h4000, 16'h7777);
+  endtask
+
+  task automatic test_basic();
+    logic [31:0] keys [PORTS][$];
+    logic [31:0] by_pipe [PORTS][$];
+
+    register_map();
+    status_ranks();
+
+    for (int pipe = 0; pipe < PORTS; pipe++)
+      for (int k = 0; k < 3; k++)
+        by_pipe[pipe].push_back(roomy_key(pipe, 9));
+
+    // Warm every pipe from its own port, then move the ports around.
+    warm(by_pipe, 3);
+    fetches_before_measure = u_host.fetch_count;
+    measure_latency = 1'b1;
+
+    for (int block = 0; block < 8; block++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        int pipe;
+        pipe = (port + block) % PORTS;
+        for (int n = 0; n < 24; n++) begin
+          logic [31:0]      key;
+          logic [REQ_W-1:0] req;
+          int               k;
+          k   = rand_range(0, 2);
+          key = by_pipe[pipe][k];
+          req = good_lookup(port, key, hit_page(k, 3, rand_range(0, 2)), random_access());
+          // Some lookups fail a descriptor check, which still hits.
+          case (rand_range(0, 9))
+            0: begin
+              req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000100;
+              send_strict(port, req, ST_DOMAIN, (n == 0) ? 0 : rand_range(0, 2));
+            end
+            1: begin
+              req[REQ_VA_LSB +: VA_W] = {16'd0, desc_start(host_desc(key[31:8]).desc)} - 64'd1;
+              send_strict(port, req, ST_BOUNDS, (n == 0) ? 0 : rand_range(0, 2));
+            end
+            default:
+              send_strict(port, req, ST_OK, (n == 0) ? 0 : rand_range(0, 2));
+          endcase
+        end
+      end
+      drain("hits block");
+    end
+    if (u_host.fetch_count != fetches_before_measure)
+      bench_error($sformatf("%0d fetches while every lookup should hit", u_host.fetch_count - fetches_before_measure));
+    print_latency();
+  endtask
+
+  // ==========================================================================
+  // Merges, the allocation list and fills for one result port
+  // ==========================================================================
+
+  task automatic test_merge();
+    logic [31:0] key;
+    logic [31:0] keys [$];
+    logic [31:0] busy_keys [$];
+
+    // Cold miss, then a hit
+    u_host.delay_min = 30;
+    u_host.delay_max = 30;
+    key = fresh_key(0, -1);
+    send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
+    drain("cold miss");
+    send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
+    drain("hit after fill");
+
+    // One missing key from several ports, in the same and adjacent cycles
+    u_host.delay_min = 120;
+    u_host.delay_max = 120;
+    for (int round = 0; round < 3; round++) begin
+      key = fresh_key(3 + round, -1);
+      for (int port = 0; port < 6; port++)
+        send_strict(port, good_lookup(port, key, 0, 4'h0), ST_OK, (round == 0) ? 0 : port / 2);
+      drain("merge");
+      if (fetches_desc[key[31:8]] != 1)
+        bench_error($sformatf("merged misses of key %08h made %0d descriptor fetches, expected 1",
+                              key, fetches_desc[key[31:8]]));
+    end
+
+    // A full miss table: 16 held fetches in one bank, then a new key from
+    // three ports waits on the allocation list and must be fetched once.
+    u_host.hold = 1'b1;
+    for (int k = 0; k < MISS_ENTRIES + 4; k++) begin
+      busy_keys.push_back(fresh_key(6, -1));
+      send_strict(k % 4, good_lookup(k % 4, busy_keys[k], 0, 4'h0), ST_OK, 0);
+    end
+    wait_accepted();
+    wait_cycles(60);
+    key = fresh_key(6, -1);
+    send_strict(1, good_lookup(1, key, 0, 4'h0), ST_OK, 0);
+    send_strict(2, good_lookup(2, key, 0, 4'h0), ST_OK, 0);
+    send_strict(5, good_lookup(5, key, 1, 4'h0), ST_OK, 3);
+    wait_accepted();
+    wait_cycles(200);
+    u_host.hold = 1'b0;
+    drain("allocation list");
+    if (fetches_desc[key[31:8]] != 1)
+      bench_error($sformatf("key %08h from the allocation list was fetched %0d times, expected once",
+                            key, fetches_desc[key[31:8]]));
+
+    // With the key in two ways an invalidate would leave the old copy behind.
+    change_desc(key);
+    void'(push_invalidate(key, 0));
+    drain("invalidate after allocation list");
+    for (int port = 0; port < 4; port++)
+      send_strict(port, good_lookup(port, key, port, 4'h0), ST_OK, 0);
+    drain("lookups after invalidate");
+
+    // Fills of eight pipes released back to back, all repeating to ports 3 and 4
+    for (int round = 0; round < 3; round++) begin
+      keys.delete();
+      u_host.hold      = 1'b1;
+      u_host.delay_min = 0;
+      u_host.delay_max = 0;
+      u_host.reorder   = (round == 2);
+      for (int pipe = 0; pipe < PORTS; pipe++) begin
+        keys.push_back(fresh_key(pipe, -1));
+        send_strict(3, good_lookup(3, keys[pipe], 0, 4'h0), ST_OK, 0);
+        if (round > 0)
+          send_strict(4, good_lookup(4, keys[pipe], 0, 4'h0), ST_OK, 0);
+      end
+      wait_accepted();
+      wait_cycles(40);
+      u_host.hold = 1'b0;
+      drain("fills for one port");
+    end
+  endtask
+
+  // ==========================================================================
+  // Page misses
+  // ==========================================================================
+
+  task automatic test_pages();
+    logic [31:0] key;
+    logic [31:0] set_keys [$];
+    logic [31:0] wide_keys [$];
+
+    // Page misses on a cached descriptor, several pages and ports
+    u_host.delay_min = 10;
+    u_host.delay_max = 80;
+    u_host.reorder   = 1'b1;
+    key = roomy_key(3, 8);
+    send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
+    drain("warm");
+    for (int page = 0; page < 6; page++)
+      for (int port = 0; port < PORTS; port++)
+        send_strict(port, good_lookup(port, key, page + 1, random_access()), ST_OK, rand_range(0, 3));
+    drain("page misses");
+
+    // Five keys of one descriptor set, with page misses between their fills
+    for (int k = 0; k < 5; k++)
+      set_keys.push_back(fresh_key(5, 77));
+    for (int round = 0; round < 4; round++)
+      for (int k = 0; k < 5; k++)
+        for (int port = 0; port < 3; port++)
+          send_strict((k + port) % PORTS, good_lookup((k + port) % PORTS, set_keys[k], round * 3 + port, random_access()),
+                      ST_OK, rand_range(0, 6));
+    drain("five keys of one set");
+
+    // The same with every fetch held, so that descriptors are evicted while
+    // the page entries of their parked lookups are still outstanding
+    u_host.hold = 1'b1;
+    for (int k = 0; k < 5; k++)
+      for (int port = 0; port < 2; port++)
+        send_strict(port + 2 * (k % 3), good_lookup(port + 2 * (k % 3), set_keys[k], 12 + port, 4'h0), ST_OK, 0);
+    wait_accepted();
+    wait_cycles(100);
+    u_host.hold = 1'b0;
+    drain("five keys with held page fills");
+
+    // A page miss in every cycle on one pipe
+    u_host.delay_min = 20;
+    u_host.delay_max = 60;
+    for (int k = 0; k < 6; k++) begin
+      wide_keys.push_back(roomy_key(1, 12));
+      send(k % PORTS, good_lookup(k % PORTS, wide_keys[k], 0, 4'h0), 0);
+    end
+    drain("warm");
+    for (int page = 1; page < 12; page++)
+      for (int k = 0; k < 6; k++)
+        send_strict(0, good_lookup(0, wide_keys[k], page, 4'h0), ST_OK, 0);
+    drain("page miss in every cycle");
+  endtask
+
+  // ==========================================================================
+  // Parking slots and pinned sets
+  // ==========================================================================
+
+  task automatic test_parking();
+    logic [31:0] keys [$];
+    logic [31:0] hot [PORTS][$];
+    logic [31:0] set_keys [$];
+    int unsigned retired_before [PORTS];
+
+    // Sixty-four parked misses in one bank while the ports keep sending
+    for (int port = 4; port < PORTS; port++)
+      hot[port].push_back(fresh_key(port, -1));
+    for (int port = 4; port < PORTS; port++)
+      send(port, good_lookup(port, hot[port][0], 0, 4'h0), 0);
+    drain("warm");
+
+    u_host.hold      = 1'b1;
+    u_host.delay_min = 5;
+    u_host.delay_max = 50;
+    for (int k = 0; k < 24; k++)
+      keys.push_back(fresh_key(0, -1));
+    for (int n = 0; n < SLOTS + 40; n++) begin
+      int port;
+      port = n % 4;
+      send_strict(port, good_lookup(port, keys[n % keys.size()], n % 3, 4'h0), ST_OK, 0);
+    end
+    for (int port = 4; port < PORTS; port++)
+      for (int n = 0; n < 200; n++)
+        send_strict(port, good_lookup(port, hot[port][0], 0, 4'h0), ST_OK, 1);
+
+    // Other banks keep retiring while bank 0 is full.
+    wait_cycles(100);
+    for (int port = 4; port < PORTS; port++)
+      retired_before[port] = g_count(port);
+    wait_cycles(300);
+    for (int port = 4; port < PORTS; port++)
+      if (g_count(port) - retired_before[port] < 50)
+        bench_error($sformatf("port %0d retired %0d lookups in 300 cycles while bank 0 was full",
+                              port, g_count(port) - retired_before[port]));
+    if (req_ready[0] !== 1'b0)
+      bench_error("req0_ready high while its head request waits for a full bank");
+    u_host.hold = 1'b0;
+    drain("full bank");
+
+    // Five keys of one set filled together, each with lookups parked on it,
+    // so that a fill can find every way pinned
+    u_host.delay_min = 0;
+    u_host.delay_max = 0;
+    u_host.hold      = 1'b1;
+    for (int k = 0; k < 5; k++)
+      set_keys.push_back(fresh_key(2, 140));
+    for (int n = 0; n < 40; n++)
+      send_strict(n % PORTS, good_lookup(n % PORTS, set_keys[n % 5], n % 2, 4'h0), ST_OK, 0);
+    wait_accepted();
+    wait_cycles(60);
+    u_host.hold = 1'b0;
+    drain("pinned set");
+  endtask
+
+  // ==========================================================================
+  // Invalidates
+  // ==========================================================================
+
+  task automatic test_invalidate();
+    logic [31:0] key;
+    logic [31:0] keys [$];
+    logic [REQ_W-1:0] req;
+
+    u_host.delay_min = 20;
+    u_host.delay_max = 40;
+
+    // Invalidate one slot behind a hit of its key
+    key = fresh_key(2, -1);
+    send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
+    drain("warm");
+    send(0, good_lookup(0, key, 0, 4'h0), 0);
+    change_desc(key);
+    void'(push_invalidate(key, 1));
+    drain("invalidate behind hit");
+    send_strict(1, good_lookup(1, key, 0, 4'h0), ST_OK, 0);
+    drain("lookup after invalidate");
+
+    // A lookup one slot behind the invalidate may see either descriptor.
+    key = fresh_key(4, -1);
+    send(2, good_lookup(2, key, 0, 4'h0), 0);
+    drain("warm");
+    req = good_lookup(2, key, 0, 4'h0);
+    change_desc(key);
+    void'(push_invalidate(key, 0));
+    send(2, req, 1);
+    drain("lookup behind invalidate");
+    send_strict(3, good_lookup(3, key, 0, 4'h0), ST_OK, 0);
+    drain("lookup after invalidate");
+
+    // Invalidate behind a page-missed lookup: the done waits for its result.
+    key = fresh_key(7, -1);
+    send(4, good_lookup(4, key, 0, 4'h0), 0);
+    drain("warm");
+    u_host.delay_min = 300;
+    u_host.delay_max = 300;
+    send(4, good_lookup(4, key, 1, 4'h0), 0);
+    send(5, good_lookup(5, key, 2, 4'h0), 0);
+    wait_accepted();
+    wait_cycles(20);
+    void'(push_invalidate(key, 0));
+    drain("invalidate behind page miss");
+    u_host.delay_min = 20;
+    u_host.delay_max = 40;
+
+    // Invalidates on every pipe, back to back, and more than one table holds
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      keys.push_back(fresh_key(pipe, -1));
+      send(pipe, good_lookup(pipe, keys[pipe], 0, 4'h0), 0);
+    end
+    drain("warm");
+    for (int pipe = 0; pipe < PORTS; pipe++)
+      void'(push_invalidate(keys[pipe], 0));
+    for (int n = 0; n < 2 * INV_ENTRIES + 2; n++)
+      void'(push_invalidate(fresh_key(1, -1), 0));
+    drain("invalidates on all pipes");
+    if (dones_total != 3 + PORTS + 2 * INV_ENTRIES + 2)
+      bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, 3 + PORTS + 2 * INV_ENTRIES + 2));
+
+    // A fill directly behind the invalidate of its key, at several distances
+    for (int distance = 0; distance < 8; distance++) begin
+      key = fresh_key(3, -1);
+      u_host.held_keys.push_back(key[31:8]);
+      send(distance % PORTS, good_lookup(distance % PORTS, key, 0, 4'h0), 0);
+      send((distance + 3) % PORTS, good_lookup((distance + 3) % PORTS, key, 0, 4'h0), 1);
+      wait_accepted();
+      wait_cycles(80);
+      change_desc(key);
+      void'(push_invalidate(key, 0));
+      while (inv_queue.size() != 0)
+        @(negedge core_clk);
+      wait_cycles(distance);
+      u_host.held_keys.delete();
+      drain("fill behind invalidate");
+      for (int port = 0; port < 3; port++)
+        send_strict(port, good_lookup(port, key, 0, 4'h0), ST_OK, 0);
+      drain("lookup after fill behind invalidate");
+    end
+
+    // The invalidate just after the fill, so that parked lookups repeat after
+    // it, miss and fetch again while the invalidate waits for their slots
+    for (int distance = 0; distance < 6; distance++) begin
+      int unsigned completions;
+      key = fresh_key(5, -1);
+      u_host.held_keys.push_back(key[31:8]);
+      for (int port = 0; port < 4; port++)
+        send(port, good_lookup(port, key, port, 4'h0), 0);
+      wait_accepted();
+      wait_cycles(80);
+      change_desc(key);
+      completions = u_host.completion_count;
+      u_host.held_keys.delete();
+      while (u_host.completion_count == completions)
+        @(negedge core_clk);
+      void'(push_invalidate(key, distance));
+      drain("repeat after invalidate");
+      send_strict(4, good_lookup(4, key, 0, 4'h0), ST_OK, 0);
+      drain("lookup after repeat");
+    end
+
+    // Lookups of the pipe during the scrub of an invalidate
+    key = fresh_key(6, -1);
+    keys.delete();
+    keys.push_back(fresh_key(6, -1));
+    send(0, good_lookup(0, key, 0, 4'h0), 0);
+    send(1, good_lookup(1, keys[0], 0, 4'h0), 0);
+    drain("warm");
+    change_desc(key);
+    void'(push_invalidate(key, 0));
+    while (inv_queue.size() != 0)
+      @(negedge core_clk);
+    for (int n = 0; n < 80; n++)
+      send(n % PORTS, good_lookup(n % PORTS, (n % 3 == 0) ? key : keys[0], n % 2, 4'h0), rand_range(0, 5));
+    drain("lookups during the scrub");
+  endtask
+
+  // ==========================================================================
+  // Host errors and check failures
+  // ==========================================================================
+
+  task automatic test_errors();
+    logic [31:0]  key;
+    logic [REQ_W-1:0] req;
+    logic [127:0] desc;
+    logic [38:0]  index;
+    desc_version_t entry;
+
+    u_host.delay_min = 150;
+    u_host.delay_max = 150;
+
+    // Descriptor fetch errors, cpl_tuser and then cpl_tlast low, with merged requests
+    for (int kind = 0; kind < 2; kind++) begin
+      key = fresh_key(1 + kind, -1);
+      u_host.error_by_last = kind;
+      u_host.error_keys.push_back(key[31:8]);
+      for (int port = 0; port < 5; port++)
+        send_strict(port, good_lookup(port, key, 0, 4'h0), ST_HOST_ERROR, port / 2);
+      drain("descriptor host error");
+      send_strict(6, good_lookup(6, key, 0, 4'h0), ST_OK, 0);
+      drain("after descriptor host error");
+    end
+
+    // Page fetch error with merged requests
+    for (int kind = 0; kind < 2; kind++) begin
+      key = roomy_key(4, 2);
+      send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
+      drain("warm");
+      req   = good_lookup(1, key, 1, 4'h0);
+      entry = host_desc(key[31:8]);
+      index = page_index(entry.desc, req_va(req));
+      u_host.error_by_last = kind;
+      u_host.error_pages.push_back(index);
+      send_strict(1, req, ST_HOST_ERROR, 0);
+      for (int port = 2; port < 6; port++) begin
+        req = good_lookup(port, key, 1, 4'h0);
+        send(port, req, 1);
+      end
+      drain("page host error");
+      send_strict(7, good_lookup(7, key, 1, 4'h0), ST_OK, 0);
+      drain("after page host error");
+    end
+    u_host.error_by_last = 1'b0;
+    u_host.delay_min = 20;
+    u_host.delay_max = 40;
+
+    // Bounds at both ends of a region
+    key   = fresh_key(5, -1);
+    entry = host_desc(key[31:8]);
+    begin
+      logic [63:0] start;
+      logic [63:0] limit;
+      start = {16'd0, desc_start(entry.desc)};
+      limit = start + desc_length(entry.desc);
+      send_strict(0, make_request(key, start, 20'd16, desc_pd(entry.desc), 4'h0, take_tag(0)), ST_OK, 0);
+      send_strict(0, make_request(key, start - 1, 20'd16, desc_pd(entry.desc), 4'h0, take_tag(0)), ST_BOUNDS, 0);
+      send_strict(1, make_request(key, limit - 16, 20'd16, desc_pd(entry.desc), 4'h0, take_tag(1)), ST_OK, 0);
+      send_strict(1, make_request(key, limit - 16, 20'd17, desc_pd(entry.desc), 4'h0, take_tag(1)), ST_BOUNDS, 0);
+      send_strict(2, make_request(key, limit, 20'd1, desc_pd(entry.desc), 4'h0, take_tag(2)), ST_BOUNDS, 0);
+      send_strict(2, make_request(key, 64'hFFFF_0000_0000_0000 | start, 20'd1, desc_pd(entry.desc), 4'h0, take_tag(2)),
+                  ST_BOUNDS, 0);
+    end
+    drain("bounds");
+
+    // Rights: a region that grants only remote read
+    key  = fresh_key(6, -1);
+    entry = host_desc(key[31:8]);
+    desc = entry.desc;
+    desc[DESC_RIGHT_LSB +: 4] = 4'b0010;
+    write_host_desc(key[31:8], key, desc);
+    for (int access = 0; access < 16; access++) begin
+      req = good_lookup(access % PORTS, key, 0, 4'hF);
+      req[REQ_ACC_LSB +: ACC_W] = access;
+      send_strict(access % PORTS, req, ((access & 4'b1101) != 0) ? ST_RIGHTS : ST_OK, 0);
+    end
+    drain("rights");
+
+    // Domain
+    key = fresh_key(0, -1);
+    req = good_lookup(3, key, 0, 4'h0);
+    send_strict(3, req, ST_OK, 0);
+    req = good_lookup(3, key, 0, 4'h0);
+    req[REQ_PD_LSB +: PD_W] = req_pd(req) + 1;
+    send_strict(3, req, ST_DOMAIN, 0);
+    drain("domain");
+
+    // Pages not present and read only
+    key   = roomy_key(7, 2);
+    entry = host_desc(key[31:8]);
+    begin
+      logic [63:0] page_size;
+      logic [63:0] start;
+      page_size = 64'd4096 << desc_shift(entry.desc);
+      start     = {16'd0, desc_start(entry.desc)};
+      index = page_index(entry.desc, start);
+      write_host_page(index, build_page_entry(40'h12_3450_0000, 8'hA5, 1'b0, 1'b1));
+      index = page_index(entry.desc, start + page_size);
+      write_host_page(index, build_page_entry(40'h23_4560_0000, 8'h5A, 1'b1, 1'b0));
+      send_strict(0, make_request(key, start + 64, 20'd8, desc_pd(entry.desc), 4'h0, take_tag(0)), ST_NOT_MAPPED, 0);
+      send_strict(1, make_request(key, start + 64, 20'd8, desc_pd(entry.desc), 4'h1, take_tag(1)), ST_NOT_MAPPED, 4);
+      send_strict(2, make_request(key, start + page_size + 8, 20'd8, desc_pd(entry.desc), 4'h2, take_tag(2)), ST_OK, 0);
+      send_strict(3, make_request(key, start + page_size + 8, 20'd8, desc_pd(entry.desc), 4'h1, take_tag(3)),
+                  ST_READ_ONLY, 2);
+      send_strict(4, make_request(key, start + page_size + 8, 20'd8, desc_pd(entry.desc), 4'h4, take_tag(4)),
+                  ST_READ_ONLY, 2);
+      send_strict(5, make_request(key, start + page_size + 8, 20'd8, desc_pd(entry.desc), 4'h8, take_tag(5)),
+                  ST_READ_ONLY, 2);
+    end
+    drain("page checks");
+
+    // Bad keys on every pipe
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      key = dead_key(pipe);
+      send_strict(pipe, make_request(key, 64'h2000, 20'd4, 24'd7, 4'h0, take_tag(pipe)), ST_BAD_KEY, 0);
+    end
+    drain("bad keys");
+
+    if (results_by_status[ST_HOST_ERROR] < 12)
+      bench_error($sformatf("only %0d host-error results", results_by_status[ST_HOST_ERROR]));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Random lookups to a pool of keys, with occasional new keys that miss
+  task automatic background_traffic();
+    while (traffic_on) begin
+      for (int port = 0; port < PORTS; port++)
+        if (!traffic_paused && req_queue[port].size() < 4) begin
+          int          pipe;
+          logic [31:0] key;
+          pipe = rand_range(0, PORTS - 1);
+          if (traffic_keys[pipe].size() == 0 || rand_chance(3))
+            traffic_keys[pipe].push_back(fresh_key(pipe, -1));
+          key = traffic_keys[pipe][rand_range(0, traffic_keys[pipe].size() - 1)];
+          send(port, good_lookup(port, key, rand_range(0, 3), random_access()), rand_range(0, 3));
+        end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Changes every traffic key's descriptor, so that an old fill would show.
+  function automatic void change_traffic_keys();
+    for (int pipe = 0; pipe < PORTS; pipe++)
+      for (int k = 0; k < traffic_keys[pipe].size(); k++)
+        change_desc(traffic_keys[pipe][k]);
+  endfunction
+
+  task automatic ring_read_through_core_reset(input int offset);
+    logic [15:0] value;
+    bit          ok;
+    fork
+      u_ring.read(REG_DESC_BASE, value, ok);
+      begin
+        @(posedge ring_in_valid);
+        repeat (offset) @(posedge core_clk);
+        core_reset(CORE_RESET_CYCLES, 1'b0);
+      end
+    join
+    if (!ok)
+      bench_error($sformatf("ring read was lost across a core reset at offset %0d", offset));
+    else if (value != desc_base[15:0] && value != 16'h0000)
+      bench_error($sformatf("ring read across a core reset gave %04h", value));
+  endtask
+
+  // The bases are written first, then every port offers a request before the
+  // readies rise, so each is taken in the first cycle with ready high.
+  task automatic resume_after_core_reset();
+    write_bases_fast();
+    for (int port = 0; port < PORTS; port++)
+      if (traffic_keys[port].size() != 0)
+        send(port, good_lookup(port, traffic_keys[port][0], 0, 4'h0), 0);
+    traffic_paused = 1'b0;
+    u_ring.read_expect(REG_DESC_BASE, desc_base[15:0]);
+    u_ring.read_expect(REG_DESC_BASE + 2, desc_base[47:32]);
+    u_ring.read_expect(REG_PAGE_BASE + 2, page_base[47:32]);
+    wait_ready();
+  endtask
+
+  // The node takes flits from the fourth ring edge after the release.
+  task automatic after_ring_release();
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic start_traffic();
+    u_host.delay_min = 40;
+    u_host.delay_max = 400;
+    u_host.reorder   = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(1500);
+  endtask
+
+  task automatic stop_traffic(input string what);
+    traffic_on = 1'b0;
+    drain(what);
+  endtask
+
+  // Core reset alone in mid-traffic, twice; old completions come back after
+  // each release, with host contents changed meanwhile, so an install shows.
+  task automatic test_reset_core();
+    start_traffic();
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0)
+        wait_reset_spacing();
+      u_host.delay_min = 200;
+      u_host.delay_max = 400;
+      wait_cycles(rand_range(300, 600));
+      if (u_host.outstanding() == 0)
+        bench_error("no fetch outstanding at the core reset");
+      change_traffic_keys();
+      traffic_paused = 1'b1;
+      core_reset(CORE_RESET_CYCLES, 1'b0);
+      resume_after_core_reset();
+      u_host.delay_min = 40;
+      u_host.delay_max = 200;
+      wait_cycles(1500);
+    end
+    stop_traffic("core resets");
+  endtask
+
+  // Ring reset alone in mid-traffic, at each ring cycle of a register access
+  // and of its crossing to the core
+  task automatic test_reset_ring();
+    logic [15:0] value;
+    bit          ok;
+
+    start_traffic();
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        if (offset % 2 == 0)
+          u_ring.read(REG_PAGE_BASE + 1, value, ok);
+        else
+          u_ring.write(REG_UNUSED, 16'h1234, ok);
+        begin
+          @(posedge ring_in_valid);
+          repeat (offset) @(posedge ring_clk);
+          ring_reset(RING_RESET_CYCLES);
+        end
+      join
+      after_ring_release();
+      u_ring.read_expect(REG_ID, RING_ID_VALUE);
+      u_ring.read_expect(REG_PAGE_BASE + 1, page_base[31:16]);
+    end
+    u_ring.pass_through(u_ring.header(1'b0, 6'h22, REG_ID), 16'hA5A5);
+    u_ring.pass_through(u_ring.header(1'b1, RING_NODE_ID, REG_DESC_BASE) | 16'h4000, 16'h7777);
+    check_bases(desc_base, page_base);
+    stop_traffic("ring resets");
+  endtask
+
+  // Core resets at several cycles of a ring access, 4,096 cycles apart, then
+  // both resets together at their minimum length with fetches outstanding
+  task automatic test_reset_both();
+    start_traffic();
+    for (int offset = 0; offset < 20; offset += 4) begin
+      wait_reset_spacing();
+      change_traffic_keys();
+      traffic_paused = 1'b1;
+      ring_read_through_core_reset(offset);
+      resume_after_core_reset();
+    end
+    wait_cycles(500);
+
+    wait_reset_spacing();
+    u_host.delay_min = 300;
+    u_host.delay_max = 600;
+    wait_cycles(200);
+    if (u_host.outstanding() == 0)
+      bench_error("no fetch outstanding at the combined reset");
+    change_traffic_keys();
+    traffic_paused = 1'b1;
+    combined_reset(1'b0);
+    after_ring_release();
+    resume_after_core_reset();
+    u_ring.read_expect(REG_ID, RING_ID_VALUE);
+    u_host.delay_min = 20;
+    u_host.delay_max = 100;
+
+    // The port checker holds fetch_valid low and cpl_tready high meanwhile.
+    wait_quarantine();
+    wait_cycles(1500);
+    stop_traffic("combined reset");
+  endtask
+
+  // ==========================================================================
+  // Memory BIST
+  // ==========================================================================
+
+  // The run enters BIST mode in the reset at power-up.
+  task automatic test_bist();
+    logic [15:0]     value;
+    bit              ok;
+    longint unsigned started;
+    longint unsigned finished;
+    logic [31:0]     key;
+
+    // Ports stay closed in BIST mode, even with requests waiting.
+    key = fresh_key(0, -1);
+    send(0, good_lookup(0, key, 0, 4'h0), 0);
+    void'(push_invalidate(key, 0));
+    u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
+
+    u_ring.write_checked(REG_BIST_CTRL, 16'h0001);
+    started  = u_ring.head_core_cycle;
+    finished = 0;
+    while (finished == 0 && cycle < started + 14000) begin
+      u_ring.read(REG_BIST_STATUS, value, ok);
+      if (ok && value[0])
+        finished = u_ring.data_core_cycle;
+      else if (ok && value[2:0] != 3'b110 && value[2:0] != 3'b100)
+        bench_error($sformatf("BIST_STATUS %04h while the run is active", value));
+    end
+    if (finished == 0)
+      bench_error("BIST did not finish within 14,000 cycles");
+    else
+      $display("FIGURE bist_cycles %0d", finished - started);
+
+    // Every collar's result, read before BIST mode is left
+    u_ring.read(REG_BIST_STATUS, value, ok);
+    if (!ok || value[2:0] != 3'b011)
+      bench_error($sformatf("BIST_STATUS %04h after the run, expected done and pass", value));
+    for (int i = 0; i < 5; i++) begin
+      u_ring.read(REG_BIST_FAIL + i, value, ok);
+      if (!ok)
+        bench_error($sformatf("BIST_FAIL word %0d was not read", i));
+      for (int bit_index = 0; bit_index < 16; bit_index++)
+        if (value[bit_index])
+          bench_error($sformatf("BIST failed on collar %0d", i * 16 + bit_index));
+    end
+    u_ring.read_expect(REG_BIST_CTRL, 16'h0000);
+
+    // Leave BIST mode through a core reset; a start is then ignored.
+    flush_queues();
+    wait_reset_spacing();
+    core_reset(CORE_RESET_CYCLES, 1'b0);
+    u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
+    u_ring.read_expect(REG_BIST_FAIL, 16'h0000);
+    u_ring.write_checked(REG_BIST_CTRL, 16'h0001);
+    wait_cycles(40);
+    u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
+    write_bases();
+    wait_ready();
+    for (int port = 0; port < PORTS; port++)
+      send_strict(port, good_lookup(port, fresh_key(port, -1), port, 4'h0), ST_OK, 0);
+    drain("lookups after BIST");
+  endtask
+
+  // ==========================================================================
+  // Constrained random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    logic [31:0] pool [PORTS][$];
+    int unsigned lookups;
+
+    u_host.delay_min     = 5;
+    u_host.delay_max     = 250;
+    u_host.reorder       = 1'b1;
+    u_host.ready_percent = 80;
+    u_host.error_percent = 2;
+    for (int pipe = 0; pipe < PORTS; pipe++)
+      for (int k = 0; k < 6; k++)
+        pool[pipe].push_back((k == 5) ? dead_key(pipe) : fresh_key(pipe, (k < 3) ? 19 : -1));
+
+    lookups = 0;
+    while (lookups < 9000) begin
+      for (int port = 0; port < PORTS; port++)
+        if (req_queue[port].size() < 3) begin
+          int               pipe;
+          logic [31:0]      key;
+          logic [REQ_W-1:0] req;
+          pipe = rand_chance(30) ? port : rand_range(0, PORTS - 1);
+          key  = pool[pipe][rand_range(0, pool[pipe].size() - 1)];
+          req  = good_lookup(port, key, rand_range(0, 5), random_access());
+          case (rand_range(0, 19))
+            0: req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h1;
+            1: req[REQ_VA_LSB +: VA_W] = req_va(req) + 64'h0000_1000_0000_0000;
+            2: req[REQ_ACC_LSB +: ACC_W] = 4'hF;
+            3: begin
+              req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h2;
+              req[REQ_VA_LSB +: VA_W] = 64'd0;
+            end
+            default: ;
+          endcase
+          send(port, req, rand_chance(60) ? 0 : rand_range(1, 8));
+          lookups++;
+        end
+
+      // Host changes followed by invalidates, and new keys now and then
+      if (rand_chance(1) && inv_queue.size() < 2) begin
+        int          pipe;
+        logic [31:0] key;
+        pipe = rand_range(0, PORTS - 1);
+        key  = pool[pipe][rand_range(0, 4)];
+        if (rand_chance(70))
+          change_desc(key);
+        void'(push_invalidate(key, rand_range(0, 4)));
+      end
+      if (rand_chance(1)) begin
+        int pipe;
+        pipe = rand_range(0, PORTS - 1);
+        pool[pipe][rand_range(0, 4)] = fresh_key(pipe, -1);
+      end
+      @(negedge core_clk);
+    end
+    drain("random");
+  endtask
+
+  // ==========================================================================
+  // Sequence of a run
+  // ==========================================================================
+
+  initial begin
+    read_plusargs();
+    u_checker.known_required = 1'b0;
+    last_core_reset = 0;
+    wait_cycles(2);
+    combined_reset(test_name == "bist");
+    after_ring_release();
+    u_checker.known_required = 1'b1;
+    configure();
+    if (!bist_mode) begin
+      wait_ready();
+      wait_quarantine();
+    end
+    fetches_before_measure = u_host.fetch_count;
+
+    case (test_name)
+      "basic":      test_basic();
+      "workload":   test_workload();
+      "merge":      test_merge();
+      "invalidate": test_invalidate();
+      "parking":    test_parking();
+      "errors":     test_errors();
+      "pages":      test_pages();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      "bist":       test_bist();
+      "random":     test_random();
+      default:      bench_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain("end of run");
+    final_check();
+    $display("RESULTS %0d lookups accepted, %0d results, %0d invalidate dones, %0d fetches",
+             accepted_total, results_total, dones_total, u_host.fetch_count);
+    finish_run();
+  end
+
+endmodule
