@@ -54,7 +54,7 @@ needs are listed below.
      - 8, 256, 4
      - ``PAGE_ROWS``
    * - Hit latency, request port to result port
-     - 15 cycles
+     - 18 cycles
      -
 
 2. Top ports
@@ -625,11 +625,13 @@ write or atomic.
 
 A lookup that hits its descriptor is accepted in cycle c (the cycle at the end
 of which ``reqN_valid`` and ``reqN_ready`` are sampled high), and its result is
-high on ``resN_valid`` in cycle c + 15 when it hits its page entry or fails its
-checks, and when no other request delays it. Every pipe has this latency, and
-a later placement may add transport stages up to a latency of 20 cycles, the
-limit of the specification, always on every pipe at once. A run without
-contention therefore sees one constant hit latency.
+high on ``resN_valid`` in cycle c + 18 when it hits its page entry or fails its
+checks, and when no other request delays it. Every pipe has this latency. It
+includes three transport stages that the placement of the block called for,
+one between the crossbar and each slice and two between the result crossbar
+and the west edge, and a later placement may add more up to a latency of 20
+cycles, the limit of the specification, always on every pipe at once. A run
+without contention therefore sees one constant hit latency.
 
 Each pipe takes one lookup per cycle. Eight ports that address eight different
 pipes in every cycle are served at eight lookups per cycle with no ready low.

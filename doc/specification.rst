@@ -207,35 +207,46 @@ them.
 -----------------------------
 
 The pipeline and its latency budget are listed below. T1 is the cycle in which a
-request is accepted, and the result is on the port in the cycle after R2.
+request is accepted, and the result is on the port in the cycle after R2. The
+request crossbar and the result crossbar stand in the middle of the spine,
+between the two middle bank rows, so every wire between a port, the crossbars
+and a slice has a register at each end.
 
 =======  =====  ============  ==================================================================
 Stage    Level  Cycle         Work
 =======  =====  ============  ==================================================================
-T1       top    1             skid buffer and input register at the spine's west edge
-T2       top    2             key hash to set, bank and slice, transport toward the crossbar
+T1       top    1             skid buffer and input register at the west edge, in the port's row
+T2       top    2             key hash to set, bank and slice, T2 register in the port's row,
+                              transport to the crossbar in the middle of the spine
 T3       top    3             round-robin grant per pipe among eight ports, the invalidate port
-                              and reserved slots, from registered requests, then 8:1 multiplexer
-T4       top    4             transport to the slice's spine-edge pins
-S1       slice  5             input register, tag address, parking write and slot allocation
-S2       slice  6             tag read, four 32-bit way compares with the valid bits, hit
+                              and reserved slots, from registered requests, then 9:1 multiplexer
+T4       top    4             T4 register in the crossbar, transport toward the slice
+T5       top    5             transport register beside the slice's spine-edge pins
+S1       slice  6             input register, tag address, parking write and slot allocation
+S2       slice  7             tag read, four 32-bit way compares with the valid bits, hit
                               vector register, miss-table key match
-S3       slice  7             descriptor select and address, miss allocation or merge,
+S3       slice  8             descriptor select and address, miss allocation or merge,
                               invalidate clears the valid bit
-S4       slice  8             descriptor read and way multiplexer
-S5       slice  9             bounds, rights and domain checks
-S6       slice  10            page index, page set, page query register
-P1       top    11            page query register beside the page bank
-P2       top    12            page-tag and page-entry read, way compare, entry register
-P3       top    13            way select, physical address, result format
-R1       top    14            transport to the result port's row, result crossbar by port
-R2       top    15            output register
+S4       slice  9             descriptor read and way multiplexer
+S5       slice  10            bounds, rights and domain checks
+S6       slice  11            page index, page set, page query register
+P1       top    12            page query register beside the page bank
+P2       top    13            page-tag and page-entry read, way compare, entry register
+P3       top    14            way select, physical address, result format, result register
+                              beside the page bank
+R1       top    15            transport to the middle of the spine, result crossbar by port,
+                              crossbar register
+W1       top    16            transport along the channel between the slice rows, register at
+                              its west end
+W2       top    17            transport along the west edge to the port's row
+R2       top    18            output register in the port's row
 =======  =====  ============  ==================================================================
 
-A hit therefore returns 15 cycles after acceptance, against the limit of 20.
-The five spare cycles are held for transport stages that placement may call
-for, and a stage added to one pipe is added to every pipe, so that every pipe
-keeps the same latency from T3 to R2.
+A hit therefore returns 18 cycles after acceptance, against the limit of 20.
+T5, W1 and W2 are the transport stages that placement called for, and every
+pipe has them, so that every pipe keeps the same latency from T3 to R2. The
+slot release (``pg_rel``) leaves with the result's R2 register. Two spare
+cycles remain.
 
 Each port has a two-entry skid at the crossbar input, and the grant is formed
 from registered requests. A port that loses its grant then never has to stop T1

@@ -32,9 +32,19 @@ set block_lib_files [glob -nocomplain $slice_dir/mkc_slice_slow.lib]
 # ============================================================================
 
 set channel      10.8
-set spine_width  130.0
+set edge_channel 11.88
+set spine_width  150.0
 set page_channel 14.04
 set core_margin  1.08
+
+# West pin groups from bottom to top, one per request and result port pair,
+# with the invalidate port in the middle. The inv group is one band pitch
+# high, and the port groups share the rest of the edge.
+set west_groups {0 1 2 3 inv 4 5 6 7}
+set inv_group_height 34.56
+
+# East pins stand on the middle of the edge, facing the spine's centre.
+set east_pin_span 280.0
 
 # M6 bands of the slice abstract, counted from the slice's own origin
 set band_height  11.52

@@ -15,11 +15,11 @@ set slice_master [$db findMaster mkc_slice]
 set slice_width  [expr {double([$slice_master getWidth]) / $units}]
 set slice_height [expr {double([$slice_master getHeight]) / $units}]
 
-set west_x   $channel
+set west_x   $edge_channel
 set spine_x0 [expr {$west_x + $slice_width + $channel}]
 set spine_x1 [expr {$spine_x0 + $spine_width}]
 set east_x   [expr {$spine_x1 + $channel}]
-set die_width  [snap [expr {$east_x + $slice_width + $channel}] $site_width]
+set die_width  [snap [expr {$east_x + $slice_width + $edge_channel}] $site_width]
 set die_height [snap [expr {3 * $channel + 2 * $slice_height}] $row_height]
 set row_y [list $channel [expr {2 * $channel + $slice_height}]]
 
@@ -106,11 +106,12 @@ foreach inst [$block getInsts] {
 
 # West and east pins stand only on the M6 band tracks over the slices and on
 # the channels between them, where the top's buses cross the slice columns.
-# The register ring, test, clock and reset pins stand on the south edge
-# below the spine.
+# Each request port shares a stretch of the west edge with its result port,
+# so that its skid and output registers stand together. The register ring,
+# test, clock and reset pins stand on the south edge below the spine.
 set west_ports {req res inv}
 set east_ports {fetch cpl}
-set west_pins  {}
+set west_pins  [dict create]
 set east_pins  {}
 set south_pins {}
 foreach bterm [$block getBTerms] {
@@ -118,7 +119,12 @@ foreach bterm [$block getBTerms] {
   set base [regsub {\[.*} $name {}]
   set group [regsub {\d*_.*} $base {}]
   if {$group in $west_ports} {
-    lappend west_pins $name
+    if {$group eq "inv"} {
+      dict lappend west_pins inv $name
+    } else {
+      regexp {^[a-z]+(\d)_} $base -> port
+      dict lappend west_pins $port $name
+    }
   } elseif {$group in $east_ports} {
     lappend east_pins $name
   } else {
@@ -141,8 +147,19 @@ foreach span $excludes {
   lappend exclude_words -exclude left:$span -exclude right:$span
 }
 
-set_io_pin_constraint -pin_names $west_pins  -region left:*
-set_io_pin_constraint -pin_names $east_pins  -region right:*
+set port_group_height [expr {($die_height - $inv_group_height) / ([llength $west_groups] - 1)}]
+set y 0.0
+foreach group $west_groups {
+  set height [expr {$group eq "inv" ? $inv_group_height : $port_group_height}]
+  set span [format "%.3f-%.3f" $y [expr {$y + $height}]]
+  set_io_pin_constraint -pin_names [dict get $west_pins $group] -region left:$span
+  puts "floorplan: west pins of $group on $span"
+  set y [expr {$y + $height}]
+}
+
+set east_y0 [expr {($die_height - $east_pin_span) / 2}]
+set_io_pin_constraint -pin_names $east_pins \
+  -region [format "right:%.3f-%.3f" $east_y0 [expr {$east_y0 + $east_pin_span}]]
 set_io_pin_constraint -pin_names $south_pins \
   -region [format "bottom:%.3f-%.3f" $spine_x0 $spine_x1]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks \

@@ -9,6 +9,7 @@ load_stage 4_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+if {[file exists flow/$level.place.tcl]} { source flow/$level.place.tcl }
 
 # ============================================================================
 # Global placement

@@ -152,10 +152,21 @@ module mkc_top
   // ==========================================================================
 
   // Request, invalidate and completion readies rise only when every page
-  // bank has been scrubbed and the block is out of BIST mode.
-  logic             bist_mode_core;
-  logic [NPIPE-1:0] scrub_done;
-  logic             open_q;
+  // bank has been scrubbed and the block is out of BIST mode. Each bank row
+  // is gathered in a register of its own, and every port and the completion
+  // router take their own copy of the enable, because they stand at
+  // opposite edges of the die.
+  localparam int OPEN_INV    = PORTS;
+  localparam int OPEN_CPL    = PORTS + 1;
+  localparam int OPEN_COPIES = PORTS + 2;
+
+  logic                   bist_mode_core;
+  logic [NPIPE-1:0]       scrub_done;
+  logic [NPIPE-1:0]       scrub_seen_q;
+  logic [1:0]             scrub_row_q;
+  logic                   open_west_q;
+  logic                   open_east_q;
+  logic [OPEN_COPIES-1:0] open_q;
 
   mkc_sync2 u_bist_mode_sync (
     .clk   (core_tree_clk),
@@ -164,12 +175,18 @@ module mkc_top
     .q     (bist_mode_core)
   );
 
+  // Bank g serves slice g / 2, which stands in the lower row when its
+  // number is even.
+  // These registers take no reset of their own. Every skid holds its ready
+  // low through a core reset, and the banks' scrub flags, low through the
+  // reset and the scrub after it, clear the chain within four cycles.
   always_ff @(posedge core_tree_clk) begin
-    if (!unit_rst_n[RST_CTRL]) begin
-      open_q <= 1'b0;
-    end else begin
-      open_q <= (&scrub_done) & ~bist_mode_core;
-    end
+    scrub_seen_q   <= scrub_done;
+    scrub_row_q[0] <= &{scrub_seen_q[5:4], scrub_seen_q[1:0]};
+    scrub_row_q[1] <= &{scrub_seen_q[7:6], scrub_seen_q[3:2]};
+    open_west_q    <= (&scrub_row_q) & ~bist_mode_core;
+    open_east_q    <= (&scrub_row_q) & ~bist_mode_core;
+    open_q         <= {open_east_q, {(OPEN_COPIES - 1){open_west_q}}};
   end
 
   // ==========================================================================
@@ -242,7 +259,7 @@ module mkc_top
       .clk       (core_tree_clk),
       .rst_n     (unit_rst_n[RST_PORTS]),
       .test_mode (test_mode),
-      .enable    (open_q),
+      .enable    (open_q[n]),
       .in_valid  (req_valid[n]),
       .in_ready  (req_ready[n]),
       .in_data   (req_data[n]),
@@ -266,7 +283,7 @@ module mkc_top
     .clk       (core_tree_clk),
     .rst_n     (unit_rst_n[RST_PORTS]),
     .test_mode (test_mode),
-    .enable    (open_q),
+    .enable    (open_q[OPEN_INV]),
     .in_valid  (inv_valid),
     .in_ready  (inv_ready),
     .in_data   (inv_data),
@@ -677,7 +694,7 @@ module mkc_top
     .clk        (core_tree_clk),
     .rst_n      (unit_rst_n[RST_CPL]),
     .test_mode  (test_mode),
-    .enable     (open_q),
+    .enable     (open_q[OPEN_CPL]),
     .generation (generation),
     .quarantine (quarantine),
     .cpl_tvalid (cpl_tvalid),
@@ -705,15 +722,40 @@ module mkc_top
   logic               bist_done;
   logic               bist_pass;
 
+  // Each slice's fail bits take one register at its test pins, because the
+  // controller stands in the spine. The drain of the march covers the cycle.
+  for (genvar s = 0; s < SLICES; s++) begin : g_fail
+    logic [SLICE_COLLARS-1:0] fail;
+
+    always_ff @(posedge core_tree_clk) begin
+      if (!unit_rst_n[RST_CTRL]) begin
+        fail <= '0;
+      end else begin
+        fail <= slice_bist_fail[s];
+      end
+    end
+
+    assign bist_fail_all[s*SLICE_COLLARS +: SLICE_COLLARS] = fail;
+  end
+
+  // The page banks' fail bits take one register on their way as well.
+  logic [NPIPE-1:0] entry_fail_q;
+  logic [NPIPE-1:0] tag_fail_q;
+
+  always_ff @(posedge core_tree_clk) begin
+    if (!unit_rst_n[RST_CTRL]) begin
+      entry_fail_q <= '0;
+      tag_fail_q   <= '0;
+    end else begin
+      entry_fail_q <= entry_bist_fail;
+      tag_fail_q   <= tag_bist_fail;
+    end
+  end
+
   // Collar order: slice s collar c at s*16+c, then page entry 0..7, then
   // page tag 0..7
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      bist_fail_all[s*SLICE_COLLARS +: SLICE_COLLARS] = slice_bist_fail[s];
-    end
-    bist_fail_all[SLICES*SLICE_COLLARS +: NPIPE]         = entry_bist_fail;
-    bist_fail_all[SLICES*SLICE_COLLARS + NPIPE +: NPIPE] = tag_bist_fail;
-  end
+  assign bist_fail_all[SLICES*SLICE_COLLARS +: NPIPE]         = entry_fail_q;
+  assign bist_fail_all[SLICES*SLICE_COLLARS + NPIPE +: NPIPE] = tag_fail_q;
 
   mkc_bist_ctrl u_bist_ctrl (
     .clk         (core_tree_clk),

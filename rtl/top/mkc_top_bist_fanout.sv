@@ -13,19 +13,42 @@ module mkc_top_bist_fanout
   output logic [NPIPE-1:0][BIST_W-1:0]  bank_ctl
 );
 
-  // Two stages to every page bank and slice pin
+  // Three stages to every page bank and slice pin: the root, one copy per
+  // destination in the spine, and one copy at the destination. The drain
+  // of the march covers the extra cycle. Only the root takes the reset, and
+  // a core reset lasts long enough for its zero to reach every copy.
   logic [BIST_W-1:0] root;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      root      <= '0;
-      slice_ctl <= '0;
-      bank_ctl  <= '0;
+      root <= '0;
     end else begin
-      root      <= bist_ctl;
-      slice_ctl <= {SLICES{root}};
-      bank_ctl  <= {NPIPE{root}};
+      root <= bist_ctl;
     end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [BIST_W-1:0] mid;
+    logic [BIST_W-1:0] ctl;
+
+    always_ff @(posedge clk) begin
+      mid <= root;
+      ctl <= mid;
+    end
+
+    assign slice_ctl[s] = ctl;
+  end
+
+  for (genvar g = 0; g < NPIPE; g++) begin : g_bank
+    logic [BIST_W-1:0] mid;
+    logic [BIST_W-1:0] ctl;
+
+    always_ff @(posedge clk) begin
+      mid <= root;
+      ctl <= mid;
+    end
+
+    assign bank_ctl[g] = ctl;
   end
 
 endmodule

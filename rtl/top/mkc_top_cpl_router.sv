@@ -35,19 +35,15 @@ module mkc_top_cpl_router
   localparam int ITEM_W = FILL_W + TID_W + 2;
 
   // ==========================================================================
-  // Input skid
+  // Input skid at the east edge
   // ==========================================================================
 
-  logic              head_valid;
-  logic [FILL_W-1:0] head_data;
-  logic [TID_W-1:0]  head_tid;
-  logic              head_last;
-  logic              head_user;
-  logic              pop;
+  logic              edge_valid;
+  logic [ITEM_W-1:0] edge_item;
+  logic              route_ready;
 
   mkc_top_skid #(
-    .WIDTH     (ITEM_W),
-    .HEAD_GATE (1'b0)
+    .WIDTH (ITEM_W)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -56,9 +52,62 @@ module mkc_top_cpl_router
     .in_valid  (cpl_tvalid),
     .in_ready  (cpl_tready),
     .in_data   ({cpl_tuser, cpl_tlast, cpl_tid, cpl_tdata[FILL_W-1:0]}),
-    .out_valid (head_valid),
-    .out_ready (pop),
-    .out_data  ({head_user, head_last, head_tid, head_data})
+    .out_valid (edge_valid),
+    .out_ready (route_ready),
+    .out_data  (edge_item)
+  );
+
+  // ==========================================================================
+  // Route queue in the spine
+  // ==========================================================================
+
+  // The queue stands between the slices, so that the fill_ready pins reach
+  // the pop over a short wire. Its ready is a register of its own, equal to
+  // a count below two, and crosses to the east edge alone.
+  logic              head_valid;
+  logic [FILL_W-1:0] head_data;
+  logic [TID_W-1:0]  head_tid;
+  logic              head_last;
+  logic              head_user;
+  logic [1:0]        route_count;
+  logic [1:0]        route_count_next;
+  logic              route_push;
+  logic              route_take;
+  logic              pop;
+
+  assign route_push = edge_valid & route_ready;
+  assign route_take = pop & head_valid;
+
+  always_comb begin
+    route_count_next = route_count;
+    if (route_push & ~route_take) begin
+      route_count_next = route_count + 2'd1;
+    end else if (route_take & ~route_push) begin
+      route_count_next = route_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_ready <= 1'b1;
+    end else begin
+      route_ready <= (route_count_next != 2'd2);
+    end
+  end
+
+  mkc_top_queue #(
+    .WIDTH (ITEM_W),
+    .DEPTH (2)
+  ) u_route (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .push      (route_push),
+    .push_data (edge_item),
+    .pop       (pop),
+    .nonempty  (head_valid),
+    .count     (route_count),
+    .head_data ({head_user, head_last, head_tid, head_data})
   );
 
   // ==========================================================================
@@ -67,34 +116,65 @@ module mkc_top_cpl_router
 
   // Completions of an older generation and every completion in the
   // quarantine are taken and dropped.
+  //
+  // fill_ready is registered here, because the slices stand far from this
+  // queue, so the router sees it two cycles late. A pipe then gets no beat
+  // in the cycle after its last one, which leaves at most two beats that
+  // its fill_ready has not counted, as many as its high level promises.
   logic [PIPE_W-1:0] target;
   logic              stale;
   logic              deliver;
+  logic [NPIPE-1:0]  ready_seen;
+  logic [NPIPE-1:0]  sent;
+  logic [NPIPE-1:0]  open_to;
 
+  assign open_to = ready_seen & ~sent;
   assign target  = head_tid[ENTRY_W +: PIPE_W];
   assign stale   = quarantine | (head_tid[TID_GEN] != generation);
-  assign deliver = head_valid & ~stale & fill_ready[target];
-  assign pop     = head_valid & (stale | fill_ready[target]);
-
-  // ==========================================================================
-  // Fill registers toward the slices
-  // ==========================================================================
+  assign deliver = head_valid & ~stale & open_to[target];
+  assign pop     = head_valid & (stale | open_to[target]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= '0;
+      ready_seen <= '0;
+      sent       <= '0;
     end else begin
-      fill_valid <= {NPIPE{deliver}} & (NPIPE'(1) << target);
+      ready_seen <= fill_ready;
+      sent       <= {NPIPE{deliver}} & (NPIPE'(1) << target);
     end
   end
 
+  // ==========================================================================
+  // Fill registers beside each slice
+  // ==========================================================================
+
   // Data loads every cycle, since only the valid of the target pipe rises.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      fill_data[s]  <= head_data;
-      fill_entry[s] <= head_tid[ENTRY_W-1:0];
-      fill_error[s] <= head_user | ~head_last;
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [PIPES-1:0]   valid;
+    logic [ENTRY_W-1:0] entry;
+    logic               error;
+    logic [FILL_W-1:0]  data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        for (int b = 0; b < PIPES; b++) begin
+          valid[b] <= deliver & (target == PIPE_W'(s * PIPES + b));
+        end
+      end
     end
+
+    always_ff @(posedge clk) begin
+      data  <= head_data;
+      entry <= head_tid[ENTRY_W-1:0];
+      error <= head_user | ~head_last;
+    end
+
+    assign fill_valid[s*PIPES +: PIPES] = valid;
+    assign fill_entry[s]                = entry;
+    assign fill_error[s]                = error;
+    assign fill_data[s]                 = data;
   end
 
 endmodule

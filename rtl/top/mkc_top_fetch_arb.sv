@@ -88,15 +88,20 @@ module mkc_top_fetch_arb
     );
 
     // Ready only into an empty queue: one transfer may still be on its way.
+    // The ready register stands beside the slice's fetch pins.
+    logic ready_pin;
+
     assign empty_next = (count == 2'd0) ? ~take[p] : ((count == 2'd1) & grant[p] & ~take[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pipe_ready[p] <= 1'b0;
+        ready_pin <= 1'b0;
       end else begin
-        pipe_ready[p] <= empty_next;
+        ready_pin <= empty_next;
       end
     end
+
+    assign pipe_ready[p] = ready_pin;
   end
 
   // ==========================================================================
@@ -104,11 +109,15 @@ module mkc_top_fetch_arb
   // ==========================================================================
 
   logic             out_ready;
+  logic             out_room;
+  logic             host_valid;
+  logic             host_free;
   logic             pick_valid;
   logic             pick_free;
   logic [NPIPE-1:0] request;
 
-  assign pick_free = ~pick_valid | out_ready;
+  assign host_free = ~host_valid | out_room;
+  assign pick_free = ~pick_valid | host_free;
   assign request   = waiting & {NPIPE{pick_free & ~quarantine}};
 
   mkc_top_rr_arb #(
@@ -193,27 +202,83 @@ module mkc_top_fetch_arb
   end
 
   // ==========================================================================
-  // Output queue
+  // Host address register
   // ==========================================================================
 
-  // fetch_ready moves only the read pointer of this two-entry queue, and
-  // fetch_data is its entry at that pointer.
-  logic [OUT_W-1:0] out_data;
-  logic [1:0]       out_count;
-  logic             out_full;
+  // The sum is registered beside the pick, so that only a wire runs to the
+  // east edge.
+  logic [OUT_W-1:0] host_word;
+  logic             host_clk;
 
-  assign out_full  = (out_count == 2'd2);
-  assign out_ready = ~out_full;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_valid <= 1'b0;
+    end else if (host_free) begin
+      host_valid <= pick_valid;
+    end
+  end
+
+  mkc_clock_gate u_host_gate (
+    .clk     (clk),
+    .en      (host_free & pick_valid),
+    .test_en (test_mode),
+    .gclk    (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    host_word <= out_next;
+  end
+
+  // ==========================================================================
+  // Output queue at the east edge
+  // ==========================================================================
+
+  // fetch_ready moves only the read pointer of this queue, and fetch_data is
+  // its entry at that pointer. The host address register stands in the
+  // spine, so the queue offers room from a register.
+  localparam int OUT_DEPTH = 4;
+  localparam int OCNT_W    = $clog2(OUT_DEPTH + 1);
+
+  logic [OUT_W-1:0]  out_data;
+  logic [OCNT_W-1:0] out_count;
+  logic [OCNT_W-1:0] out_count_next;
+  logic              out_push;
+  logic              out_take;
+
+  assign out_push = host_valid & out_room;
+  assign out_take = fetch_valid & fetch_ready;
+
+  always_comb begin
+    out_count_next = out_count;
+    if (out_push & ~out_take) begin
+      out_count_next = out_count + 1'b1;
+    end else if (out_take & ~out_push) begin
+      out_count_next = out_count - 1'b1;
+    end
+  end
+
+  // out_room is out_ready one cycle later, at the host register. A push in
+  // each of those two cycles still fits, because out_ready offers room only
+  // while two entries are free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_ready <= 1'b0;
+      out_room  <= 1'b0;
+    end else begin
+      out_ready <= (out_count_next <= OCNT_W'(OUT_DEPTH - 2));
+      out_room  <= out_ready;
+    end
+  end
 
   mkc_top_queue #(
     .WIDTH (OUT_W),
-    .DEPTH (2)
+    .DEPTH (OUT_DEPTH)
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .push      (pick_valid & out_ready),
-    .push_data (out_next),
+    .push      (out_push),
+    .push_data (host_word),
     .pop       (fetch_ready),
     .nonempty  (fetch_valid),
     .count     (out_count),

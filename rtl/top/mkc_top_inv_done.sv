@@ -66,18 +66,37 @@ module mkc_top_inv_done
     end
   end
 
+  logic               pick_valid;
+  logic [INVID_W-1:0] pick_id;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid  <= 1'b0;
+      pick_valid  <= 1'b0;
       invd_credit <= '0;
     end else begin
-      done_valid  <= |grant;
+      pick_valid  <= |grant;
       invd_credit <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_id <= id_next;
+    pick_id <= id_next;
+  end
+
+  // ==========================================================================
+  // Output register at the west edge
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_id <= pick_id;
   end
 
 endmodule

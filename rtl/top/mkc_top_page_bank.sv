@@ -344,8 +344,13 @@ module mkc_top_page_bank
     end
   end
 
-  assign pa   = {{(VA_W - PE_PPN_W - 12){1'b0}}, entry[PE_PPN_LSB +: PE_PPN_W], 12'b0}
-              + {{(VA_W - OFFS_W){1'b0}}, p3_offset & offset_mask};
+  // The offset replaces the low bits of the frame address.
+  logic [VA_W-1:0] frame;
+  logic [VA_W-1:0] low_mask;
+
+  assign frame    = {{(VA_W - PE_PPN_W - 12){1'b0}}, entry[PE_PPN_LSB +: PE_PPN_W], 12'b0};
+  assign low_mask = {{(VA_W - OFFS_W){1'b0}}, offset_mask};
+  assign pa       = (frame & ~low_mask) | {{(VA_W - OFFS_W){1'b0}}, p3_offset & offset_mask};
   assign attr = entry[PE_ATTR_LSB +: ATTR_W];
 
   always_comb begin
@@ -353,7 +358,7 @@ module mkc_top_page_bank
     result[RES_PA_LSB +: VA_W]       = {VA_W{status_ok}} & pa;
     result[RES_TAG_LSB +: TAG_W]     = p3_tag;
     result[RES_STAT_LSB +: STAT_W]   = status;
-    result[RES_SHIFT_LSB +: SHIFT_W] = p3_shift;
+    result[RES_SHIFT_LSB +: SHIFT_W] = {SHIFT_W{status_ok}} & p3_shift;
     result[RES_ATTR_LSB +: ATTR_W]   = {ATTR_W{status_ok}} & attr;
   end
 

@@ -65,12 +65,18 @@ module mkc_top_req_port
   // T2 register
   // ==========================================================================
 
-  assign t2_load = ~t2_valid | t2_ready;
+  // The valid is held twice: one copy for the load decision here and one
+  // whose only load is the long wire to the crossbar.
+  logic t2_held;
+
+  assign t2_load = ~t2_held | t2_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      t2_held  <= 1'b0;
       t2_valid <= 1'b0;
     end else if (t2_load) begin
+      t2_held  <= t1_valid;
       t2_valid <= t1_valid;
     end
   end

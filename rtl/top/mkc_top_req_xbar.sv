@@ -58,10 +58,31 @@ module mkc_top_req_xbar
   logic [PORTS-1:0][SET_W-1:0] head_set;
   logic [SRC-1:0]              pop;
 
+  // Each ready leaves a register of its own, whose only load is the long
+  // wire to the port's T2 register. It equals count != 2 in every cycle.
   for (genvar s = 0; s < PORTS; s++) begin : g_skid
     logic [1:0] count;
+    logic [1:0] count_next;
+    logic       ready;
 
-    assign port_ready[s] = (count != 2'd2);
+    always_comb begin
+      count_next = count;
+      if (port_valid[s] & ready & ~(pop[s] & head_valid[s])) begin
+        count_next = count + 2'd1;
+      end else if (pop[s] & head_valid[s] & ~(port_valid[s] & ready)) begin
+        count_next = count - 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready <= 1'b1;
+      end else begin
+        ready <= (count_next != 2'd2);
+      end
+    end
+
+    assign port_ready[s] = ready;
 
     mkc_top_queue #(
       .WIDTH (ITEM_W),
@@ -217,22 +238,70 @@ module mkc_top_req_xbar
   // T4 register
   // ==========================================================================
 
+  logic [NPIPE-1:0]             t4_valid;
+  logic [NPIPE-1:0]             t4_inv;
+  logic [NPIPE-1:0]             t4_rsv;
+  logic [NPIPE-1:0][REQ_W-1:0]  t4_data;
+  logic [NPIPE-1:0][SET_W-1:0]  t4_set;
+  logic [NPIPE-1:0][PORT_W-1:0] t4_port;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid <= '0;
-      lk_inv   <= '0;
-      lk_rsv   <= '0;
+      t4_valid <= '0;
+      t4_inv   <= '0;
+      t4_rsv   <= '0;
     end else begin
-      lk_valid <= issue_lookup | issue_inv;
-      lk_inv   <= issue_inv;
-      lk_rsv   <= rsv_slot;
+      t4_valid <= issue_lookup | issue_inv;
+      t4_inv   <= issue_inv;
+      t4_rsv   <= rsv_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    lk_data <= data_next;
-    lk_set  <= set_next;
-    lk_port <= port_next;
+    t4_data <= data_next;
+    t4_set  <= set_next;
+    t4_port <= port_next;
+  end
+
+  // ==========================================================================
+  // T5 transport register beside each slice
+  // ==========================================================================
+
+  // The crossbar stands in the middle of the spine and the slices' lk_ pins
+  // take only a short wire, so every pipe gets one more register at its
+  // slice. Every pipe has it, which keeps the latency from T3 to R2 equal.
+  for (genvar p = 0; p < NPIPE; p++) begin : g_link
+    logic              valid;
+    logic              inv;
+    logic              rsv;
+    logic [REQ_W-1:0]  data;
+    logic [SET_W-1:0]  set;
+    logic [PORT_W-1:0] port;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        inv   <= 1'b0;
+        rsv   <= 1'b0;
+      end else begin
+        valid <= t4_valid[p];
+        inv   <= t4_inv[p];
+        rsv   <= t4_rsv[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      data <= t4_data[p];
+      set  <= t4_set[p];
+      port <= t4_port[p];
+    end
+
+    assign lk_valid[p] = valid;
+    assign lk_inv[p]   = inv;
+    assign lk_rsv[p]   = rsv;
+    assign lk_data[p]  = data;
+    assign lk_set[p]   = set;
+    assign lk_port[p]  = port;
   end
 
   // ==========================================================================

@@ -41,22 +41,102 @@ module mkc_top_res_xbar
   end
 
   // ==========================================================================
-  // R2 output registers and release
+  // R1 crossbar register
   // ==========================================================================
+
+  // The crossbar stands in the middle of the spine, so its register is a
+  // full wire away from both the page banks and the west edge.
+  logic [PORTS-1:0]            mid_valid;
+  logic [PORTS-1:0][RES_W-1:0] mid_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= '0;
-      rel_valid <= '0;
+      mid_valid <= '0;
     end else begin
-      res_valid <= valid_next;
-      rel_valid <= pipe_valid;
+      mid_valid <= valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    res_data <= data_next;
-    rel_slot <= pipe_slot;
+    mid_data <= data_next;
+  end
+
+  // ==========================================================================
+  // R2 transport register at the west end of the middle channel
+  // ==========================================================================
+
+  // The wire to the west edge runs along the channel between the slice rows
+  // and then along the edge, so it is cut where the two meet.
+  for (genvar q = 0; q < PORTS; q++) begin : g_west
+    logic             valid;
+    logic [RES_W-1:0] data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= mid_valid[q];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      data <= mid_data[q];
+    end
+  end
+
+  // ==========================================================================
+  // R2 output registers at the west edge
+  // ==========================================================================
+
+  for (genvar q = 0; q < PORTS; q++) begin : g_out
+    logic             valid;
+    logic [RES_W-1:0] data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= g_west[q].valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      data <= g_west[q].data;
+    end
+
+    assign res_valid[q] = valid;
+    assign res_data[q]  = data;
+  end
+
+  // ==========================================================================
+  // Slot release
+  // ==========================================================================
+
+  // A release leaves in the cycle of its result's R2 register, so that no
+  // invalidate done can overtake a result of its key.
+  for (genvar p = 0; p < NPIPE; p++) begin : g_rel
+    logic [1:0]             delay;
+    logic [1:0][SLOT_W-1:0] delay_slot;
+    logic                   valid;
+    logic [SLOT_W-1:0]      slot;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        delay <= '0;
+        valid <= 1'b0;
+      end else begin
+        delay <= {delay[0], pipe_valid[p]};
+        valid <= delay[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      delay_slot <= {delay_slot[0], pipe_slot[p]};
+      slot       <= delay_slot[1];
+    end
+
+    assign rel_valid[p] = valid;
+    assign rel_slot[p]  = slot;
   end
 
   // ==========================================================================
