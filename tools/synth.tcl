@@ -50,6 +50,10 @@ if {$count_run eq "units"} {
 
 read_rtl -top $design -include rtl {*}$blackbox_words {*}$rtl_files
 link_design $design
+
+# Collar multiplexers stay as instantiated, one kit cell on each macro input.
+set_dont_touch [get_cells -hierarchical *u_collar_mux.g_bit*]
+
 read_sdc -read_dir /opt/signoff $flow_sdc
 
 # ============================================================================
