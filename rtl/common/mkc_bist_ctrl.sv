@@ -119,7 +119,6 @@ module mkc_bist_ctrl
   logic [BIST_W-1:0] ctl_q;
   logic              running_q;
   logic              done_q;
-  logic              pass_q;
   logic              launch;
   logic              finish;
 
@@ -134,7 +133,6 @@ module mkc_bist_ctrl
       ctl_q     <= '0;
       running_q <= 1'b0;
       done_q    <= 1'b0;
-      pass_q    <= 1'b0;
     end else if (state_q != IDLE && !bist_mode) begin
       state_q   <= IDLE;
       ctl_q     <= '0;
@@ -147,7 +145,6 @@ module mkc_bist_ctrl
             ctl_q     <= clear_word;
             running_q <= 1'b1;
             done_q    <= 1'b0;
-            pass_q    <= 1'b0;
           end
         end
         MARCH: begin
@@ -162,7 +159,6 @@ module mkc_bist_ctrl
             ctl_q     <= '0;
             running_q <= 1'b0;
             done_q    <= 1'b1;
-            pass_q    <= ~|(fail_sticky | fail);
           end else begin
             ctl_q <= idle_word;
           end
@@ -210,15 +206,30 @@ module mkc_bist_ctrl
   // on. By then the clear word has reached every collar and the old sticky
   // bits have left the return path.
   logic [COLLARS-1:0] fail_q;
+  logic [COLLARS-1:0] fail_next;
   logic               collect;
+  logic               pass_q;
 
   assign collect = (state_q == MARCH && (bg_q != 2'd0 || element_q != 3'd0)) || state_q == DRAIN;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || launch) begin
-      fail_q <= '0;
+  always_comb begin
+    fail_next = fail_q;
+    if (launch) begin
+      fail_next = '0;
     end else if (collect) begin
-      fail_q <= fail_q | fail;
+      fail_next = fail_q | fail;
+    end
+  end
+
+  // Pass is high while no sticky fail bit is set, so it reads 1 after reset
+  // and before the first run.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_q <= '0;
+      pass_q <= 1'b1;
+    end else begin
+      fail_q <= fail_next;
+      pass_q <= ~|fail_next;
     end
   end
 

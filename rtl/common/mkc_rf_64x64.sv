@@ -57,11 +57,14 @@ module mkc_rf_64x64
   logic [5:0]  macro_waddr;
   logic [63:0] macro_wdata;
 
-  assign macro_ren   = bist_run ? bist_read : re;
-  assign macro_raddr = bist_run ? bist_addr : raddr;
-  assign macro_wen   = bist_run ? bist_write : we;
-  assign macro_waddr = bist_run ? bist_addr : waddr;
-  assign macro_wdata = bist_run ? bist_wdata : wdata;
+  mkc_collar_mux #(
+    .WIDTH (78)
+  ) u_collar_mux (
+    .run   (bist_run),
+    .test  ({bist_read, bist_addr, bist_write, bist_addr, bist_wdata}),
+    .func  ({re, raddr, we, waddr, wdata}),
+    .macro ({macro_ren, macro_raddr, macro_wen, macro_waddr, macro_wdata})
+  );
 
   // ==========================================================================
   // Macro clocks

@@ -54,10 +54,14 @@ module mkc_sram_256x128
   logic [7:0]   macro_addr;
   logic [127:0] macro_wd;
 
-  assign macro_ce   = bist_run ? (bist_read | bist_write) : ce;
-  assign macro_we   = bist_run ? bist_write : we;
-  assign macro_addr = bist_run ? bist_addr : addr;
-  assign macro_wd   = bist_run ? bist_wdata : wdata;
+  mkc_collar_mux #(
+    .WIDTH (138)
+  ) u_collar_mux (
+    .run   (bist_run),
+    .test  ({bist_read | bist_write, bist_write, bist_addr, bist_wdata}),
+    .func  ({ce, we, addr, wdata}),
+    .macro ({macro_ce, macro_we, macro_addr, macro_wd})
+  );
 
   // ==========================================================================
   // Macro clock

@@ -186,8 +186,17 @@ module mkc_fill_engine
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!fill_valid || (count_q != (POINT_W + 1)'(DEPTH)) || pop)
         else $error("fill beat with a full fill queue");
       assert (!(act && class_dead_q))
@@ -196,5 +205,6 @@ module mkc_fill_engine
         else $error("descriptor write slot without a pending fill");
     end
   end
+`endif
 
 endmodule

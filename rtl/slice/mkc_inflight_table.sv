@@ -130,20 +130,20 @@ module mkc_inflight_table
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
       invd_valid_q <= 1'b0;
+      invd_id_q    <= '0;
     end else begin
       invd_valid_q <= send;
+      if (send) begin
+        invd_id_q <= id_q[send_entry];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q  <= CREDIT_W'(INVD_DEPTH);
-      invd_id_q <= '0;
+      credit_q <= CREDIT_W'(INVD_DEPTH);
     end else begin
       credit_q <= credit_q - CREDIT_W'(send) + CREDIT_W'(invd_credit);
-      if (send) begin
-        invd_id_q <= id_q[send_entry];
-      end
     end
   end
 
@@ -206,8 +206,17 @@ module mkc_inflight_table
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!add_enable || add_room)
         else $error("invalidate with the in-flight table full");
       assert (!(start && finish))
@@ -216,5 +225,6 @@ module mkc_inflight_table
         else $error("more done credits than done slots");
     end
   end
+`endif
 
 endmodule

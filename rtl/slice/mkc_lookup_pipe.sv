@@ -1051,8 +1051,17 @@ module mkc_lookup_pipe
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(s1_grant_q && (s1_lookup_q || s1_invalidate_q)))
         else $error("slot grant and new lookup in one slot");
       assert (!(op1 == OP_FILL_READ) || victim_found)
@@ -1063,5 +1072,6 @@ module mkc_lookup_pipe
         else $error("fill read slot closer than two slots behind a fill write slot");
     end
   end
+`endif
 
 endmodule

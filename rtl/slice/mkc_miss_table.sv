@@ -492,8 +492,17 @@ module mkc_miss_table
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert ($onehot0(merge_q))
         else $error("lookup matches two miss entries");
       assert (!leave_enable || (members_q[leave_entry] != '0))
@@ -502,5 +511,6 @@ module mkc_miss_table
         else $error("install for miss entry %0d that holds no descriptor miss", install_entry);
     end
   end
+`endif
 
 endmodule

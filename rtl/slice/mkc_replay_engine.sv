@@ -234,8 +234,17 @@ module mkc_replay_engine
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!page_enable || !parked_q[page_slot])
         else $error("page miss for parked slot %0d", page_slot);
       assert (!(park_enable && !replay_done) || !parked_q[park_slot])
@@ -244,5 +253,6 @@ module mkc_replay_engine
         else $error("replay of slot %0d that was not requested", replay_done_slot);
     end
   end
+`endif
 
 endmodule

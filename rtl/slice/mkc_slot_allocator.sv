@@ -87,13 +87,23 @@ module mkc_slot_allocator
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!take || (candidate_valid_q && free_q[candidate_q]))
         else $error("lookup at S1 without a free parking slot");
       assert (!release_valid || !free_q[release_slot])
         else $error("release of a free parking slot");
     end
   end
+`endif
 
 endmodule

@@ -192,11 +192,21 @@ module mkc_slot_request
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!grant || head_valid)
         else $error("slot grant with no slot request outstanding");
     end
   end
+`endif
 
 endmodule

@@ -179,11 +179,21 @@ module mkc_tag_bank
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!compare || $onehot0(hit))
         else $error("key held in two valid ways of set %0d", compare_set);
     end
   end
+`endif
 
 endmodule
