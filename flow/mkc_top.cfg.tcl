@@ -23,6 +23,11 @@ set rtl_files [concat \
 set rtl_blackboxes {mkc_slice fakeram_256x128 fakeram7_256x256}
 set macro_cells    {fakeram_256x128 fakeram7_256x256}
 
+# The top's late paths are wire paths, which SLVT cells barely shorten, and
+# repair had taken the top's SLVT share far past its limit. The top uses RVT
+# and LVT alone.
+lappend dont_use_cells *_ASAP7_75t_SL
+
 set slice_dir       build/flow/mkc_slice
 set block_lef_files [glob -nocomplain $slice_dir/mkc_slice.lef]
 set block_lib_files [glob -nocomplain $slice_dir/mkc_slice_slow.lib]
@@ -58,6 +63,11 @@ set band_offset  5.76
 set min_signal_layer M2
 set max_signal_layer M7
 
+# Nets of the top that are longer than this after global placement route on
+# M6 and M7, the only layers that cross a slice, and are estimated there.
+set upper_layers     M6-M7
+set upper_net_length 40.0
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -78,6 +88,7 @@ set m7_pitch   5.76
 # ============================================================================
 
 set place_density    0.55
+set bank_margin      4.0
 set place_padding    1
 set scan_chain_bits  {64 65 66 67 68 69 70 71}
 set sync_first_stage {u_\w*sync\w*\.meta_q}

@@ -51,52 +51,18 @@ lassign [dict get $slice_box 0] west_x0 low_y0 west_x1 low_y1
 lassign [dict get $slice_box 1] - high_y0 - high_y1
 lassign [dict get $slice_box 2] east_x0 - east_x1 -
 
-# Pin stretches of the west groups and the east edge
-proc pin_span {patterns} {
-  global block units
-  set y0 1e9
-  set y1 -1e9
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set hit 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set hit 1
-      }
-    }
-    if {!$hit} continue
-    set box [$bterm getBBox]
-    set y0 [expr {min($y0, double([$box yMin]) / $units)}]
-    set y1 [expr {max($y1, double([$box yMax]) / $units)}]
-  }
-  list $y0 $y1
-}
-
 # ============================================================================
-# West edge: port skids, T2 and R2 registers
+# Edge channels
 # ============================================================================
 
+# The west and east edge channels hold the port buffers alone. Soft
+# blockages keep global placement out of them, so every register and its
+# logic stand in the spine, while repair can still put buffers there.
 set regions {}
-foreach group $west_groups {
-  if {$group eq "inv"} {
-    lassign [pin_span {inv_*}] y0 y1
-    set patterns {{^u_inv_port\.} {^u_inv_done\.done_}}
-  } else {
-    lassign [pin_span [list req${group}_* res${group}_*]] y0 y1
-    set patterns [list "^g_port\\\[$group\\\]\\." "^u_res_xbar\\.g_out\\\[$group\\\]\\."]
-  }
-  set y0 [expr {max($core_y0, $y0 - 2.0)}]
-  set y1 [expr {min($core_y1, $y1 + 2.0)}]
-  lappend regions [add_region west_$group [list [list $core_x0 $y0 $west_x0 $y1]]] $patterns
+foreach box [list [list $core_x0 $core_y0 $west_x0 $core_y1] [list $east_x1 $core_y0 $core_x1 $core_y1]] {
+  create_blockage -region $box -soft
+  puts [format "place: soft blockage %.2f %.2f %.2f %.2f" {*}$box]
 }
-
-# ============================================================================
-# East edge: completion skid and fetch output queue
-# ============================================================================
-
-lassign [pin_span {fetch_* cpl_*}] y0 y1
-lappend regions [add_region east_edge [list [list $east_x1 $y0 $core_x1 $y1]]] \
-  {{^u_cpl_router\.u_skid\.} {^u_fetch_arb\.u_out\.} {^u_fetch_arb\.out_ready}}
 
 # ============================================================================
 # Centre of the spine: crossbars, route queue and arbiters
@@ -134,18 +100,12 @@ set centre_entry [list [add_region centre [list \
   {{^u_req_xbar\.} {^u_res_xbar\.} {^u_cpl_router\.} {^u_inv_done\.} {^u_fetch_arb\.}}]
 
 # ============================================================================
-# West end of the middle channel: result transport registers
+# Transport registers at the slices' spine-edge pins
 # ============================================================================
 
-set junction_length 60.0
-lappend regions [add_region west_channel [list \
-  [list $west_x0 $low_y1 [expr {$west_x0 + $junction_length}] $high_y0]]] \
-  {{^u_res_xbar\.g_west\[}}
+# These take no region either. Their wires hold them beside the slice pins.
 
-# ============================================================================
-# Beside each slice: transport registers at its spine-edge pins
-# ============================================================================
-
+set transport_patterns {}
 set pipes_per_slice 0
 foreach mterm [[[$block findInst u_slice0] getMaster] getMTerms] {
   if {[string match {lk_valid*} [$mterm getName]]} {
@@ -153,25 +113,14 @@ foreach mterm [[[$block findInst u_slice0] getMaster] getMTerms] {
   }
 }
 
-dict for {slice box} $slice_box {
-  lassign $box x0 y0 x1 y1
-  if {$y1 <= $middle_y1} {
-    set y1 $middle_y0
-  } else {
-    set y0 $middle_y1
-  }
-  if {$slice < 2} {
-    set strip [list $x1 $y0 [expr {$x1 + $channel}] $y1]
-  } else {
-    set strip [list [expr {$x0 - $channel}] $y0 $x0 $y1]
-  }
+foreach slice [dict keys $slice_box] {
   set patterns [list "^u_cpl_router\\.g_slice\\\[$slice\\\]\\."]
   for {set bank 0} {$bank < $pipes_per_slice} {incr bank} {
     set pipe [expr {$slice * $pipes_per_slice + $bank}]
     lappend patterns "^u_req_xbar\\.g_link\\\[$pipe\\\]\\." "^u_res_xbar\\.g_rel\\\[$pipe\\\]\\." \
       "^u_fetch_arb\\.g_pipe\\\[$pipe\\\]\\.ready_pin" "^u_inv_done\\.invd_credit\\\[$pipe\\\]"
   }
-  lappend regions [add_region slice_$slice [list $strip]] $patterns
+  lappend transport_patterns {*}$patterns
 }
 
 # Test pins of each slice, on its south edge: the last BIST broadcast copy
@@ -202,9 +151,9 @@ dict for {slice inst} $slice_insts {
 # Page banks
 # ============================================================================
 
-# Each bank's logic stands between its two macros and in the gaps above and
-# below them, up to halfway to the next bank of its column. The middle gap
-# belongs to the centre, and the lowest gap is shared with the south units.
+# Each bank's logic stands between its two macros and in a margin above and
+# below them. The rest of the gaps between banks is left to the port
+# registers (T1, T2, R2), which find their places there by their wires.
 set bottom_gap 1e9
 dict for {bank kinds} $page_box {
   set bottom_gap [expr {min($bottom_gap, [lindex [dict get $kinds tag] 1] - $core_y0)}]
@@ -231,6 +180,8 @@ dict for {bank kinds} $page_box {
       set y1 [expr {min($y1, $wall)}]
     }
   }
+  set y0 [expr {max($y0, $ty0 - $bank_margin)}]
+  set y1 [expr {min($y1, $ty1 + $bank_margin)}]
   set x0 [expr {min($tx0, $ex0)}]
   set x1 [expr {max($tx1, $ex1)}]
   lappend regions [add_region bank_$bank [list [list $x0 $y0 $x1 $y1]]] \
@@ -248,9 +199,15 @@ lappend regions [add_region south [list [list $west_x1 $core_y0 $east_x0 $south_
 # Members
 # ============================================================================
 
+# The port registers (T1, T2, R2 and the completion and fetch queues) and
+# the result transport registers take no region. They go where their wires
+# pull them, at the spine's edges.
+lappend regions {} [concat {{^g_port\[} {^u_inv_port\.} {^u_res_xbar\.g_out\[} {^u_res_xbar\.g_west\[}
+  {^u_cpl_router\.u_skid\.} {^u_fetch_arb\.u_out\.} {^u_fetch_arb\.out_ready}} $transport_patterns]
 lappend regions {*}$centre_entry
 
 set members [dict create]
+set floating {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   set name [string map {\\ {}} [$inst getName]]
@@ -263,8 +220,12 @@ foreach inst [$block getInsts] {
       }
     }
     if {$hit} {
-      $region addInst $inst
-      dict incr members [$region getName]
+      if {$region ne ""} {
+        $region addInst $inst
+        dict incr members [$region getName]
+      } else {
+        lappend floating [$inst getName]
+      }
       break
     }
   }
@@ -272,6 +233,7 @@ foreach inst [$block getInsts] {
 dict for {name count} $members {
   puts "place: region $name holds $count instances"
 }
+puts "place: [llength $floating] port and transport instances take no region"
 
 # Logic takes the region of the registers that it feeds, working back from
 # them through the cones, so that a multiplexer stands with the register
@@ -284,6 +246,9 @@ foreach region [$block getRegions] {
   foreach inst [$region getRegionInsts] {
     dict set owner [$inst getName] [$region getName]
   }
+}
+foreach name $floating {
+  dict set owner $name ""
 }
 foreach direction {loads drivers} {
   for {set pass 0} {$pass < 40} {incr pass} {
@@ -325,6 +290,40 @@ foreach direction {loads drivers} {
 }
 
 # ============================================================================
+# Upper layers for long nets
+# ============================================================================
+
+# A wire that crosses a slice can only run on M6, and the long runs along
+# the spine go on M7. The kit's average signal wire (setRC) is close to M3
+# and M4 and makes these wires look three times slower than they are, so
+# repair had buffered them, and the buffers, which can't stand over a
+# slice, led the nets round through the channels. Placement and its repair
+# estimate every signal wire on M6 and M7. After global placement the nets
+# that are long enough route on M6 and M7 by rule, so the router keeps to
+# the estimate, and later stages that read the kit's average price these
+# nets by their layers still.
+set_wire_rc -signal -layers {M6 M7}
+
+proc route_long_nets_high {} {
+  global upper_layers upper_net_length platform_dir
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    set box [$net getTermBBox]
+    set length [expr {double([$box getDX] + [$box getDY]) / $units}]
+    if {$length > $upper_net_length} {
+      lappend long_nets [get_nets [$net getName]]
+    }
+  }
+  set_net_routing -layers $upper_layers $long_nets
+  puts [format "place: %d nets over %.0f um route on %s" \
+    [llength $long_nets] $upper_net_length $upper_layers]
+}
+
+# ============================================================================
 # Regions for global placement only
 # ============================================================================
 
@@ -338,5 +337,6 @@ proc global_placement {args} {
     odb::dbRegion_destroy $region
   }
   puts "place: regions released after global placement"
+  route_long_nets_high
 }
 

@@ -92,14 +92,9 @@ module mkc_top
   input  logic                  ring_rst_n
 );
 
-  localparam int RST_PORTS  = 0;
-  localparam int RST_XBAR   = 1;
-  localparam int RST_RESULT = 2;
-  localparam int RST_FETCH  = 3;
-  localparam int RST_CPL    = 4;
-  localparam int RST_INVD   = 5;
-  localparam int RST_CTRL   = 6;
-  localparam int RST_BANK   = 7;
+  localparam int RST_XBAR   = 0;
+  localparam int RST_CTRL   = 1;
+  localparam int RST_BANK   = 2;
   localparam int RST_COPIES = RST_BANK + NPIPE;
 
   // ==========================================================================
@@ -128,10 +123,12 @@ module mkc_top
   // ==========================================================================
 
   logic                  ring_rst_sync_n;
+  logic                  port_rst_n;
   logic [RST_COPIES-1:0] unit_rst_n;
   logic [SLICES-1:0]     slice_rst_n;
   logic                  generation;
   logic                  quarantine;
+  logic                  open_east_q;
 
   mkc_top_reset #(
     .COPIES (RST_COPIES)
@@ -140,7 +137,9 @@ module mkc_top
     .ring_clk        (ring_tree_clk),
     .core_rst_n      (core_rst_n),
     .ring_rst_n      (ring_rst_n),
+    .readies_open    (open_east_q),
     .ring_rst_sync_n (ring_rst_sync_n),
+    .port_rst_n      (port_rst_n),
     .unit_rst_n      (unit_rst_n),
     .slice_rst_n     (slice_rst_n),
     .generation      (generation),
@@ -165,7 +164,6 @@ module mkc_top
   logic [NPIPE-1:0]       scrub_seen_q;
   logic [1:0]             scrub_row_q;
   logic                   open_west_q;
-  logic                   open_east_q;
   logic [OPEN_COPIES-1:0] open_q;
 
   mkc_sync2 u_bist_mode_sync (
@@ -257,7 +255,7 @@ module mkc_top
       .WIDTH (REQ_W)
     ) u_port (
       .clk       (core_tree_clk),
-      .rst_n     (unit_rst_n[RST_PORTS]),
+      .rst_n     (port_rst_n),
       .test_mode (test_mode),
       .enable    (open_q[n]),
       .in_valid  (req_valid[n]),
@@ -281,7 +279,7 @@ module mkc_top
     .WIDTH (INV_W)
   ) u_inv_port (
     .clk       (core_tree_clk),
-    .rst_n     (unit_rst_n[RST_PORTS]),
+    .rst_n     (port_rst_n),
     .test_mode (test_mode),
     .enable    (open_q[OPEN_INV]),
     .in_valid  (inv_valid),
@@ -381,11 +379,7 @@ module mkc_top
   logic [SLICES-1:0][BIST_W-1:0]  slice_bist_ctl;
   logic [SLICES-1:0][SLICE_COLLARS-1:0] slice_bist_fail;
 
-  // The slices' scan outputs are joined to scan_out only when the chains
-  // are stitched.
-  // verilator lint_off UNUSEDSIGNAL
   logic [SLICES-1:0][SLICE_CHAINS-1:0]  slice_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
 
   mkc_slice u_slice0 (
     .core_clk      (core_tree_clk),
@@ -639,7 +633,7 @@ module mkc_top
 
   mkc_top_res_xbar u_res_xbar (
     .clk        (core_tree_clk),
-    .rst_n      (unit_rst_n[RST_RESULT]),
+    .rst_n      (port_rst_n),
     .pipe_valid (bank_res_valid),
     .pipe_port  (bank_res_port),
     .pipe_slot  (bank_res_slot),
@@ -656,7 +650,7 @@ module mkc_top
 
   mkc_top_inv_done u_inv_done (
     .clk         (core_tree_clk),
-    .rst_n       (unit_rst_n[RST_INVD]),
+    .rst_n       (port_rst_n),
     .test_mode   (test_mode),
     .invd_valid  (invd_valid),
     .invd_id     (invd_id),
@@ -674,7 +668,7 @@ module mkc_top
 
   mkc_top_fetch_arb u_fetch_arb (
     .clk         (core_tree_clk),
-    .rst_n       (unit_rst_n[RST_FETCH]),
+    .rst_n       (port_rst_n),
     .test_mode   (test_mode),
     .generation  (generation),
     .quarantine  (quarantine),
@@ -692,7 +686,7 @@ module mkc_top
 
   mkc_top_cpl_router u_cpl_router (
     .clk        (core_tree_clk),
-    .rst_n      (unit_rst_n[RST_CPL]),
+    .rst_n      (port_rst_n),
     .test_mode  (test_mode),
     .enable     (open_q[OPEN_CPL]),
     .generation (generation),
@@ -801,6 +795,13 @@ module mkc_top
     .bist_fail      (bist_fail_sticky)
   );
 
-  assign scan_out = '0;
+  // ==========================================================================
+  // Scan outputs
+  // ==========================================================================
+
+  // The top's own chains are stitched after placement, which replaces the
+  // ties on their outputs.
+  assign scan_out[SLICES*SLICE_CHAINS-1:0] = slice_scan_out;
+  assign scan_out[CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 
 endmodule

@@ -12,7 +12,9 @@ module mkc_top_reset
   input  logic              ring_clk,
   input  logic              core_rst_n,
   input  logic              ring_rst_n,
+  input  logic              readies_open,
   output logic              ring_rst_sync_n,
+  output logic              port_rst_n,
   output logic [COPIES-1:0] unit_rst_n,
   output logic [SLICES-1:0] slice_rst_n,
   output logic              generation,
@@ -20,7 +22,12 @@ module mkc_top_reset
 );
 
   localparam int QUARANTINE_CYCLES = 4096;
-  localparam int QCNT_W            = $clog2(QUARANTINE_CYCLES);
+
+  // The readies rise two cycles after readies_open, through the open copies
+  // and the skids' ready flops, so the count runs that much longer.
+  localparam int OPEN_TO_READY  = 2;
+  localparam int QUARANTINE_END = QUARANTINE_CYCLES + OPEN_TO_READY - 1;
+  localparam int QCNT_W         = $clog2(QUARANTINE_END + 1);
 
   // ==========================================================================
   // Synchronizers
@@ -52,6 +59,11 @@ module mkc_top_reset
   // ==========================================================================
   // Reset tree
   // ==========================================================================
+
+  // Units that drive readies and valids at the ports take the synchronizer's
+  // output itself, so these outputs are low from the second edge after the
+  // assertion. The other units take a registered copy each.
+  assign port_rst_n = core_rst_sync_n;
 
   logic [SLICES-1:0] slice_stage;
 
@@ -87,6 +99,8 @@ module mkc_top_reset
   // Quarantine after a combined reset
   // ==========================================================================
 
+  // The quarantine is counted from the cycle in which the readies rise, not
+  // from the release, because the scrub before it takes 256 cycles or more.
   logic [QCNT_W-1:0] quarantine_count;
 
   always_ff @(posedge core_clk) begin
@@ -96,9 +110,9 @@ module mkc_top_reset
     end else if (release_cycle) begin
       quarantine       <= combined;
       quarantine_count <= '0;
-    end else if (quarantine) begin
+    end else if (quarantine && readies_open) begin
       quarantine_count <= quarantine_count + 1'b1;
-      if (quarantine_count == QCNT_W'(QUARANTINE_CYCLES - 1)) begin
+      if (quarantine_count == QCNT_W'(QUARANTINE_END)) begin
         quarantine <= 1'b0;
       end
     end
