@@ -34,12 +34,26 @@ $(1)_FLOORPLAN_KEY := $$(call chain_key,$$($(1)_SYNTH_KEY),$(COMMON_FLOW) flow/f
                         flow/$(1).floorplan.tcl flow/$(1).cfg.tcl)
 $(1)_SCAN_KEY      := $$(call chain_key,$$($(1)_FLOORPLAN_KEY),$(COMMON_FLOW) flow/scan_replace.tcl)
 $(1)_PDN_KEY       := $$(call chain_key,$$($(1)_SCAN_KEY),$(COMMON_FLOW) flow/pdn.tcl flow/$(1).pdn.tcl)
-$(1)_PLACE_KEY     := $$(call chain_key,$$($(1)_PDN_KEY),$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl)
+$(1)_PLACE_KEY     := $$(call chain_key,$$($(1)_PDN_KEY),$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1).place.tcl))
 $(1)_ABSTRACT_KEY  := $$(call chain_key,$$($(1)_PLACE_KEY),$(COMMON_FLOW) flow/abstract.tcl)
 endef
 
 $(eval $(call level_keys,mkc_slice,slice))
 $(eval $(call level_keys,mkc_top,$(mkc_slice_ABSTRACT_KEY)))
+
+# The slice goes on from its placement to routing, fill, views and GDS. The
+# top keeps reading the placed abstract, so these stages never key it.
+define route_keys
+$(1)_ROUTE_FLOW := $(COMMON_FLOW) flow/corners.tcl flow/$(1).layout.cfg.tcl $(PNR_HOOKS)
+$(1)_CTS_KEY    := $$(call chain_key,$$($(1)_PLACE_KEY),$$($(1)_ROUTE_FLOW) flow/cts.tcl)
+$(1)_GRT_KEY    := $$(call chain_key,$$($(1)_CTS_KEY),$$($(1)_ROUTE_FLOW) flow/grt.tcl)
+$(1)_ROUTE_KEY  := $$(call chain_key,$$($(1)_GRT_KEY),$$($(1)_ROUTE_FLOW) flow/route.tcl)
+$(1)_FINAL_KEY  := $$(call chain_key,$$($(1)_ROUTE_KEY),$$($(1)_ROUTE_FLOW) flow/final.tcl)
+$(1)_VIEWS_KEY  := $$(call chain_key,$$($(1)_FINAL_KEY),$$($(1)_ROUTE_FLOW) flow/views.tcl)
+$(1)_GDS_KEY    := $$(call chain_key,$$($(1)_FINAL_KEY),flow/gds.py)
+endef
+
+$(eval $(call route_keys,mkc_slice))
 
 # ============================================================================
 # Stage rules
@@ -74,6 +88,37 @@ endef
 $(eval $(call level_rules,mkc_slice,))
 $(eval $(call level_rules,mkc_top,$(call stamp,abstract,mkc_slice,$(mkc_slice_ABSTRACT_KEY))))
 
+route_step  = FLOW_HOOKS=$(PNR_HOOKS) $(call layout_step,$(1),$(2))
+corner_step = FLOW_CORNER=$(3) $(call route_step,$(1),$(2))
+
+# The cell layouts and the lists that the GDS merge reads
+KIT_DIR       := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_LYT       := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS       := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+mkc_slice_MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+define route_rules
+$(call stage_rule,$(1),cts,$($(1)_CTS_KEY),$(call stamp,place,$(1),$($(1)_PLACE_KEY)),\
+  $(call route_step,$(1),cts))
+$(call stage_rule,$(1),grt,$($(1)_GRT_KEY),$(call stamp,cts,$(1),$($(1)_CTS_KEY)),\
+  $(call route_step,$(1),grt))
+$(call stage_rule,$(1),route,$($(1)_ROUTE_KEY),$(call stamp,grt,$(1),$($(1)_GRT_KEY)),\
+  $(call route_step,$(1),route))
+$(call stage_rule,$(1),final,$($(1)_FINAL_KEY),$(call stamp,route,$(1),$($(1)_ROUTE_KEY)),\
+  $(call route_step,$(1),final))
+$(call stage_rule,$(1),views,$($(1)_VIEWS_KEY),$(call stamp,final,$(1),$($(1)_FINAL_KEY)),\
+  ($(call corner_step,$(1),views,slow) && $(call corner_step,$(1),views,typical) && \
+  $(call corner_step,$(1),views,fast)))
+$(call stage_rule,$(1),gds,$($(1)_GDS_KEY),$(call stamp,final,$(1),$($(1)_FINAL_KEY)),\
+  klayout -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(FLOW_BUILD)/$(1)/final.def \
+    -rd gds_file=$(FLOW_BUILD)/$(1)/final.gds -rd tech_file=$(KIT_LYT) \
+    -rd lef_files="$(KIT_LEFS) $($(1)_MACRO_LEFS)" -rd cell_gds="$(KIT_GDS)" \
+    -rd allow_empty="fake.*")
+endef
+
+$(eval $(call route_rules,mkc_slice))
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -99,7 +144,19 @@ endef
 $(eval $(call level_targets,mkc_slice,slice))
 $(eval $(call level_targets,mkc_top,top))
 
+cts-slice:   $(call stamp,cts,mkc_slice,$(mkc_slice_CTS_KEY))
+grt-slice:   $(call stamp,grt,mkc_slice,$(mkc_slice_GRT_KEY))
+route-slice: $(call stamp,route,mkc_slice,$(mkc_slice_ROUTE_KEY))
+final-slice: $(call stamp,final,mkc_slice,$(mkc_slice_FINAL_KEY))
+views-slice: $(call stamp,views,mkc_slice,$(mkc_slice_VIEWS_KEY))
+gds-slice:   $(call stamp,gds,mkc_slice,$(mkc_slice_GDS_KEY))
+routed-picture-slice: final-slice
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mkc_slice FLOW_DIR=$(FLOW_BUILD)/mkc_slice \
+	  openroad -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/mkc_slice/routed_picture.log 2>&1
+.PHONY: cts-slice grt-slice route-slice final-slice views-slice gds-slice routed-picture-slice
+
 flow-keys:
 	@$(foreach level,mkc_slice mkc_top,$(foreach stage,SYNTH FLOORPLAN SCAN PDN PLACE ABSTRACT,\
 	  echo "$(level) $(stage) $($(level)_$(stage)_KEY)";))
+	@$(foreach stage,CTS GRT ROUTE FINAL VIEWS GDS,echo "mkc_slice $(stage) $(mkc_slice_$(stage)_KEY)";)
 .PHONY: flow-keys

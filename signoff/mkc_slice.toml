@@ -67,6 +67,12 @@ model = ["rtl/models/fakeram_256x128.v"]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# The slice is tested inside the top's bench, whose page banks hold this
+# macro. It needs only its model here, because no slice instance uses it.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -1,0 +1,235 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree, macro clock pins and timing repair
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+load_stage 5_place
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_clock_layer-$max_clock_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+
+# The tree builder would give the macros a tree of their own, clocked well
+# before the registers. Their clock pins, and the inputs of clock gates that
+# drive nothing but a macro, are taken off the root net and hung on the
+# register tree once it stands.
+set block [ord::get_db_block]
+set root_net [[$block findBTerm core_clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macro_clock_pins $iterm
+    continue
+  }
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set only_macros 1
+  foreach load [$gated getITerms] {
+    if {[$load getInst] eq $inst} continue
+    if {![[[$load getInst] getMaster] isBlock]} {
+      set only_macros 0
+    }
+  }
+  if {$only_macros} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins and macro gates off the root"
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+estimate_parasitics -placement
+build_clock_tree $clock_max_skew $clock_max_slew
+
+# ============================================================================
+# Macro clock pins on the register tree
+# ============================================================================
+
+# Mean of early and late clock arrival at the slow corner, as the port
+# budgets count it.
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival [get_pins $pin] -scene slow -digits 3}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Tree nets with their driver's place, output pin and whether they feed
+# registers.
+set units [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[regexp {^SDF|^DFF} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  lappend tree_nets [list $net $x $y "[[$driver getInst] getName]/[[$driver getMTerm] getName]" \
+    $registers [$driver getInst]]
+}
+if {![llength $tree_nets]} {
+  error "cts: no clock tree nets found"
+}
+
+proc nearest_net {candidates x y} {
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate net net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A macro clock pin loads 25 fF, which a register leaf can't take without
+# a slow edge. Each macro gate is sized up and each bare macro pin gets a
+# buffer of its own. Every one first hangs on the net that feeds its
+# nearest leaf buffer.
+set leaf_nets {}
+foreach candidate $tree_nets {
+  if {[lindex $candidate 4] > 0} {
+    lappend leaf_nets $candidate
+  }
+}
+set gate_master [$db findMaster $macro_gate_cell]
+set macro_sinks {}
+set index 0
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set leaf [nearest_net $leaf_nets $x $y]
+  set feed [[[lindex $leaf 5] findITerm A] getNet]
+  $iterm connect $feed
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {[[$inst getMaster] isBlock]} {
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin] \
+      -buffer_name macro_clkbuf_$index -net_name macro_clknet_$index]
+    set stage_input [[$block findInst [get_full_name $buffer]] findITerm A]
+  } else {
+    $inst swapMaster $gate_master
+    set stage_input $iterm
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  lappend macro_sinks [list $stage_input $pin $x $y]
+  incr index
+}
+
+# Each macro then moves to the tree net whose arrival, with the delay of its
+# own gate or buffer, comes nearest the mean register arrival. The gate
+# delay grows with the new wire, so the choice is made twice.
+estimate_parasitics -placement
+set leaf_times [lmap candidate $leaf_nets { slow_arrival [lindex $candidate 3] }]
+set register_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
+set net_times {}
+foreach candidate $tree_nets {
+  lappend net_times [slow_arrival [lindex $candidate 3]]
+}
+set reach [expr {$macro_clock_reach * $units}]
+foreach round {1 2} {
+  foreach sink $macro_sinks {
+    lassign $sink stage_input pin x y
+    set input_name "[[$stage_input getInst] getName]/[[$stage_input getMTerm] getName]"
+    set stage_delay [expr {[slow_arrival $pin] - [slow_arrival $input_name]}]
+    set target [expr {$register_mean - $stage_delay}]
+    set best ""
+    set best_error 0
+    foreach candidate $tree_nets time $net_times {
+      lassign $candidate net net_x net_y
+      if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+      set error [expr {abs($time - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $stage_input disconnect
+      $stage_input connect $best
+    }
+    puts [format "cts: round %d %s on %s, stage %.1f ps, aim %.1f ps" $round $pin \
+      [[$stage_input getNet] getName] $stage_delay $target]
+  }
+  estimate_parasitics -placement
+}
+foreach sink $macro_sinks {
+  set pin [lindex $sink 1]
+  puts [format "cts: %s arrives at %.1f ps, registers at %.1f ps" $pin [slow_arrival $pin] $register_mean]
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches must meet a buffer or inverter and no other
+# logic, so that the top sees one known pin behind it. Ports that already do
+# are left as they are. The new buffers are kept from later repairs, which
+# would otherwise take some out again and put logic back on the port.
+set buffered 0
+foreach net [bare_port_nets] {
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+    -buffer_name port_buf_$buffered -net_name port_net_$buffered]
+  set_dont_touch $buffer
+  incr buffered
+}
+puts "cts: $buffered ports buffered"
+
+# ============================================================================
+# Repair behind the tree
+# ============================================================================
+
+# The port delays follow the tree, so the constraints are read again.
+set clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_corners cts_tree
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_corners cts
+report_paths cts
+report_clock_skew -digits 1
+report_cell_usage > $flow_dir/reports/cts_cells.rpt
+
+save_stage 6_cts

@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# gds.py
+# Final DEF merged with the kit's cell layouts into GDS
+# ----------------------------------------------------------------------------
+
+# Run as: klayout -zz -r flow/gds.py -rd design=NAME -rd def_file=F.def
+#   -rd gds_file=F.gds -rd tech_file=KIT.lyt -rd lef_files="A.lef B.lef"
+#   -rd cell_gds="C.gds D.gds" -rd allow_empty=REGEXP
+
+import re
+import sys
+
+import klayout.db as db
+
+lefs = lef_files.split()
+layouts = cell_gds.split()
+
+# ============================================================================
+# DEF with the kit's layer map
+# ============================================================================
+
+technology = db.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"gds: no cell {design} in {def_file}")
+
+# ============================================================================
+# Cell layouts
+# ============================================================================
+
+# The DEF reader draws each cell from its LEF. Those drawings are cleared,
+# and the kit's GDS then fills every cell of the same name, so the cells
+# stay instances of the kit's own layouts.
+masters = set()
+for lef in lefs:
+    with open(lef) as source:
+        for line in source:
+            found = re.match(r"\s*MACRO\s+(\S+)", line)
+            if found:
+                masters.add(found.group(1))
+
+used = set()
+for index in top.each_child_cell():
+    used.add(layout.cell(index).name)
+for name in used & masters:
+    layout.cell(name).clear()
+
+for path in layouts:
+    layout.read(path)
+
+# ============================================================================
+# Empty cells
+# ============================================================================
+
+# Macros without a layout stay as empty cells, which sign-off reads as
+# black boxes. Any other empty cell is an error.
+empty_allowed = re.compile(allow_empty)
+missing = []
+for name in sorted(used & masters):
+    cell = layout.cell(name)
+    if cell.is_empty() and cell.child_cells() == 0:
+        if empty_allowed.fullmatch(name):
+            print(f"gds: {name} has no layout and stays empty")
+        else:
+            missing.append(name)
+if missing:
+    sys.exit("gds: cells without a layout: " + " ".join(missing))
+
+# ============================================================================
+# Write
+# ============================================================================
+
+save = db.SaveLayoutOptions()
+save.select_cell(top.cell_index())
+layout.write(gds_file, save)
+print(f"gds: wrote {gds_file} with {len(used)} cells under {design}")

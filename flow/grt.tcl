@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# grt.tcl
+# Global routing, repair on global routes, antennas
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+set clock_tree_built 1
+load_stage 6_cts
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_clock_layer-$max_clock_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+set_dont_use $dont_use_cells
+set report_dir $flow_dir/reports
+
+# ============================================================================
+# Straps over the south pins
+# ============================================================================
+
+# The M5 straps run to the die edge, and some south test pins were placed on
+# the same M5 tracks before the grid existed, so pin and strap overlap. Each
+# strap that covers a signal pin is cut back to just below the core, where
+# it still meets the lowest rail.
+set block       [ord::get_db_block]
+set units       [$block getDbUnitsPerMicron]
+set m5          [[$block getTech] findLayer M5]
+set core_y0     [[$block getCoreArea] yMin]
+set strap_start [expr {$core_y0 - round($strap_cut_margin * $units)}]
+set pin_spans {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5 && [$box yMin] < $core_y0} {
+        lappend pin_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set clearance [expr {round(0.048 * $units)}]
+set cut_spans {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box yMin] >= $core_y0} continue
+      set covers 0
+      foreach span $pin_spans {
+        lassign $span x0 x1
+        if {$x1 + $clearance > [$box xMin] && $x0 - $clearance < [$box xMax]} {
+          set covers 1
+        }
+      }
+      if {!$covers} continue
+      odb::dbSBox_create $swire $m5 [$box xMin] $strap_start [$box xMax] [$box yMax] \
+        [$box getWireShapeType]
+      lappend cut_spans [list [$box xMin] [$box xMax]]
+      odb::dbSBox_destroy $box
+    }
+  }
+
+  # The supply pin's shape at the cut strap's foot goes with it.
+  foreach bterm [[$block findNet $name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $m5 || [$box yMin] >= $core_y0} continue
+        if {[list [$box xMin] [$box xMax]] in $cut_spans} {
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
+puts "grt: [llength $cut_spans] M5 straps cut back over south pins"
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Without -allow_congestion the route stops on any overflow that is left,
+# so a saved stage is always free of overflow.
+global_route -congestion_report_file $report_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corners grt_route
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+# Each round reroutes the nets that the repair touched, which can move wires
+# of late paths too, so the repair runs again on the new routes. The rounds
+# end once both corners meet, or when a round gains nothing.
+proc worst_slack_ps {side} {
+  set worst 1e30
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene $scene $side] * 1e12)}]
+  }
+  return $worst
+}
+
+set previous [worst_slack_ps max]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners grt_round$round
+
+  set setup [worst_slack_ps max]
+  set hold  [worst_slack_ps min]
+  if {$setup >= 0 && $hold >= 0} break
+  if {$setup <= $previous} {
+    puts "grt: round $round gained nothing on setup ($previous to $setup ps), repair stops"
+    break
+  }
+  set previous $setup
+}
+check_placement -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+set antenna_count [check_antennas -report_file $report_dir/grt_antenna.rpt]
+puts "grt: $antenna_count antenna violations on global routes"
+if {$antenna_count > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $report_dir/grt_antenna.rpt
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_corners grt
+report_paths grt
+report_wire_length -global_route -summary
+
+save_stage 7_grt

@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# mkc_slice.layout.cfg.tcl
+# Slice settings from clock tree to hand-off views
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+set timing_corners {slow fast}
+set corner_kit     {slow SS typical TT fast FF}
+
+# The flow times the functional mode. Shift mode frees scan_in and scan_en,
+# whose hold and slew are repaired in scenes of their own.
+set repair_modes   {shift constraints/mkc_slice_shift.sdc}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Port registers must sit within 30 ps of the mean arrival, so the tree's
+# skew is bounded below that and the rest is left for routing.
+set clock_max_skew   20
+set clock_max_slew   50
+set clock_wire_layer M5
+set min_clock_layer  M4
+set max_clock_layer  M6
+
+# Macro clock pins hang on a tree net within the reach (um)
+set macro_gate_cell    ICGx4_ASAP7_75t_R
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+set macro_clock_reach  80
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Hold is kept 8 ps in hand, because flat timing at the top can read hold
+# inside the slice a few ps worse than the slice alone.
+set setup_margin 0
+set hold_margin  8
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+set strap_cut_margin 0.18
+set route_adjustment 0.10
+set repair_rounds    3
+
+# Detailed routing starts only from a clean global route whose setup slack
+# at the slow corner is above this. In the first routed runs of the slice,
+# extracted setup came out 20 to 24 ps better than on global routes.
+set route_start_slack -20
+
+# ============================================================================
+# Detailed routing and fill
+# ============================================================================
+
+set route_seed       0
+set route_time_limit 1200
+
+# Rows hold cells of all three flavours, and each flavour's implant needs
+# fill of its own.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# One session a corner. The first also writes the abstract, netlist,
+# parasitics and constraints.
+set view_corners {slow typical fast}

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# routed_picture.tcl
+# Layout picture of the routed slice
+# ----------------------------------------------------------------------------
+
+set level    $::env(FLOW_LEVEL)
+set flow_dir $::env(FLOW_DIR)
+source flow/common.cfg.tcl
+source flow/$level.cfg.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lef_files {
+  read_lef $lef
+}
+foreach cell $macro_cells {
+  read_lef $platform_dir/lef/$cell.lef
+}
+read_def $flow_dir/final.def
+
+save_image -width 1600 [file dirname $flow_dir]/${level}_final.png
