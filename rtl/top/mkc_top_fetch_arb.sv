@@ -292,8 +292,16 @@ module mkc_top_fetch_arb
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   for (genvar p = 0; p < NPIPE; p++) begin : g_check
-    no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       take[p] |-> g_pipe[p].count != 2'd2 || grant[p]);
   end
 `endif

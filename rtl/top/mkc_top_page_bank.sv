@@ -385,6 +385,14 @@ module mkc_top_page_bank
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   logic fill_read_last;
 
   always_ff @(posedge clk) begin
@@ -395,11 +403,11 @@ module mkc_top_page_bank
     end
   end
 
-  fill_pair : assert property (@(posedge clk) disable iff (!rst_n)
+  fill_pair : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     p1_fill_write |-> fill_read_last && (p2_index[ROW_W-1:0] == p1_index[ROW_W-1:0]));
-  quiet_scrub : assert property (@(posedge clk) disable iff (!rst_n)
+  quiet_scrub : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     scrub_active |-> !p1_valid);
-  known_op : assert property (@(posedge clk) disable iff (!rst_n)
+  known_op : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     p1_valid |-> p1_op <= OP_SCRUB);
 `endif
 

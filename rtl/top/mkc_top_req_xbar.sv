@@ -309,12 +309,20 @@ module mkc_top_req_xbar
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   for (genvar p = 0; p < NPIPE; p++) begin : g_check
-    park_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    park_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       rel_valid[p] && !issue_lookup[p] |-> park_credit[p] < PARK_W'(SLOTS));
-    inv_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    inv_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       done_credit[p] && !issue_inv[p] |-> inv_credit[p] < INVC_W'(INV_ENTRIES));
-    one_issue : assert property (@(posedge clk) disable iff (!rst_n)
+    one_issue : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       $onehot0({rsv_slot[p], grant[p]}));
   end
 
@@ -329,7 +337,7 @@ module mkc_top_req_xbar
   end
 
   for (genvar s = 0; s < SRC; s++) begin : g_check_source
-    one_pipe : assert property (@(posedge clk) disable iff (!rst_n)
+    one_pipe : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       $onehot0(grant_by_source[s]));
   end
 `endif

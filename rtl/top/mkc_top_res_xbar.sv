@@ -144,8 +144,16 @@ module mkc_top_res_xbar
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   for (genvar q = 0; q < PORTS; q++) begin : g_check
-    one_result : assert property (@(posedge clk) disable iff (!rst_n)
+    one_result : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       $onehot0(select[q]));
   end
 `endif

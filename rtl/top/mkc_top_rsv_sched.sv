@@ -126,8 +126,16 @@ module mkc_top_rsv_sched
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   for (genvar p = 0; p < NPIPE; p++) begin : g_check
-    pair_not_replay : assert property (@(posedge clk) disable iff (!rst_n)
+    pair_not_replay : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       rsv_valid[p] |-> !(rsv_pair[p] && rsv_replay[p]));
   end
 `endif

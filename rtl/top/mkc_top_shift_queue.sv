@@ -76,7 +76,15 @@ module mkc_top_shift_queue #(
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  logic checking;
+
+  mkc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
+  overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     push |-> !valid[DEPTH-1] || take);
 `endif
 
