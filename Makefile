@@ -16,5 +16,17 @@ ci:
 
 # Furthest stage that each level reaches today
 .PHONY: ci-flow-slice ci-flow-top
-ci-flow-slice: abstract-slice
+ci-flow-slice: abstract-slice gds-slice views-slice
 ci-flow-top: place-top timing-top
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels from the sources to GDS, then the sign-off command on the slice
+# and the top, then the project's own checks.
+.PHONY: signoff
+signoff: gds-slice views-slice place-top
+	signoff run signoff/mkc_slice.toml -j 4
+	signoff run signoff/mkc_top.toml -j 4
+	$(MAKE) checks

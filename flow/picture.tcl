@@ -17,4 +17,9 @@ foreach cell $macro_cells {
 }
 read_def $flow_dir/5_place.def
 
-save_image -width 1600 $flow_dir/${level}_place.png
+# A smaller picture for the documents is drawn with PICTURE_WIDTH set.
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $flow_dir/${level}_place.png

@@ -17,4 +17,9 @@ foreach cell $macro_cells {
 }
 read_def $flow_dir/final.def
 
-save_image -width 1600 [file dirname $flow_dir]/${level}_final.png
+# A smaller picture for the documents is drawn with PICTURE_WIDTH set.
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width [file dirname $flow_dir]/${level}_final.png

@@ -10,6 +10,14 @@ passed=0
 failed=0
 failed_steps=()
 
+listed=0
+
+# A project check whose miss stands in signoff/pending under ci.NAME is run
+# and printed, and does not stop the landing.
+is_listed() {
+  [ -f signoff/pending ] && grep -q "^ci\.$1[[:space:]]" signoff/pending
+}
+
 step() {
   local name=$1
   shift
@@ -18,6 +26,9 @@ step() {
   if "$@"; then
     passed=$((passed + 1))
     echo "=== $name: pass ($((SECONDS - start)) s)"
+  elif is_listed "$name"; then
+    listed=$((listed + 1))
+    echo "=== $name: FAIL, listed in signoff/pending as ci.$name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failed_steps+=("$name")
@@ -59,5 +70,6 @@ echo
 for name in "${failed_steps[@]}"; do
   echo "failed: $name"
 done
+echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

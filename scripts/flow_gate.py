@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 LEVELS = ["mkc_slice", "mkc_top"]
-STAGES = ["route", "cts", "place"]
+STAGES = ["final", "grt", "cts", "place"]
 FLOW = Path("build/flow")
 PENDING = Path("signoff/pending")
 
@@ -35,12 +35,16 @@ def last_stage(level):
 def figures(log):
     text = log.read_text(errors="replace")
     found = {}
+    # Placement reports one corner; later stages report each corner and mode.
     for key, pattern in (("setup", r"worst slack max\s+(-?[\d.]+)"),
                          ("hold", r"worst slack min\s+(-?[\d.]+)"),
-                         ("drc", r"violations?[^\n]*?:\s*(\d+)\s*$")):
-        values = re.findall(pattern, text, re.M | re.I)
+                         ("setup", r"^\w+\s+\w+\s+setup\s+wns\s+(-?[\d.]+)"),
+                         ("hold", r"^\w+\s+\w+\s+hold\s+wns\s+(-?[\d.]+)"),
+                         ("drc", r"(\d+) router violations")):
+        values = [float(value) for value in re.findall(pattern, text, re.M | re.I)]
         if values:
-            found[key] = float(values[-1])
+            worst = max(values) if key == "drc" else min(values)
+            found[key] = min(found.get(key, worst), worst) if key != "drc" else worst
     return found
 
 
@@ -61,7 +65,7 @@ def main():
         checks = [("setup", found["setup"] < 0)]
         if stage != "place":
             checks.append(("hold", found.get("hold", -1.0) < 0))
-        if stage == "route":
+        if stage == "final":
             checks.append(("drc", found.get("drc", 1.0) > 0))
         for name, bad in checks:
             key = f"{level}.flow.{name}"
