@@ -56,7 +56,8 @@
   "model": "tb/mkc_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {

@@ -8,8 +8,10 @@ Memory-key context cache: design review
 The plan was reviewed before design work against the requirements alone. Each
 finding below was shown by a concrete case worked through the plan, and the
 plan was fixed before the specification was written. The findings keep the
-numbers DR-1 to DR-11. Runs are named as in the specification (section 11), and
-every test and run named below is planned, since none exists yet.
+numbers DR-1 to DR-11. Runs are named as in the specification (section 11). Every
+testbench run named below exists and passed in ``make bench`` on 2026-12-23,
+and the model results are in the formal models document. The figures of the
+flow runs are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ every test and run named below is planned, since none exists yet.
      - At S3 the invalidate copies the bank's vector of occupied parking slots
        and sends its done only after every one of them has been released.
      - ``test=invalidate``, asserting that no result of the key built from the
-       old descriptor follows the done, and the pipeline model (planned)
+       old descriptor follows the done, and the pipeline model
    * - DR-2
      - Two pipes grant repeated lookups for one result port in the same cycle,
        and one of the two results is lost, because result ports have no ready.
@@ -37,7 +39,6 @@ every test and run named below is planned, since none exists yet.
        cycle before T3, and every pipe keeps the same latency from T3 to R2.
      - ``test=merge`` with fills of two pipes for one port, the assertion of
        one result per port per cycle in every run, and the message model
-       (planned)
    * - DR-3
      - With no free parking slot and nothing in flight, the test of free slots
        against lookups in flight passes (0 < 0 is false) and a lookup reaches
@@ -45,7 +46,7 @@ every test and run named below is planned, since none exists yet.
      - high
      - A credit counter per bank at the crossbar, set to 64, lowered at each
        issue and raised at each release.
-     - ``test=parking`` (planned)
+     - ``test=parking``
    * - DR-4
      - A completion for a fetch from before a core reset is installed as the
        descriptor of another key that reused its identifier.
@@ -54,7 +55,6 @@ every test and run named below is planned, since none exists yet.
        stale completions are discarded, and core resets have a minimum
        spacing.
      - ``test=reset_core`` with old completions returned after the release
-       (planned)
    * - DR-5
      - A completion with a host read error is either installed as bad data or
        dropped, and a persistent error then fills the bank's 64 slots with
@@ -62,7 +62,7 @@ every test and run named below is planned, since none exists yet.
      - high
      - An errored completion is never installed, and each lookup parked on it
        leaves once with ``ST_HOST_ERROR``, for descriptors and page entries.
-     - ``test=errors`` (planned)
+     - ``test=errors``
    * - DR-6
      - The IR split assumed only the stated macro powers, but sign-off adds the
        Liberty's clock power of 4.2 mW per clock pin, and under a band the
@@ -71,8 +71,9 @@ every test and run named below is planned, since none exists yet.
      - The grid is designed for Liberty power plus the stated power, bands over
        macros are at most 12 um tall and repeat at three times their height,
        and a wrapper may gate a macro's clock.
-     - IR estimate on the placed grid of each level and the sign-off IR check
-       (planned)
+     - IR estimate on the placed grid of each level (run: slice 1.38% and
+       1.63%, top 8.6% and 10.0%, both over their shares, open) and the
+       sign-off IR check (not yet run)
    * - DR-7
      - A page fill needs a read and a write of its row but had one slot, and
        five keys of one descriptor set could evict one another between a page
@@ -80,7 +81,7 @@ every test and run named below is planned, since none exists yet.
      - medium
      - A page fill takes two consecutive reserved slots, and a lookup parked on
        a page miss repeats with its page entry and without its descriptor.
-     - ``test=pages`` and the fill slots in the pipeline model (planned)
+     - ``test=pages`` and the fill slots in the pipeline model
    * - DR-8
      - With the miss table full, lookups of one new key from two ports wait on
        the allocation list, take two entries, and fill the key into two ways,
@@ -89,7 +90,6 @@ every test and run named below is planned, since none exists yet.
      - A slot leaves the allocation list only by a repeated lookup through the
        pipe, and a fill whose key is already present installs nothing.
      - ``test=merge`` with an assertion that no set holds a key twice
-       (planned)
    * - DR-9
      - Invalidates of two pipes finish in the same cycle and ``inv_done_id``
        can carry only one identifier.
@@ -97,7 +97,7 @@ every test and run named below is planned, since none exists yet.
      - Each in-flight table holds its done until a round-robin at the top
        takes one per cycle, and a credit per pipe lowers ``inv_ready`` while
        the target table is full.
-     - ``test=invalidate`` with dones of several pipes together (planned)
+     - ``test=invalidate`` with dones of several pipes together
    * - DR-10
      - A valid register per page entry adds 8,192 flip-flops and their read
        multiplexers, about 24,500 cells, and the top reaches about 60,000
@@ -106,14 +106,16 @@ every test and run named below is planned, since none exists yet.
      - The page-tag row holds a valid bit per way, ways are replaced
        round-robin, reset and invalidate scrub a bank in 256 slots, and
        ``PIPES`` is chosen for the block total.
-     - first synthesis, cell counts per unit against the estimates (planned)
+     - first synthesis, cell counts per unit against the estimates (run: top
+       78,107 and later 75,345 cells against 38,000, open)
    * - DR-11
      - A port that loses its grant must stop T1 and T2 in the same cycle, a
        loop of about 700 ps at the slow corner with one arbiter in the spine.
      - medium
      - A two-entry skid per port at the crossbar input, with the grant formed
        from registered requests.
-     - top placement timing of the crossbar at the slow corner (planned)
+     - top placement timing of the crossbar at the slow corner (run: the
+       request skids still miss, WNS -276 ps, open)
 
 The review also recomputed figures that held. The slice outline of 158 x 237 um
 agrees with its macros and cells at 62%, the west buses use about 60% of the
@@ -126,7 +128,7 @@ slow corner with RVT cells.
 
 The fixed plan was reviewed again in the same way, and five further cases were
 found. The decision taken for each is part of the specification, and every
-test named is planned.
+test named exists and passed in ``make bench`` on 2026-12-23.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +137,7 @@ test named is planned.
    * - Item
      - Failing case
      - Decision
-     - Planned test
+     - Test
    * - 1
      - The page fill of a lookup issued before an invalidate lands after the
        invalidate has scrubbed the page bank, and leaves an old page entry

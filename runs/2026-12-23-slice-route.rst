@@ -1,0 +1,65 @@
+.. ---------------------------------------------------------------------------
+.. 2026-12-23-slice-route.rst
+.. Slice from placement to GDS and its first sign-off
+.. ---------------------------------------------------------------------------
+
+==================================
+Run record: slice routed and timed
+==================================
+
+1. What was run
+===============
+
+The slice was taken from placement through the clock tree, global and
+detailed routing, fill, the final database, the three timing views and the
+GDS merge (``make gds-slice views-slice``, four threads). From synthesis to
+GDS the flow takes about six minutes on a quiet machine.
+
+2. Results
+==========
+
+The table gives the flow's own figures after each stage for the two layouts
+of the day: (a) from the RTL of 09:47, which went through a whole sign-off
+run, and (b) from the RTL with the collar multiplexers kept as one cell per
+macro input.
+
+===================  ==============  ==============  ==============  ==============
+Stage                Setup slow (a)  Hold fast (a)   Setup slow (b)  Hold fast (b)
+===================  ==============  ==============  ==============  ==============
+Placement            -7.7            -               -               -
+Clock tree           +8.5            +8.0            -14.6           +8.1
+Global route         -8.3            +8.0            -16.6           +8.4
+Final, extracted     +15.3           +7.3            -2.5            +8.3
+===================  ==============  ==============  ==============  ==============
+
+Both layouts route with no global-route overflow, no router violation and no
+antenna violation. No M6 signal segment lies inside a reserved band. Layout
+(b) has 87,754 cells at 68.2% utilization.
+
+The worst setup path of layout (b) runs from the ``lk_rsv`` port to the
+parking macros' read address through the new collar cell. The port's input
+budget (35% of the period to the pin) leaves about 230 ps for the slice's
+logic there.
+
+3. Sign-off of layout (a)
+=========================
+
+The whole run (``signoff run signoff/mkc_slice.toml``, 52 minutes) ended in
+SIGNOFF FAIL. Setup, hold, DRC, LVS, routing, placement, grid, equivalence,
+crossings and the RTL comparison passed. These failed:
+
+- clocks, port skew: 43 ps at the slow corner against 32 ps, 52 of 2,368
+  port registers outside the window in the func and bist modes.
+- electrical, port buffers: ``fetch_ready[0]``, ``lk_rsv[0]`` and
+  ``lk_set[2]`` had no buffer after repair removed theirs.
+- design: a synthesis switch in a simulation-only module, since removed.
+- bench, coverage, mutants, gatesim, power, ir: not run, because the slice
+  configuration lacked the model of the top's page-entry macro, which the
+  top's bench needs. The entry has since been added.
+- record: no row in ``runs/signoff.csv`` yet.
+
+4. Open
+=======
+
+Setup of layout (b) misses by 2.5 ps, and the port skew and port buffer
+faults of layout (a) have not been rerun on layout (b).
