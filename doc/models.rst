@@ -10,72 +10,296 @@ Memory-key context cache: formal models
 1. Models
 =========
 
-The ordering and replay rules of the cache are checked by two Murphi models,
-which ``make model`` builds with rumur, compiles with ``cc -O2 -mcx16`` and
-runs on four threads with a limit of five minutes each. The models describe
-one set bank of one slice at the smallest size at which requests collide.
+The ordering and replay rules of the cache are checked by two Murphi models of
+one set bank of one slice, at the smallest size at which requests collide.
+``make model`` generates each verifier with rumur, compiles it with
+``cc -O2 -mcx16``, runs it on four threads with a limit of 300 s and fails when
+a run finds an error, runs past the limit or prints no verdict. The target is
+not part of CI. Its output is placed under ``build/model``.
 
-The sizes of the two models are listed below.
+The message model (``model/mkc_messages.m``) treats the pipe from T3 to S6 as
+one step and the page stage as a second step behind a queue, so it sees the
+protocol between the slice, the crossbar, the page bank and the host. It
+contains lookups, descriptor misses with merge into a live miss entry, the
+allocation list, fetches and completions in any order, each with or without a
+host error, the generation bit, core reset and combined reset with quarantine,
+fills as read-modify-write in two reserved slots, replays, page misses and page
+fills, and invalidates with stale mark, slot vector, scrub and done. A message
+that a state does not expect is an error.
 
-==========================  ===========================  ===========================
-Item                        Message model                Pipeline model
-==========================  ===========================  ===========================
-Keys                        2                            2
-Ways of the one set         2                            2
-Parking slots               3 (2 with a reset)           3
-Miss entries                2                            2
-In-flight entries           1                            1
-Invalidates per run         1                            1
-Core resets per run         0, or 1 in a second run      0
-==========================  ===========================  ===========================
+The pipeline model (``model/mkc_pipeline.m``) moves every item through T4, S1
+to S4, P2 and R2 one clock at a time. It holds the valid bits and tag ways, the
+miss table, the parking slots, the in-flight entry, the allocation list, the
+slot-request queue with the credits of the crossbar, and the page row. S2 reads
+the tables as they stood at the start of the cycle, except through the three
+bypasses from S3 that the specification states: the valid bit, a miss
+allocation of the same key, and the stale mark.
 
-The message model (``mkc_messages.m``) exchanges lookups, fetches,
-completions with the generation bit and host errors, fills as two reserved
-slots, replays, page misses and page fills, invalidates with their stale
-mark, slot vector, scrub and done, and a core reset. A message that a state
-does not expect is an error. The pipeline model (``mkc_pipeline.m``) moves
-the same items through T4, S1 to S4, the page stage and R2 one clock at a
-time, with the valid bits, miss table, parking slots and in-flight table, and
-with the three bypasses from S3 to S2 (valid bit, miss allocation, stale
-mark). S5, S6, P1, P3 and R1 only add latency and are left out.
+The sizes of the models are listed below.
 
-Both models check that no key stands in two ways of a set, that no
-descriptor or page entry of another key or of a revoked translation is
-cached or used for a result after the invalidate's done, that every slot in
-the pipe or parked reaches its result and release, that every scrub ends in
-a done, and that no reachable state is stuck.
+=========================  ============================  ==================
+Item                       Message model                 Pipeline model
+=========================  ============================  ==================
+Keys                       2                             2
+Ways of the one set        2                             2
+Parking slots              3, or 2 in the reset run      3
+Miss entries               2                             2
+In-flight entries          1                             1
+Invalidates per run        1                             1
+Resets per run             0, or 1 in the reset run      0
+Page rows                  1 per key                     1
+Scrub slots                1                             1
+=========================  ============================  ==================
 
-2. Results
+The reset run is the same model with ``RESET_BUDGET`` set to 1, which also
+takes the slot count to 2. Make generates it from the model source.
+
+2. Properties
+=============
+
+The properties are listed below. A property marked "both" is checked by both
+models.
+
+================================================  ========  ====================================
+Property                                          Model     Form
+================================================  ========  ====================================
+No key stands in two ways of the set (DR-8)       both      invariant
+No result is built from the descriptor or page    both      assertion at the result
+entry of another key
+No result is built from a revoked descriptor or   both      assertion at the result
+page entry after its invalidate's done
+No revoked descriptor or page entry stays cached  both      invariant
+after the done
+No lookup accepted before an invalidate is still  both      assertion at the done
+without its result at the done (DR-1)
+A slot gets exactly one result                    both      error on a result for a slot
+                                                            not in the pipe
+Every request gets its result and every           messages  liveness (from every state the
+invalidate its done                                         idle state stays reachable)
+No state is left with no rule enabled             messages  deadlock check
+A lookup reaches S1 only with a free slot (DR-3)  pipeline  assertion at S1
+No lookup after an invalidate waits on an entry   pipeline  invariant
+that it marked stale
+Every waiting slot, entry, hold and scrub still   pipeline  invariants (the clock is always
+has its wake-up event                                       enabled)
+================================================  ========  ====================================
+
+The liveness check of rumur could not finish on the pipeline model, so that
+model checks instead that every wait still has the event that ends it. A
+livelock of the pipeline is therefore not checked.
+
+3. Results
 ==========
 
-The runs below were made with ``make model`` on 2026-12-23.
+The runs below were made with ``make model`` on 2026-12-23, with every rule of
+section 5 in place.
 
-======================  ============  ============  ==========  ================
-Run                     States        Rules fired   Time        Result
-======================  ============  ============  ==========  ================
-mkc_messages            5,434,854     14,792,476    115 s       no error found
-mkc_messages_reset      690,559       4,709,357     20 s        no error found
-mkc_pipeline            23,897,712    48,700,070    131 s       no error found
-======================  ============  ============  ==========  ================
+=====================  ============  ============  ======  ==============
+Run                    States        Rules fired   Time    Result
+=====================  ============  ============  ======  ==============
+mkc_messages           5,434,854     14,792,476    115 s   no error found
+mkc_messages_reset     690,559       4,709,357     20 s    no error found
+mkc_pipeline           23,897,712    48,700,070    131 s   no error found
+=====================  ============  ============  ======  ==============
 
-3. Findings
+About 90 s of the first run are spent on the liveness check. A first version of
+the message model, with two invalidates and two resets per run and one replay
+request per step, ran for 900 s past 168,000,000 states without finishing and
+was cut down to the sizes of section 1. A pipeline model with all twelve
+registers from T4 to R2 ran past 280 s and 65,000,000 states and was cut to
+seven registers.
+
+4. Counterexamples
+==================
+
+Each rule of the design was taken out of a copy of a model, one at a time, to
+see the check that protects it fail. The runs and the first error that each
+printed are listed below. Runs marked "reset" use the reset configuration.
+
+=========================================  ========================  =============================================
+Rule taken out                             Run                       First error
+=========================================  ========================  =============================================
+Invalidate closes page-miss entries        messages, pipeline        result built from a revoked page entry
+S3 to S2 valid-bit bypass                  pipeline                  slot parked on an entry that waits for no fill
+S3 to S2 stale-mark bypass                 pipeline                  no lookup after an invalidate waits on an
+                                                                     entry that it marked stale
+Vector copy without the same-cycle         pipeline                  every held slot is occupied
+release
+Allocation bypass and key-present rule     pipeline                  no key in two ways of one set
+Allocation bypass alone                    pipeline                  no error found (34,342,864 states, 189 s)
+Parking credit (one lookup too many)       pipeline                  a lookup reaches S1 without a free parking slot
+Generation bit                             messages, reset           completion for an entry that waits for none
+Quarantine after a combined reset          messages, reset           completion for an entry that waits for none
+Slot-vector hold of the invalidate         messages, reset           a lookup accepted before the invalidate is
+                                                                     still without its result at the done
+Stale mark of a live miss entry            messages, reset           no revoked descriptor is cached after its done
+=========================================  ========================  =============================================
+
+The first five lines are hazards of the design as first decided. They are
+described below in their shortest form. Each became a rule of section 5.
+
+4.1 Page-miss merge after an invalidate
+---------------------------------------
+
+Lookup L1 of key K hits its descriptor, misses the page entry at P2 and
+allocates page-miss entry P, whose fetch reads the old page entry. The
+invalidate of K clears the line, holds the slot of L1 and marks the
+descriptor entries of K stale. Page-miss entries carry no key and are not
+marked. Lookup L2 of K misses the descriptor, fetches the new one, replays,
+misses the page entry and merges into P. P's fill returns the old page entry,
+and both parked slots ask for replays. L1 replays and is released, so the
+vector is empty and the scrub is queued ahead of the replay request of L2. The
+scrub passes, the done leaves, and L2 then returns a result built from the
+revoked page entry. The rule that fixes it is 5.1.
+
+4.2 Lookup behind a fill write
+------------------------------
+
+Lookup L of key K is issued in the slot directly behind the write slot of K's
+fill. Without the valid-bit bypass, its S2 compare misses the line that the
+write slot installs at S3 in the same cycle, and its miss-table match still
+sees the entry filling. At S3 it parks on the entry, which has just gone to
+replay, so L is never replayed. The rule that fixes it is 5.2.
+
+4.3 Lookup behind an invalidate of a missing key
+------------------------------------------------
+
+Lookup L1 of K, the invalidate of K and lookup L2 of K are issued in
+consecutive slots while K is not cached. L1 allocates entry E at S3. When the
+invalidate marks E stale at S3, L2 is in S2, and without the stale-mark bypass
+its miss-table match still takes E. L2 parks on the stale entry and leaves
+with an invalid-key status, although it was accepted after the invalidate.
+The rule that fixes it is 5.3.
+
+4.4 Release in the cycle of the vector copy
+-------------------------------------------
+
+A lookup's release reaches the slice in the cycle in which an invalidate at S3
+loads its slot vector. When the load takes priority over the release, the slot
+is freed but its bit stays set, so the hold never ends and the done never
+leaves. The rule that fixes it is 5.4.
+
+4.5 Two entries for one key
+---------------------------
+
+Two lookups of K are issued in consecutive slots while K is not cached.
+Without the allocation bypass, the second one finds no entry at S2 and
+allocates a second entry at S3. Both fills are accepted before either
+installs, so each reserves its own way, and without the key-present rule the
+second fill installs K a second time. With the key-present rule alone the
+pipeline model found no error in a complete run, so the allocation bypass
+saves a fetch and an entry, but the key-present rule is the one that prevents
+DR-8. Both are kept.
+
+5. Rules taken into the design
+==============================
+
+The rules below were found or settled by the models and hold in both models.
+The RTL must implement them.
+
+5.1. An invalidate closes every live page-miss entry of its bank to later
+merges. Requests parked on a closed entry keep its fill. A later page miss of
+the same index allocates a new entry or waits on the allocation list.
+
+5.2. The S3 to S2 valid-bit bypass carries both the clear by an invalidate or
+a fill read and the set by a fill write, with the tag and descriptor of the
+new line.
+
+5.3. The stale mark that an invalidate writes at S3 is bypassed to the S2
+miss-table match as well as to the fill write slot. The models show no case in
+which the write slot needs the bypass, and none can arise, because the two
+slots of a pair are consecutive and no invalidate can stand between them.
+
+5.4. The slot vector that an invalidate copies at S3 leaves out a slot whose
+release reaches the slice in the same cycle.
+
+5.5. A fill whose read slot finds its key present installs nothing and pins
+the present way for its replays. This rule is the protection against DR-8.
+
+6. Decisions of the models
+==========================
+
+The specification leaves the points below open. The models take them as
+follows, and the RTL must either do the same or be checked again.
+
+* The victim way of a descriptor fill is chosen and reserved when the fill
+  beat is accepted. The slice takes a beat only while its key is present or an
+  unpinned way exists. A reserved way counts as pinned.
+* A request merges only into an entry that still waits for its fill. An entry
+  whose fill has arrived takes no more requests.
+* The allocation list is served in order. A free entry is kept for the slot
+  that leaves the list head until that slot parks or gets its result, and a
+  new miss joins the list while the list is not empty.
+* A page-miss verdict that finds the miss table full puts the slot on the
+  allocation list, and its replay repeats the whole lookup.
+* A page fill whose read slot finds its index present installs nothing.
+* A request parked on a stale entry replays once and leaves with an
+  invalid-key status, and one parked on an errored entry leaves with a
+  host-error status.
+* An invalidate belongs after every lookup that passed S1 before it. The host
+  table is assumed to be rewritten before the invalidate is sent.
+* The slice makes its slot requests one per cycle in any order. At the
+  crossbar a queued pair or scrub is issued at once, and a replay at the queue
+  head may wait any number of cycles for its result port.
+* No completion from before the last core reset remains when the next reset
+  starts. This is the specification's rule that fetches complete and core
+  resets are spaced within 4,096 core cycles.
+
+7. Left out
 ===========
 
-Without the rule that an invalidate closes every live page-miss entry of its
-bank to later merges, the message model fails with "result built from a
-revoked page entry" after 1,210,662 states (run of the message model with
-``CLOSE_PAGE_MISS`` set to false). A lookup accepted after the invalidate
-merges into a page fetch that an earlier lookup started before it, and its
-replay leaves after the done with the old page entry. The rule is part of the
-specification (interface, invalidate), and both models keep it switched on.
-The case is covered by the testbench run ``test=invalidate`` only as far as
-its random invalidates reach it; a directed run of this sequence is planned.
+The models leave out the items below, which the testbench must cover.
 
-4. Left out
-===========
+* More than one pipe, the request and result crossbars and the port
+  arbitration. DR-2 reduces to one result per cycle in the single pipe, which
+  holds by construction and is not a check of DR-2.
+* Two invalidates in one run, an in-flight table of more than one entry, the
+  done queue at the top and its credits.
+* Two resets in one run, so the wrap of the generation bit is not explored. The
+  reset run has two slots, so it does not reach the allocation list.
+* Resets, host errors and the generation bit in the pipeline model.
+* S5, S6, P1, P3 and R1 in the pipeline model, which shortens the distance from
+  S3 to the page stage and to the release.
+* The queue limit of slot requests, fetch and fill flow control, page-bank
+  replacement, the scrub of 256 rows (one slot is modelled), the bounds,
+  rights and domain checks (every check passes), the data path, the ring and
+  BIST.
+* Livelock in the pipeline model.
 
-The models leave out the request crossbar's arbitration between ports, the
-page bank's replacement, the fetch arbiter and the completion router, the
-ring and BIST, and the data path. One invalidate and at most one core reset
-occur in a run, so sequences of several invalidates of one key are not
-explored. The combined reset and its quarantine are not modelled.
+8. Testbench runs
+=================
+
+Each counterexample becomes a directed testbench run. The planned runs are
+listed below. None of them has been written or run yet.
+
+=========================================  =====================================================
+Counterexample                             Planned testbench run
+=========================================  =====================================================
+4.1 Page-miss merge after an invalidate    page miss of K, invalidate of K, second lookup of K
+                                           that page-misses before the first page fill returns,
+                                           late page completion. Check that no result of K follows
+                                           ``inv_done_valid`` and that the second lookup returns
+                                           the new page entry.
+4.2 Lookup behind a fill write             miss of K, then a lookup of K issued in the slot behind
+                                           the fill write slot. Check that it hits and returns.
+4.3 Lookup behind an invalidate            lookup, invalidate and lookup of an uncached K in
+                                           consecutive slots, new descriptor in host memory. Check
+                                           that the second lookup returns the new descriptor and not
+                                           an invalid-key status.
+4.4 Release in the cycle of the copy       invalidate timed so that its S3 cycle meets the release
+                                           of an earlier lookup. Check that ``inv_done_valid``
+                                           follows.
+4.5 Two entries for one key                two lookups of an uncached K in consecutive slots, fills
+                                           returned in both orders. Check that K stands in one way.
+Parking credit                             all slots of a bank filled with parked misses while
+                                           every port keeps sending (DR-3).
+Generation bit                             core reset alone with fetches outstanding, old
+                                           completions returned after release (DR-4).
+Quarantine                                 combined reset with fetches outstanding, old
+                                           completions returned inside the quarantine.
+Slot-vector hold                           invalidate one slot behind a hit of its key and one
+                                           behind a page-missed lookup of its key (DR-1).
+Stale mark                                 invalidate of K while K's fetch is outstanding, fill
+                                           returned afterwards. Check for the invalid-key status
+                                           and no later hit on the old descriptor.
+=========================================  =====================================================
