@@ -331,13 +331,24 @@ and ``inv_ready`` falls while the target pipe has no credit.
 4.5 Models
 ----------
 
-The message protocol and this pipeline are model-checked before the slice RTL
-is written, with one Murphi model of each at the smallest size at which
+The message protocol and this pipeline are model-checked with one Murphi
+model of each at the smallest size at which
 requests collide. The message model treats a message that a state does not
 expect as an error. The pipeline model steps the pipeline cycle by cycle with
 its tables and the stalls and bypasses of this section. Both check ownership,
-data, order and deadlock. ``make model`` runs them outside CI. No model has been
-run yet, so this section records no finding.
+data, order and deadlock. ``make model`` runs them outside CI. The models were
+written and run while the slice RTL was being written, not before it.
+
+The models found five rules, which the formal models document gives in full
+(section 5). An invalidate closes every live page-miss entry of its bank to
+later merges. The S3 to S2 valid-bit bypass carries the set by a fill write as
+well as the clear. The stale mark is bypassed to the S2 miss-table match. The
+slot vector copied at S3 leaves out a slot released in the same cycle. A fill
+whose key is already present installs nothing and pins the present way. The
+first rule is part of this specification and the interface. Whether the slice
+RTL implements the second, third and fourth rules has not yet been checked
+against the RTL, and no directed testbench run replays their counterexamples
+yet.
 
 5. Memories
 ===========

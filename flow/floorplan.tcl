@@ -18,8 +18,18 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area  0.0
 set macro_area 0.0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # Flops are counted at the size of the scan twin that replaces them after
+  # the floorplan, so that placement starts at the planned utilization.
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -29,6 +29,38 @@ name = "shift"
 sdc  = ["constraints/mkc_top_shift.sdc"]
 
 # ============================================================================
+# Port drivers, loads and test budgets
+# ============================================================================
+
+# The limits give the functional budgets. The test ports are timed on the
+# scan clock with 40% of its period outside in every mode, and in shift mode
+# every other port keeps the tightest of its functional budgets.
+[[timing.port]]
+name   = "*_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "bist_mode"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.288]
+output_ns = [0.0, 0.256]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ============================================================================
 # Macros and the hardened slice
 # ============================================================================
 
