@@ -50,8 +50,8 @@ mkdir -p build/ci
 
 # Lock and function
 step lock signoff lock
-step function_top signoff_step build/ci/function_top signoff/mkc_top.toml --only lock,design,bench
-step function_slice signoff_step build/ci/function_slice signoff/mkc_slice.toml --only lock,design,bench
+step function_top signoff_step build/ci/function_top signoff/mkc_top.toml --only lock,design,bench,mutants -j 6
+step function_slice signoff_step build/ci/function_slice signoff/mkc_slice.toml --only lock,design,bench,mutants -j 6
 
 # Flow at full size, as far as it goes
 step flow_slice make -s ci-flow-slice
