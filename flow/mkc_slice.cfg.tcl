@@ -28,10 +28,12 @@ set aspect_ratio     1.5
 set core_margin      1.08
 
 # Horizontal M6 bands left to the top. Each band is at most 12 um tall and
-# the bands repeat at three times their height.
+# the bands repeat at three times their height. The offset centres seven
+# bands on the 258 um outline, so that neither edge strip is wider than
+# the space between two bands.
 set band_height      11.52
 set band_pitch       34.56
-set band_offset      5.76
+set band_offset      19.584
 
 # ============================================================================
 # Routing layers

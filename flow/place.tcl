@@ -9,6 +9,13 @@ load_stage 4_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+
+# Collar multiplexers keep their cell, so that repair cannot split one into
+# two levels in front of a macro input.
+set collar_cells [get_cells -quiet -hierarchical *u_collar_mux.g_bit*]
+if {[llength $collar_cells] > 0} {
+  set_dont_touch $collar_cells
+}
 if {[file exists flow/$level.place.tcl]} { source flow/$level.place.tcl }
 
 # ============================================================================
