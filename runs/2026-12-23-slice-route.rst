@@ -58,8 +58,22 @@ crossings and the RTL comparison passed. These failed:
   top's bench needs. The entry has since been added.
 - record: no row in ``runs/signoff.csv`` yet.
 
-4. Open
+4. Layout (c)
+=============
+
+Layout (b) started placement at 65.3% utilization, because the outline was
+sized from the synthesized flops before their scan twins replaced them, and
+the top 27.8 um of the slice had no M6 band. The floorplan now counts each
+flop at its scan twin's size, the seven bands are centred on the 258.12 um
+outline (offset 19.584 um), and the collar cells are kept through repair,
+which had split nine of them into two levels. Layout (c) starts at 62%,
+passes the project's floorplan, scan, SLVT and collar checks, and routes with
+no violation. The flow reads +0.8 ps setup at the slow corner and +8.2 ps
+hold at the fast corner after extraction, with 86,201 cells at 65.2%
+utilization.
+
+5. Open
 =======
 
-Setup of layout (b) misses by 2.5 ps, and the port skew and port buffer
-faults of layout (a) have not been rerun on layout (b).
+The whole sign-off run has not been repeated on layout (c), so the port skew
+and port buffer faults of layout (a) are still open there.

@@ -11,16 +11,17 @@ has 80 SRAM macros, muxed scan and a March C- BIST at core speed.
 
 ![Routed slice partition](doc/images/mkc_slice.png)
 
-The picture shows the routed slice (run `slice-route-2026-12-23`, see
+The picture shows the routed slice (layout (c) of run `slice-route-2026-12-23`, see
 `runs/`): descriptor macros in face-to-face pairs toward the outer edge, the
 parking macros beside the miss logic, and the pipe logic and functional pins
 along the spine edge on the right.
 
-**Status: not signed off.** The slice routes with no router violation but
-misses setup by 2.5 ps at the slow corner, and its last whole sign-off run
-failed on port clock skew and port buffers. The top is placed only, with a
-setup miss of 276 ps, and has not been routed or signed off. Every open item
-stands in `signoff/pending` and `tb/pending`.
+**Status: not signed off.** The slice routes with no router violation and
+meets setup and hold in the flow's extracted timing, but its one whole
+sign-off run (on an earlier layout) failed on port clock skew and port
+buffers and has not been repeated. The top is placed only, misses setup by
+237 ps, and has not been routed or signed off. Every open item stands in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,21 +32,24 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
 | Hit latency, request port to result port | at most 20 cycles | 19 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner, routed | at least 0 | -2.5 ps (flow estimate, extracted) | `slice-route-2026-12-23` |
-| Slice hold slack, fast corner, routed | at least 0 | +8.3 ps (flow estimate) | `slice-route-2026-12-23` |
-| Slice router violations | 0 | 0 | `slice-route-2026-12-23` |
-| Top setup slack, slow corner | at least 0 | -276 ps at placement | `top-closure-2026-12-23` |
-| SLVT share of cells | at most 28% | slice 9.9%, top 0% | `make check-slvt` |
-| Collar levels on macro inputs | at most 1 | synthesized 1; placed 13 slice and 1 top input bits over | `make check-collars` |
+| Slice setup slack, slow corner, routed | at least 0 | +0.8 ps (flow, extracted) | `slice-route-2026-12-23` (c) |
+| Slice hold slack, fast corner, routed | at least 0 | +8.2 ps (flow, extracted) | `slice-route-2026-12-23` (c) |
+| Slice router violations | 0 | 0 | `slice-route-2026-12-23` (c) |
+| Slice starting utilization | 62% | 62% | `make check-floorplan` |
+| Top setup slack, slow corner | at least 0 | -236.8 ps at placement | `top-closure-2026-12-23` (4) |
+| SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
+| Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
 | Static IR drop, slice share | at most 1% | 1.38% VDD, 1.63% VSS (estimate) | `make check-ir` |
 | Static IR drop, top share | at most 2% | 8.6% VDD, 10.0% VSS (estimate) | `make check-ir` |
 | Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
-| Scan chains, top | 8 within 5% | 8 of 2,863 to 2,864 flops | `make check-scan` |
+| Scan chains, top | 8 within 5% | 8 of 3,009 to 3,010 flops | `make check-scan` |
 | Cells, slice (synthesized) | plan 62,000, limit 124,000 | 73,152 | `first-synthesis-2026-12-23` |
 | Cells, top own (synthesized) | plan 38,000, limit 76,000 | 75,345 | `top-closure-2026-12-23` |
 
-The IR figures rest on an estimate with an activity of 0.1 and on the kit's
-typical-only SRAM views, so they are estimates.
+The IR figures come from an earlier placement, rest on an activity of 0.1
+and on the kit's typical-only SRAM views, and are estimates. Mutants: 21 of
+30 caught at the top and 22 of 30 in the slice, against 85%, with the
+control-logic draw passing at both levels (`signoff --only mutants`).
 
 ## Building and testing
 
