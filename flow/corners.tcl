@@ -21,6 +21,9 @@ foreach lef $cell_lef_files {
 foreach cell $macro_cells {
   read_lef $platform_dir/lef/$cell.lef
 }
+foreach lef $block_lef_files {
+  read_lef $lef
+}
 
 # A views session names its one corner in FLOW_CORNER. The macros have a
 # typical view only, which serves at every corner under its derate.
@@ -32,10 +35,13 @@ if {[info exists ::env(FLOW_CORNER)]} {
 define_corners {*}$corners
 
 proc corner_lib_files {corner} {
-  global corner_kit macro_cells platform_dir
+  global corner_kit macro_cells platform_dir block_corner_libs
   set files [kit_libs [dict get $corner_kit $corner]]
   foreach cell $macro_cells {
     lappend files $platform_dir/lib/NLDM/$cell.lib
+  }
+  if {[info exists block_corner_libs] && [dict exists $block_corner_libs $corner]} {
+    lappend files {*}[dict get $block_corner_libs $corner]
   }
   return $files
 }
@@ -45,39 +51,7 @@ foreach corner $corners {
   }
 }
 
-# ============================================================================
-# Tool hooks
-# ============================================================================
-
-# These steps take options that differ between layout tools. The defaults
-# below use plain OpenROAD commands, and FLOW_HOOKS may name a file that
-# replaces them.
-proc build_clock_tree {max_skew max_slew} {
-  clock_tree_synthesis
-}
-
-proc route_details {drc_file seed time_limit} {
-  detailed_route -output_drc $drc_file -or_seed $seed
-}
-
-proc count_route_violations {drc_file} {
-  drt::check_drc -output_file $drc_file
-  set source [open $drc_file]
-  set count [regexp -all -line {^violation type} [read $source]]
-  close $source
-  return $count
-}
-
-# The plain tool has no wiring check of its own. Opens and shorts are then
-# judged at sign-off alone.
-proc check_connections {} {
-  puts "check_connections: no wiring check in this tool"
-  return -1
-}
-
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-  source $::env(FLOW_HOOKS)
-}
+source flow/hooks.tcl
 
 # ============================================================================
 # Checkpoints

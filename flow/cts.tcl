@@ -20,7 +20,12 @@ set_dont_use $dont_use_cells
 # drive nothing but a macro, are taken off the root net and hung on the
 # register tree once it stands.
 set block [ord::get_db_block]
-set root_net [[$block findBTerm core_clk] getNet]
+set root_pin [lindex $clock_roots 0]
+if {[string first / $root_pin] < 0} {
+  set root_net [[$block findBTerm $root_pin] getNet]
+} else {
+  set root_net [[$block findITerm $root_pin] getNet]
+}
 set macro_clock_pins {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -60,9 +65,9 @@ build_clock_tree $clock_max_skew $clock_max_slew
 
 # Mean of early and late clock arrival at the slow corner, as the port
 # budgets count it.
-proc slow_arrival {pin} {
+proc slow_arrival {pin {clock core_clk}} {
   with_output_to_variable text {report_arrival [get_pins $pin] -scene slow -digits 3}
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "cts: no clock arrival at $pin"
   }
   expr {($early + $late) / 2}
@@ -86,8 +91,11 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
   lassign [[$driver getInst] getLocation] x y
-  lappend tree_nets [list $net $x $y "[[$driver getInst] getName]/[[$driver getMTerm] getName]" \
-    $registers [$driver getInst]]
+  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+
+  # Only nets of the tree under the first root carry macros.
+  if {[catch {slow_arrival $pin}]} continue
+  lappend tree_nets [list $net $x $y $pin $registers [$driver getInst]]
 }
 if {![llength $tree_nets]} {
   error "cts: no clock tree nets found"
@@ -147,23 +155,31 @@ foreach iterm $macro_clock_pins {
   incr index
 }
 
+# A hardened block clocks its own registers behind its clock pin, so its pin
+# is aimed early by the block's insertion delay.
+proc macro_insertion {pin} {
+  global macro_insertion_delay
+  set master [[[[ord::get_db_block] findInst [file dirname $pin]] getMaster] getName]
+  if {[info exists macro_insertion_delay] && [dict exists $macro_insertion_delay $master]} {
+    return [dict get $macro_insertion_delay $master]
+  }
+  return 0.0
+}
+
 # Each macro then moves to the tree net whose arrival, with the delay of its
 # own gate or buffer, comes nearest the mean register arrival. The gate
 # delay grows with the new wire, so the choice is made twice.
 estimate_parasitics -placement
 set leaf_times [lmap candidate $leaf_nets { slow_arrival [lindex $candidate 3] }]
 set register_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
-set net_times {}
-foreach candidate $tree_nets {
-  lappend net_times [slow_arrival [lindex $candidate 3]]
-}
+set net_times [lmap candidate $tree_nets { slow_arrival [lindex $candidate 3] }]
 set reach [expr {$macro_clock_reach * $units}]
 foreach round {1 2} {
   foreach sink $macro_sinks {
     lassign $sink stage_input pin x y
     set input_name "[[$stage_input getInst] getName]/[[$stage_input getMTerm] getName]"
     set stage_delay [expr {[slow_arrival $pin] - [slow_arrival $input_name]}]
-    set target [expr {$register_mean - $stage_delay}]
+    set target [expr {$register_mean - $stage_delay - [macro_insertion $pin]}]
     set best ""
     set best_error 0
     foreach candidate $tree_nets time $net_times {
@@ -186,7 +202,80 @@ foreach round {1 2} {
 }
 foreach sink $macro_sinks {
   set pin [lindex $sink 1]
-  puts [format "cts: %s arrives at %.1f ps, registers at %.1f ps" $pin [slow_arrival $pin] $register_mean]
+  puts [format "cts: %s arrives at %.1f ps, registers at %.1f ps, block insertion %.1f ps" \
+    $pin [slow_arrival $pin] $register_mean [macro_insertion $pin]]
+}
+
+# ============================================================================
+# Further trees balanced to the first
+# ============================================================================
+
+# In test mode every tree runs on the scan clock, and the paths between the
+# trees are timed on it. A tree that is faster than the first gets buffers
+# at its root until its registers, counted from the root, come within one
+# buffer of the first tree's registers.
+proc tree_register_pins {root_pin} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findITerm $root_pin] getNet]]
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc tree_delay {root_pin clock} {
+  set pins [tree_register_pins $root_pin]
+  set step [expr {max(1, [llength $pins] / 400)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set sum [expr {$sum + [slow_arrival [lindex $pins $index] $clock]}]
+    incr count
+  }
+  expr {$sum / $count - [slow_arrival $root_pin $clock]}
+}
+
+if {[info exists clock_root_clocks] && [llength $clock_roots] > 1} {
+  estimate_parasitics -placement
+  set first_delay [tree_delay [lindex $clock_roots 0] [lindex $clock_root_clocks 0]]
+  foreach root [lrange $clock_roots 1 end] clock [lrange $clock_root_clocks 1 end] {
+    set delay [tree_delay $root $clock]
+    set added 0
+    set step 0.0
+    while {$delay < $first_delay - $step / 2} {
+      set net [[$block findITerm $root] getNet]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_balance_cell \
+        -buffer_name clkbal_$added -net_name clkbalnet_$added
+      [[[$block findITerm $root] getNet] setSigType CLOCK]
+      incr added
+      estimate_parasitics -placement
+      set before $delay
+      set delay [tree_delay $root $clock]
+      set step [expr {$delay - $before}]
+      if {$step <= 0} {
+        error "cts: a balance buffer at $root added no delay"
+      }
+    }
+    puts [format "cts: tree at %s %.1f ps with %d balance buffers, first tree %.1f ps" \
+      $root $delay $added $first_delay]
+  }
 }
 
 # ============================================================================

@@ -55,6 +55,13 @@ for name in used & masters:
 for path in layouts:
     layout.read(path)
 
+# A hardened block's own GDS brings its cells again: it replaces them, so
+# that no shape is drawn twice.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+for path in block_gds.split():
+    layout.read(path, block_options)
+
 # ============================================================================
 # Empty cells
 # ============================================================================

@@ -89,3 +89,6 @@ set place_density    0.62
 set place_padding    1
 set scan_chain_bits  {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set sync_first_stage {u_sync\w*\.\w*stage1|u_sync\w*\.\w*q1}
+set scan_clock_roots {u_\w+_clock_mux\.u_mux$}
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_gate_cell   AND2x2_ASAP7_75t_R

@@ -24,6 +24,8 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # Clock tree
 # ============================================================================
 
+set clock_roots {core_clk}
+
 # Port registers must sit within 30 ps of the mean arrival, so the tree's
 # skew is bounded below that and the rest is left for routing.
 set clock_max_skew   20

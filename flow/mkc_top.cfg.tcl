@@ -28,9 +28,14 @@ set macro_cells    {fakeram_256x128 fakeram7_256x256}
 # and LVT alone.
 lappend dont_use_cells *_ASAP7_75t_SL
 
-set slice_dir       build/flow/mkc_slice
-set block_lef_files [glob -nocomplain $slice_dir/mkc_slice.lef]
-set block_lib_files [glob -nocomplain $slice_dir/mkc_slice_slow.lib]
+# The slice's views come from its routed database, one corner a session.
+set slice_views       build/flow/mkc_slice/views
+set block_lef_files   [list $slice_views/mkc_slice.lef]
+set block_lib_files   [list $slice_views/mkc_slice_slow.lib]
+set block_corner_libs [dict create \
+  slow    $slice_views/mkc_slice_slow.lib \
+  typical $slice_views/mkc_slice_typical.lib \
+  fast    $slice_views/mkc_slice_fast.lib]
 
 # ============================================================================
 # Floorplan
@@ -38,7 +43,8 @@ set block_lib_files [glob -nocomplain $slice_dir/mkc_slice_slow.lib]
 
 set channel      10.8
 set edge_channel 11.88
-set spine_width  150.0
+set spine_width  200.0
+set bank_offset  25.0
 set page_channel 14.04
 set core_margin  1.08
 
@@ -92,3 +98,8 @@ set bank_margin      4.0
 set place_padding    1
 set scan_chain_bits  {64 65 66 67 68 69 70 71}
 set sync_first_stage {u_\w*sync\w*\.meta_q}
+set scan_clock_roots {u_\w+_clock_mux\.u_mux$}
+set clock_mux_pattern {^u_\w+_clock_mux\.}
+set clock_mux_ports   {core_clk ring_clk scan_clk}
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_gate_cell   AND2x2_ASAP7_75t_R

@@ -63,7 +63,9 @@ foreach inst [$block getInsts] {
 # Page bank g serves pipe g, which is bank g % 2 of slice g / 2. Each bank
 # stands at the height of its pipe, beside the spine edge of its slice, with
 # the page-tag macro facing the page-entry macro across the compare logic.
-# The tag macro is the one nearer the slice.
+# The tag macro is the one nearer the slice. Both stand back from the spine
+# edge by bank_offset, so that the slice's spine-edge pins fan out into the
+# spine in front of them rather than through the slice channel alone.
 set tag_width   16.72
 set entry_width 33.25
 set page_height 84.0
@@ -81,18 +83,18 @@ foreach inst [$block getInsts] {
   set kind [expr {$master eq "fakeram_256x128" ? "tag" : "entry"}]
   if {$column == 0} {
     if {$kind eq "tag"} {
-      set x $spine_x0
+      set x [expr {$spine_x0 + $bank_offset}]
       set orient MY
     } else {
-      set x [expr {$spine_x0 + $tag_width + $page_channel}]
+      set x [expr {$spine_x0 + $bank_offset + $tag_width + $page_channel}]
       set orient R0
     }
   } else {
     if {$kind eq "tag"} {
-      set x [expr {$spine_x1 - $tag_width}]
+      set x [expr {$spine_x1 - $bank_offset - $tag_width}]
       set orient R0
     } else {
-      set x [expr {$spine_x1 - $tag_width - $page_channel - $entry_width}]
+      set x [expr {$spine_x1 - $bank_offset - $tag_width - $page_channel - $entry_width}]
       set orient MY
     }
   }

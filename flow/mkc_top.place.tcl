@@ -318,7 +318,7 @@ proc route_long_nets_high {} {
       lappend long_nets [get_nets [$net getName]]
     }
   }
-  set_net_routing -layers $upper_layers $long_nets
+  route_nets_on_layers $upper_layers $long_nets
   puts [format "place: %d nets over %.0f um route on %s" \
     [llength $long_nets] $upper_net_length $upper_layers]
 }

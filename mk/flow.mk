@@ -22,7 +22,7 @@ mkc_top_RTL   := $(RTL_SOURCES)
 content_key = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 chain_key   = $(shell printf '%s %s' '$(1)' '$(call content_key,$(2))' | sha256sum | cut -c1-16)
 
-COMMON_FLOW := flow/common.cfg.tcl flow/setup.tcl
+COMMON_FLOW := flow/common.cfg.tcl flow/setup.tcl flow/hooks.tcl $(PNR_HOOKS)
 
 # stage name, level, key
 stamp = $(FLOW_BUILD)/$(2)/$(1).$(3).done
@@ -39,7 +39,6 @@ $(1)_ABSTRACT_KEY  := $$(call chain_key,$$($(1)_PLACE_KEY),$(COMMON_FLOW) flow/a
 endef
 
 $(eval $(call level_keys,mkc_slice,slice))
-$(eval $(call level_keys,mkc_top,$(mkc_slice_ABSTRACT_KEY)))
 
 # The slice goes on from its placement to routing, fill, views and GDS. The
 # top keeps reading the placed abstract, so these stages never key it.
@@ -55,6 +54,12 @@ endef
 
 $(eval $(call route_keys,mkc_slice))
 
+mkc_top_GDS_DEPS := $(call stamp,gds,mkc_slice,$(mkc_slice_GDS_KEY))
+
+# The top reads the routed slice's abstract and timing views.
+$(eval $(call level_keys,mkc_top,$(mkc_slice_VIEWS_KEY)))
+$(eval $(call route_keys,mkc_top))
+
 # ============================================================================
 # Stage rules
 # ============================================================================
@@ -68,7 +73,7 @@ $(call stamp,$(2),$(1),$(3)): $(4)
 	touch $$@
 endef
 
-layout_step = FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) $(PNR_RUN) flow/$(2).tcl
+layout_step = FLOW_HOOKS=$(PNR_HOOKS) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) $(PNR_RUN) flow/$(2).tcl
 
 define level_rules
 $(call stage_rule,$(1),synth,$($(1)_SYNTH_KEY),$(2),\
@@ -86,9 +91,9 @@ $(call stage_rule,$(1),abstract,$($(1)_ABSTRACT_KEY),$(call stamp,place,$(1),$($
 endef
 
 $(eval $(call level_rules,mkc_slice,))
-$(eval $(call level_rules,mkc_top,$(call stamp,abstract,mkc_slice,$(mkc_slice_ABSTRACT_KEY))))
+$(eval $(call level_rules,mkc_top,$(call stamp,views,mkc_slice,$(mkc_slice_VIEWS_KEY))))
 
-route_step  = FLOW_HOOKS=$(PNR_HOOKS) $(call layout_step,$(1),$(2))
+route_step  = $(call layout_step,$(1),$(2))
 corner_step = FLOW_CORNER=$(3) $(call route_step,$(1),$(2))
 
 # The cell layouts and the lists that the GDS merge reads
@@ -97,6 +102,9 @@ KIT_LYT       := $(KIT_DIR)/KLayout/asap7.lyt
 KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS       := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 mkc_slice_MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+mkc_top_MACRO_LEFS   := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x256.lef \
+                        $(FLOW_BUILD)/mkc_slice/views/mkc_slice.lef
+mkc_top_BLOCK_GDS    := $(FLOW_BUILD)/mkc_slice/final.gds
 
 define route_rules
 $(call stage_rule,$(1),cts,$($(1)_CTS_KEY),$(call stamp,place,$(1),$($(1)_PLACE_KEY)),\
@@ -110,14 +118,15 @@ $(call stage_rule,$(1),final,$($(1)_FINAL_KEY),$(call stamp,route,$(1),$($(1)_RO
 $(call stage_rule,$(1),views,$($(1)_VIEWS_KEY),$(call stamp,final,$(1),$($(1)_FINAL_KEY)),\
   ($(call corner_step,$(1),views,slow) && $(call corner_step,$(1),views,typical) && \
   $(call corner_step,$(1),views,fast)))
-$(call stage_rule,$(1),gds,$($(1)_GDS_KEY),$(call stamp,final,$(1),$($(1)_FINAL_KEY)),\
+$(call stage_rule,$(1),gds,$($(1)_GDS_KEY),$(call stamp,final,$(1),$($(1)_FINAL_KEY)) $($(1)_GDS_DEPS),\
   klayout -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(FLOW_BUILD)/$(1)/final.def \
     -rd gds_file=$(FLOW_BUILD)/$(1)/final.gds -rd tech_file=$(KIT_LYT) \
     -rd lef_files="$(KIT_LEFS) $($(1)_MACRO_LEFS)" -rd cell_gds="$(KIT_GDS)" \
-    -rd allow_empty="fake.*")
+    -rd block_gds="$($(1)_BLOCK_GDS)" -rd allow_empty="fake.*")
 endef
 
 $(eval $(call route_rules,mkc_slice))
+$(eval $(call route_rules,mkc_top))
 
 # ============================================================================
 # Targets
@@ -144,19 +153,25 @@ endef
 $(eval $(call level_targets,mkc_slice,slice))
 $(eval $(call level_targets,mkc_top,top))
 
-cts-slice:   $(call stamp,cts,mkc_slice,$(mkc_slice_CTS_KEY))
-grt-slice:   $(call stamp,grt,mkc_slice,$(mkc_slice_GRT_KEY))
-route-slice: $(call stamp,route,mkc_slice,$(mkc_slice_ROUTE_KEY))
-final-slice: $(call stamp,final,mkc_slice,$(mkc_slice_FINAL_KEY))
-views-slice: $(call stamp,views,mkc_slice,$(mkc_slice_VIEWS_KEY))
-gds-slice:   $(call stamp,gds,mkc_slice,$(mkc_slice_GDS_KEY))
-routed-picture-slice: final-slice
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mkc_slice FLOW_DIR=$(FLOW_BUILD)/mkc_slice \
-	  openroad -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/mkc_slice/routed_picture.log 2>&1
-.PHONY: cts-slice grt-slice route-slice final-slice views-slice gds-slice routed-picture-slice
+define route_targets
+cts-$(2):   $(call stamp,cts,$(1),$($(1)_CTS_KEY))
+grt-$(2):   $(call stamp,grt,$(1),$($(1)_GRT_KEY))
+route-$(2): $(call stamp,route,$(1),$($(1)_ROUTE_KEY))
+final-$(2): $(call stamp,final,$(1),$($(1)_FINAL_KEY))
+views-$(2): $(call stamp,views,$(1),$($(1)_VIEWS_KEY))
+gds-$(2):   $(call stamp,gds,$(1),$($(1)_GDS_KEY))
+routed-picture-$(2): final-$(2)
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) \
+	  openroad -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/$(1)/routed_picture.log 2>&1
+.PHONY: cts-$(2) grt-$(2) route-$(2) final-$(2) views-$(2) gds-$(2) routed-picture-$(2)
+endef
+
+$(eval $(call route_targets,mkc_slice,slice))
+$(eval $(call route_targets,mkc_top,top))
 
 flow-keys:
 	@$(foreach level,mkc_slice mkc_top,$(foreach stage,SYNTH FLOORPLAN SCAN PDN PLACE ABSTRACT,\
 	  echo "$(level) $(stage) $($(level)_$(stage)_KEY)";))
-	@$(foreach stage,CTS GRT ROUTE FINAL VIEWS GDS,echo "mkc_slice $(stage) $(mkc_slice_$(stage)_KEY)";)
+	@$(foreach level,mkc_slice mkc_top,$(foreach stage,CTS GRT ROUTE FINAL VIEWS GDS,\
+	  echo "$(level) $(stage) $($(level)_$(stage)_KEY)";))
 .PHONY: flow-keys

@@ -228,7 +228,7 @@ def main():
         for level in levels:
             block_lefs = []
             if level == "mkc_top":
-                block_lefs = [check_common.require_file(os.path.join(flow, "mkc_slice/mkc_slice.lef"))]
+                block_lefs = [check_common.require_file(os.path.join(flow, "mkc_slice/views/mkc_slice.lef"))]
             synth = arguments.synth or os.path.join(flow, level, "1_synth.v")
             placed = arguments.placed or os.path.join(flow, level, "5_place.v")
             module = check_netlist(verdict, "%s synthesized" % level, synth, block_lefs, None)

@@ -410,7 +410,7 @@ def main():
     parser.add_argument("--top-cfg", default="flow/mkc_top.cfg.tcl")
     parser.add_argument("--slice-place", default=os.path.join(flow, "mkc_slice/5_place.def"))
     parser.add_argument("--slice-start", default=os.path.join(flow, "mkc_slice/4_pdn.def"))
-    parser.add_argument("--slice-lef", default=os.path.join(flow, "mkc_slice/mkc_slice.lef"))
+    parser.add_argument("--slice-lef", default=os.path.join(flow, "mkc_slice/views/mkc_slice.lef"))
     parser.add_argument("--top-place", default=os.path.join(flow, "mkc_top/5_place.def"))
     parser.add_argument("--level", choices=("slice", "top", "both"), default="both")
     arguments = parser.parse_args()

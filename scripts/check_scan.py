@@ -72,6 +72,19 @@ def check_level(verdict, level, netlist, placed_def, block_lefs):
                         if SYNC_FIRST_STAGE.search(flop.name))
     verdict.note("%s: %d synchronizer first stages on chains, none may be last" % (level, synchronizers))
 
+    # Clock branches, crossed only at a lockup latch
+    unlocked = []
+    for chain in chains:
+        branches = [scan_chains.clock_branch(connectivity, flop) for flop in chain.flops]
+        for index in range(1, len(chain.flops)):
+            if branches[index] != branches[index - 1] and chain.flops[index].name not in chain.crossings:
+                unlocked.append("%d:%s" % (chain.bit, chain.flops[index].name))
+        names = sorted(set(branch or "none" for branch in branches))
+        verdict.note("%s: chain %d on clock branches %s, %d lockup latches"
+                     % (level, chain.bit, " ".join(names), len(chain.lockups)))
+    verdict.item(not unlocked, "%s: %d branch changes along chains without a lockup latch %s"
+                 % (level, len(unlocked), " ".join(unlocked[:3])))
+
     # Membership
     owner = {}
     for chain in chains:
@@ -141,7 +154,7 @@ def main():
             netlist = arguments.netlist or os.path.join(flow, level, "5_place.v")
             block_lefs = []
             if level == "mkc_top":
-                block_lefs = [check_common.require_file(os.path.join(flow, "mkc_slice/mkc_slice.lef"))]
+                block_lefs = [check_common.require_file(os.path.join(flow, "mkc_slice/views/mkc_slice.lef"))]
             check_level(verdict, level, netlist, os.path.join(flow, level, "5_place.def"), block_lefs)
 
     check_common.run("SCAN", body)

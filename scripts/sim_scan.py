@@ -133,7 +133,7 @@ def main():
         os.makedirs(work, exist_ok=True)
         block_lefs = []
         if level == "mkc_top":
-            block_lefs = [check_common.require_file(os.path.join(flow, "mkc_slice/mkc_slice.lef"))]
+            block_lefs = [check_common.require_file(os.path.join(flow, "mkc_slice/views/mkc_slice.lef"))]
         module, connectivity = scan_chains.load(check_common.require_file(netlist), block_lefs)
 
         chains = []

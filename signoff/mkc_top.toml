@@ -78,7 +78,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "mkc_slice"
-lef  = "build/flow/mkc_slice/mkc_slice.lef"
+lef  = "build/flow/mkc_slice/views/mkc_slice.lef"
 gds  = "build/flow/mkc_slice/final.gds"
 lib  = { slow = "build/flow/mkc_slice/views/mkc_slice_slow.lib", typical = "build/flow/mkc_slice/views/mkc_slice_typical.lib", fast = "build/flow/mkc_slice/views/mkc_slice_fast.lib" }
 
