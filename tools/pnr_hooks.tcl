@@ -37,3 +37,11 @@ proc count_route_violations {drc_file} {
 proc check_connections {} {
   return [check_wiring]
 }
+
+# ============================================================================
+# Layers of single nets
+# ============================================================================
+
+proc route_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
