@@ -260,10 +260,14 @@ if {[info exists clock_root_clocks] && [llength $clock_roots] > 1} {
     set added 0
     set step 0.0
     while {$delay < $first_delay - $step / 2} {
+      # The root cell is kept from repair, which would also refuse the buffer.
       set net [[$block findITerm $root] getNet]
+      set root_cell [get_cells [file dirname $root]]
+      unset_dont_touch $root_cell
       insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_balance_cell \
         -buffer_name clkbal_$added -net_name clkbalnet_$added
-      [[[$block findITerm $root] getNet] setSigType CLOCK]
+      set_dont_touch $root_cell
+      [[$block findITerm $root] getNet] setSigType CLOCK
       incr added
       estimate_parasitics -placement
       set before $delay
