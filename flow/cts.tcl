@@ -207,6 +207,97 @@ foreach sink $macro_sinks {
 }
 
 # ============================================================================
+# Port registers near the mean arrival
+# ============================================================================
+
+# Port registers must sit within the port skew of their mean arrival. A port
+# register that the tree left further out than port_skew_target moves to the
+# nearby tree net, under the same clock gate, whose arrival brings it
+# nearest the mean.
+proc net_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return root }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$inst getName] }
+    set net [$input getNet]
+  }
+  return root
+}
+
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+if {[info exists port_skew_target]} {
+  estimate_parasitics -placement
+  set port_clock_pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[regexp {^(.*)/(D|SI|SE)$} $pin -> inst]} { lappend port_clock_pins $inst/CLK }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path startpoint]]
+    if {[regexp {/CLK$} $pin]} { lappend port_clock_pins $pin }
+  }
+  set port_clock_pins [lsort -unique $port_clock_pins]
+  set arrivals [dict create]
+  foreach pin $port_clock_pins {
+    dict set arrivals $pin [slow_arrival $pin]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set gates [dict create]
+  foreach candidate $tree_nets {
+    dict set gates [[lindex $candidate 0] getName] [net_gate [lindex $candidate 0]]
+  }
+  set moved 0
+  dict for {pin arrival} $arrivals {
+    if {abs($arrival - $port_mean) <= $port_skew_target} continue
+    set iterm [$block findITerm $pin]
+    set net [$iterm getNet]
+    set gate [net_gate $net]
+    set wire [expr {$arrival - [slow_arrival [net_driver_pin $net]]}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_error [expr {abs($arrival - $port_mean)}]
+    foreach candidate $tree_nets {
+      lassign $candidate other other_x other_y driver_pin
+      if {abs($other_x - $x) + abs($other_y - $y) > $port_clock_reach * $units} continue
+      if {[dict get $gates [$other getName]] ne $gate} continue
+      set error [expr {abs([slow_arrival $driver_pin] + $wire - $port_mean)}]
+      if {$error < $best_error} {
+        set best $other
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach pin $port_clock_pins {
+    set worst [expr {max($worst, abs([slow_arrival $pin] - $port_mean))}]
+  }
+  puts [format "cts: %d port registers, mean %.1f ps, %d moved, worst now %.1f ps from the mean" \
+    [llength $port_clock_pins] $port_mean $moved $worst]
+}
+
+# ============================================================================
 # Further trees balanced to the first
 # ============================================================================
 

@@ -29,6 +29,11 @@ set clock_roots {core_clk}
 # Port registers must sit within 30 ps of the mean arrival, so the tree's
 # skew is bounded below that and the rest is left for routing.
 set clock_max_skew   20
+
+# Port registers further than this from their mean arrival move to another
+# tree net within the reach (um).
+set port_skew_target 20
+set port_clock_reach 30
 set clock_max_slew   50
 set clock_wire_layer M5
 set min_clock_layer  M4

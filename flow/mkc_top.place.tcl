@@ -64,6 +64,7 @@ foreach box [list [list $core_x0 $core_y0 $west_x0 $core_y1] [list $east_x1 $cor
   puts [format "place: soft blockage %.2f %.2f %.2f %.2f" {*}$box]
 }
 
+
 # ============================================================================
 # Centre of the spine: crossbars, route queue and arbiters
 # ============================================================================
@@ -145,6 +146,36 @@ dict for {slice inst} $slice_insts {
   lappend regions [add_region test_$slice [list \
     [list [expr {$x0 - 10.0}] [expr {max($core_y0, $pin_y - $channel)}] [expr {$x1 + 10.0}] $pin_y]]] \
     [list "^u_bist_fanout\\.g_slice\\\[$slice\\\]\\.ctl" "^g_fail\\\[$slice\\\]\\."]
+}
+
+# The channels above, between and below the slices of each column take only
+# buffers and these test registers. Logic placed there had every net to the
+# spine cross the column, and the west column ran out of tracks.
+foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
+  foreach {y0 y1} [list $core_y0 $low_y0 $low_y1 $high_y0 $high_y1 $core_y1] {
+    if {$y1 <= $y0} continue
+    set pieces [list [list $x0 $x1]]
+    foreach region [[ord::get_db_block] getRegions] {
+      if {![string match test_* [$region getName]]} continue
+      foreach box [$region getBoundaries] {
+        lassign [box_um $box] bx0 by0 bx1 by1
+        if {$by1 <= $y0 || $by0 >= $y1 || $bx1 <= $x0 || $bx0 >= $x1} continue
+        set next {}
+        foreach piece $pieces {
+          lassign $piece px0 px1
+          if {$bx0 > $px0} { lappend next [list $px0 [expr {min($px1, $bx0)}]] }
+          if {$bx1 < $px1} { lappend next [list [expr {max($px0, $bx1)}] $px1] }
+        }
+        set pieces $next
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece px0 px1
+      if {$px1 - $px0 < 1.0} continue
+      create_blockage -region [list $px0 $y0 $px1 $y1] -soft
+      puts [format "place: soft blockage %.2f %.2f %.2f %.2f" $px0 $y0 $px1 $y1]
+    }
+  }
 }
 
 # ============================================================================
