@@ -103,9 +103,10 @@ flow runs are in the run records.
        multiplexers, about 24,500 cells, and the top reaches about 60,000
        cells against 38,000.
      - medium
-     - The page-tag row holds a valid bit per way, ways are replaced
-       round-robin, reset and invalidate scrub a bank in 256 slots, and
-       ``PIPES`` is chosen for the block total.
+     - The page-tag row holds a valid bit per way, a fill takes an invalid
+       way first and otherwise the way of a round-robin pointer per bank, a
+       page already in its row is not filled again, reset and invalidate
+       scrub a bank in 256 slots, and ``PIPES`` is chosen for the block total.
      - first synthesis, cell counts per unit against the estimates (run: top
        78,107 and later 75,345 cells against 38,000, open)
    * - DR-11

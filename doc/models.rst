@@ -200,21 +200,40 @@ The RTL must implement them.
 5.1. An invalidate closes every live page-miss entry of its bank to later
 merges. Requests parked on a closed entry keep its fill. A later page miss of
 the same index allocates a new entry or waits on the allocation list.
+In the RTL the invalidate at S3 sets the closed bit of every page-miss entry
+(``closed_q`` in ``mkc_miss_table``), and the page-miss match (``page_equal``)
+leaves closed entries out.
 
 5.2. The S3 to S2 valid-bit bypass carries both the clear by an invalidate or
 a fill read and the set by a fill write, with the tag and descriptor of the
 new line.
+In the RTL ``mkc_tag_bank`` merges the S3 update (``clear_ways`` and
+``set_ways`` from ``mkc_lookup_pipe``) into the valid bits read at S1
+(``s2_valid_q``) and again at S2 (``valid_now``), and the new tag and
+descriptor need no bypass because the write slot writes the tag macro at S1
+and the descriptor macro at S3, one cycle before the slot behind it reads
+each.
 
 5.3. The stale mark that an invalidate writes at S3 is bypassed to the S2
 miss-table match as well as to the fill write slot. The models show no case in
 which the write slot needs the bypass, and none can arise, because the two
 slots of a pair are consecutive and no invalidate can stand between them.
+In the RTL ``mkc_miss_table`` clears the S2 merge vector (``merge_now``) when
+an invalidate of the same key is at S3 (``stale_enable`` with
+``match_same_key``), and the write slot reads its stale mark through the same
+bypass (``check_stale``).
 
 5.4. The slot vector that an invalidate copies at S3 leaves out a slot whose
 release reaches the slice in the same cycle.
+In the RTL ``mkc_inflight_table`` loads the copied vector as ``add_slots``
+masked by the registered release (``release_mask``), and the occupied vector
+of the allocator drops that slot only at the following edge.
 
 5.5. A fill whose read slot finds its key present installs nothing and pins
 the present way for its replays. This rule is the protection against DR-8.
+In the RTL ``mkc_lookup_pipe`` keeps the hit of the read slot
+(``present_q``, ``present_way_q``), holds back the install (``install3``) and
+passes the present way to the miss entry as its pinned way (``pin_way3``).
 
 6. Decisions of the models
 ==========================

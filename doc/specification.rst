@@ -263,8 +263,10 @@ mask, so a descriptor fill rewrites the tag row by read-modify-write in two
 consecutive reserved slots. The read slot clears the victim way's valid bit at
 S3. The write slot sets the new valid bit at S3 only if its miss entry is not
 stale, with the stale mark bypassed from an invalidate in S3 of the same
-cycle. A fill whose read slot finds its key already present installs nothing.
-A page-entry fill rewrites both page macros of its row in the same way at P2.
+cycle. A fill whose read slot finds its key already present installs nothing
+and pins the present way for the lookups parked on it. A page-entry fill
+rewrites both page macros of its row in the same way, as section 5.1
+describes.
 
 Every lookup is written into a parking slot at S1 and keeps it until its result
 leaves R2, when ``pg_rel`` returns the slot to the slice. The crossbar keeps a
@@ -345,10 +347,9 @@ later merges. The S3 to S2 valid-bit bypass carries the set by a fill write as
 well as the clear. The stale mark is bypassed to the S2 miss-table match. The
 slot vector copied at S3 leaves out a slot released in the same cycle. A fill
 whose key is already present installs nothing and pins the present way. The
-first rule is part of this specification and the interface. Whether the slice
-RTL implements the second, third and fourth rules has not yet been checked
-against the RTL, and no directed testbench run replays their counterexamples
-yet.
+first rule is part of this specification and the interface. The formal models
+document (section 5) records where the slice RTL implements each rule. No
+directed testbench run replays counterexamples 4.2 to 4.4 yet.
 
 5. Memories
 ===========
@@ -403,11 +404,44 @@ The memories are listed below. Each stands behind a wrapper with a BIST collar.
      - 3.5 mW
 
 Read data appears in the cycle after the access, from the macro's own output
-register, and the wrapper adds no register on it. A page bank keeps its valid
-bits in the page-tag row and replaces ways by a round-robin counter per row, so
-it needs no per-entry registers. Reset and invalidate scrub a bank's rows in
-256 slots. BIST overwrites every macro, so functional use after BIST starts
-with a core reset.
+register, and the wrapper adds no register on it. BIST overwrites every macro,
+so functional use after BIST starts with a core reset.
+
+5.1 Page banks
+--------------
+
+A page bank keeps its valid bits in the page-tag row, so it needs no per-entry
+registers. Reset and invalidate scrub a bank's rows in 256 slots, which write
+the tag row to zero.
+
+A page fill takes two consecutive slots. The read slot reads both macros of
+its row, and the write slot writes them one cycle later, in the cycle in which
+the read data arrives and the read slot makes its way compare at P2. The new
+tag, valid bit and entry are merged into the victim way of the fetched row as
+listed below.
+
+===========================================  ==================================
+Row fetched by the read slot                 Write slot
+===========================================  ==================================
+Holds the page index, valid                  writes nothing
+Has an invalid way                           fills the lowest invalid way
+Every way valid                              fills the way of the bank's
+                                             round-robin pointer
+===========================================  ==================================
+
+The round-robin pointer is one per bank, not per row. It starts at way 0 after
+a core reset and moves to the next way at every write slot, whether the slot
+installs or not. Because a fill skips a page that its row holds, a row never
+holds one page twice, and a lookup hits in at most one way. Since only a scrub
+clears valid bits and it clears the whole row, the valid ways of a row are
+always its lowest ones.
+
+The page compare feeds the hit and miss registers of P3 and also gates the
+write enables of both macros in the write slot. That second path runs from the
+page-tag macro's read data through the compare to the macro inputs, one gate
+and the collar multiplexer beyond the compare. The victim choice puts only the
+four valid bits and the pointer on the select of the merge multiplexer behind
+the read data.
 
 The collar puts one 2:1 multiplexer on each macro input and taps the read data
 without a multiplexer. A wrapper may gate the macro clock with its enable
@@ -496,7 +530,7 @@ column from south to north, and ``u_slice2`` and ``u_slice3`` the east column.
 The spine holds the page banks, the crossbars and the top logic, and each page
 bank stands at the height of the pipe that it serves, with its page-tag macro
 facing its page-entry macro across the bank's compare logic. The spine is sized
-as listed below.
+at first as listed below.
 
 =====================================  ===========================================
 Quantity                               Value
@@ -508,12 +542,28 @@ Spine area at 62%                      (33,580 + 4,750) / 0.62 = 61,823 um2
 Spine width over 2 x 237 = 474 um      61,823 / 474 = 130 um
 =====================================  ===========================================
 
+The layout sets the spine to 150 um, 20 um wider than this estimate. Over the
+estimated height of 474 um it would hold the spine's macros and estimated cells
+at (33,580 + 4,750) / (150 x 474) = 54%.
+
 The die follows from the columns, the spine and the channels. Across, it holds
 two slices, the spine and four channels (two edge channels and two beside the
-spine). Up, it holds two slices and three channels. With channels of 8.5 um
-across and 8.7 um up, the die is 2 x 158 + 130 + 4 x 8.5 = 480 um wide and
-2 x 237 + 3 x 8.7 = 500 um high, and every channel stays under 12 um. The west
-and east edge channels hold the port buffers.
+spine). Up, it holds two slices and three channels. The layout uses the slice
+outline set from the synthesized area, 172.854 x 258.12 um, with channels of
+10.8 um between blocks and edge channels of 11.88 um, as listed below.
+
+=====================================  ===========================================
+Quantity                               Value
+=====================================  ===========================================
+Die width                              2 x 11.88 + 2 x 172.854 + 2 x 10.8 + 150
+                                       = 541.07 um, 541.026 um on the site grid
+Die height                             3 x 10.8 + 2 x 258.12 = 548.64 um
+Spine                                  x = 195.534 to 345.534 um
+=====================================  ===========================================
+
+The top floorplan stage of the layout flow prints these die and spine figures.
+Every channel stays under 12 um. The west and east edge channels hold the port
+buffers.
 
 This arrangement is a slicing floorplan of five rooms. By The Room Minimization
 Problem for Floorplan (section 2), an empty room of a floorplan with the fewest

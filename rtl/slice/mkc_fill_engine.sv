@@ -104,8 +104,11 @@ module mkc_fill_engine
   // The head is classified in three registered steps: its miss entry and
   // set, the state of that set, then the key check and the victim. Only a
   // stale mark can change the class later, and the write slot checks that
-  // mark again at S3. Pins only fall while a fill waits, so a victim found
-  // here is still free when the read slot reaches S1.
+  // mark again at S3. The write slot of the fill before pins its way at S3,
+  // which the victim search sees four cycles after the write slot left S1,
+  // so the next head waits one cycle before its first step. After that, pins
+  // only fall while a fill waits, and a victim found here is still free when
+  // the read slot reaches S1.
   logic               snap_valid_q;
   logic               look_valid_q;
   logic               snap_live_q;
@@ -120,6 +123,7 @@ module mkc_fill_engine
   logic               class_stale_q;
   logic               class_pinned_q;
   logic               pending_q;
+  logic               settle_q;
   logic [KEY_W-1:0]   data_key;
 
   assign data_key = data_q[read_q][HOST_KEY_LSB +: KEY_W];
@@ -129,8 +133,10 @@ module mkc_fill_engine
       snap_valid_q  <= 1'b0;
       look_valid_q  <= 1'b0;
       class_valid_q <= 1'b0;
+      settle_q      <= 1'b0;
     end else begin
-      snap_valid_q  <= (count_q != '0) && !pop;
+      settle_q      <= write_taken;
+      snap_valid_q  <= (count_q != '0) && !pop && !settle_q;
       look_valid_q  <= snap_valid_q && !pop;
       class_valid_q <= look_valid_q && !pop;
     end

@@ -568,8 +568,12 @@ module mkc_lookup_pipe
   logic            fill_write3;
   logic            keep3;
   logic            install3;
+  logic            pin3;
   logic [WAYS-1:0] descriptor_ways;
   logic [1:0]      victim_index3;
+  logic [1:0]      hit_index3;
+  logic [1:0]      present_way_q;
+  logic [1:0]      pin_way3;
 
   assign lookup3     = (s3_op_q == OP_LOOKUP);
   assign hit3        = (s3_hit != '0);
@@ -582,12 +586,28 @@ module mkc_lookup_pipe
   // the key is already present in the victim way, the line stays as it is.
   assign keep3    = hit3 && (s3_hit == s3_victim_q);
   assign install3 = fill_write3 && !present_q && !s3_stale_q;
+  assign pin3     = fill_write3 && !s3_stale_q;
+
+  always_comb begin
+    hit_index3 = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (s3_hit[way]) begin
+        hit_index3 = 2'(way);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       present_q <= 1'b0;
     end else if (fill_read3) begin
       present_q <= hit3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_read3) begin
+      present_way_q <= hit_index3;
     end
   end
 
@@ -611,6 +631,9 @@ module mkc_lookup_pipe
       end
     end
   end
+
+  // A fill that finds its key present pins the present way for its replays
+  assign pin_way3 = present_q ? present_way_q : victim_index3;
 
   // Lookups behind the invalidate see the cleared valid bit, so the slot
   // taken one cycle earlier is left out of its vector.
@@ -670,8 +693,8 @@ module mkc_lookup_pipe
     .check_stale     (check_stale),
     .install_enable  (fill_write3),
     .install_entry   (s3_entry_q),
-    .install_line    (install3),
-    .install_way     (victim_index3),
+    .install_pin     (pin3),
+    .install_way     (pin_way3),
     .read_entry      (s5_entry_q),
     .read_index      (read_index),
     .read_shift      (read_shift),

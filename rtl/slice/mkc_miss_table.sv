@@ -57,7 +57,7 @@ module mkc_miss_table
   output logic                    check_stale,
   input  logic                    install_enable,
   input  logic [ENTRY_W-1:0]      install_entry,
-  input  logic                    install_line,
+  input  logic                    install_pin,
   input  logic [1:0]              install_way,
 
   // Page data at S5
@@ -91,8 +91,9 @@ module mkc_miss_table
   logic [MISS_ENTRIES-1:0] waiting_q;
   logic [MISS_ENTRIES-1:0] done_q;
   logic [MISS_ENTRIES-1:0] stale_flag_q;
+  logic [MISS_ENTRIES-1:0] closed_q;
   logic [MISS_ENTRIES-1:0] error_q;
-  logic [MISS_ENTRIES-1:0] installed_q;
+  logic [MISS_ENTRIES-1:0] pinned_q;
   logic [PI_W-1:0]         index_q   [MISS_ENTRIES];
   logic [SET_W-1:0]        set_q     [MISS_ENTRIES];
   logic [SHIFT_W-1:0]      shift_q   [MISS_ENTRIES];
@@ -241,6 +242,9 @@ module mkc_miss_table
 
   // A verdict is matched in one cycle and parked in the next. A verdict for
   // the page that the cycle before allocates is bypassed onto that entry.
+  // An invalidate at S3 closes every page-miss entry to later verdicts. The
+  // close needs no bypass, because the lookup of a verdict that meets the
+  // entry here passed S3 several cycles before, ahead of the invalidate.
   logic [MISS_ENTRIES-1:0] page_equal;
   logic                    page_same;
   logic [MISS_ENTRIES-1:0] page_match_q;
@@ -254,7 +258,7 @@ module mkc_miss_table
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      page_equal[e] = valid_q[e] && page_q[e] && !done_q[e]
+      page_equal[e] = valid_q[e] && page_q[e] && !done_q[e] && !closed_q[e]
                    && (index_q[e] == page_index) && (shift_q[e] == page_shift);
     end
     page_same = page_park_q && (page_index_q == page_index) && (page_shift_q == page_shift);
@@ -369,8 +373,9 @@ module mkc_miss_table
       waiting_q    <= '0;
       done_q       <= '0;
       stale_flag_q <= '0;
+      closed_q     <= '0;
       error_q      <= '0;
-      installed_q  <= '0;
+      pinned_q     <= '0;
       for (int e = 0; e < MISS_ENTRIES; e++) begin
         members_q[e] <= '0;
       end
@@ -392,6 +397,10 @@ module mkc_miss_table
           stale_flag_q[e] <= 1'b1;
         end
 
+        if (stale_enable && page_q[e]) begin
+          closed_q[e] <= 1'b1;
+        end
+
         if (head_entry == ENTRY_W'(e)) begin
           if (head_error_done) begin
             error_q[e] <= 1'b1;
@@ -407,8 +416,8 @@ module mkc_miss_table
         end
 
         if (install_enable && (install_entry == ENTRY_W'(e))) begin
-          done_q[e]      <= 1'b1;
-          installed_q[e] <= install_line;
+          done_q[e]   <= 1'b1;
+          pinned_q[e] <= install_pin;
         end
 
         if (park_alloc && (first_free_q == ENTRY_W'(e))) begin
@@ -417,8 +426,9 @@ module mkc_miss_table
           waiting_q[e]    <= 1'b1;
           done_q[e]       <= 1'b0;
           stale_flag_q[e] <= 1'b0;
+          closed_q[e]     <= 1'b0;
           error_q[e]      <= 1'b0;
-          installed_q[e]  <= 1'b0;
+          pinned_q[e]     <= 1'b0;
         end
 
         if (page_alloc && (last_free_q == ENTRY_W'(e))) begin
@@ -427,8 +437,9 @@ module mkc_miss_table
           waiting_q[e]    <= 1'b1;
           done_q[e]       <= 1'b0;
           stale_flag_q[e] <= 1'b0;
+          closed_q[e]     <= 1'b0;
           error_q[e]      <= 1'b0;
-          installed_q[e]  <= 1'b0;
+          pinned_q[e]     <= 1'b0;
         end
       end
     end
@@ -477,12 +488,12 @@ module mkc_miss_table
   assign entry_page  = page_q;
   assign entry_free  = any_free;
 
-  // A filled line stays pinned until the last request parked on it has
-  // replayed past S5.
+  // A filled line, or the line that a fill found present, stays pinned until
+  // the last request parked on it has replayed past S5.
   always_comb begin
     pin_ways = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if (valid_q[e] && installed_q[e] && (set_q[e] == pin_set)) begin
+      if (valid_q[e] && pinned_q[e] && (set_q[e] == pin_set)) begin
         pin_ways[way_q[e]] = 1'b1;
       end
     end

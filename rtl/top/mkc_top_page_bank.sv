@@ -126,7 +126,12 @@ module mkc_top_page_bank
   logic [TROW_W-1:0] tag_merged;
   logic [EROW_W-1:0] entry_merged;
   logic [TROW_W-1:0] tag_wdata;
+  logic [WAYS-1:0]   way_valid;
+  logic [WAYS-1:0]   pointer;
   logic [WAYS-1:0]   victim;
+  logic              install;
+  logic [WAYS-1:0]   way_hit;
+  logic              any_hit;
 
   assign p1_lookup     = p1_valid & (p1_op == OP_LOOKUP);
   assign p1_fill_read  = p1_valid & (p1_op == OP_FILL_READ);
@@ -134,14 +139,32 @@ module mkc_top_page_bank
   assign p1_scrub      = p1_valid & (p1_op == OP_SCRUB);
 
   assign tag_ce   = scrub_active | p1_lookup | p1_fill_read | p1_fill_write | p1_scrub;
-  assign tag_we   = scrub_active | p1_fill_write | p1_scrub;
+  assign tag_we   = scrub_active | p1_scrub | install;
   assign entry_ce = ~scrub_active & (p1_lookup | p1_fill_read | p1_fill_write);
-  assign entry_we = ~scrub_active & p1_fill_write;
+  assign entry_we = ~scrub_active & install;
   assign row      = scrub_active ? scrub_row : p1_index[ROW_W-1:0];
 
-  // The fill write merges into the row that its read slot fetched in the
-  // cycle before, which the macro presents now. The victim comes from a
-  // register, so only a two-input multiplexer stands behind the read data.
+  // The write slot merges into the row that its read slot fetched, which the
+  // macro presents now while the read slot makes its way compare at P2. A
+  // page already in the row installs nothing, which puts the compare on the
+  // write enables of both macros, one gate beyond the compare itself. The
+  // victim select adds only the four valid bits and the pointer behind the
+  // read data.
+  assign install = p1_fill_write & ~any_hit;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_valid[w] = tag_rdata[w*TAGW_W + PTAG_W];
+    end
+    victim = pointer;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (!way_valid[w]) begin
+        victim    = '0;
+        victim[w] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       if (victim[w]) begin
@@ -156,12 +179,14 @@ module mkc_top_page_bank
 
   assign tag_wdata = {TROW_W{p1_fill_write & ~scrub_active}} & tag_merged;
 
-  // Round-robin victim per bank
+  // Round-robin pointer per bank, used when every way of the row is valid.
+  // It moves at every fill write slot, installed or not, so that it stays
+  // off the compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      victim <= WAYS'(1);
+      pointer <= WAYS'(1);
     end else if (p1_fill_write) begin
-      victim <= {victim[WAYS-2:0], victim[WAYS-1]};
+      pointer <= {pointer[WAYS-2:0], pointer[WAYS-1]};
     end
   end
 
@@ -228,9 +253,6 @@ module mkc_top_page_bank
     p2_slot   <= p1_slot;
   end
 
-  logic [WAYS-1:0] way_hit;
-  logic [WAYS-1:0] first_hit;
-  logic            any_hit;
   logic            p2_lookup;
   logic            p2_carried;
   logic            p2_result;
@@ -241,8 +263,6 @@ module mkc_top_page_bank
     end
   end
 
-  // A page filled twice into one row is legal, so the lowest way wins.
-  assign first_hit  = way_hit & (~way_hit + 1'b1);
   assign any_hit    = |way_hit;
   assign p2_lookup  = p2_valid & (p2_op == OP_LOOKUP);
   assign p2_carried = p2_valid & (p2_op == OP_CARRIED);
@@ -282,7 +302,7 @@ module mkc_top_page_bank
       p3_hit <= WAYS'(1);
       p3_row <= {entry_rdata[EROW_W-1:PE_W], p2_entry};
     end else begin
-      p3_hit <= first_hit;
+      p3_hit <= way_hit;
       p3_row <= entry_rdata;
     end
     p3_index  <= p2_index;
@@ -404,7 +424,9 @@ module mkc_top_page_bank
   end
 
   fill_pair : assert property (@(posedge clk) disable iff (!rst_n || !checking)
-    p1_fill_write |-> fill_read_last && (p2_index[ROW_W-1:0] == p1_index[ROW_W-1:0]));
+    p1_fill_write |-> fill_read_last && (p2_index == p1_index));
+  single_page : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    p2_lookup |-> $onehot0(way_hit));
   quiet_scrub : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     scrub_active |-> !p1_valid);
   known_op : assert property (@(posedge clk) disable iff (!rst_n || !checking)
