@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# lec.mk
+# Equivalence of each level's last netlist with the RTL
+# ----------------------------------------------------------------------------
+
+LEC_BUILD   := build/lec
+LEC_BUDGET  := 600
+LEC_THREADS := 4
+
+# The last netlist that the flow wrote at each level
+LEC_SLICE_NETLIST ?= build/flow/mkc_slice/final.v
+LEC_TOP_NETLIST   ?= $(lastword $(wildcard build/flow/mkc_top/5_place.v \
+                       build/flow/mkc_top/6_final.v build/flow/mkc_top/final.v))
+
+lec_run = SYNTH="$(SYNTH)" LEC="$(LEC)" LEC_BUILD=$(1) LEC_BUDGET=$(LEC_BUDGET) \
+  LEC_THREADS=$(LEC_THREADS) bash tools/lec.sh
+
+.PHONY: lec lec-slice lec-top lec-bad
+
+lec: lec-slice lec-top
+
+lec-slice:
+	$(call lec_run,$(LEC_BUILD)) mkc_slice $(LEC_SLICE_NETLIST)
+
+# The slice instances stand as black boxes at the top, compared at their pins
+lec-top:
+	@test -n "$(LEC_TOP_NETLIST)" || (echo "lec: no top netlist"; exit 1)
+	$(call lec_run,$(LEC_BUILD)) mkc_top $(LEC_TOP_NETLIST)
+
+# One gate of the slice netlist is changed in a copy. The check must find
+# the difference (exit 1), and passes only then.
+lec-bad:
+	@status=0; \
+	$(call lec_run,$(LEC_BUILD)/bad) mkc_slice $(LEC_SLICE_NETLIST) tests/cases/lec_swapped_gate.txt || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "swapped gate: difference found as expected"; \
+	else \
+	  echo "swapped gate: exit $$status, but a difference (1) was expected"; exit 1; \
+	fi
