@@ -117,6 +117,15 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   }
   set previous $setup
 }
+
+# Repair's last moves can leave a driver on a longer route than it was sized
+# for. A closing pass mends slew and capacitance on the final routes.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corners grt_electrical
 check_placement -verbose
 
 # ============================================================================

@@ -58,6 +58,11 @@ step flow_slice make -s ci-flow-slice
 step flow_top make -s ci-flow-top
 step flow_gate python3 scripts/flow_gate.py
 
+# Equivalence of each level's last netlist, and flat timing of the whole
+step lec_slice make -s lec-slice
+step lec_top make -s lec-top
+step flat_timing make -s flat-timing
+
 # Constraints and taps on the placed layouts
 step early_slice signoff_step build/ci/early_slice signoff/mkc_slice.toml --early build/flow/mkc_slice/5_place.def
 step early_top signoff_step build/ci/early_top signoff/mkc_top.toml --early build/flow/mkc_top/5_place.def
