@@ -35,6 +35,8 @@ module mkc_host_memory
   logic [38:0] error_pages   [$];        // next page fetch of each index fails
   bit          error_by_last = 1'b0;     // targeted errors drop cpl_tlast instead of raising cpl_tuser
   logic [23:0] held_keys     [$];        // descriptor completions kept back while listed
+  logic [38:0] held_pages    [$];        // page completions kept back while listed
+  bit          hold_pages    = 1'b0;     // no page completion leaves while set
 
   // Generation bit that the next fetch must carry, -1 while unknown
   int          expect_gen    = -1;
@@ -222,6 +224,12 @@ module mkc_host_memory
     if (!fetch.page)
       foreach (held_keys[i])
         if (held_keys[i] == fetch.key_hi)
+          return 1;
+    if (fetch.page && hold_pages)
+      return 1;
+    if (fetch.page)
+      foreach (held_pages[i])
+        if (held_pages[i] == fetch.index)
           return 1;
     return 0;
   endfunction

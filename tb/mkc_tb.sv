@@ -235,6 +235,16 @@ module mkc_tb;
     .ring_out_valid (ring_out_valid)
   );
 
+  // Result cycles per port, kept while a test asks for them
+  bit              record_results = 1'b0;
+  longint unsigned result_cycles [PORTS][$];
+
+  always @(posedge core_clk)
+    if (record_results)
+      for (int port = 0; port < PORTS; port++)
+        if (res_valid[port] === 1'b1)
+          result_cycles[port].push_back(cycle);
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -401,6 +411,7 @@ module mkc_tb;
   localparam logic [7:0] REG_UNUSED      = 8'h3C;
 
   task automatic write_bases();
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       u_ring.write_checked(REG_DESC_BASE + i, desc_base[16*i +: 16]);
       u_ring.write_checked(REG_PAGE_BASE + i, page_base[16*i +: 16]);
@@ -410,6 +421,7 @@ module mkc_tb;
   // Only the words that differ from the reset value, quick enough to finish
   // inside the scrub after a core reset
   task automatic write_bases_fast();
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       if (desc_base[16*i +: 16] != 0)
         u_ring.write_checked(REG_DESC_BASE + i, desc_base[16*i +: 16]);
@@ -421,6 +433,7 @@ module mkc_tb;
   endtask
 
   task automatic check_bases(input logic [63:0] desc_expected, input logic [63:0] page_expected);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       u_ring.read_expect(REG_DESC_BASE + i, desc_expected[16*i +: 16]);
       u_ring.read_expect(REG_PAGE_BASE + i, page_expected[16*i +: 16]);
@@ -436,6 +449,10 @@ module mkc_tb;
   // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
+
+  // Loops that send stimulus carry a pragma that keeps the simulator from
+  // unrolling them. Unrolled copies of the inlined calls made the compiled
+  // bench about three times larger and its build several minutes longer.
 
   logic [23:0] key_cursor = 24'h01_2345;
 
@@ -455,6 +472,7 @@ module mkc_tb;
   // A fresh live key whose region has at least the given number of pages
   function automatic logic [31:0] roomy_key(input int pipe, input int unsigned pages);
     logic [31:0] key;
+    /*verilator unroll_disable*/
     for (int tries = 0; tries < 4096; tries++) begin
       key = fresh_key(pipe, -1);
       if (region_pages(host_desc(key[31:8]).desc) >= pages)
@@ -557,6 +575,7 @@ module mkc_tb;
   endfunction
 
   task automatic warm(input logic [31:0] keys [PORTS][$], input int pages);
+    /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++)
       for (int k = 0; k < keys[port].size(); k++)
         for (int page = 0; page < pages; page++)
@@ -576,6 +595,7 @@ module mkc_tb;
     longint unsigned window;
 
     // Each port owns one pipe, so no two ports meet in a cycle.
+    /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++)
       for (int k = 0; k < 4; k++)
         keys[port].push_back(roomy_key(port, 8));
@@ -583,6 +603,7 @@ module mkc_tb;
 
     fetches_before_measure = u_host.fetch_count;
     measure_latency = 1'b1;
+    /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++)
       for (int n = 0; n < 1600; n++) begin
         int k;
@@ -673,6 +694,7 @@ module mkc_tb;
     u_ring.read_expect(REG_ID, RING_ID_VALUE);
     u_ring.read_expect(REG_BIST_CTRL, 16'h0000);
     u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 5; i++)
       u_ring.read_expect(REG_BIST_FAIL + i, 16'h0000);
     u_ring.write_checked(REG_UNUSED, 16'h1234);
@@ -692,6 +714,7 @@ module mkc_tb;
     register_map();
     status_ranks();
 
+    /*verilator unroll_disable*/
     for (int pipe = 0; pipe < PORTS; pipe++)
       for (int k = 0; k < 3; k++)
         by_pipe[pipe].push_back(roomy_key(pipe, 9));
@@ -701,10 +724,13 @@ module mkc_tb;
     fetches_before_measure = u_host.fetch_count;
     measure_latency = 1'b1;
 
+    /*verilator unroll_disable*/
     for (int block = 0; block < 8; block++) begin
+      /*verilator unroll_disable*/
       for (int port = 0; port < PORTS; port++) begin
         int pipe;
         pipe = (port + block) % PORTS;
+        /*verilator unroll_disable*/
         for (int n = 0; n < 24; n++) begin
           logic [31:0]      key;
           logic [REQ_W-1:0] req;
@@ -755,8 +781,10 @@ module mkc_tb;
     // One missing key from several ports, in the same and adjacent cycles
     u_host.delay_min = 120;
     u_host.delay_max = 120;
+    /*verilator unroll_disable*/
     for (int round = 0; round < 3; round++) begin
       key = fresh_key(3 + round, -1);
+      /*verilator unroll_disable*/
       for (int port = 0; port < 6; port++)
         send_strict(port, good_lookup(port, key, 0, 4'h0), ST_OK, (round == 0) ? 0 : port / 2);
       drain("merge");
@@ -768,6 +796,7 @@ module mkc_tb;
     // A full miss table: 16 held fetches in one bank, then a new key from
     // three ports waits on the allocation list and must be fetched once.
     u_host.hold = 1'b1;
+    /*verilator unroll_disable*/
     for (int k = 0; k < MISS_ENTRIES + 4; k++) begin
       busy_keys.push_back(fresh_key(6, -1));
       send_strict(k % 4, good_lookup(k % 4, busy_keys[k], 0, 4'h0), ST_OK, 0);
@@ -790,17 +819,20 @@ module mkc_tb;
     change_desc(key);
     void'(push_invalidate(key, 0));
     drain("invalidate after allocation list");
+    /*verilator unroll_disable*/
     for (int port = 0; port < 4; port++)
       send_strict(port, good_lookup(port, key, port, 4'h0), ST_OK, 0);
     drain("lookups after invalidate");
 
     // Fills of eight pipes released back to back, all repeating to ports 3 and 4
+    /*verilator unroll_disable*/
     for (int round = 0; round < 3; round++) begin
       keys.delete();
       u_host.hold      = 1'b1;
       u_host.delay_min = 0;
       u_host.delay_max = 0;
       u_host.reorder   = (round == 2);
+      /*verilator unroll_disable*/
       for (int pipe = 0; pipe < PORTS; pipe++) begin
         keys.push_back(fresh_key(pipe, -1));
         send_strict(3, good_lookup(3, keys[pipe], 0, 4'h0), ST_OK, 0);
@@ -811,6 +843,86 @@ module mkc_tb;
       wait_cycles(40);
       u_host.hold = 1'b0;
       drain("fills for one port");
+    end
+
+    miss_table_ends(7, 6, -1);
+    miss_table_ends(7, 7, 5);
+    miss_table_ends(9, 5, 5);
+  endtask
+
+  // Descriptor misses take miss entries from the bottom of a bank's table and
+  // page misses from the top. Every pipe holds some of each, and one
+  // descriptor miss may be let go to leave a hole. Two page misses in
+  // consecutive slots and a descriptor miss then follow at a range of
+  // distances, so that in some round the first page miss and the descriptor
+  // miss allocate in one cycle and the second page miss takes, in the next
+  // cycle, the highest free entry that the search of that cycle found. The
+  // held descriptor misses fail their domain check, so none of them
+  // page-misses after its fill.
+  task automatic miss_table_ends(input int descriptors, input int pages, input int hole);
+    logic [31:0]      wide [PORTS];
+    logic [31:0]      held [PORTS][$];
+    logic [31:0]      key;
+    logic [REQ_W-1:0] req;
+
+    u_host.delay_min = 0;
+    u_host.delay_max = 0;
+    u_host.reorder   = 1'b0;
+    /*verilator unroll_disable*/
+    for (int distance = 0; distance < 12; distance++) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++) begin
+        wide[port] = roomy_key(port, pages + 3);
+        held[port].delete();
+        send_strict(port, good_lookup(port, wide[port], 0, 4'h0), ST_OK, 0);
+      end
+      drain("warm");
+
+      u_host.hold_pages = 1'b1;
+      /*verilator unroll_disable*/
+      for (int n = 0; n < (descriptors + pages) * PORTS; n++) begin
+        int port;
+        int k;
+        port = n / (descriptors + pages);
+        k    = n % (descriptors + pages);
+        if (k < descriptors) begin
+          key = fresh_key(port, -1);
+          held[port].push_back(key);
+          u_host.held_keys.push_back(key[31:8]);
+          req = good_lookup(port, key, 0, 4'h0);
+          req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+          send_strict(port, req, ST_DOMAIN, 0);
+        end else begin
+          send_strict(port, good_lookup(port, wide[port], k - descriptors + 1, 4'h0), ST_OK, 0);
+        end
+      end
+      wait_accepted();
+      wait_cycles(40);
+
+      if (hole >= 0) begin
+        /*verilator unroll_disable*/
+        for (int port = 0; port < PORTS; port++)
+          foreach (u_host.held_keys[i])
+            if (u_host.held_keys[i] == held[port][hole][31:8]) begin
+              u_host.held_keys.delete(i);
+              break;
+            end
+        wait_cycles(60);
+      end
+
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++) begin
+        key = fresh_key(port, -1);
+        u_host.held_keys.push_back(key[31:8]);
+        send_strict(port, good_lookup(port, wide[port], pages + 1, 4'h0), ST_OK, 0);
+        send_strict(port, good_lookup(port, wide[port], pages + 2, 4'h0), ST_OK, 0);
+        send_strict(port, good_lookup(port, key, 0, 4'h0), ST_OK, distance);
+      end
+      wait_accepted();
+      wait_cycles(40);
+      u_host.held_keys.delete();
+      u_host.hold_pages = 1'b0;
+      drain("miss table ends");
     end
   endtask
 
@@ -830,14 +942,17 @@ module mkc_tb;
     key = roomy_key(3, 8);
     send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
     drain("warm");
+    /*verilator unroll_disable*/
     for (int page = 0; page < 6; page++)
       for (int port = 0; port < PORTS; port++)
         send_strict(port, good_lookup(port, key, page + 1, random_access()), ST_OK, rand_range(0, 3));
     drain("page misses");
 
     // Five keys of one descriptor set, with page misses between their fills
+    /*verilator unroll_disable*/
     for (int k = 0; k < 5; k++)
       set_keys.push_back(fresh_key(5, 77));
+    /*verilator unroll_disable*/
     for (int round = 0; round < 4; round++)
       for (int k = 0; k < 5; k++)
         for (int port = 0; port < 3; port++)
@@ -848,6 +963,7 @@ module mkc_tb;
     // The same with every fetch held, so that descriptors are evicted while
     // the page entries of their parked lookups are still outstanding
     u_host.hold = 1'b1;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 5; k++)
       for (int port = 0; port < 2; port++)
         send_strict(port + 2 * (k % 3), good_lookup(port + 2 * (k % 3), set_keys[k], 12 + port, 4'h0), ST_OK, 0);
@@ -859,15 +975,64 @@ module mkc_tb;
     // A page miss in every cycle on one pipe
     u_host.delay_min = 20;
     u_host.delay_max = 60;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 6; k++) begin
       wide_keys.push_back(roomy_key(1, 12));
       send(k % PORTS, good_lookup(k % PORTS, wide_keys[k], 0, 4'h0), 0);
     end
     drain("warm");
+    /*verilator unroll_disable*/
     for (int page = 1; page < 12; page++)
       for (int k = 0; k < 6; k++)
         send_strict(0, good_lookup(0, wide_keys[k], page, 4'h0), ST_OK, 0);
     drain("page miss in every cycle");
+
+    page_tag_aliases();
+  endtask
+
+  // Each pipe fills the four ways of one page row with page indices whose
+  // tags have every bit set but two, which number the ways, and then looks
+  // up the same indices with one more tag bit cleared. A tag bit that a way
+  // fails to store shows as a false hit with another page's address. The
+  // regions span 2^19 pages, so tag bits 0 to 10 are tried.
+  localparam int          ALIAS_BITS = 11;
+  localparam logic [7:0]  ALIAS_ROW  = 8'h3C;
+
+  function automatic int unsigned alias_page(input int bit_index, input int way, input bit cleared);
+    logic [ALIAS_BITS-1:0] tag;
+    int                    code;
+    code = (bit_index < 2) ? 2 : 0;
+    tag  = '1;
+    tag[code +: 2] = 2'(way);
+    if (cleared)
+      tag[bit_index] = 1'b0;
+    return {tag, ALIAS_ROW};
+  endfunction
+
+  task automatic page_tag_aliases();
+    logic [31:0]  keys [PORTS];
+    logic [127:0] desc;
+
+    u_host.delay_min = 10;
+    u_host.delay_max = 30;
+    u_host.reorder   = 1'b1;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      keys[pipe] = fresh_key(pipe, -1);
+      desc = host_desc(keys[pipe][31:8]).desc;
+      desc = build_desc(48'h0100_0000_0000 + 48'(pipe) * 48'h0001_0000_0000, 32'h8000_0000, desc_pd(desc),
+                        4'hF, 4'd0, desc_table(desc));
+      write_host_desc(keys[pipe][31:8], keys[pipe], desc);
+    end
+
+    /*verilator unroll_disable*/
+    for (int bit_index = 0; bit_index < ALIAS_BITS; bit_index++)
+      for (int cleared = 0; cleared < 2; cleared++) begin
+        /*verilator unroll_disable*/
+        for (int n = 0; n < 4 * PORTS; n++)
+          send_strict(n / 4, good_lookup(n / 4, keys[n / 4], alias_page(bit_index, n % 4, cleared), 4'h0), ST_OK, 0);
+        drain("page tag aliases");
+      end
   endtask
 
   // ==========================================================================
@@ -881,8 +1046,10 @@ module mkc_tb;
     int unsigned retired_before [PORTS];
 
     // Sixty-four parked misses in one bank while the ports keep sending
+    /*verilator unroll_disable*/
     for (int port = 4; port < PORTS; port++)
       hot[port].push_back(fresh_key(port, -1));
+    /*verilator unroll_disable*/
     for (int port = 4; port < PORTS; port++)
       send(port, good_lookup(port, hot[port][0], 0, 4'h0), 0);
     drain("warm");
@@ -890,13 +1057,16 @@ module mkc_tb;
     u_host.hold      = 1'b1;
     u_host.delay_min = 5;
     u_host.delay_max = 50;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++)
       keys.push_back(fresh_key(0, -1));
+    /*verilator unroll_disable*/
     for (int n = 0; n < SLOTS + 40; n++) begin
       int port;
       port = n % 4;
       send_strict(port, good_lookup(port, keys[n % keys.size()], n % 3, 4'h0), ST_OK, 0);
     end
+    /*verilator unroll_disable*/
     for (int port = 4; port < PORTS; port++)
       for (int n = 0; n < 200; n++)
         send_strict(port, good_lookup(port, hot[port][0], 0, 4'h0), ST_OK, 1);
@@ -915,19 +1085,89 @@ module mkc_tb;
     u_host.hold = 1'b0;
     drain("full bank");
 
-    // Five keys of one set filled together, each with lookups parked on it,
-    // so that a fill can find every way pinned
+    // Five keys of one set on every pipe, filled together, each with lookups
+    // parked on it, so that a fill can find every way pinned. A line stays
+    // pinned until its parked lookups have repeated, so no key is fetched twice.
     u_host.delay_min = 0;
     u_host.delay_max = 0;
     u_host.hold      = 1'b1;
-    for (int k = 0; k < 5; k++)
-      set_keys.push_back(fresh_key(2, 140));
-    for (int n = 0; n < 40; n++)
-      send_strict(n % PORTS, good_lookup(n % PORTS, set_keys[n % 5], n % 2, 4'h0), ST_OK, 0);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 5 * PORTS; n++)
+      set_keys.push_back(fresh_key(n / 5, 140));
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 40 * PORTS; n++) begin
+      int pipe;
+      int port;
+      pipe = n % PORTS;
+      port = (n / PORTS + pipe) % PORTS;
+      send_strict(port, good_lookup(port, set_keys[5 * pipe + (n / PORTS) % 5], (n / PORTS) % 2, 4'h0), ST_OK, 0);
+    end
     wait_accepted();
     wait_cycles(60);
     u_host.hold = 1'b0;
-    drain("pinned set");
+    drain("pinned sets");
+    foreach (set_keys[k])
+      if (fetches_desc[set_keys[k][31:8]] != 1)
+        bench_error($sformatf("key %08h of a pinned set was fetched %0d times, expected once",
+                              set_keys[k], fetches_desc[set_keys[k][31:8]]));
+
+    port_stalls();
+  endtask
+
+  // Each port sends lookups that fail their domain check, so they need no
+  // page entry, while an invalidate scrubs the port's own pipe. The burst has
+  // a gap after its first two lookups, which then fill the crossbar buffer
+  // alone. Once the scrub ends the pipe is free, so every lookup of the burst
+  // must leave in consecutive cycles.
+  task automatic port_stalls();
+    logic [31:0]      hot [PORTS];
+    logic [REQ_W-1:0] req;
+    int unsigned      dones;
+
+    u_host.delay_min = 10;
+    u_host.delay_max = 10;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      hot[port] = fresh_key(port, -1);
+      send_strict(port, good_lookup(port, hot[port], 0, 4'h0), ST_OK, 0);
+    end
+    drain("warm");
+
+    for (int port = 0; port < PORTS; port++)
+      result_cycles[port].delete();
+    dones = dones_total;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++)
+      void'(push_invalidate(fresh_key(pipe, -1), 0));
+    while (inv_queue.size() != 0)
+      @(negedge core_clk);
+    wait_cycles(30);
+    if (dones_total != dones)
+      bench_error("an invalidate finished before the stall burst was sent");
+
+    record_results = 1'b1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 10 * PORTS; n++) begin
+      int port;
+      port = n / 10;
+      req  = good_lookup(port, hot[port], 0, 4'h0);
+      req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+      send_strict(port, req, ST_DOMAIN, (n % 10 == 2) ? 3 : 0);
+    end
+    drain("port stalls");
+    record_results = 1'b0;
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (result_cycles[port].size() != 10)
+        bench_error($sformatf("port %0d returned %0d results of its stall burst, expected 10",
+                              port, result_cycles[port].size()));
+      for (int n = 1; n < result_cycles[port].size(); n++)
+        if (result_cycles[port][n] != result_cycles[port][n - 1] + 1) begin
+          bench_error($sformatf("port %0d: result %0d of the stall burst left %0d cycles after the one before",
+                                port, n, result_cycles[port][n] - result_cycles[port][n - 1]));
+          break;
+        end
+    end
   endtask
 
   // ==========================================================================
@@ -981,20 +1221,30 @@ module mkc_tb;
     u_host.delay_max = 40;
 
     // Invalidates on every pipe, back to back, and more than one table holds
+    /*verilator unroll_disable*/
     for (int pipe = 0; pipe < PORTS; pipe++) begin
       keys.push_back(fresh_key(pipe, -1));
       send(pipe, good_lookup(pipe, keys[pipe], 0, 4'h0), 0);
     end
     drain("warm");
+    /*verilator unroll_disable*/
     for (int pipe = 0; pipe < PORTS; pipe++)
       void'(push_invalidate(keys[pipe], 0));
+    /*verilator unroll_disable*/
     for (int n = 0; n < 2 * INV_ENTRIES + 2; n++)
       void'(push_invalidate(fresh_key(1, -1), 0));
     drain("invalidates on all pipes");
     if (dones_total != 3 + PORTS + 2 * INV_ENTRIES + 2)
       bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, 3 + PORTS + 2 * INV_ENTRIES + 2));
 
+    // Every in-flight entry of every pipe holds an invalidate at once.
+    /*verilator unroll_disable*/
+    for (int n = 0; n < (INV_ENTRIES + 1) * PORTS; n++)
+      void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
+    drain("full in-flight tables");
+
     // A fill directly behind the invalidate of its key, at several distances
+    /*verilator unroll_disable*/
     for (int distance = 0; distance < 8; distance++) begin
       key = fresh_key(3, -1);
       u_host.held_keys.push_back(key[31:8]);
@@ -1009,6 +1259,7 @@ module mkc_tb;
       wait_cycles(distance);
       u_host.held_keys.delete();
       drain("fill behind invalidate");
+      /*verilator unroll_disable*/
       for (int port = 0; port < 3; port++)
         send_strict(port, good_lookup(port, key, 0, 4'h0), ST_OK, 0);
       drain("lookup after fill behind invalidate");
@@ -1016,10 +1267,12 @@ module mkc_tb;
 
     // The invalidate just after the fill, so that parked lookups repeat after
     // it, miss and fetch again while the invalidate waits for their slots
+    /*verilator unroll_disable*/
     for (int distance = 0; distance < 6; distance++) begin
       int unsigned completions;
       key = fresh_key(5, -1);
       u_host.held_keys.push_back(key[31:8]);
+      /*verilator unroll_disable*/
       for (int port = 0; port < 4; port++)
         send(port, good_lookup(port, key, port, 4'h0), 0);
       wait_accepted();
@@ -1046,14 +1299,175 @@ module mkc_tb;
     void'(push_invalidate(key, 0));
     while (inv_queue.size() != 0)
       @(negedge core_clk);
+    /*verilator unroll_disable*/
     for (int n = 0; n < 80; n++)
       send(n % PORTS, good_lookup(n % PORTS, (n % 3 == 0) ? key : keys[0], n % 2, 4'h0), rand_range(0, 5));
     drain("lookups during the scrub");
+
+    model_cases();
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the models
+  // ==========================================================================
+
+  function automatic int unsigned page_fetches(input logic [38:0] index);
+    return fetches_page.exists(index) ? fetches_page[index] : 0;
+  endfunction
+
+  // Lookup L1 page-misses and its page completion is held. The host entry is
+  // not present when L1 fetches it and present from before the invalidate,
+  // so L2, accepted after the invalidate, must fetch the page again and
+  // return ST_OK. Merged into L1's entry it would return ST_NOT_MAPPED.
+  task automatic page_merge_after_invalidate(input int pipe);
+    logic [31:0]      key;
+    logic [REQ_W-1:0] first;
+    logic [38:0]      index;
+    logic [63:0]      entry;
+    int unsigned      fetched;
+    int unsigned      waited;
+
+    key = roomy_key(pipe, 2);
+    send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
+    drain("warm");
+
+    first = good_lookup(1, key, 1, 4'h0);
+    index = page_index(host_desc(key[31:8]).desc, req_va(first));
+    entry = host_page(index);
+    entry[PE_PRESENT] = 1'b0;
+    write_host_page(index, entry);
+    fetched = page_fetches(index);
+    u_host.held_pages.push_back(index);
+    send_strict(1, first, ST_NOT_MAPPED, 0);
+    waited = 0;
+    while (page_fetches(index) == fetched && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+
+    entry[PE_PRESENT] = 1'b1;
+    write_host_page(index, entry);
+    wait_cycles(2);
+    void'(push_invalidate(key, 0));
+    while (inv_queue.size() != 0)
+      @(negedge core_clk);
+    send_strict(2, good_lookup(2, key, 1, 4'h0), ST_OK, 0);
+
+    waited = 0;
+    while (page_fetches(index) < fetched + 2 && waited < 600) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (page_fetches(index) < fetched + 2)
+      bench_error($sformatf("page index %010h: a lookup after the invalidate sent no page fetch of its own", index));
+    u_host.held_pages.delete();
+    drain("page miss after invalidate");
+  endtask
+
+  // A stream of lookups of one missing key from one port, one per cycle, so
+  // that one of them passes the pipe directly behind the write slot of the
+  // fill and others directly behind the read slot
+  task automatic lookup_behind_fill(input int pipe, input int port);
+    logic [31:0] key;
+
+    u_host.delay_min = 12;
+    u_host.delay_max = 12;
+    key = fresh_key(pipe, -1);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 40; n++)
+      send_strict(port, good_lookup(port, key, 0, 4'h0), ST_OK, 0);
+    drain("lookups behind a fill");
+  endtask
+
+  // Lookup, invalidate and lookup of a missing key, accepted in consecutive
+  // cycles or with a gap before the second lookup. The invalidate was
+  // accepted before the second lookup, so that lookup must not take
+  // ST_BAD_KEY from the entry that the invalidate made stale.
+  task automatic lookup_behind_invalidate(input int pipe, input int gap);
+    logic [31:0] key;
+
+    u_host.delay_min = 30;
+    u_host.delay_max = 30;
+    key = fresh_key(pipe, -1);
+    change_desc(key);
+    send(0, good_lookup(0, key, 0, 4'h0), 0);
+    void'(push_invalidate(key, 1));
+    send_strict(1, good_lookup(1, key, 0, 4'h0), ST_OK, 2 + gap);
+    drain("lookup behind invalidate of a missing key");
+  endtask
+
+  // One hit on every pipe, and an invalidate on every pipe a little later,
+  // each pipe at another distance. On one of them the invalidate copies its
+  // slot vector in the cycle in which the hit's release arrives, and no
+  // later lookup takes that slot again.
+  task automatic release_at_vector_copy(input int first_distance);
+    logic [31:0] keys [PORTS];
+
+    u_host.delay_min = 20;
+    u_host.delay_max = 20;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      keys[pipe] = fresh_key(pipe, -1);
+      send_strict(pipe, good_lookup(pipe, keys[pipe], 0, 4'h0), ST_OK, 0);
+    end
+    drain("warm");
+
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      send_strict(pipe, good_lookup(pipe, keys[pipe], 0, 4'h0), ST_OK, 0);
+      void'(push_invalidate(fresh_key(pipe, -1), (pipe == 0) ? first_distance : 0));
+    end
+    drain("release at the vector copy");
+  endtask
+
+  task automatic model_cases();
+    page_merge_after_invalidate(3);
+    page_merge_after_invalidate(6);
+    lookup_behind_fill(2, 5);
+    lookup_behind_fill(7, 0);
+    /*verilator unroll_disable*/
+    for (int gap = 0; gap < 3; gap++)
+      lookup_behind_invalidate(gap + 1, gap);
+    /*verilator unroll_disable*/
+    for (int first_distance = 4; first_distance < 28; first_distance += PORTS)
+      release_at_vector_copy(first_distance);
   endtask
 
   // ==========================================================================
   // Host errors and check failures
   // ==========================================================================
+
+  // Four keys of one set on every pipe fill its four ways. Each key is then
+  // looked up at both ends of its region, so a descriptor bit that one way
+  // stores or reads wrongly moves a bound.
+  task automatic descriptor_ways();
+    logic [31:0]   keys [$];
+    desc_version_t entry;
+    logic [63:0]   start;
+    logic [63:0]   limit;
+    logic [23:0]   pd;
+
+    u_host.delay_min = 10;
+    u_host.delay_max = 30;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * PORTS; n++) begin
+      keys.push_back(fresh_key(n / 4, 200));
+      send_strict(n / 4, good_lookup(n / 4, keys[n], 0, 4'h0), ST_OK, 0);
+    end
+    drain("four ways");
+
+    foreach (keys[n]) begin
+      entry = host_desc(keys[n][31:8]);
+      start = {16'd0, desc_start(entry.desc)};
+      limit = start + desc_length(entry.desc);
+      pd    = desc_pd(entry.desc);
+      send_strict(n / 4, make_request(keys[n], start, 20'd16, pd, 4'h0, take_tag(n / 4)), ST_OK, 0);
+      send_strict(n / 4, make_request(keys[n], start - 1, 20'd16, pd, 4'h0, take_tag(n / 4)), ST_BOUNDS, 0);
+      send_strict(n / 4, make_request(keys[n], limit - 16, 20'd16, pd, 4'h0, take_tag(n / 4)), ST_OK, 0);
+      send_strict(n / 4, make_request(keys[n], limit, 20'd1, pd, 4'h0, take_tag(n / 4)), ST_BOUNDS, 0);
+    end
+    drain("bounds in four ways");
+  endtask
 
   task automatic test_errors();
     logic [31:0]  key;
@@ -1062,14 +1476,22 @@ module mkc_tb;
     logic [38:0]  index;
     desc_version_t entry;
 
+    // Key zero matches a tag row that was never written, in a simulation
+    // that starts with the memories cleared.
+    send(0, make_request(32'h0000_0000, 64'h2000, 20'd4, 24'd7, 4'h0, take_tag(0)), 0);
+    drain("key zero");
+    descriptor_ways();
+
     u_host.delay_min = 150;
     u_host.delay_max = 150;
 
     // Descriptor fetch errors, cpl_tuser and then cpl_tlast low, with merged requests
+    /*verilator unroll_disable*/
     for (int kind = 0; kind < 2; kind++) begin
       key = fresh_key(1 + kind, -1);
       u_host.error_by_last = kind;
       u_host.error_keys.push_back(key[31:8]);
+      /*verilator unroll_disable*/
       for (int port = 0; port < 5; port++)
         send_strict(port, good_lookup(port, key, 0, 4'h0), ST_HOST_ERROR, port / 2);
       drain("descriptor host error");
@@ -1078,6 +1500,7 @@ module mkc_tb;
     end
 
     // Page fetch error with merged requests
+    /*verilator unroll_disable*/
     for (int kind = 0; kind < 2; kind++) begin
       key = roomy_key(4, 2);
       send_strict(0, good_lookup(0, key, 0, 4'h0), ST_OK, 0);
@@ -1088,6 +1511,7 @@ module mkc_tb;
       u_host.error_by_last = kind;
       u_host.error_pages.push_back(index);
       send_strict(1, req, ST_HOST_ERROR, 0);
+      /*verilator unroll_disable*/
       for (int port = 2; port < 6; port++) begin
         req = good_lookup(port, key, 1, 4'h0);
         send(port, req, 1);
@@ -1118,16 +1542,27 @@ module mkc_tb;
     end
     drain("bounds");
 
-    // Rights: a region that grants only remote read
-    key  = fresh_key(6, -1);
-    entry = host_desc(key[31:8]);
-    desc = entry.desc;
-    desc[DESC_RIGHT_LSB +: 4] = 4'b0010;
-    write_host_desc(key[31:8], key, desc);
-    for (int access = 0; access < 16; access++) begin
-      req = good_lookup(access % PORTS, key, 0, 4'hF);
+    // Rights on every pipe, each region granting a different subset
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 16 * PORTS; n++) begin
+      int         pipe;
+      int         access;
+      int         port;
+      logic [3:0] rights;
+      pipe   = n / 16;
+      access = n % 16;
+      port   = (pipe + access) % PORTS;
+      rights = 4'(pipe * 3 + 2);
+      if (access == 0) begin
+        key   = fresh_key(pipe, -1);
+        entry = host_desc(key[31:8]);
+        desc  = entry.desc;
+        desc[DESC_RIGHT_LSB +: 4] = rights;
+        write_host_desc(key[31:8], key, desc);
+      end
+      req = good_lookup(port, key, 0, 4'hF);
       req[REQ_ACC_LSB +: ACC_W] = access;
-      send_strict(access % PORTS, req, ((access & 4'b1101) != 0) ? ST_RIGHTS : ST_OK, 0);
+      send_strict(port, req, ((access & ~rights) != 0) ? ST_RIGHTS : ST_OK, 0);
     end
     drain("rights");
 
@@ -1165,6 +1600,7 @@ module mkc_tb;
     drain("page checks");
 
     // Bad keys on every pipe
+    /*verilator unroll_disable*/
     for (int pipe = 0; pipe < PORTS; pipe++) begin
       key = dead_key(pipe);
       send_strict(pipe, make_request(key, 64'h2000, 20'd4, 24'd7, 4'h0, take_tag(pipe)), ST_BAD_KEY, 0);
@@ -1182,6 +1618,7 @@ module mkc_tb;
   // Random lookups to a pool of keys, with occasional new keys that miss
   task automatic background_traffic();
     while (traffic_on) begin
+      /*verilator unroll_disable*/
       for (int port = 0; port < PORTS; port++)
         if (!traffic_paused && req_queue[port].size() < 4) begin
           int          pipe;
@@ -1198,6 +1635,7 @@ module mkc_tb;
 
   // Changes every traffic key's descriptor, so that an old fill would show.
   function automatic void change_traffic_keys();
+    /*verilator unroll_disable*/
     for (int pipe = 0; pipe < PORTS; pipe++)
       for (int k = 0; k < traffic_keys[pipe].size(); k++)
         change_desc(traffic_keys[pipe][k]);
@@ -1224,6 +1662,7 @@ module mkc_tb;
   // readies rise, so each is taken in the first cycle with ready high.
   task automatic resume_after_core_reset();
     write_bases_fast();
+    /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++)
       if (traffic_keys[port].size() != 0)
         send(port, good_lookup(port, traffic_keys[port][0], 0, 4'h0), 0);
@@ -1255,13 +1694,61 @@ module mkc_tb;
     drain(what);
   endtask
 
+  // Every way of every set of slice 0 holds a line when the host entries
+  // change and a core reset alone follows. The reset empties the cache, so
+  // every lookup after it must fetch its new descriptor. Four keys per set
+  // replace, through the round-robin pointer, a way that a faulty reset left
+  // valid. Slice 0 is the instance that the partition's own runs judge, and
+  // one slice keeps the run short.
+  localparam int RESET_PIPES = 2;
+  localparam int RESET_KEYS  = RESET_PIPES * SETS * 4;
+
+  task automatic lines_cleared_by_reset();
+    logic [31:0] keys  [RESET_KEYS];
+    int unsigned count [RESET_PIPES * SETS];
+    int unsigned found;
+
+    found = 0;
+    while (found < RESET_KEYS) begin
+      logic [31:0] key;
+      int          slot;
+      key_cursor = key_cursor + 24'd1;
+      key  = live_key(key_cursor);
+      slot = key_pipe(key) * SETS + key_set(key);
+      if (key_pipe(key) < RESET_PIPES && count[slot] < 4) begin
+        keys[4 * slot + count[slot]] = key;
+        count[slot]++;
+        found++;
+      end
+    end
+
+    // The four keys of a set are sent far apart, so that their fills do
+    // not find the set pinned.
+    u_host.delay_min = 5;
+    u_host.delay_max = 10;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < RESET_KEYS; n++)
+      send(n % PORTS, good_lookup(n % PORTS, keys[4 * (n % (RESET_KEYS / 4)) + n / (RESET_KEYS / 4)], 0, 4'h0), 0);
+    drain("four lines in every set");
+
+    foreach (keys[n])
+      change_desc(keys[n]);
+    core_reset(CORE_RESET_CYCLES, 1'b0);
+    write_bases_fast();
+    wait_ready();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < RESET_KEYS; n++)
+      send(n % PORTS, good_lookup(n % PORTS, keys[4 * (n % (RESET_KEYS / 4)) + n / (RESET_KEYS / 4)], 0, 4'h0), 0);
+    drain("every line after the core reset");
+  endtask
+
   // Core reset alone in mid-traffic, twice; old completions come back after
   // each release, with host contents changed meanwhile, so an install shows.
   task automatic test_reset_core();
+    lines_cleared_by_reset();
     start_traffic();
     for (int round = 0; round < 2; round++) begin
-      if (round > 0)
-        wait_reset_spacing();
+      wait_reset_spacing();
       u_host.delay_min = 200;
       u_host.delay_max = 400;
       wait_cycles(rand_range(300, 600));
@@ -1285,6 +1772,7 @@ module mkc_tb;
     bit          ok;
 
     start_traffic();
+    /*verilator unroll_disable*/
     for (int offset = 0; offset < 12; offset++) begin
       fork
         if (offset % 2 == 0)
@@ -1345,6 +1833,13 @@ module mkc_tb;
   // Memory BIST
   // ==========================================================================
 
+  // March C- is 10 operations per word over 256 words and four backgrounds,
+  // one per cycle. The ring adds at most 3 x 113 cycles around the run, and
+  // 64 more cover the broadcast and compare pipeline and the drain, so an
+  // extra pass over the macros shows.
+  localparam int BIST_MARCH_CYCLES = 4 * 10 * 256;
+  localparam int BIST_SLACK_CYCLES = 3 * 113 + 64;
+
   // The run enters BIST mode in the reset at power-up.
   task automatic test_bist();
     logic [15:0]     value;
@@ -1369,15 +1864,20 @@ module mkc_tb;
       else if (ok && value[2:0] != 3'b110 && value[2:0] != 3'b100)
         bench_error($sformatf("BIST_STATUS %04h while the run is active", value));
     end
-    if (finished == 0)
+    if (finished == 0) begin
       bench_error("BIST did not finish within 14,000 cycles");
-    else
+    end else begin
       $display("FIGURE bist_cycles %0d", finished - started);
+      if (finished - started < BIST_MARCH_CYCLES || finished - started > BIST_MARCH_CYCLES + BIST_SLACK_CYCLES)
+        bench_error($sformatf("BIST took %0d cycles, expected %0d to %0d", finished - started,
+                              BIST_MARCH_CYCLES, BIST_MARCH_CYCLES + BIST_SLACK_CYCLES));
+    end
 
     // Every collar's result, read before BIST mode is left
     u_ring.read(REG_BIST_STATUS, value, ok);
     if (!ok || value[2:0] != 3'b011)
       bench_error($sformatf("BIST_STATUS %04h after the run, expected done and pass", value));
+    /*verilator unroll_disable*/
     for (int i = 0; i < 5; i++) begin
       u_ring.read(REG_BIST_FAIL + i, value, ok);
       if (!ok)
@@ -1399,6 +1899,7 @@ module mkc_tb;
     u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
     write_bases();
     wait_ready();
+    /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++)
       send_strict(port, good_lookup(port, fresh_key(port, -1), port, 4'h0), ST_OK, 0);
     drain("lookups after BIST");
@@ -1417,12 +1918,14 @@ module mkc_tb;
     u_host.reorder       = 1'b1;
     u_host.ready_percent = 80;
     u_host.error_percent = 2;
+    /*verilator unroll_disable*/
     for (int pipe = 0; pipe < PORTS; pipe++)
       for (int k = 0; k < 6; k++)
         pool[pipe].push_back((k == 5) ? dead_key(pipe) : fresh_key(pipe, (k < 3) ? 19 : -1));
 
     lookups = 0;
     while (lookups < 9000) begin
+      /*verilator unroll_disable*/
       for (int port = 0; port < PORTS; port++)
         if (req_queue[port].size() < 3) begin
           int               pipe;
@@ -1469,6 +1972,35 @@ module mkc_tb;
   // Sequence of a run
   // ==========================================================================
 
+  // Each test runs in a process of its own. The simulator inlines every task
+  // into the process that calls it, and one process holding all twelve tests
+  // took several minutes to compile.
+  event test_start;
+  event test_end;
+
+  function automatic bit test_known(input string name);
+    case (name)
+      "basic", "workload", "merge", "invalidate", "parking", "errors", "pages",
+      "reset_core", "reset_ring", "reset_both", "bist", "random":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  initial begin @(test_start); if (test_name == "basic")      begin test_basic();      -> test_end; end end
+  initial begin @(test_start); if (test_name == "workload")   begin test_workload();   -> test_end; end end
+  initial begin @(test_start); if (test_name == "merge")      begin test_merge();      -> test_end; end end
+  initial begin @(test_start); if (test_name == "invalidate") begin test_invalidate(); -> test_end; end end
+  initial begin @(test_start); if (test_name == "parking")    begin test_parking();    -> test_end; end end
+  initial begin @(test_start); if (test_name == "errors")     begin test_errors();     -> test_end; end end
+  initial begin @(test_start); if (test_name == "pages")      begin test_pages();      -> test_end; end end
+  initial begin @(test_start); if (test_name == "reset_core") begin test_reset_core(); -> test_end; end end
+  initial begin @(test_start); if (test_name == "reset_ring") begin test_reset_ring(); -> test_end; end end
+  initial begin @(test_start); if (test_name == "reset_both") begin test_reset_both(); -> test_end; end end
+  initial begin @(test_start); if (test_name == "bist")       begin test_bist();       -> test_end; end end
+  initial begin @(test_start); if (test_name == "random")     begin test_random();     -> test_end; end end
+
   initial begin
     read_plusargs();
     u_checker.known_required = 1'b0;
@@ -1484,21 +2016,12 @@ module mkc_tb;
     end
     fetches_before_measure = u_host.fetch_count;
 
-    case (test_name)
-      "basic":      test_basic();
-      "workload":   test_workload();
-      "merge":      test_merge();
-      "invalidate": test_invalidate();
-      "parking":    test_parking();
-      "errors":     test_errors();
-      "pages":      test_pages();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "bist":       test_bist();
-      "random":     test_random();
-      default:      bench_error($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_known(test_name)) begin
+      -> test_start;
+      @(test_end);
+    end else begin
+      bench_error($sformatf("unknown test %s", test_name));
+    end
 
     drain("end of run");
     final_check();
