@@ -54,7 +54,7 @@ needs are listed below.
      - 8, 256, 4
      - ``PAGE_ROWS``
    * - Hit latency, request port to result port
-     - 18 cycles
+     - 20 cycles
      -
 
 2. Top ports
@@ -323,10 +323,15 @@ which valid and ready are both high. The rules below hold for every such port.
 The block is the receiver on ``reqN``, ``inv`` and ``cpl``, and the sender on
 ``fetch``. A request port can take one request per cycle, with ``reqN_ready``
 held high, as long as the pipe that each request addresses is free.
-``reqN_ready`` falls when the port's two-entry buffer at the crossbar is full,
-which happens when the request at its head waits for its pipe (section 5.5).
-Because the buffer is in order, a request that waits blocks the requests behind
-it on the same port.
+``reqN_ready`` falls when the port's buffers fill, which happens when the
+request at their head waits for its pipe (section 5.5). A port holds four
+requests in a buffer behind its input register and two more at the crossbar.
+Its ready follows the buffer two cycles late and counts the requests that
+earlier readies still allow, so no request offered with ready high is lost,
+and once the pipe is free again the requests behind the one that waited leave
+in consecutive cycles. Because the buffers are in order, a request that waits
+blocks the requests behind it on the same port. ``inv_ready`` follows the same
+rule.
 
 3.2 Results and dones
 ---------------------
@@ -625,13 +630,13 @@ write or atomic.
 
 A lookup that hits its descriptor is accepted in cycle c (the cycle at the end
 of which ``reqN_valid`` and ``reqN_ready`` are sampled high), and its result is
-high on ``resN_valid`` in cycle c + 18 when it hits its page entry or fails its
+high on ``resN_valid`` in cycle c + 20 when it hits its page entry or fails its
 checks, and when no other request delays it. Every pipe has this latency. It
-includes three transport stages that the placement of the block called for,
-one between the crossbar and each slice and two between the result crossbar
-and the west edge, and a later placement may add more up to a latency of 20
-cycles, the limit of the specification, always on every pipe at once. A run
-without contention therefore sees one constant hit latency.
+includes four transport stages that the placement of the block called for, one
+between the crossbar and each slice and three between the result crossbar and
+the west edge. The latency equals the limit of 20 cycles, so no later
+placement can add a stage. A run without contention therefore sees one
+constant hit latency.
 
 Each pipe takes one lookup per cycle. Eight ports that address eight different
 pipes in every cycle are served at eight lookups per cycle with no ready low.
@@ -1396,7 +1401,7 @@ below.
      - ``test=basic``, ``test=workload``
      - The longest latency seen from the acceptance cycle of a lookup to the
        cycle of its result, over lookups that hit their descriptor and page
-       entry. 15 expected, at most 20.
+       entry. 20 expected, at most 20.
    * - ``FIGURE bist_cycles``
      - ``test=bist``
      - ``core_clk`` cycles from the first flit of the ``BIST_CTRL`` start

@@ -215,9 +215,11 @@ and a slice has a register at each end.
 =======  =====  ============  ==================================================================
 Stage    Level  Cycle         Work
 =======  =====  ============  ==================================================================
-T1       top    1             skid buffer and input register at the west edge, in the port's row
-T2       top    2             key hash to set, bank and slice, T2 register in the port's row,
-                              transport to the crossbar in the middle of the spine
+T1       top    1             input register in the west edge channel beside the port's pins,
+                              with no logic in front
+T2       top    2             key hash to set, bank and slice, four-entry port buffer in the
+                              spine whose head is the T2 register, transport to the crossbar
+                              in the middle of the spine
 T3       top    3             round-robin grant per pipe among eight ports, the invalidate port
                               and reserved slots, from registered requests, then 9:1 multiplexer
 T4       top    4             T4 register in the crossbar, transport toward the slice
@@ -236,23 +238,62 @@ P3       top    14            way select, physical address, result format, resul
                               beside the page bank
 R1       top    15            transport to the middle of the spine, result crossbar by port,
                               crossbar register
-W1       top    16            transport along the channel between the slice rows, register at
-                              its west end
-W2       top    17            transport along the west edge to the port's row
-R2       top    18            output register in the port's row
+W1       top    16            transport into the channel between the west slices, register in
+                              its east half
+W2       top    17            transport along that channel, register in its west half
+W3       top    18            transport along the west edge channel to the port's pins
+R2       top    19            output register in the west edge channel beside the port's pins
 =======  =====  ============  ==================================================================
 
-A hit therefore returns 18 cycles after acceptance, against the limit of 20.
-T5, W1 and W2 are the transport stages that placement called for, and every
-pipe has them, so that every pipe keeps the same latency from T3 to R2. The
-slot release (``pg_rel``) leaves with the result's R2 register. Two spare
-cycles remain.
+A hit therefore returns 19 cycles after acceptance by this count, and the
+testbench measures 20 cycles (interface specification, section 5.5), exactly
+the limit, so no further stage can be added. T5, W1, W2 and W3 are the
+transport stages that placement called for, and every pipe has them, so that
+every pipe keeps the same latency from T3 to R2. The slot release
+(``pg_rel``) leaves with the result's R2 register.
+
+The wire from the result crossbar to an outer west port runs about 520 um:
+half the spine, the channel between the west slices and half the die height
+along the west edge. With two transport registers each hop is about 260 um,
+too long for one cycle at the slow corner, so the last spare cycle went to W2
+on this path. The request side needed none, because the head of the port
+buffer is the T2 register (below).
 
 Each port has a two-entry skid at the crossbar input, and the grant is formed
 from registered requests. A port that loses its grant then never has to stop T1
 and T2 in the same cycle, which with one arbiter in the spine would be a loop of
-about 700 ps at the slow corner. Each ready output is driven from the state of
-that skid.
+about 700 ps at the slow corner. Each skid's head is a register, so the grant
+and the 9:1 multiplexer start from flops.
+
+The west pins are taken by plain registers in the west edge channel, because
+the input budget leaves no time for logic once the wire has crossed the slice
+column (section 9.2). Each port's ready leaves from a register there as well,
+a copy of the ready register r of the port buffer in the spine. A request
+therefore reaches the buffer three edges after the decision that allowed it,
+as listed below.
+
+=====  ===============================================================
+Edge   Event
+=====  ===============================================================
+e      the port buffer sets r
+e + 1  the edge register copies r onto ``reqN_ready``
+e + 2  the request is accepted into the T1 register
+e + 3  the request enters the buffer, qualified by r delayed twice
+=====  ===============================================================
+
+The buffer holds four requests. At every edge it sets r when
+
+   n + r1 + r2 < 4
+
+where n is the number of requests that it holds after the edge and r1 and r2
+are the values of r in the two cycles before, whose requests may still arrive.
+Every allowed request then finds a free entry, even when none leaves in the
+meantime. In steady flow the buffer holds one request and r1 = r2 = 1, so
+1 + 1 + 1 < 4 and the port keeps one request per cycle, which three entries
+could not. After a stall, r rises as soon as the buffer holds three requests or
+fewer, and the requests that it allows arrive as the held ones leave, so a
+burst behind a stall leaves in consecutive cycles. The head of the buffer is
+the T2 register, so the edge registers add no cycle to the latency.
 
 4.2 Tags, fills and parking
 ---------------------------
@@ -699,9 +740,14 @@ Ring, each way             1.6 ns          4.0 - 1.6 - 0.019 = 2.381 ns
 Scan, each way             4.0 ns          10.0 - 4.0 - 0.019 = 5.981 ns
 =========================  ==============  ==============================
 
-The west inputs cross the slice column to T1 at the spine's west edge, about
-170 um of M6 band or 33 ps of wire, which leaves about 300 ps for buffers, the
-skid multiplexer and setup.
+Every west input is taken by the T1 register in the west edge channel beside
+its pin, and every west output leaves from a register there (R2, the ready
+copies and the done register). The east edge channel holds the completion
+input skid and the fetch output queue, whose head is a register. The crossing
+of a slice column, about 170 um of M6 band, is then a register-to-register
+path of a whole cycle. The fetch output queue uses the port buffer of section
+4.1 with a loop of two edges, because its ready passes one register on the
+way to the host address register, so it sets r when n + r1 < 4.
 
 9.3 Slice boundary
 ------------------

@@ -128,7 +128,7 @@ module mkc_top
   logic [SLICES-1:0]     slice_rst_n;
   logic                  generation;
   logic                  quarantine;
-  logic                  open_east_q;
+  logic                  open_count_q;
 
   mkc_top_reset #(
     .COPIES (RST_COPIES)
@@ -137,7 +137,7 @@ module mkc_top
     .ring_clk        (ring_tree_clk),
     .core_rst_n      (core_rst_n),
     .ring_rst_n      (ring_rst_n),
-    .readies_open    (open_east_q),
+    .readies_open    (open_count_q),
     .ring_rst_sync_n (ring_rst_sync_n),
     .port_rst_n      (port_rst_n),
     .unit_rst_n      (unit_rst_n),
@@ -164,7 +164,9 @@ module mkc_top
   logic [NPIPE-1:0]       scrub_seen_q;
   logic [1:0]             scrub_row_q;
   logic                   open_west_q;
+  logic                   open_east_q;
   logic [OPEN_COPIES-1:0] open_q;
+  logic                   open_cpl_q;
 
   mkc_sync2 u_bist_mode_sync (
     .clk   (core_tree_clk),
@@ -175,9 +177,14 @@ module mkc_top
 
   // Bank g serves slice g / 2, which stands in the lower row when its
   // number is even.
-  // These registers take no reset of their own. Every skid holds its ready
-  // low through a core reset, and the banks' scrub flags, low through the
-  // reset and the scrub after it, clear the chain within four cycles.
+  // These registers take no reset of their own. Every port buffer holds its
+  // ready low through a core reset, and the banks' scrub flags, low through
+  // the reset and the scrub after it, clear the chain within five cycles.
+  //
+  // A west ready leaves through an edge register behind its buffer, so the
+  // completion router takes its enable one register later, and every ready
+  // rises in the same cycle. The quarantine count starts two cycles before
+  // the readies rise, as the reset unit expects.
   always_ff @(posedge core_tree_clk) begin
     scrub_seen_q   <= scrub_done;
     scrub_row_q[0] <= &{scrub_seen_q[5:4], scrub_seen_q[1:0]};
@@ -185,6 +192,8 @@ module mkc_top
     open_west_q    <= (&scrub_row_q) & ~bist_mode_core;
     open_east_q    <= (&scrub_row_q) & ~bist_mode_core;
     open_q         <= {open_east_q, {(OPEN_COPIES - 1){open_west_q}}};
+    open_cpl_q     <= open_q[OPEN_CPL];
+    open_count_q   <= open_east_q;
   end
 
   // ==========================================================================
@@ -311,6 +320,7 @@ module mkc_top
   logic [NPIPE-1:0]             pg_rel;
   logic [NPIPE-1:0][SLOT_W-1:0] pg_rel_slot;
   logic [NPIPE-1:0]             invd_credit;
+  logic [NPIPE-1:0]             queue_credit;
 
   mkc_top_req_xbar u_req_xbar (
     .clk         (core_tree_clk),
@@ -331,7 +341,7 @@ module mkc_top
     .rsv_replay  (rsv_replay),
     .rsv_port    (rsv_port),
     .rel_valid   (pg_rel),
-    .done_credit (invd_credit),
+    .done_credit (queue_credit),
     .lk_valid    (lk_valid),
     .lk_inv      (lk_inv),
     .lk_set      (lk_set),
@@ -649,14 +659,15 @@ module mkc_top
   // ==========================================================================
 
   mkc_top_inv_done u_inv_done (
-    .clk         (core_tree_clk),
-    .rst_n       (port_rst_n),
-    .test_mode   (test_mode),
-    .invd_valid  (invd_valid),
-    .invd_id     (invd_id),
-    .invd_credit (invd_credit),
-    .done_valid  (inv_done_valid),
-    .done_id     (inv_done_id)
+    .clk          (core_tree_clk),
+    .rst_n        (port_rst_n),
+    .test_mode    (test_mode),
+    .invd_valid   (invd_valid),
+    .invd_id      (invd_id),
+    .invd_credit  (invd_credit),
+    .queue_credit (queue_credit),
+    .done_valid   (inv_done_valid),
+    .done_id      (inv_done_id)
   );
 
   // ==========================================================================
@@ -688,7 +699,7 @@ module mkc_top
     .clk        (core_tree_clk),
     .rst_n      (port_rst_n),
     .test_mode  (test_mode),
-    .enable     (open_q[OPEN_CPL]),
+    .enable     (open_cpl_q),
     .generation (generation),
     .quarantine (quarantine),
     .cpl_tvalid (cpl_tvalid),
@@ -751,13 +762,26 @@ module mkc_top
   assign bist_fail_all[SLICES*SLICE_COLLARS +: NPIPE]         = entry_fail_q;
   assign bist_fail_all[SLICES*SLICE_COLLARS + NPIPE +: NPIPE] = tag_fail_q;
 
+  // Every fail bit takes one more register beside the controller, so that
+  // the wire from the slices' test pins and the controller's pass reduction
+  // fall in different cycles. The drain of the march covers this cycle too.
+  logic [COLLARS-1:0] bist_fail_q;
+
+  always_ff @(posedge core_tree_clk) begin
+    if (!unit_rst_n[RST_CTRL]) begin
+      bist_fail_q <= '0;
+    end else begin
+      bist_fail_q <= bist_fail_all;
+    end
+  end
+
   mkc_bist_ctrl u_bist_ctrl (
     .clk         (core_tree_clk),
     .rst_n       (unit_rst_n[RST_CTRL]),
     .bist_mode   (bist_mode_core),
     .start       (bist_start),
     .bist_ctl    (bist_ctl_root),
-    .fail        (bist_fail_all),
+    .fail        (bist_fail_q),
     .running     (bist_running),
     .done        (bist_done),
     .pass        (bist_pass),

@@ -13,10 +13,11 @@ module mkc_top_bist_fanout
   output logic [NPIPE-1:0][BIST_W-1:0]  bank_ctl
 );
 
-  // Three stages to every page bank and slice pin: the root, one copy per
-  // destination in the spine, and one copy at the destination. The drain
-  // of the march covers the extra cycle. Only the root takes the reset, and
-  // a core reset lasts long enough for its zero to reach every copy.
+  // Four stages to every page bank and slice pin: the root, two copies per
+  // destination along the spine, and one copy at the destination. The
+  // farthest bank stands most of the die's height from the root. The drain
+  // of the march covers the extra cycles. Only the root takes the reset,
+  // and a core reset lasts long enough for its zero to reach every copy.
   logic [BIST_W-1:0] root;
 
   always_ff @(posedge clk) begin
@@ -28,24 +29,28 @@ module mkc_top_bist_fanout
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [BIST_W-1:0] lead;
     logic [BIST_W-1:0] mid;
     logic [BIST_W-1:0] ctl;
 
     always_ff @(posedge clk) begin
-      mid <= root;
-      ctl <= mid;
+      lead <= root;
+      mid  <= lead;
+      ctl  <= mid;
     end
 
     assign slice_ctl[s] = ctl;
   end
 
   for (genvar g = 0; g < NPIPE; g++) begin : g_bank
+    logic [BIST_W-1:0] lead;
     logic [BIST_W-1:0] mid;
     logic [BIST_W-1:0] ctl;
 
     always_ff @(posedge clk) begin
-      mid <= root;
-      ctl <= mid;
+      lead <= root;
+      mid  <= lead;
+      ctl  <= mid;
     end
 
     assign bank_ctl[g] = ctl;

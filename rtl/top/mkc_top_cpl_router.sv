@@ -62,52 +62,29 @@ module mkc_top_cpl_router
   // ==========================================================================
 
   // The queue stands between the slices, so that the fill_ready pins reach
-  // the pop over a short wire. Its ready is a register of its own, equal to
-  // a count below two, and crosses to the east edge alone.
+  // the pop over a short wire. Its ready is a register of its own, high
+  // while the spare is empty, and crosses to the east edge alone. The head
+  // is a register, so the fill registers load from flops.
   logic              head_valid;
   logic [FILL_W-1:0] head_data;
   logic [TID_W-1:0]  head_tid;
   logic              head_last;
   logic              head_user;
-  logic [1:0]        route_count;
-  logic [1:0]        route_count_next;
-  logic              route_push;
-  logic              route_take;
   logic              pop;
 
-  assign route_push = edge_valid & route_ready;
-  assign route_take = pop & head_valid;
-
-  always_comb begin
-    route_count_next = route_count;
-    if (route_push & ~route_take) begin
-      route_count_next = route_count + 2'd1;
-    end else if (route_take & ~route_push) begin
-      route_count_next = route_count - 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      route_ready <= 1'b1;
-    end else begin
-      route_ready <= (route_count_next != 2'd2);
-    end
-  end
-
-  mkc_top_queue #(
-    .WIDTH (ITEM_W),
-    .DEPTH (2)
+  mkc_top_skid #(
+    .WIDTH (ITEM_W)
   ) u_route (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .push      (route_push),
-    .push_data (edge_item),
-    .pop       (pop),
-    .nonempty  (head_valid),
-    .count     (route_count),
-    .head_data ({head_user, head_last, head_tid, head_data})
+    .enable    (1'b1),
+    .in_valid  (edge_valid),
+    .in_ready  (route_ready),
+    .in_data   (edge_item),
+    .out_valid (head_valid),
+    .out_ready (pop),
+    .out_data  ({head_user, head_last, head_tid, head_data})
   );
 
   // ==========================================================================

@@ -130,15 +130,39 @@ module mkc_top_fetch_arb
     .grant   (grant)
   );
 
-  logic [ITEM_W-1:0] item;
-  logic [PIPE_W-1:0] pipe;
+  // Descriptor entries are 64 bytes and page entries 8 bytes. Each pipe's
+  // displacement is formed from its queue head beside the arbiter, so the
+  // grant drives one AND-OR level into the pick register.
+  logic [NPIPE-1:0][VA_W-1:0] head_displacement;
+  logic                       item_page;
+  logic [ENTRY_W-1:0]         item_entry;
+  logic [VA_W-1:0]            item_displacement;
+  logic [PIPE_W-1:0]          pipe;
+
+  for (genvar p = 0; p < NPIPE; p++) begin : g_displacement
+    logic [PI_W-1:0] index;
+
+    assign index = head_item[p][PI_W-1:0];
+
+    always_comb begin
+      if (head_item[p][ITEM_W-1]) begin
+        head_displacement[p] = {{(VA_W - PI_W - 3){1'b0}}, index, 3'b0};
+      end else begin
+        head_displacement[p] = {{(VA_W - 30){1'b0}}, index[KEY_W-1:8], 6'b0};
+      end
+    end
+  end
 
   always_comb begin
-    item = '0;
-    pipe = '0;
+    item_page         = 1'b0;
+    item_entry        = '0;
+    item_displacement = '0;
+    pipe              = '0;
     for (int p = 0; p < NPIPE; p++) begin
-      item = item | ({ITEM_W{grant[p]}} & head_item[p]);
-      pipe = pipe | ({PIPE_W{grant[p]}} & PIPE_W'(p));
+      item_page         = item_page | (grant[p] & head_item[p][ITEM_W-1]);
+      item_entry        = item_entry | ({ENTRY_W{grant[p]}} & head_item[p][PI_W +: ENTRY_W]);
+      item_displacement = item_displacement | ({VA_W{grant[p]}} & head_displacement[p]);
+      pipe              = pipe | ({PIPE_W{grant[p]}} & PIPE_W'(p));
     end
   end
 
@@ -167,24 +191,16 @@ module mkc_top_fetch_arb
     .gclk    (pick_clk)
   );
 
-  // Descriptor entries are 64 bytes and page entries 8 bytes. Base and
-  // displacement are chosen before this register, so only the sum follows.
-  logic              item_page;
-  logic [PI_W-1:0]   item_index;
-
-  assign item_page  = item[ITEM_W-1];
-  assign item_index = item[PI_W-1:0];
-
-  // Transaction identifier: generation, pipe, miss entry
+  // Base and displacement are chosen before this register, so only the sum
+  // follows. Transaction identifier: generation, pipe, miss entry
   always_ff @(posedge pick_clk) begin
-    pick_page <= item_page;
-    pick_tid  <= {generation, pipe, item[PI_W +: ENTRY_W]};
+    pick_page         <= item_page;
+    pick_tid          <= {generation, pipe, item_entry};
+    pick_displacement <= item_displacement;
     if (item_page) begin
-      pick_base         <= page_base;
-      pick_displacement <= {{(VA_W - PI_W - 3){1'b0}}, item_index, 3'b0};
+      pick_base <= page_base;
     end else begin
-      pick_base         <= desc_base;
-      pick_displacement <= {{(VA_W - 30){1'b0}}, item_index[KEY_W-1:8], 6'b0};
+      pick_base <= desc_base;
     end
   end
 
@@ -233,56 +249,36 @@ module mkc_top_fetch_arb
   // Output queue at the east edge
   // ==========================================================================
 
-  // fetch_ready moves only the read pointer of this queue, and fetch_data is
-  // its entry at that pointer. The host address register stands in the
-  // spine, so the queue offers room from a register.
-  localparam int OUT_DEPTH = 4;
-  localparam int OCNT_W    = $clog2(OUT_DEPTH + 1);
+  // The queue stands in the east edge channel beside the pins. Its head is
+  // a register, so fetch_valid and fetch_data leave from flops, and
+  // fetch_ready reaches only the head's clock gate and a few control flops.
+  // Its ready crosses to the host register in the spine, where out_room is
+  // the copy that the queue itself uses to qualify a push.
+  logic [OUT_W-1:0] out_data;
 
-  logic [OUT_W-1:0]  out_data;
-  logic [OCNT_W-1:0] out_count;
-  logic [OCNT_W-1:0] out_count_next;
-  logic              out_push;
-  logic              out_take;
-
-  assign out_push = host_valid & out_room;
-  assign out_take = fetch_valid & fetch_ready;
-
-  always_comb begin
-    out_count_next = out_count;
-    if (out_push & ~out_take) begin
-      out_count_next = out_count + 1'b1;
-    end else if (out_take & ~out_push) begin
-      out_count_next = out_count - 1'b1;
-    end
-  end
-
-  // out_room is out_ready one cycle later, at the host register. A push in
-  // each of those two cycles still fits, because out_ready offers room only
-  // while two entries are free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_ready <= 1'b0;
-      out_room  <= 1'b0;
+      out_room <= 1'b0;
     end else begin
-      out_ready <= (out_count_next <= OCNT_W'(OUT_DEPTH - 2));
-      out_room  <= out_ready;
+      out_room <= out_ready;
     end
   end
 
-  mkc_top_queue #(
+  mkc_top_port_buffer #(
     .WIDTH (OUT_W),
-    .DEPTH (OUT_DEPTH)
+    .DEPTH (4),
+    .LOOP  (2)
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .push      (out_push),
-    .push_data (host_word),
-    .pop       (fetch_ready),
-    .nonempty  (fetch_valid),
-    .count     (out_count),
-    .head_data (out_data)
+    .enable    (1'b1),
+    .in_valid  (host_valid),
+    .in_data   (host_word),
+    .ready     (out_ready),
+    .out_valid (fetch_valid),
+    .out_ready (fetch_ready),
+    .out_data  (out_data)
   );
 
   assign fetch_data = {{(FETCH_W - OUT_W){1'b0}}, out_data};

@@ -12,9 +12,39 @@ module mkc_top_inv_done
   input  logic [NPIPE-1:0]               invd_valid,
   input  logic [NPIPE-1:0][INVID_W-1:0]  invd_id,
   output logic [NPIPE-1:0]               invd_credit,
+  output logic [NPIPE-1:0]               queue_credit,
   output logic                           done_valid,
   output logic [INVID_W-1:0]             done_id
 );
+
+  // ==========================================================================
+  // Registers beside the slice pins
+  // ==========================================================================
+
+  // A done takes one register at its slice before the long wire to the
+  // queues. The slice's credits count it as held by the top all the while.
+  logic [NPIPE-1:0]              seen_valid;
+  logic [NPIPE-1:0][INVID_W-1:0] seen_id;
+
+  for (genvar p = 0; p < NPIPE; p++) begin : g_pin
+    logic               valid;
+    logic [INVID_W-1:0] id;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= invd_valid[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      id <= invd_id[p];
+    end
+
+    assign seen_valid[p] = valid;
+    assign seen_id[p]    = id;
+  end
 
   // ==========================================================================
   // Queues per pipe
@@ -33,8 +63,8 @@ module mkc_top_inv_done
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),
-      .push      (invd_valid[p]),
-      .push_data (invd_id[p]),
+      .push      (seen_valid[p]),
+      .push_data (seen_id[p]),
       .pop       (grant[p]),
       .nonempty  (waiting[p]),
       .count     (),
@@ -68,20 +98,38 @@ module mkc_top_inv_done
 
   logic               pick_valid;
   logic [INVID_W-1:0] pick_id;
+  logic [NPIPE-1:0]   credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid  <= 1'b0;
-      invd_credit <= '0;
+      pick_valid <= 1'b0;
+      credit_q   <= '0;
     end else begin
-      pick_valid  <= |grant;
-      invd_credit <= grant;
+      pick_valid <= |grant;
+      credit_q   <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
     pick_id <= id_next;
   end
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  // The crossbar takes the credit in the centre. Each slice takes it one
+  // cycle later from a register beside its pins, which only returns the
+  // slot later than it was freed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invd_credit <= '0;
+    end else begin
+      invd_credit <= credit_q;
+    end
+  end
+
+  assign queue_credit = credit_q;
 
   // ==========================================================================
   // Output register at the west edge

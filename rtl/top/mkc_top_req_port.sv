@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // mkc_top_req_port.sv
-// Port skid, key hash and T2 transport register
+// Port edge registers, key hash and T2 buffer
 // ----------------------------------------------------------------------------
 
 module mkc_top_req_port
@@ -23,29 +23,35 @@ module mkc_top_req_port
 );
 
   localparam int PIPE_W = $clog2(NPIPE);
+  localparam int ITEM_W = SET_W + NPIPE + WIDTH;
 
   // ==========================================================================
-  // T1 skid and input register
+  // T1 edge registers beside the pins
   // ==========================================================================
 
-  logic             t1_valid;
-  logic [WIDTH-1:0] t1_data;
-  logic             t2_load;
+  // The pins take a plain register each, with no logic in front, because
+  // the wire across the slice column leaves no time for the buffer's
+  // control. The valid needs no reset, because the buffer also needs its
+  // own delayed ready for a push, and that is low through a reset.
+  logic             edge_valid;
+  logic [WIDTH-1:0] edge_data;
+  logic             edge_ready;
+  logic             ready;
 
-  mkc_top_skid #(
-    .WIDTH (WIDTH)
-  ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .enable    (enable),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   (in_data),
-    .out_valid (t1_valid),
-    .out_ready (t2_load),
-    .out_data  (t1_data)
-  );
+  always_ff @(posedge clk) begin
+    edge_valid <= in_valid;
+    edge_data  <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_ready <= 1'b0;
+    end else begin
+      edge_ready <= ready;
+    end
+  end
+
+  assign in_ready = edge_ready;
 
   // ==========================================================================
   // Key hash
@@ -56,44 +62,32 @@ module mkc_top_req_port
   logic [PIPE_W-1:0] pipe;
   logic [NPIPE-1:0]  pipe_onehot;
 
-  assign key         = t1_data[KEY_W-1:0];
+  assign key         = edge_data[KEY_W-1:0];
   assign hash        = key_hash(key);
   assign pipe        = hash[PIPE_W-1:0];
   assign pipe_onehot = NPIPE'(1) << pipe;
 
   // ==========================================================================
-  // T2 register
+  // T2 buffer in the spine
   // ==========================================================================
 
-  // The valid is held twice: one copy for the load decision here and one
-  // whose only load is the long wire to the crossbar.
-  logic t2_held;
-
-  assign t2_load = ~t2_held | t2_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      t2_held  <= 1'b0;
-      t2_valid <= 1'b0;
-    end else if (t2_load) begin
-      t2_held  <= t1_valid;
-      t2_valid <= t1_valid;
-    end
-  end
-
-  logic t2_clk;
-
-  mkc_clock_gate u_t2_gate (
-    .clk     (clk),
-    .en      (t2_load & t1_valid),
-    .test_en (test_mode),
-    .gclk    (t2_clk)
+  // The head of the buffer is the T2 register, whose only load is the long
+  // wire to the crossbar.
+  mkc_top_port_buffer #(
+    .WIDTH (ITEM_W),
+    .DEPTH (4),
+    .LOOP  (3)
+  ) u_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (enable),
+    .in_valid  (edge_valid),
+    .in_data   ({hash[10:3], pipe_onehot, edge_data}),
+    .ready     (ready),
+    .out_valid (t2_valid),
+    .out_ready (t2_ready),
+    .out_data  ({t2_set, t2_pipe, t2_data})
   );
-
-  always_ff @(posedge t2_clk) begin
-    t2_data <= t1_data;
-    t2_pipe <= pipe_onehot;
-    t2_set  <= hash[10:3];
-  end
 
 endmodule

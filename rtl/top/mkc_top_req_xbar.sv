@@ -50,53 +50,30 @@ module mkc_top_req_xbar
   // ==========================================================================
 
   // The grant is taken from these registered heads, so a lost grant never
-  // reaches back into T2 and T1 in the same cycle. A grant moves only the
-  // read pointer of its two-entry queue, never the data.
+  // reaches back into T2 and T1 in the same cycle. Each head is a register
+  // of its own, so the grant and the data multiplexer start from flops and
+  // not from a read pointer. Each ready is a register, high while the spare
+  // is empty.
   logic [PORTS-1:0]            head_valid;
   logic [PORTS-1:0][REQ_W-1:0] head_data;
   logic [PORTS-1:0][NPIPE-1:0] head_pipe;
   logic [PORTS-1:0][SET_W-1:0] head_set;
   logic [SRC-1:0]              pop;
 
-  // Each ready leaves a register of its own, whose only load is the long
-  // wire to the port's T2 register. It equals count != 2 in every cycle.
   for (genvar s = 0; s < PORTS; s++) begin : g_skid
-    logic [1:0] count;
-    logic [1:0] count_next;
-    logic       ready;
-
-    always_comb begin
-      count_next = count;
-      if (port_valid[s] & ready & ~(pop[s] & head_valid[s])) begin
-        count_next = count + 2'd1;
-      end else if (pop[s] & head_valid[s] & ~(port_valid[s] & ready)) begin
-        count_next = count - 2'd1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ready <= 1'b1;
-      end else begin
-        ready <= (count_next != 2'd2);
-      end
-    end
-
-    assign port_ready[s] = ready;
-
-    mkc_top_queue #(
-      .WIDTH (ITEM_W),
-      .DEPTH (2)
+    mkc_top_skid #(
+      .WIDTH (ITEM_W)
     ) u_skid (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),
-      .push      (port_valid[s] & port_ready[s]),
-      .push_data ({port_set[s], port_pipe[s], port_data[s]}),
-      .pop       (pop[s]),
-      .nonempty  (head_valid[s]),
-      .count     (count),
-      .head_data ({head_set[s], head_pipe[s], head_data[s]})
+      .enable    (1'b1),
+      .in_valid  (port_valid[s]),
+      .in_ready  (port_ready[s]),
+      .in_data   ({port_set[s], port_pipe[s], port_data[s]}),
+      .out_valid (head_valid[s]),
+      .out_ready (pop[s]),
+      .out_data  ({head_set[s], head_pipe[s], head_data[s]})
     );
   end
 
@@ -104,23 +81,20 @@ module mkc_top_req_xbar
   logic [INV_W-1:0] inv_head_data;
   logic [NPIPE-1:0] inv_head_pipe;
   logic [SET_W-1:0] inv_head_set;
-  logic [1:0]       inv_count;
 
-  assign inv_ready = (inv_count != 2'd2);
-
-  mkc_top_queue #(
-    .WIDTH (IITEM_W),
-    .DEPTH (2)
+  mkc_top_skid #(
+    .WIDTH (IITEM_W)
   ) u_inv_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .push      (inv_valid & inv_ready),
-    .push_data ({inv_set, inv_pipe, inv_data}),
-    .pop       (pop[INV_SRC]),
-    .nonempty  (inv_head_valid),
-    .count     (inv_count),
-    .head_data ({inv_head_set, inv_head_pipe, inv_head_data})
+    .enable    (1'b1),
+    .in_valid  (inv_valid),
+    .in_ready  (inv_ready),
+    .in_data   ({inv_set, inv_pipe, inv_data}),
+    .out_valid (inv_head_valid),
+    .out_ready (pop[INV_SRC]),
+    .out_data  ({inv_head_set, inv_head_pipe, inv_head_data})
   );
 
   // ==========================================================================
@@ -152,25 +126,38 @@ module mkc_top_req_xbar
   logic [NPIPE-1:0]             issue_lookup;
   logic [NPIPE-1:0]             issue_inv;
 
+  // The counters are kept with registered flags of their own, so that the
+  // grant starts from flops and not from a compare of the count.
   for (genvar p = 0; p < NPIPE; p++) begin : g_credit
-    assign park_ok[p] = (park_credit[p] != '0);
-    assign inv_ok[p]  = (inv_credit[p] != '0);
+    logic [PARK_W-1:0] park_next;
+    logic [INVC_W-1:0] inv_next;
+
+    always_comb begin
+      park_next = park_credit[p];
+      if (issue_lookup[p] & ~rel_valid[p]) begin
+        park_next = park_credit[p] - 1'b1;
+      end else if (rel_valid[p] & ~issue_lookup[p]) begin
+        park_next = park_credit[p] + 1'b1;
+      end
+      inv_next = inv_credit[p];
+      if (issue_inv[p] & ~done_credit[p]) begin
+        inv_next = inv_credit[p] - 1'b1;
+      end else if (done_credit[p] & ~issue_inv[p]) begin
+        inv_next = inv_credit[p] + 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         park_credit[p] <= PARK_W'(SLOTS);
         inv_credit[p]  <= INVC_W'(INV_ENTRIES);
+        park_ok[p]     <= 1'b1;
+        inv_ok[p]      <= 1'b1;
       end else begin
-        if (issue_lookup[p] & ~rel_valid[p]) begin
-          park_credit[p] <= park_credit[p] - 1'b1;
-        end else if (rel_valid[p] & ~issue_lookup[p]) begin
-          park_credit[p] <= park_credit[p] + 1'b1;
-        end
-        if (issue_inv[p] & ~done_credit[p]) begin
-          inv_credit[p] <= inv_credit[p] - 1'b1;
-        end else if (done_credit[p] & ~issue_inv[p]) begin
-          inv_credit[p] <= inv_credit[p] + 1'b1;
-        end
+        park_credit[p] <= park_next;
+        inv_credit[p]  <= inv_next;
+        park_ok[p]     <= park_next != '0;
+        inv_ok[p]      <= inv_next != '0;
       end
     end
   end

@@ -25,16 +25,23 @@ module mkc_top_res_xbar
   // R1 crossbar by port
   // ==========================================================================
 
+  // A bank's port register loads in every cycle, so an idle pipe's data is
+  // cleared once by its valid before the port bits select it. The valid
+  // then drives one word of gates instead of one per port.
   logic [PORTS-1:0][NPIPE-1:0] select;
+  logic [NPIPE-1:0][RES_W-1:0] live_data;
   logic [PORTS-1:0]            valid_next;
   logic [PORTS-1:0][RES_W-1:0] data_next;
 
   always_comb begin
+    for (int p = 0; p < NPIPE; p++) begin
+      live_data[p] = {RES_W{pipe_valid[p]}} & pipe_data[p];
+    end
     for (int q = 0; q < PORTS; q++) begin
       data_next[q] = '0;
       for (int p = 0; p < NPIPE; p++) begin
         select[q][p] = pipe_valid[p] & pipe_port[p][q];
-        data_next[q] = data_next[q] | ({RES_W{select[q][p]}} & pipe_data[p]);
+        data_next[q] = data_next[q] | ({RES_W{pipe_port[p][q]}} & live_data[p]);
       end
       valid_next[q] = |select[q];
     end
@@ -62,11 +69,13 @@ module mkc_top_res_xbar
   end
 
   // ==========================================================================
-  // R2 transport register at the west end of the middle channel
+  // W1 and W2 transport registers
   // ==========================================================================
 
-  // The wire to the west edge runs along the channel between the slice rows
-  // and then along the edge, so it is cut where the two meet.
+  // The wire to a west port runs across half the spine, the channel between
+  // the west slices and then along the west edge to the port's row, about
+  // 520 um for the outer ports. W1 stands where its wires place it, and W2
+  // in the west edge channel beside the middle of the edge.
   for (genvar q = 0; q < PORTS; q++) begin : g_west
     logic             valid;
     logic [RES_W-1:0] data;
@@ -84,11 +93,7 @@ module mkc_top_res_xbar
     end
   end
 
-  // ==========================================================================
-  // R2 output registers at the west edge
-  // ==========================================================================
-
-  for (genvar q = 0; q < PORTS; q++) begin : g_out
+  for (genvar q = 0; q < PORTS; q++) begin : g_edge
     logic             valid;
     logic [RES_W-1:0] data;
 
@@ -103,6 +108,27 @@ module mkc_top_res_xbar
     always_ff @(posedge clk) begin
       data <= g_west[q].data;
     end
+  end
+
+  // ==========================================================================
+  // R2 output registers at the west edge
+  // ==========================================================================
+
+  for (genvar q = 0; q < PORTS; q++) begin : g_out
+    logic             valid;
+    logic [RES_W-1:0] data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= g_edge[q].valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      data <= g_edge[q].data;
+    end
 
     assign res_valid[q] = valid;
     assign res_data[q]  = data;
@@ -115,8 +141,8 @@ module mkc_top_res_xbar
   // A release leaves in the cycle of its result's R2 register, so that no
   // invalidate done can overtake a result of its key.
   for (genvar p = 0; p < NPIPE; p++) begin : g_rel
-    logic [1:0]             delay;
-    logic [1:0][SLOT_W-1:0] delay_slot;
+    logic [2:0]             delay;
+    logic [2:0][SLOT_W-1:0] delay_slot;
     logic                   valid;
     logic [SLOT_W-1:0]      slot;
 
@@ -125,14 +151,14 @@ module mkc_top_res_xbar
         delay <= '0;
         valid <= 1'b0;
       end else begin
-        delay <= {delay[0], pipe_valid[p]};
-        valid <= delay[1];
+        delay <= {delay[1:0], pipe_valid[p]};
+        valid <= delay[2];
       end
     end
 
     always_ff @(posedge clk) begin
-      delay_slot <= {delay_slot[0], pipe_slot[p]};
-      slot       <= delay_slot[1];
+      delay_slot <= {delay_slot[1:0], pipe_slot[p]};
+      slot       <= delay_slot[2];
     end
 
     assign rel_valid[p] = valid;

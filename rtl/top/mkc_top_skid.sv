@@ -36,16 +36,10 @@ module mkc_top_skid #(
   // Occupancy
   // ==========================================================================
 
-  always_comb begin
-    head_valid_next  = head_valid;
-    spare_valid_next = spare_valid;
-    if (head_free) begin
-      head_valid_next  = spare_valid | push;
-      spare_valid_next = spare_valid & push;
-    end else if (push) begin
-      spare_valid_next = 1'b1;
-    end
-  end
+  // The pop may come late from a grant, so it selects between next states
+  // that are formed without it.
+  assign head_valid_next  = head_free ? (spare_valid | push) : 1'b1;
+  assign spare_valid_next = head_free ? (spare_valid & push) : (spare_valid | push);
 
   // Ready is its own flop, cleared while the enable is low.
   always_ff @(posedge clk) begin
