@@ -20,7 +20,12 @@ set_dont_use $dont_use_cells
 # drive nothing but a macro, are taken off the root net and hung on the
 # register tree once it stands.
 set block [ord::get_db_block]
-set root_net [[$block findBTerm core_clk] getNet]
+set root_pin [lindex $clock_roots 0]
+if {[string first / $root_pin] < 0} {
+  set root_net [[$block findBTerm $root_pin] getNet]
+} else {
+  set root_net [[$block findITerm $root_pin] getNet]
+}
 set macro_clock_pins {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -60,9 +65,9 @@ build_clock_tree $clock_max_skew $clock_max_slew
 
 # Mean of early and late clock arrival at the slow corner, as the port
 # budgets count it.
-proc slow_arrival {pin} {
+proc slow_arrival {pin {clock core_clk}} {
   with_output_to_variable text {report_arrival [get_pins $pin] -scene slow -digits 3}
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "cts: no clock arrival at $pin"
   }
   expr {($early + $late) / 2}
@@ -86,8 +91,11 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
   lassign [[$driver getInst] getLocation] x y
-  lappend tree_nets [list $net $x $y "[[$driver getInst] getName]/[[$driver getMTerm] getName]" \
-    $registers [$driver getInst]]
+  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+
+  # Only nets of the tree under the first root carry macros.
+  if {[catch {slow_arrival $pin}]} continue
+  lappend tree_nets [list $net $x $y $pin $registers [$driver getInst]]
 }
 if {![llength $tree_nets]} {
   error "cts: no clock tree nets found"
@@ -147,23 +155,31 @@ foreach iterm $macro_clock_pins {
   incr index
 }
 
+# A hardened block clocks its own registers behind its clock pin, so its pin
+# is aimed early by the block's insertion delay.
+proc macro_insertion {pin} {
+  global macro_insertion_delay
+  set master [[[[ord::get_db_block] findInst [file dirname $pin]] getMaster] getName]
+  if {[info exists macro_insertion_delay] && [dict exists $macro_insertion_delay $master]} {
+    return [dict get $macro_insertion_delay $master]
+  }
+  return 0.0
+}
+
 # Each macro then moves to the tree net whose arrival, with the delay of its
 # own gate or buffer, comes nearest the mean register arrival. The gate
 # delay grows with the new wire, so the choice is made twice.
 estimate_parasitics -placement
 set leaf_times [lmap candidate $leaf_nets { slow_arrival [lindex $candidate 3] }]
 set register_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
-set net_times {}
-foreach candidate $tree_nets {
-  lappend net_times [slow_arrival [lindex $candidate 3]]
-}
+set net_times [lmap candidate $tree_nets { slow_arrival [lindex $candidate 3] }]
 set reach [expr {$macro_clock_reach * $units}]
 foreach round {1 2} {
   foreach sink $macro_sinks {
     lassign $sink stage_input pin x y
     set input_name "[[$stage_input getInst] getName]/[[$stage_input getMTerm] getName]"
     set stage_delay [expr {[slow_arrival $pin] - [slow_arrival $input_name]}]
-    set target [expr {$register_mean - $stage_delay}]
+    set target [expr {$register_mean - $stage_delay - [macro_insertion $pin]}]
     set best ""
     set best_error 0
     foreach candidate $tree_nets time $net_times {
@@ -186,7 +202,175 @@ foreach round {1 2} {
 }
 foreach sink $macro_sinks {
   set pin [lindex $sink 1]
-  puts [format "cts: %s arrives at %.1f ps, registers at %.1f ps" $pin [slow_arrival $pin] $register_mean]
+  puts [format "cts: %s arrives at %.1f ps, registers at %.1f ps, block insertion %.1f ps" \
+    $pin [slow_arrival $pin] $register_mean [macro_insertion $pin]]
+}
+
+# ============================================================================
+# Port registers near the mean arrival
+# ============================================================================
+
+# Port registers must sit within the port skew of their mean arrival. A port
+# register that the tree left further out than port_skew_target moves to the
+# nearby tree net, under the same clock gate, whose arrival brings it
+# nearest the mean.
+proc net_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return root }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$inst getName] }
+    set net [$input getNet]
+  }
+  return root
+}
+
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+if {[info exists port_skew_target]} {
+  estimate_parasitics -placement
+  set port_clock_pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[regexp {^(.*)/(D|SI|SE)$} $pin -> inst]} { lappend port_clock_pins $inst/CLK }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path startpoint]]
+    if {[regexp {/CLK$} $pin]} { lappend port_clock_pins $pin }
+  }
+  set port_clock_pins [lsort -unique $port_clock_pins]
+  set arrivals [dict create]
+  foreach pin $port_clock_pins {
+    dict set arrivals $pin [slow_arrival $pin]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set gates [dict create]
+  foreach candidate $tree_nets {
+    dict set gates [[lindex $candidate 0] getName] [net_gate [lindex $candidate 0]]
+  }
+  set moved 0
+  dict for {pin arrival} $arrivals {
+    if {abs($arrival - $port_mean) <= $port_skew_target} continue
+    set iterm [$block findITerm $pin]
+    set net [$iterm getNet]
+    set gate [net_gate $net]
+    set wire [expr {$arrival - [slow_arrival [net_driver_pin $net]]}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_error [expr {abs($arrival - $port_mean)}]
+    foreach candidate $tree_nets {
+      lassign $candidate other other_x other_y driver_pin
+      if {abs($other_x - $x) + abs($other_y - $y) > $port_clock_reach * $units} continue
+      if {[dict get $gates [$other getName]] ne $gate} continue
+      set error [expr {abs([slow_arrival $driver_pin] + $wire - $port_mean)}]
+      if {$error < $best_error} {
+        set best $other
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach pin $port_clock_pins {
+    set worst [expr {max($worst, abs([slow_arrival $pin] - $port_mean))}]
+  }
+  puts [format "cts: %d port registers, mean %.1f ps, %d moved, worst now %.1f ps from the mean" \
+    [llength $port_clock_pins] $port_mean $moved $worst]
+}
+
+# ============================================================================
+# Further trees balanced to the first
+# ============================================================================
+
+# In test mode every tree runs on the scan clock, and the paths between the
+# trees are timed on it. A tree that is faster than the first gets buffers
+# at its root until its registers, counted from the root, come within one
+# buffer of the first tree's registers.
+proc tree_register_pins {root_pin} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findITerm $root_pin] getNet]]
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc tree_delay {root_pin clock} {
+  set pins [tree_register_pins $root_pin]
+  set step [expr {max(1, [llength $pins] / 400)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set sum [expr {$sum + [slow_arrival [lindex $pins $index] $clock]}]
+    incr count
+  }
+  expr {$sum / $count - [slow_arrival $root_pin $clock]}
+}
+
+if {[info exists clock_root_clocks] && [llength $clock_roots] > 1} {
+  estimate_parasitics -placement
+  set first_delay [tree_delay [lindex $clock_roots 0] [lindex $clock_root_clocks 0]]
+  foreach root [lrange $clock_roots 1 end] clock [lrange $clock_root_clocks 1 end] {
+    set delay [tree_delay $root $clock]
+    set added 0
+    set step 0.0
+    while {$delay < $first_delay - $step / 2} {
+      # The root cell is kept from repair, which would also refuse the buffer.
+      set net [[$block findITerm $root] getNet]
+      set root_cell [get_cells [file dirname $root]]
+      unset_dont_touch $root_cell
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_balance_cell \
+        -buffer_name clkbal_$added -net_name clkbalnet_$added
+      set_dont_touch $root_cell
+      [[$block findITerm $root] getNet] setSigType CLOCK
+      incr added
+      estimate_parasitics -placement
+      set before $delay
+      set delay [tree_delay $root $clock]
+      set step [expr {$delay - $before}]
+      if {$step <= 0} {
+        error "cts: a balance buffer at $root added no delay"
+      }
+    }
+    puts [format "cts: tree at %s %.1f ps with %d balance buffers, first tree %.1f ps" \
+      $root $delay $added $first_delay]
+  }
 }
 
 # ============================================================================
