@@ -55,11 +55,61 @@ lassign [dict get $slice_box 2] east_x0 - east_x1 -
 # Edge channels
 # ============================================================================
 
-# The west and east edge channels hold the port buffers alone. Soft
-# blockages keep global placement out of them, so every register and its
-# logic stand in the spine, while repair can still put buffers there.
+# The edge channels hold the port registers and the buffers of the wires
+# that cross the slice columns. Each west pin group gets the stretch of the
+# west channel beside its pins, for its request edge registers and its
+# result output registers, and the east channel beside the east pins holds
+# the fetch output queue and the completion input skid. The pins fill the
+# whole west edge, so the west regions cover the channel from end to end.
+# The rest of the east channel takes a soft blockage, which keeps global
+# placement out while repair can still put buffers there.
+set west_groups [dict create]
+set east_y0 1e9
+set east_y1 -1e9
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  lassign [box_um [$bterm getBBox]] - py0 - py1
+  if {[regexp {^(req|res)(\d)_} $name -> - port]} {
+    dict lappend west_groups $port $py0 $py1
+  } elseif {[regexp {^inv_} $name]} {
+    dict lappend west_groups inv $py0 $py1
+  } elseif {[regexp {^(fetch|cpl)_} $name]} {
+    set east_y0 [expr {min($east_y0, $py0)}]
+    set east_y1 [expr {max($east_y1, $py1)}]
+  }
+}
+
+# Group boxes meet halfway between the outer pins of neighbouring groups.
+set group_spans {}
+dict for {group ys} $west_groups {
+  lappend group_spans [list $group [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+set group_spans [lsort -real -index 1 $group_spans]
 set regions {}
-foreach box [list [list $core_x0 $core_y0 $west_x0 $core_y1] [list $east_x1 $core_y0 $core_x1 $core_y1]] {
+set count [llength $group_spans]
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $group_spans $i] group gy0 gy1
+  if {$i == 0} {
+    set y0 $core_y0
+  } else {
+    set y0 [expr {([lindex $group_spans $i-1 2] + $gy0) / 2}]
+  }
+  if {$i == $count - 1} {
+    set y1 $core_y1
+  } else {
+    set y1 [expr {($gy1 + [lindex $group_spans $i+1 1]) / 2}]
+  }
+  if {$group eq "inv"} {
+    set patterns {{^u_inv_port\.edge_} {^u_inv_done\.done_}}
+  } else {
+    set patterns [list "^g_port\\\[$group\\\]\\.u_port\\.edge_" "^u_res_xbar\\.g_out\\\[$group\\\]\\."]
+  }
+  lappend regions [add_region west_$group [list [list $core_x0 $y0 $west_x0 $y1]]] $patterns
+}
+
+lappend regions [add_region east [list [list $east_x1 $east_y0 $core_x1 $east_y1]]] \
+  {{^u_fetch_arb\.u_out\.} {^u_cpl_router\.u_skid\.}}
+foreach box [list [list $east_x1 $core_y0 $core_x1 $east_y0] [list $east_x1 $east_y1 $core_x1 $core_y1]] {
   create_blockage -region $box -soft
   puts [format "place: soft blockage %.2f %.2f %.2f %.2f" {*}$box]
 }
@@ -92,10 +142,17 @@ dict for {bank kinds} $page_box {
 }
 set column_y0 [expr {$middle_y0 - $bank_height}]
 set column_y1 [expr {$middle_y1 + $bank_height}]
-# The centre takes what the edge and slice regions leave, so it is matched
-# last.
+# The west end of the centre holds the core reset synchronizer, whose
+# release reaches the west and east edge registers alike from there, and
+# the buffers of the ports whose pins stand beside the middle of the west
+# edge. The centre takes what the edge and slice regions leave, so it is
+# matched last.
+set west_end_x1 [expr {$west_x1 + 40.0}]
+set west_end_entry [list [add_region west_end [list [list $west_x1 $middle_y0 $west_end_x1 $middle_y1]]] \
+  {{^u_reset\.u_core_sync\.} {^u_inv_port\.u_buffer\.}}]
+
 set centre_entry [list [add_region centre [list \
-  [list $west_x1 $middle_y0 $east_x0 $middle_y1] \
+  [list $west_end_x1 $middle_y0 $east_x0 $middle_y1] \
   [list $column_x0 $column_y0 $column_x1 $middle_y0] \
   [list $column_x0 $middle_y1 $column_x1 $column_y1]]] \
   {{^u_req_xbar\.} {^u_res_xbar\.} {^u_cpl_router\.} {^u_inv_done\.} {^u_fetch_arb\.}}]
@@ -105,7 +162,6 @@ set centre_entry [list [add_region centre [list \
 # ============================================================================
 
 # These take no region either. Their wires hold them beside the slice pins.
-
 set transport_patterns {}
 set pipes_per_slice 0
 foreach mterm [[[$block findInst u_slice0] getMaster] getMTerms] {
@@ -119,7 +175,8 @@ foreach slice [dict keys $slice_box] {
   for {set bank 0} {$bank < $pipes_per_slice} {incr bank} {
     set pipe [expr {$slice * $pipes_per_slice + $bank}]
     lappend patterns "^u_req_xbar\\.g_link\\\[$pipe\\\]\\." "^u_res_xbar\\.g_rel\\\[$pipe\\\]\\." \
-      "^u_fetch_arb\\.g_pipe\\\[$pipe\\\]\\.ready_pin" "^u_inv_done\\.invd_credit\\\[$pipe\\\]"
+      "^u_fetch_arb\\.g_pipe\\\[$pipe\\\]\\.ready_pin" "^u_inv_done\\.invd_credit\\\[$pipe\\\]" \
+      "^u_inv_done\\.g_pin\\\[$pipe\\\]\\."
   }
   lappend transport_patterns {*}$patterns
 }
@@ -148,48 +205,18 @@ dict for {slice inst} $slice_insts {
     [list "^u_bist_fanout\\.g_slice\\\[$slice\\\]\\.ctl" "^g_fail\\\[$slice\\\]\\."]
 }
 
-# The channels above, between and below the slices of each column take only
-# buffers and these test registers. Logic placed there had every net to the
-# spine cross the column, and the west column ran out of tracks.
-foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
-  foreach {y0 y1} [list $core_y0 $low_y0 $low_y1 $high_y0 $high_y1 $core_y1] {
-    if {$y1 <= $y0} continue
-    set pieces [list [list $x0 $x1]]
-    foreach region [[ord::get_db_block] getRegions] {
-      if {![string match test_* [$region getName]]} continue
-      foreach box [$region getBoundaries] {
-        lassign [box_um $box] bx0 by0 bx1 by1
-        if {$by1 <= $y0 || $by0 >= $y1 || $bx1 <= $x0 || $bx0 >= $x1} continue
-        set next {}
-        foreach piece $pieces {
-          lassign $piece px0 px1
-          if {$bx0 > $px0} { lappend next [list $px0 [expr {min($px1, $bx0)}]] }
-          if {$bx1 < $px1} { lappend next [list [expr {max($px0, $bx1)}] $px1] }
-        }
-        set pieces $next
-      }
-    }
-    foreach piece $pieces {
-      lassign $piece px0 px1
-      if {$px1 - $px0 < 1.0} continue
-      create_blockage -region [list $px0 $y0 $px1 $y1] -soft
-      puts [format "place: soft blockage %.2f %.2f %.2f %.2f" $px0 $y0 $px1 $y1]
-    }
-  }
-}
-
 # ============================================================================
 # Page banks
 # ============================================================================
 
 # Each bank's logic stands between its two macros and in a margin above and
-# below them. The rest of the gaps between banks is left to the port
-# registers (T1, T2, R2), which find their places there by their wires.
+# below them. The gaps between the west bank rows hold the port buffers.
 set bottom_gap 1e9
 dict for {bank kinds} $page_box {
   set bottom_gap [expr {min($bottom_gap, [lindex [dict get $kinds tag] 1] - $core_y0)}]
 }
 set south_y1 [expr {$core_y0 + $bottom_gap / 2}]
+set west_bank_spans {}
 
 dict for {bank kinds} $page_box {
   lassign [dict get $kinds tag]   tx0 ty0 tx1 ty1
@@ -217,24 +244,129 @@ dict for {bank kinds} $page_box {
   set x1 [expr {max($tx1, $ex1)}]
   lappend regions [add_region bank_$bank [list [list $x0 $y0 $x1 $y1]]] \
     [list "^g_bank\\\[$bank\\\]\\."]
+  if {$tx0 < $ex0} {
+    lappend west_bank_spans [list $y0 $y1]
+  }
 }
 
 # ============================================================================
-# South of the spine: ring node and BIST controller
+# Port buffers in the gaps between the west bank rows
+# ============================================================================
+
+# Each request port's buffer, whose head is its T2 register, takes the gap
+# nearest its pins, or the west end of the centre where that is nearer.
+# Between two banks a buffer keeps to the west 50 um of the gap, near the
+# wires that cross the slice column from its pins. The gap below the lowest
+# bank and the one above the highest also take the column between the bank
+# pairs outside the centre. The invalidate port's buffer stands at the west
+# end of the centre.
+set west_bank_spans [lsort -real -index 0 $west_bank_spans]
+set port_gap_width 50.0
+set gaps {}
+set previous_y1 $south_y1
+foreach span $west_bank_spans {
+  lassign $span y0 y1
+  if {$y0 - $previous_y1 > 1.0 && !($previous_y1 >= $middle_y0 - 1e-3 && $y0 <= $middle_y1 + 1e-3)} {
+    if {$previous_y1 == $south_y1} {
+      set boxes [list [list $west_x1 $previous_y1 $column_x0 $y0] \
+        [list $column_x0 $south_y1 $column_x1 $column_y0]]
+    } else {
+      set boxes [list [list $west_x1 $previous_y1 [expr {$west_x1 + $port_gap_width}] $y0]]
+    }
+    lappend gaps [list [expr {($previous_y1 + $y0) / 2}] $boxes]
+  }
+  set previous_y1 $y1
+}
+lappend gaps [list [expr {($previous_y1 + $core_y1) / 2}] [list \
+  [list $west_x1 $previous_y1 $column_x0 $core_y1] \
+  [list $column_x0 $column_y1 $column_x1 $core_y1]]]
+
+set middle_centre [expr {($middle_y0 + $middle_y1) / 2}]
+set gap_patterns [dict create]
+foreach entry $group_spans {
+  lassign $entry group gy0 gy1
+  if {$group eq "inv"} continue
+  set pattern "^g_port\\\[$group\\\]\\.u_port\\.u_buffer\\."
+  set pin_y [expr {($gy0 + $gy1) / 2}]
+  set best 0
+  for {set i 1} {$i < [llength $gaps]} {incr i} {
+    if {abs([lindex $gaps $i 0] - $pin_y) < abs([lindex $gaps $best 0] - $pin_y)} {
+      set best $i
+    }
+  }
+  if {abs($middle_centre - $pin_y) < abs([lindex $gaps $best 0] - $pin_y)} {
+    lset west_end_entry 1 end+1 $pattern
+  } else {
+    dict lappend gap_patterns $best $pattern
+  }
+}
+dict for {index patterns} $gap_patterns {
+  lappend regions [add_region ports_$index [lindex $gaps $index 1]] $patterns
+}
+
+lappend regions {*}$west_end_entry
+
+# The result transport registers stand in the channel between the west
+# slices, W1 in its east half and W2 in its west half, on the way from the
+# result crossbar to the west edge.
+set channel_x1 [expr {($west_x0 + $west_x1) / 2}]
+lappend regions [add_region west_middle [list [list $channel_x1 $low_y1 $west_x1 $high_y0]]] \
+  {{^u_res_xbar\.g_west\[}}
+lappend regions [add_region west_turn [list [list $west_x0 $low_y1 $channel_x1 $high_y0]]] \
+  {{^u_res_xbar\.g_edge\[}}
+
+# ============================================================================
+# South of the spine: ring node, BIST controller, its fail registers, the
+# root of its broadcast and the ready enables, which take the BIST mode
 # ============================================================================
 
 lappend regions [add_region south [list [list $west_x1 $core_y0 $east_x0 $south_y1]]] \
-  {{^u_ring_node\.} {^u_bist_ctrl\.}}
+  {{^u_ring_node\.} {^u_bist_ctrl\.} {^bist_fail_q} {^u_bist_fanout\.root} {^open_(west|east|count)_q}
+   {^scrub_row_q}}
+
+# ============================================================================
+# Channels of the slice columns
+# ============================================================================
+
+# The channels above, between and below the slices of each column take only
+# buffers and the registers of the regions set in them. Logic placed there
+# had every net to the spine cross the column, and the west column ran out
+# of tracks.
+foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
+  foreach {y0 y1} [list $core_y0 $low_y0 $low_y1 $high_y0 $high_y1 $core_y1] {
+    if {$y1 <= $y0} continue
+    set pieces [list [list $x0 $x1]]
+    foreach region [[ord::get_db_block] getRegions] {
+      foreach box [$region getBoundaries] {
+        lassign [box_um $box] bx0 by0 bx1 by1
+        if {$by1 <= $y0 || $by0 >= $y1 || $bx1 <= $x0 || $bx0 >= $x1} continue
+        set next {}
+        foreach piece $pieces {
+          lassign $piece px0 px1
+          if {$bx0 > $px0} { lappend next [list $px0 [expr {min($px1, $bx0)}]] }
+          if {$bx1 < $px1} { lappend next [list [expr {max($px0, $bx1)}] $px1] }
+        }
+        set pieces $next
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece px0 px1
+      if {$px1 - $px0 < 1.0} continue
+      create_blockage -region [list $px0 $y0 $px1 $y1] -soft
+      puts [format "place: soft blockage %.2f %.2f %.2f %.2f" $px0 $y0 $px1 $y1]
+    }
+  }
+}
 
 # ============================================================================
 # Members
 # ============================================================================
 
-# The port registers (T1, T2, R2 and the completion and fetch queues) and
-# the result transport registers take no region. They go where their wires
-# pull them, at the spine's edges.
-lappend regions {} [concat {{^g_port\[} {^u_inv_port\.} {^u_res_xbar\.g_out\[} {^u_res_xbar\.g_west\[}
-  {^u_cpl_router\.u_skid\.} {^u_fetch_arb\.u_out\.} {^u_fetch_arb\.out_ready}} $transport_patterns]
+# The registers at the slices' pins and the BIST broadcast copies along
+# the spine take no region. They go where their
+# wires pull them, and the cones below leave them there.
+lappend regions {} [concat {{^u_bist_fanout\.g_(bank|slice)\[\d+\]\.(lead|mid)}} \
+  $transport_patterns]
 lappend regions {*}$centre_entry
 
 set members [dict create]
