@@ -67,6 +67,7 @@ module mkc_host_memory
   logic [FETCH_W-1:0] fetch_last;
   bit              fetch_stalled;
   logic            reset_seen = 1'b1;
+  bit              armed = 1'b0;
   int unsigned     fetch_count;
   int unsigned     completion_count;
   longint unsigned last_fetch_cycle;
@@ -196,16 +197,18 @@ module mkc_host_memory
   // A fetch at the first edge of a core reset is taken, and its completion is
   // discarded by the block after the release.
   always @(posedge core_clk) begin
-    if (fetch_valid === 1'b1 && fetch_ready) begin
+    if (fetch_valid === 1'b1 && fetch_ready && armed) begin
       if (!core_rst_n && !reset_seen)
         bench_error("fetch sent during core reset");
       else
         take_fetch(fetch_data);
     end
+    if (!core_rst_n)
+      armed = 1'b1;
     reset_seen = core_rst_n;
 
     // Valid and data hold until the transfer
-    if (fetch_stalled && (fetch_valid !== 1'b1 || fetch_data !== fetch_last) && core_rst_n)
+    if (fetch_stalled && (fetch_valid !== 1'b1 || fetch_data !== fetch_last) && core_rst_n && armed)
       bench_error("fetch_valid or fetch_data changed before the fetch was accepted");
     fetch_stalled = (fetch_valid === 1'b1) && !fetch_ready && core_rst_n;
     fetch_last    = fetch_data;

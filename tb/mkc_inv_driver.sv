@@ -18,6 +18,7 @@ module mkc_inv_driver
 
   bit          taken;
   logic        reset_seen;
+  bit          armed;
   int unsigned waited;
 
   initial begin
@@ -26,6 +27,7 @@ module mkc_inv_driver
     taken      = 1'b0;
     waited     = 0;
     reset_seen = 1'b1;
+    armed      = 1'b0;
   end
 
   // Handshake and dones. A transfer at the first edge of a core reset may be
@@ -38,12 +40,16 @@ module mkc_inv_driver
         mkc_ref_model::invalidate_accepted(data);
       taken = 1'b1;
     end
-    if (done_valid === 1'b1) begin
+    // Dones are judged from the first reset on, as the block may start in
+    // any state.
+    if (done_valid === 1'b1 && armed) begin
       if (!core_rst_n && !reset_seen)
         bench_error($sformatf("inv_done_valid during core reset (id %04h)", done_id));
       else if (core_rst_n)
         mkc_ref_model::invalidate_done(done_id);
     end
+    if (!core_rst_n)
+      armed = 1'b1;
     reset_seen = core_rst_n;
   end
 

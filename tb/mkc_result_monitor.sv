@@ -17,15 +17,18 @@ module mkc_result_monitor
 
   int unsigned count;
   logic        reset_seen;
+  bit          armed;
 
   initial begin
     count      = 0;
     reset_seen = 1'b1;
+    armed      = 1'b0;
   end
 
-  // Results stop from the second edge of a core reset.
+  // Results stop from the second edge of a core reset. Nothing is judged
+  // before the first reset, because the block may start in any state.
   always @(posedge core_clk) begin
-    if (valid === 1'b1) begin
+    if (valid === 1'b1 && armed) begin
       count++;
       if (!core_rst_n && !reset_seen)
         bench_error($sformatf("res%0d_valid during core reset", PORT));
@@ -34,6 +37,8 @@ module mkc_result_monitor
       else
         mkc_ref_model::result_seen(PORT, data);
     end
+    if (!core_rst_n)
+      armed = 1'b1;
     reset_seen = core_rst_n;
   end
 

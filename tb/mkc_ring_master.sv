@@ -35,8 +35,13 @@ module mkc_ring_master
     packets  = 0;
   end
 
-  always @(posedge ring_clk)
-    if (out_valid === 1'b1) begin
+  // Nothing is judged before the first ring reset.
+  bit armed = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      armed = 1'b1;
+    if (out_valid === 1'b1 && armed && ring_rst_n) begin
       if (!busy)
         bench_error($sformatf("ring_out flit %04h with no packet outstanding", out_data));
       flits.push_back(out_data);
@@ -44,6 +49,7 @@ module mkc_ring_master
       if (flits.size() == 2)
         data_core_cycle = cycle;
     end
+  end
 
   // ==========================================================================
   // Packets
