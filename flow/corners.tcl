@@ -160,7 +160,7 @@ proc bare_port_nets {} {
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     foreach iterm [$net getITerms] {
       if {$input == [$iterm isOutputSignal]} continue
-      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
         lappend found $net
         break
       }
