@@ -106,7 +106,8 @@ module mkc_fill_engine
   // stale mark can change the class later, and the write slot checks that
   // mark again at S3. The write slot of the fill before pins its way at S3,
   // which the victim search sees four cycles after the write slot left S1,
-  // so the next head waits one cycle before its first step. After that, pins
+  // so a next head of the same set waits one cycle before its first step.
+  // A head of another set, or a page fill, goes on at once. After that, pins
   // only fall while a fill waits, and a victim found here is still free when
   // the read slot reaches S1.
   logic               snap_valid_q;
@@ -125,8 +126,10 @@ module mkc_fill_engine
   logic               pending_q;
   logic               settle_q;
   logic [KEY_W-1:0]   data_key;
+  logic               same_set;
 
   assign data_key = data_q[read_q][HOST_KEY_LSB +: KEY_W];
+  assign same_set = (key_set(data_key) == snap_set_q) && !head_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,7 +139,7 @@ module mkc_fill_engine
       settle_q      <= 1'b0;
     end else begin
       settle_q      <= write_taken;
-      snap_valid_q  <= (count_q != '0) && !pop && !settle_q;
+      snap_valid_q  <= (count_q != '0) && !pop && !(settle_q && same_set);
       look_valid_q  <= snap_valid_q && !pop;
       class_valid_q <= look_valid_q && !pop;
     end
