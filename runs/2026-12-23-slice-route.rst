@@ -72,8 +72,24 @@ no violation. The flow reads +0.8 ps setup at the slow corner and +8.2 ps
 hold at the fast corner after extraction, with 86,201 cells at 65.2%
 utilization.
 
-5. Open
+5. Layout (e)
+=============
+
+The slice was rebuilt with the rule fixes of the formal models (5.1, 5.5) and
+the fill engine's settle cycle. The first global route missed setup by
+136 ps, because the last repair round left an INVx1 driving 34 fF with a
+385 ps slew, and by 48 ps once a closing repair pass mended it. With setup
+and hold repair in that pass as well, the global route read -17.4 ps and the
+routed slice -5.1 ps (TNS -20.2 ps) at the slow corner, hold +8.0 ps at the
+fast corner, no router violation, 88,204 cells. The worst paths run from
+``s5_descriptor_q`` to ``s6_status_q`` and ``s6_code_q``, whose launch clock
+arrives 54 ps after the capture clock. The clock tree moved 12 of 2,368 port
+registers, leaving the worst 22.0 ps from the mean.
+
+6. Open
 =======
 
-The whole sign-off run has not been repeated on layout (c), so the port skew
-and port buffer faults of layout (a) are still open there.
+Layout (c) had one whole sign-off run (its own record). Layout (e) misses
+setup by 5.1 ps in the flow's extracted timing and has had no whole run; the
+fill engine's later change (settle cycle only for the same set) is not in
+it.

@@ -86,7 +86,17 @@ Layout                         Stage       WNS ps     TNS ps       Hold    Note
 200 um spine                   global      -          -            -       overflow over the west column (315%)
 =============================  ==========  =========  ===========  ======  =====================================
 
-5. Open
+5. Registered west ports
+========================
+
+The top RTL then registered every west input beside its pin, moved the
+result output registers to the pins with one more transport stage, and gave
+the skids registered heads. Placed against layout (e) of the slice, in the
+200 um spine with the channel blockages, the top reads -129.2 ps (TNS
+-3,037 ps), against -238.1 ps (TNS -82,892 ps) before the RTL change. The
+clock tree and global route were not run on it.
+
+6. Open
 =======
 
 Setup at the top is short by up to 274 ps, mostly on the west ports and the

@@ -25,4 +25,11 @@ top-closure-2026-12-23 (3)     top        placement   -276.1     -85,909      - 
 slice-route-2026-12-23 (b)     slice      final       -2.5       -5.0         +8.3    0         0      42,222       RTL with kept collar cells
 slice-route-2026-12-23 (c)     slice      final       +0.8         0            +8.2    0         0      44,616       62% start, centred bands, collar cells kept
 top-closure-2026-12-23 (4)     top        placement   -236.8     -59,338      -       -         -      233,190      against the slice of layout (c)
+slice-signoff-2026-12-23       slice      sign-off    +6.4       0            +7.8    0         0      44,617       layout (c) rebuilt, FAIL: port skew 34.0 ps, gatesim
+top-tree-2026-12-23 (1)        top        clock tree  -172.6     -144,274     +1.3    -         -      -            150 um spine; shift hold -391.3 ps
+top-tree-2026-12-23 (2)        top        global      -          -            -       401%      -      -            overflow at u_slice1's spine edge
+top-tree-2026-12-23 (3)        top        clock tree  -274.0     -168,437     +0.8    -         -      -            200 um spine, ring tree balanced
+top-tree-2026-12-23 (4)        top        global      -          -            -       315%      -      -            2,536 nets for 2,440 tracks over west column
+slice-route-2026-12-23 (e)     slice      final       -5.1       -20.2        +8.0    0         0      44,617       rule 5.1/5.5 RTL, port registers moved at CTS
+top-tree-2026-12-23 (5)        top        placement   -129.2     -3,037       -       -         -      -            registered west inputs, result stage at pins
 =============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================

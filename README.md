@@ -11,17 +11,20 @@ has 80 SRAM macros, muxed scan and a March C- BIST at core speed.
 
 ![Routed slice partition](doc/images/mkc_slice.png)
 
-The picture shows the routed slice (layout (c) of run `slice-route-2026-12-23`, see
+The picture shows the routed slice (layout (e) of run `slice-route-2026-12-23`, see
 `runs/`): descriptor macros in face-to-face pairs toward the outer edge, the
 parking macros beside the miss logic, and the pipe logic and functional pins
 along the spine edge on the right.
 
-**Status: not signed off.** The slice routes with no router violation and
-meets setup and hold in the flow's extracted timing, but its one whole
-sign-off run (on an earlier layout) failed on port clock skew and port
-buffers and has not been repeated. The top is placed only, misses setup by
-237 ps, and has not been routed or signed off. Every open item stands in
-`signoff/pending`.
+**Status: not signed off.** The slice of layout (c) had a whole sign-off
+run (`slice-signoff-2026-12-23`): every physical and timing check passed,
+and it failed on port skew (up to 34.6 ps against 32 ps, at two port registers) and
+on the netlist simulations, whose monitors judged outputs before the first
+reset; both have fixes in the flow and the testbench. The slice rebuilt with
+the current RTL (layout (e)) routes clean but misses setup by 5.1 ps. The top
+has a clock tree but no clean global route: the west slice column lacks
+about 4% of the tracks that the west ports need, and the top misses setup by
+129 ps at placement. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -30,26 +33,27 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
-| Hit latency, request port to result port | at most 20 cycles | 19 | testbench `test=basic`, `test=workload` |
+| Hit latency, request port to result port | at most 20 cycles | 20 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner, routed | at least 0 | +0.8 ps (flow, extracted) | `slice-route-2026-12-23` (c) |
-| Slice hold slack, fast corner, routed | at least 0 | +8.2 ps (flow, extracted) | `slice-route-2026-12-23` (c) |
-| Slice router violations | 0 | 0 | `slice-route-2026-12-23` (c) |
+| Slice setup slack, slow corner | at least 0 | +6.4 ps (sign-off, layout (c)); -5.1 ps (flow, layout (e)) | `slice-signoff-2026-12-23`, `slice-route-2026-12-23` (e) |
+| Slice hold slack, fast corner | at least 0 | +7.8 ps (sign-off, layout (c)); +8.0 ps (flow, layout (e)) | as above |
+| Slice port skew | at most 32 ps | 34.6 ps (layout (c)) | `slice-signoff-2026-12-23` |
+| Slice static IR drop | at most 1% (own share) | 0.33% (sign-off, ideal supplies on the M6 pins) | `slice-signoff-2026-12-23` |
+| Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-23` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -236.8 ps at placement | `top-closure-2026-12-23` (4) |
+| Top setup slack, slow corner | at least 0 | -129.2 ps at placement | `top-tree-2026-12-23` (5) |
+| Top global route | no overflow | overflow, 315% peak over the west column | `top-tree-2026-12-23` (4) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
-| Static IR drop, slice share | at most 1% | 1.38% VDD, 1.63% VSS (estimate) | `make check-ir` |
-| Static IR drop, top share | at most 2% | 8.6% VDD, 10.0% VSS (estimate) | `make check-ir` |
+| Static IR drop, top share | at most 2% | 8.6% VDD, 10.0% VSS (estimate, earlier placement) | `make check-ir` |
 | Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
-| Scan chains, top | 8 within 5% | 8 of 3,009 to 3,010 flops | `make check-scan` |
-| Cells, slice (synthesized) | plan 62,000, limit 124,000 | 73,152 | `first-synthesis-2026-12-23` |
-| Cells, top own (synthesized) | plan 38,000, limit 76,000 | 75,345 | `top-closure-2026-12-23` |
+| Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,009 to 3,010 flops, one lockup latch | `make check-scan` |
+| Line and branch coverage | at least 90% | top 100% and 99.2%, slice 100% and 99.4% | `make coverage` (testbench before the four-key reset sequence) |
+| Cells, slice (synthesized) | plan 62,000, limit 124,000 | 73,136 | `slice-signoff-2026-12-23` |
 
-The IR figures come from an earlier placement, rest on an activity of 0.1
-and on the kit's typical-only SRAM views, and are estimates. Mutants: 21 of
-30 caught at the top and 22 of 30 in the slice, against 85%, with the
-control-logic draw passing at both levels (`signoff --only mutants`).
+The top's IR figure comes from an earlier placement and an activity of 0.1,
+and every figure that touches an SRAM rests on the kit's typical-only views,
+so these are estimates. Mutants: see `signoff/pending`.
 
 ## Building and testing
 
@@ -67,7 +71,10 @@ versions and the step each runs.
 | `make model` | the protocol and pipeline models (outside CI) |
 | `make checks` | the project's own checks beyond sign-off |
 | `make gds-slice views-slice` | the slice from RTL to GDS and its views |
-| `make place-top timing-top` | the top from RTL to placement |
+| `make place-top timing-top` | the top from RTL to placement (`grt-top`, `gds-top` go further) |
+| `make coverage` | line and branch coverage per level |
+| `make lec-slice lec-top` | equivalence of each level's last netlist with the RTL |
+| `make flat-timing` | both levels timed flat in every mode and corner |
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
