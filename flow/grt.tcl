@@ -10,6 +10,11 @@ load_stage 6_cts
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+if {[info exists route_layer_adjustments]} {
+  dict for {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 set_dont_use $dont_use_cells
 set report_dir $flow_dir/reports
 
@@ -119,9 +124,12 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 }
 
 # Repair's last moves can leave a driver on a longer route than it was sized
-# for. A closing pass mends slew and capacitance on the final routes.
+# for. A closing pass mends slew and capacitance on the final routes, and
+# setup and hold behind them.
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -66,6 +66,11 @@ set hold_margin  8
 
 set strap_cut_margin 0.18
 set route_adjustment 0.10
+
+# Over the slices only the M6 bands and M7 carry the top's wires, and these
+# are long straight runs that need no room for local detours. The west ports
+# take about 94% of the bands' tracks across the west column.
+set route_layer_adjustments {M6-M7 0.0}
 set repair_rounds    3
 set route_start_slack -20
 
