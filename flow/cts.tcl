@@ -262,6 +262,57 @@ if {[info exists port_skew_target]} {
   foreach candidate $tree_nets {
     dict set gates [[lindex $candidate 0] getName] [net_gate [lindex $candidate 0]]
   }
+
+  # A clock gate whose port registers arrive late or early as a group moves
+  # first: its clock input goes to the tree net that shifts the group's mean
+  # nearest the port registers' mean.
+  set groups [dict create]
+  dict for {pin arrival} $arrivals {
+    set gate [net_gate [[$block findITerm $pin] getNet]]
+    if {$gate ne "root"} {
+      dict lappend groups $gate $arrival
+    }
+  }
+  set gates_moved 0
+  dict for {gate times} $groups {
+    set shift [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $port_mean}]
+    if {abs($shift) <= $port_skew_target} continue
+    set input [[$block findInst $gate] findITerm CLK]
+    set net [$input getNet]
+    set input_gate [net_gate $net]
+    set input_pin "$gate/CLK"
+    set now [slow_arrival $input_pin]
+    set wire [expr {$now - [slow_arrival [net_driver_pin $net]]}]
+    lassign [$input getAvgXY] found x y
+    set best ""
+    set best_error [expr {abs($shift)}]
+    foreach candidate $tree_nets {
+      lassign $candidate other other_x other_y driver_pin
+      if {abs($other_x - $x) + abs($other_y - $y) > $gate_clock_reach * $units} continue
+      if {[dict get $gates [$other getName]] ne $input_gate} continue
+      set error [expr {abs([slow_arrival $driver_pin] + $wire - ($now - $shift))}]
+      if {$error < $best_error} {
+        set best $other
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+      incr gates_moved
+    }
+  }
+  if {$gates_moved} {
+    estimate_parasitics -placement
+    dict for {pin arrival} $arrivals {
+      dict set arrivals $pin [slow_arrival $pin]
+    }
+  }
+  puts "cts: $gates_moved clock gates of port registers moved"
+
+  # Then single registers, at most a few onto any one net, so that no leaf
+  # is slowed by the registers that it takes.
+  set taken [dict create]
   set moved 0
   dict for {pin arrival} $arrivals {
     if {abs($arrival - $port_mean) <= $port_skew_target} continue
@@ -276,6 +327,7 @@ if {[info exists port_skew_target]} {
       lassign $candidate other other_x other_y driver_pin
       if {abs($other_x - $x) + abs($other_y - $y) > $port_clock_reach * $units} continue
       if {[dict get $gates [$other getName]] ne $gate} continue
+      if {[dict exists $taken [$other getName]] && [dict get $taken [$other getName]] >= 4} continue
       set error [expr {abs([slow_arrival $driver_pin] + $wire - $port_mean)}]
       if {$error < $best_error} {
         set best $other
@@ -285,6 +337,7 @@ if {[info exists port_skew_target]} {
     if {$best ne ""} {
       $iterm disconnect
       $iterm connect $best
+      dict incr taken [$best getName]
       incr moved
     }
   }
