@@ -53,7 +53,9 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 
 The top's IR figure comes from an earlier placement and an activity of 0.1,
 and every figure that touches an SRAM rests on the kit's typical-only views,
-so these are estimates. Mutants: see `signoff/pending`.
+so these are estimates. Mutants: 24 of 30 caught at the top (80%, bar 85%) and
+27 of 30 in the slice (90%), with the control draws passing
+(`runs/2026-12-23-mutants.rst`).
 
 ## Building and testing
 
