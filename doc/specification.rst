@@ -583,9 +583,13 @@ Spine area at 62%                      (33,580 + 4,750) / 0.62 = 61,823 um2
 Spine width over 2 x 237 = 474 um      61,823 / 474 = 130 um
 =====================================  ===========================================
 
-The layout sets the spine to 150 um, 20 um wider than this estimate. Over the
-estimated height of 474 um it would hold the spine's macros and estimated cells
-at (33,580 + 4,750) / (150 x 474) = 54%.
+The layout sets the spine to 200 um, 70 um wider than this estimate, because
+the top holds about twice the estimated cells once repair and hold buffers
+are in, and because every slice's spine-edge pins need room to fan out in
+front of the page banks. Each bank stands 25 um back from the spine edge. With
+the banks at the edge of a 150 um spine, global routing needed 2,897 nets
+through a 12 um gap beside ``u_slice1`` that held 1,659 tracks (see the run
+record of the top's trees and routes).
 
 The die follows from the columns, the spine and the channels. Across, it holds
 two slices, the spine and four channels (two edge channels and two beside the
@@ -596,10 +600,11 @@ outline set from the synthesized area, 172.854 x 258.12 um, with channels of
 =====================================  ===========================================
 Quantity                               Value
 =====================================  ===========================================
-Die width                              2 x 11.88 + 2 x 172.854 + 2 x 10.8 + 150
-                                       = 541.07 um, 541.026 um on the site grid
-Die height                             3 x 10.8 + 2 x 258.12 = 548.64 um
-Spine                                  x = 195.534 to 345.534 um
+Die width                              2 x 11.88 + 2 x 172.854 + 2 x 10.8 + 200
+                                       = 591.07 um, 591.462 um as laid out
+Die height                             3 x 10.8 + 2 x 258.12 = 548.64 um,
+                                       549.180 um as laid out
+Spine                                  x = 195.750 to 395.750 um as laid out
 =====================================  ===========================================
 
 The top floorplan stage of the layout flow prints these die and spine figures.
