@@ -32,4 +32,6 @@ top-tree-2026-12-23 (3)        top        clock tree  -274.0     -168,437     +0
 top-tree-2026-12-23 (4)        top        global      -          -            -       315%      -      -            2,536 nets for 2,440 tracks over west column
 slice-route-2026-12-23 (e)     slice      final       -5.1       -20.2        +8.0    0         0      44,617       rule 5.1/5.5 RTL, port registers moved at CTS
 top-tree-2026-12-23 (5)        top        placement   -129.2     -3,037       -       -         -      -            registered west inputs, result stage at pins
+slice-route-2026-12-23 (f)     slice      global      -85.4      -1,222       +8.2    0         -      -            fill engine's same-set wait, moves capped at 4 a net
+slice-route-2026-12-23 (f)     slice      final       -57.8      -928         +3.4    0         0      -            as above, routed under the -100 ps gate
 =============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================

@@ -11,7 +11,7 @@ has 80 SRAM macros, muxed scan and a March C- BIST at core speed.
 
 ![Routed slice partition](doc/images/mkc_slice.png)
 
-The picture shows the routed slice (layout (e) of run `slice-route-2026-12-23`, see
+The picture shows the routed slice (layout (f) of run `slice-route-2026-12-23`, see
 `runs/`): descriptor macros in face-to-face pairs toward the outer edge, the
 parking macros beside the miss logic, and the pipe logic and functional pins
 along the spine edge on the right.
@@ -21,7 +21,8 @@ run (`slice-signoff-2026-12-23`): every physical and timing check passed,
 and it failed on port skew (up to 34.6 ps against 32 ps, at two port registers) and
 on the netlist simulations, whose monitors judged outputs before the first
 reset; both have fixes in the flow and the testbench. The slice rebuilt with
-the current RTL (layout (e)) routes clean but misses setup by 5.1 ps. The top
+the current RTL (layout (f)) routes clean but misses setup by 57.8 ps,
+because its clock tree leaves some port registers late. The top
 has a clock tree but no clean global route: the west slice column lacks
 about 4% of the tracks that the west ports need, and the top misses setup by
 129 ps at placement. Every open item stands in `signoff/pending`.
@@ -35,8 +36,8 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
 | Hit latency, request port to result port | at most 20 cycles | 20 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner | at least 0 | +6.4 ps (sign-off, layout (c)); -5.1 ps (flow, layout (e)) | `slice-signoff-2026-12-23`, `slice-route-2026-12-23` (e) |
-| Slice hold slack, fast corner | at least 0 | +7.8 ps (sign-off, layout (c)); +8.0 ps (flow, layout (e)) | as above |
+| Slice setup slack, slow corner | at least 0 | +6.4 ps (sign-off, layout (c)); -57.8 ps (flow, layout (f)) | `slice-signoff-2026-12-23`, `slice-route-2026-12-23` (f) |
+| Slice hold slack, fast corner | at least 0 | +7.8 ps (sign-off, layout (c)); +3.4 ps (flow, layout (f)) | as above |
 | Slice port skew | at most 32 ps | 34.6 ps (layout (c)) | `slice-signoff-2026-12-23` |
 | Slice static IR drop | at most 1% (own share) | 0.33% (sign-off, ideal supplies on the M6 pins) | `slice-signoff-2026-12-23` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-23` |
