@@ -51,8 +51,13 @@ Every netlist simulation failed at time 0, from all four starts:
 
 The monitors of the testbench judged outputs before the first reset. They now
 arm at the first edge of their reset, and the RTL runs from random starts
-and from all ones pass. The netlist runs were repeated on layout (e) with
-``--only gatesim,clocks`` (see the run table).
+and from all ones pass. ``signoff run signoff/mkc_slice.toml --only gatesim``
+on layout (f) (commit ``384015e``) then passed all 24 netlist runs, on the
+synthesized and the final netlist, in 684 s:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 684 s
 
 Mutants stayed open: 22 of 30 caught (73%, bar 85%), control draw passed.
 

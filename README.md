@@ -20,7 +20,8 @@ along the spine edge on the right.
 run (`slice-signoff-2026-12-23`): every physical and timing check passed,
 and it failed on port skew (up to 34.6 ps against 32 ps, at two port registers) and
 on the netlist simulations, whose monitors judged outputs before the first
-reset; both have fixes in the flow and the testbench. The slice rebuilt with
+reset; the netlist simulations pass on layout (f) since the testbench fix
+(`signoff --only gatesim`, 24 of 24). The slice rebuilt with
 the current RTL (layout (f)) routes clean but misses setup by 57.8 ps,
 because its clock tree leaves some port registers late. The top
 has a clock tree but no clean global route: the west slice column lacks
