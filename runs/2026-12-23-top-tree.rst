@@ -93,8 +93,8 @@ The top RTL then registered every west input beside its pin, moved the
 result output registers to the pins with one more transport stage, and gave
 the skids registered heads. Placed against layout (e) of the slice, in the
 200 um spine with the channel blockages, the top reads -129.2 ps (TNS
--3,037 ps), against -238.1 ps (TNS -82,892 ps) before the RTL change. The
-clock tree and global route were not run on it.
+-3,037 ps), against -238.1 ps (TNS -82,892 ps) before the RTL change. Against the slice of layout (f), whose
+port registers arrive later, the same top reads -158.7 ps (TNS -14,232 ps).
 
 6. Open
 =======

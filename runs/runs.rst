@@ -34,4 +34,5 @@ slice-route-2026-12-23 (e)     slice      final       -5.1       -20.2        +8
 top-tree-2026-12-23 (5)        top        placement   -129.2     -3,037       -       -         -      -            registered west inputs, result stage at pins
 slice-route-2026-12-23 (f)     slice      global      -85.4      -1,222       +8.2    0         -      -            fill engine's same-set wait, moves capped at 4 a net
 slice-route-2026-12-23 (f)     slice      final       -57.8      -928         +3.4    0         0      -            as above, routed under the -100 ps gate
+top-tree-2026-12-23 (6)        top        placement   -158.7     -14,232      -       -         -      -            against the slice of layout (f)
 =============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================
