@@ -96,6 +96,22 @@ the skids registered heads. Placed against layout (e) of the slice, in the
 -3,037 ps), against -238.1 ps (TNS -82,892 ps) before the RTL change. Against the slice of layout (f), whose
 port registers arrive later, the same top reads -158.7 ps (TNS -14,232 ps).
 
+The clock tree and global route then ran on this top. The tree read
+-436.7 ps at the slow corner (slice pins at 312 to 590 ps against top
+registers at 612.7 ps), and global routing overflowed worst in the channel
+between the west slices, where the result transport registers now stand:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 29% of the die asks for more than detailed routing can
+   fill, up to 2205% near (182.4, 265.6) um.
+   [WARNING GRT-1285] 3673 nets must cross the edge of the area from
+   (141.4, 268.5) to (184.1, 280.4) um, but at these settings the router
+   counts 1838 tracks across it
+
+The result transport stage must leave that channel, or its wires be split
+over the channels and bands, before the top can route.
+
 6. Open
 =======
 
