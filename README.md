@@ -25,8 +25,10 @@ reset; the netlist simulations pass on layout (f) since the testbench fix
 the current RTL (layout (f)) routes clean but misses setup by 57.8 ps,
 because its clock tree leaves some port registers late. The top
 has a clock tree but no clean global route: the west slice column lacks
-about 4% of the tracks that the west ports need, and the top misses setup by
-158.7 ps at placement. Every open item stands in `signoff/pending`.
+about 4% of the tracks that the west ports need, and on the current RTL the
+channel between the west slices, which holds the result transport registers,
+has half the tracks that its nets need. The top misses setup by 158.7 ps at
+placement. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -44,7 +46,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-23` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
 | Top setup slack, slow corner | at least 0 | -158.7 ps at placement (-129.2 ps against layout (e)) | `top-tree-2026-12-23` (5), (6) |
-| Top global route | no overflow | overflow, 315% peak over the west column | `top-tree-2026-12-23` (4) |
+| Top global route | no overflow | overflow, 315% peak over the west column, 2205% in the west channel on the current RTL | `top-tree-2026-12-23` (4), record section 5 |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
 | Static IR drop, top share | at most 2% | 8.6% VDD, 10.0% VSS (estimate, earlier placement) | `make check-ir` |
