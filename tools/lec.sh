@@ -16,6 +16,8 @@ LEC=${LEC:-eqcheck}
 LEC_BUILD=${LEC_BUILD:-build/lec}
 LEC_BUDGET=${LEC_BUDGET:-600}
 LEC_THREADS=${LEC_THREADS:-4}
+LEC_RESETS=${LEC_RESETS:-}
+LEC_RESET_CYCLES=${LEC_RESET_CYCLES:-0}
 FLOW_BUILD=${FLOW_BUILD:-build/flow}
 
 fail() {
@@ -79,11 +81,25 @@ $SYNTH ref --top "$level" "${lib_words[@]}" "${box_words[@]}" --remove-port scan
   -o "$run_dir/in/ref.v" --findings "$run_dir/in/ref.findings" "${rtl_files[@]}" \
   > "$run_dir/ref.log" 2>&1 || { tail -20 "$run_dir/ref.log"; fail "reference not written"; }
 
+# The synthesis stages name the black boxes without defining them, so each
+# stage copy takes the reference's box definitions at its end.
+if [ -s "$run_dir/in/ref.v.boxes" ]; then
+  while read -r kind stage file module; do
+    [ "$kind" = stage ] || continue
+    [ -f "$run_dir/in/stages/$file" ] && cat "$run_dir/in/ref.v.boxes" >> "$run_dir/in/stages/$file"
+  done < "$run_dir/in/stages/ladder.txt"
+fi
+
 swap_words=()
 if [ -n "$swap_case" ]; then
   [ -f "$swap_case" ] || fail "no case $swap_case"
   swap_words=(--swap-first $(grep -v "^#" "$swap_case"))
 fi
+
+reset_words=()
+for reset in $LEC_RESETS; do
+  reset_words+=(--reset "$reset")
+done
 
 clock_words=()
 for clock in "${clocks[@]}"; do
@@ -93,7 +109,8 @@ python3 tools/lec_job.py --top "$level" --netlist "$netlist" --copy "$run_dir/in
   --reference "$run_dir/in/ref.v" --hints "$run_dir/in/stages" --job "$run_dir/job.yaml" \
   --report report.json --log eqcheck.log --relative-to "$run_dir" \
   "${clock_words[@]}" "${lib_words[@]}" --remove-port scan_out --zero scan_en \
-  --budget "$LEC_BUDGET" --threads "$LEC_THREADS" "${swap_words[@]}"
+  --budget "$LEC_BUDGET" --threads "$LEC_THREADS" "${swap_words[@]}" \
+  "${reset_words[@]}" --reset-cycles "$LEC_RESET_CYCLES"
 
 # ============================================================================
 # Check

@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--zero", action="append", default=[])
+    parser.add_argument("--reset", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--relative-to", default=".")
@@ -122,6 +124,21 @@ def main():
     # Pulse and crossing guards need one clock; with several they are off
     if len(args.clock) > 1:
         lines.append("control_rule: off")
+    # Naming the resets lets the check start both designs from their reset
+    # state, which a large top needs to relate its registers.
+    if args.reset:
+        pairs = []
+        for item in args.reset:
+            name, _, value = item.partition("=")
+            if value not in ("0", "1") or not name:
+                fail(f"reset {item} is not NAME=0 or NAME=1")
+            pairs.append(f"{name}: {value}")
+        lines.append("reset: {" + ", ".join(pairs) + "}")
+        # Data registers have no reset, so they may start as any value
+        # that the reset leaves them with.
+        lines.append("unset_registers: chosen_after_reset")
+        if args.reset_cycles:
+            lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.zero:
         lines.append("constants: {" + ", ".join(f"{name}: 0" for name in args.zero) + "}")
     Path(args.job).write_text("\n".join(lines) + "\n")
