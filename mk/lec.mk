@@ -7,6 +7,11 @@ LEC_BUILD   := build/lec
 LEC_BUDGET  := 600
 LEC_THREADS := 4
 
+# The top starts both designs from reset, held long enough to pass the
+# reset synchronizers and the reset tree.
+LEC_TOP_RESETS       := core_rst_n=0 ring_rst_n=0
+LEC_TOP_RESET_CYCLES := 16
+
 # The last netlist that the flow wrote at each level
 LEC_SLICE_NETLIST ?= build/flow/mkc_slice/final.v
 LEC_TOP_NETLIST   ?= $(lastword $(wildcard build/flow/mkc_top/5_place.v \
@@ -25,7 +30,8 @@ lec-slice:
 # The slice instances stand as black boxes at the top, compared at their pins
 lec-top:
 	@test -n "$(LEC_TOP_NETLIST)" || (echo "lec: no top netlist"; exit 1)
-	$(call lec_run,$(LEC_BUILD)) mkc_top $(LEC_TOP_NETLIST)
+	LEC_RESETS="$(LEC_TOP_RESETS)" LEC_RESET_CYCLES=$(LEC_TOP_RESET_CYCLES) \
+	  $(call lec_run,$(LEC_BUILD)) mkc_top $(LEC_TOP_NETLIST)
 
 # One gate of the slice netlist is changed in a copy. The check must find
 # the difference (exit 1), and passes only then.
