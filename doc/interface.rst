@@ -853,7 +853,10 @@ section 6.2.
 Two lookups from one port in two pipes can be ready to repeat in the same cycle.
 The crossbar grants at most one repeated lookup, or one new request, per result
 port in a cycle, so the two results leave in different cycles. Their order is
-free. A result port never carries two results in one cycle.
+free. A result port never carries two results in one cycle. While repeated
+lookups of several pipes wait for one result port, the port takes them from
+the pipes in round-robin turns, so no pipe gets a second turn while another
+pipe's repeated lookup waits.
 
 7.6 A bank with all 64 parking slots held
 -----------------------------------------

@@ -235,15 +235,18 @@ module mkc_tb;
     .ring_out_valid (ring_out_valid)
   );
 
-  // Result cycles per port, kept while a test asks for them
+  // Result cycles and tags per port, kept while a test asks for them
   bit              record_results = 1'b0;
   longint unsigned result_cycles [PORTS][$];
+  logic [15:0]     result_tags [PORTS][$];
 
   always @(posedge core_clk)
     if (record_results)
       for (int port = 0; port < PORTS; port++)
-        if (res_valid[port] === 1'b1)
+        if (res_valid[port] === 1'b1) begin
           result_cycles[port].push_back(cycle);
+          result_tags[port].push_back(res_data[port][RES_TAG_LSB +: TAG_W]);
+        end
 
   // ==========================================================================
   // Run control
@@ -845,9 +848,81 @@ module mkc_tb;
       drain("fills for one port");
     end
 
+    replay_turns();
+
     miss_table_ends(7, 6, -1);
     miss_table_ends(7, 7, 5);
     miss_table_ends(9, 5, 5);
+  endtask
+
+  // Each port parks twelve lookups on a held key in each of three pipes, and
+  // the three completions are released together. The repeated lookups of the
+  // pipes then wait for the port at once, and the port serves the pipes in
+  // turn. A pipe that has returned a result keeps more queued than the port
+  // can take, so while another pipe still has results to come, no pipe
+  // returns two in a row. The lookups fail their domain check, so no page
+  // miss reorders them.
+  task automatic replay_turns();
+    logic [31:0]      keys [3];
+    int               pipes [3];
+    int               member [int unsigned];
+    logic [REQ_W-1:0] req;
+
+    u_host.delay_min = 0;
+    u_host.delay_max = 0;
+    u_host.reorder   = 1'b0;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      pipes = '{port, (port + 3) % PORTS, (port + 6) % PORTS};
+      member.delete();
+      for (int i = 0; i < 3; i++) begin
+        keys[i] = fresh_key(pipes[i], -1);
+        u_host.held_keys.push_back(keys[i][31:8]);
+      end
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 36; n++) begin
+        req = good_lookup(port, keys[n % 3], 0, 4'h0);
+        req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+        member[req_tag(req)] = n % 3;
+        send_strict(port, req, ST_DOMAIN, 0);
+      end
+      wait_accepted();
+      wait_cycles(60);
+
+      result_tags[port].delete();
+      record_results = 1'b1;
+      u_host.held_keys.delete();
+      drain("replay turns");
+      record_results = 1'b0;
+
+      begin
+        int remaining [3];
+        bit started [3];
+        int previous;
+        remaining = '{12, 12, 12};
+        started   = '{0, 0, 0};
+        previous  = -1;
+        if (result_tags[port].size() != 36)
+          bench_error($sformatf("port %0d returned %0d repeated lookups, expected 36", port,
+                                result_tags[port].size()));
+        foreach (result_tags[port][j]) begin
+          int current;
+          if (!member.exists(result_tags[port][j]))
+            continue;
+          current = member[result_tags[port][j]];
+          remaining[current]--;
+          started[current] = 1'b1;
+          if (current == previous)
+            for (int other = 0; other < 3; other++)
+              if (other != current && started[other] && remaining[other] > 0) begin
+                bench_error($sformatf("port %0d: pipe %0d returned two repeated lookups in a row while pipe %0d waited",
+                                      port, pipes[current], pipes[other]));
+                break;
+              end
+          previous = current;
+        end
+      end
+    end
   endtask
 
   // Descriptor misses take miss entries from the bottom of a bank's table and
@@ -1111,7 +1186,57 @@ module mkc_tb;
         bench_error($sformatf("key %08h of a pinned set was fetched %0d times, expected once",
                               set_keys[k], fetches_desc[set_keys[k][31:8]]));
 
+    pinned_set_order();
     port_stalls();
+  endtask
+
+  // Five keys of one set on each pipe in turn, completed in consecutive
+  // cycles. The lookups of each later key sit in lower parking slots, so they
+  // repeat ahead of those of the keys filled before it, and the first four
+  // lines are all still pinned when the fifth completion reaches the head of
+  // the fill queue, directly behind the fourth. The fifth must wait for a
+  // way, and no key may be fetched twice.
+  task automatic pinned_set_order();
+    logic [31:0]      keys [5];
+    logic [REQ_W-1:0] req;
+
+    u_host.delay_min = 0;
+    u_host.delay_max = 0;
+    u_host.reorder   = 1'b0;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      for (int k = 0; k < 5; k++) begin
+        keys[k] = fresh_key(pipe, 60);
+        u_host.held_keys.push_back(keys[k][31:8]);
+      end
+
+      // The fifth key first, so that its lookups take the lowest slots
+      /*verilator unroll_disable*/
+      for (int k = 4; k >= 0; k--)
+        for (int n = 0; n < ((k == 4) ? 4 : 12); n++) begin
+          req = good_lookup(pipe, keys[k], 0, 4'h0);
+          req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+          send_strict(pipe, req, ST_DOMAIN, 0);
+        end
+      wait_accepted();
+      wait_cycles(60);
+
+      // Completions in key order, one per cycle
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 5; k++) begin
+        foreach (u_host.held_keys[i])
+          if (u_host.held_keys[i] == keys[k][31:8]) begin
+            u_host.held_keys.delete(i);
+            break;
+          end
+        @(negedge core_clk);
+      end
+      drain("pinned set order");
+      for (int k = 0; k < 5; k++)
+        if (fetches_desc[keys[k][31:8]] != 1)
+          bench_error($sformatf("pipe %0d: key %08h of a set pinned in fill order was fetched %0d times, expected once",
+                                pipe, keys[k], fetches_desc[keys[k][31:8]]));
+    end
   endtask
 
   // Each port sends lookups that fail their domain check, so they need no
