@@ -66,6 +66,12 @@ proc read_modes {} {
   global flow_sdc repair_modes corners
   read_sdc -mode func $flow_sdc
 
+  # Repair holds data slews well inside the library's limit, so that no
+  # weak repair cell is left driving a long wire.
+  if {[info exists ::data_max_slew]} {
+    set_max_transition $::data_max_slew [current_design]
+  }
+
   # Before the tree the other modes stay out, or the tree builder balances
   # their clocks on the same port as well.
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {

@@ -125,8 +125,20 @@ foreach candidate $tree_nets {
     lappend leaf_nets $candidate
   }
 }
+# A hardened block clocks its own registers behind its clock pin, so its pin
+# is aimed early by the block's insertion delay.
+proc macro_insertion {pin} {
+  global macro_insertion_delay
+  set master [[[[ord::get_db_block] findInst [file dirname $pin]] getMaster] getName]
+  if {[info exists macro_insertion_delay] && [dict exists $macro_insertion_delay $master]} {
+    return [dict get $macro_insertion_delay $master]
+  }
+  return 0.0
+}
+
 set gate_master [$db findMaster $macro_gate_cell]
 set macro_sinks {}
+set block_sinks {}
 set index 0
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
@@ -151,40 +163,69 @@ foreach iterm $macro_clock_pins {
       }
     }
   }
-  lappend macro_sinks [list $stage_input $pin $x $y]
+  if {[info exists block_branch_cell] && [macro_insertion $pin] > 0.0} {
+    lappend block_sinks [list $stage_input $pin $x $y]
+  } else {
+    lappend macro_sinks [list $stage_input $pin $x $y]
+  }
   incr index
 }
 
-# A hardened block clocks its own registers behind its clock pin, so its pin
-# is aimed early by the block's insertion delay.
-proc macro_insertion {pin} {
-  global macro_insertion_delay
-  set master [[[[ord::get_db_block] findInst [file dirname $pin]] getMaster] getName]
-  if {[info exists macro_insertion_delay] && [dict exists $macro_insertion_delay $master]} {
-    return [dict get $macro_insertion_delay $master]
-  }
-  return 0.0
-}
 
 # Each macro then moves to the tree net whose arrival, with the delay of its
 # own gate or buffer, comes nearest the mean register arrival. The gate
-# delay grows with the new wire, so the choice is made twice.
+# delay grows with the new wire, so the choice is made three times.
+#
+# A stage loads its net, and eight stages on one weak upper net once left
+# its whole subtree 100 ps late. So a net takes the stages of one macro at
+# most, its driver must be a strong buffer, and the arrivals are measured
+# again in every round.
+proc drive_strength {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[regexp {x(\d+)} [[[$iterm getInst] getMaster] getName] -> strength]} {
+        return $strength
+      }
+    }
+  }
+  return 0
+}
+
 estimate_parasitics -placement
 set leaf_times [lmap candidate $leaf_nets { slow_arrival [lindex $candidate 3] }]
 set register_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
-set net_times [lmap candidate $tree_nets { slow_arrival [lindex $candidate 3] }]
 set reach [expr {$macro_clock_reach * $units}]
-foreach round {1 2} {
+if {![info exists macro_net_strength]} {
+  set macro_net_strength 0
+}
+set strong_nets [lmap candidate $tree_nets {
+  expr {[drive_strength [lindex $candidate 0]] >= $macro_net_strength}
+}]
+foreach round {1 2 3} {
+  set net_times [lmap candidate $tree_nets { slow_arrival [lindex $candidate 3] }]
+  set holders [dict create]
+  foreach sink $macro_sinks {
+    set net [[lindex $sink 0] getNet]
+    if {$net ne "NULL"} {
+      dict lappend holders [$net getName] [file dirname [lindex $sink 1]]
+    }
+  }
   foreach sink $macro_sinks {
     lassign $sink stage_input pin x y
     set input_name "[[$stage_input getInst] getName]/[[$stage_input getMTerm] getName]"
     set stage_delay [expr {[slow_arrival $pin] - [slow_arrival $input_name]}]
     set target [expr {$register_mean - $stage_delay - [macro_insertion $pin]}]
+    set macro [file dirname $pin]
+    set current [[$stage_input getNet] getName]
+    dict set holders $current [lsearch -all -inline -exact -not [dict get $holders $current] $macro]
     set best ""
     set best_error 0
-    foreach candidate $tree_nets time $net_times {
+    foreach candidate $tree_nets time $net_times strong $strong_nets {
       lassign $candidate net net_x net_y
+      if {!$strong} continue
       if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+      if {[dict exists $holders [$net getName]] && \
+          [llength [lsearch -all -inline -exact -not [dict get $holders [$net getName]] $macro]]} continue
       set error [expr {abs($time - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net
@@ -195,6 +236,7 @@ foreach round {1 2} {
       $stage_input disconnect
       $stage_input connect $best
     }
+    dict lappend holders [[$stage_input getNet] getName] $macro
     puts [format "cts: round %d %s on %s, stage %.1f ps, aim %.1f ps" $round $pin \
       [[$stage_input getNet] getName] $stage_delay $target]
   }
@@ -204,6 +246,81 @@ foreach sink $macro_sinks {
   set pin [lindex $sink 1]
   puts [format "cts: %s arrives at %.1f ps, registers at %.1f ps, block insertion %.1f ps" \
     $pin [slow_arrival $pin] $register_mean [macro_insertion $pin]]
+}
+
+# ============================================================================
+# Block clock pins on branches of their own
+# ============================================================================
+
+# A hardened block's pin must see the clock by the block's insertion delay
+# ahead of the top's registers, and no tree net near a far block is that
+# early. Each block pin gets a buffered line of its own from the root, run
+# along the root's row and then up beside the pin. The first buffer of each
+# line stands at the root, so that the lines add no wire to the root net. Buffers are then added
+# at its end until the pin comes within half a buffer of its aim.
+set branch_index 0
+if {[llength $block_sinks]} {
+  set root_iterm [$block findITerm $root_pin]
+  set root_net   [$root_iterm getNet]
+  lassign [[$root_iterm getInst] getLocation] root_x root_y
+  set branch_master [$db findMaster $block_branch_cell]
+  set step [expr {$block_branch_step * $units}]
+  foreach sink $block_sinks {
+    lassign $sink stage_input pin
+    lassign [[$stage_input getInst] getLocation] stage_x stage_y
+    set across [expr {abs($stage_x - $root_x)}]
+    set length [expr {$across + abs($stage_y - $root_y)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    set previous $root_net
+    for {set i 1} {$i <= $count} {incr i} {
+      set distance [expr {double($length) * ($i - 1) / $count}]
+      if {$distance <= $across} {
+        set x [expr {$root_x + ($stage_x > $root_x ? $distance : -$distance)}]
+        set y $root_y
+      } else {
+        set x $stage_x
+        set up [expr {$distance - $across}]
+        set y [expr {$root_y + ($stage_y > $root_y ? $up : -$up)}]
+      }
+      set buffer [odb::dbInst_create $block $branch_master clkbranch_$branch_index]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set net [odb::dbNet_create $block clkbranchnet_$branch_index]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      set previous $net
+      incr branch_index
+    }
+    $stage_input disconnect
+    $stage_input connect $previous
+  }
+  global_connect
+  estimate_parasitics -placement
+  set leaf_times [lmap candidate $leaf_nets { slow_arrival [lindex $candidate 3] }]
+  set register_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
+  foreach sink $block_sinks {
+    lassign $sink stage_input pin
+    set aim [expr {$register_mean - [macro_insertion $pin]}]
+    set added 0
+    set step_delay 0.0
+    while {[slow_arrival $pin] < $aim - $step_delay / 2 && $added < 20} {
+      set before [slow_arrival $pin]
+      set net [$stage_input getNet]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $block_branch_delay_cell \
+        -buffer_name clkbranch_$branch_index -net_name clkbranchnet_$branch_index
+      [$stage_input getNet] setSigType CLOCK
+      incr branch_index
+      incr added
+      estimate_parasitics -placement
+      set step_delay [expr {[slow_arrival $pin] - $before}]
+      if {$step_delay <= 0} {
+        error "cts: a delay buffer before $pin added no delay"
+      }
+    }
+    puts [format "cts: %s on its own branch arrives at %.1f ps (root %.1f ps), aim %.1f ps, %d delay buffers" \
+      $pin [slow_arrival $pin] [slow_arrival $root_pin] $aim $added]
+  }
 }
 
 # ============================================================================

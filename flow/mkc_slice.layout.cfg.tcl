@@ -44,6 +44,7 @@ set max_clock_layer  M6
 set macro_gate_cell    ICGx4_ASAP7_75t_R
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 set macro_clock_reach  80
+set macro_net_strength 12
 
 # ============================================================================
 # Repair
@@ -54,6 +55,10 @@ set macro_clock_reach  80
 set setup_margin 0
 set hold_margin  8
 
+# A closing repair once left an INVx2 driving 46 fF at a 210 ps slew, which
+# cost 67 ps on a select path, because the library allows 320 ps.
+set data_max_slew 150
+
 # ============================================================================
 # Global routing
 # ============================================================================
@@ -63,12 +68,9 @@ set route_adjustment 0.10
 set repair_rounds    3
 
 # Detailed routing starts only from a clean global route whose setup slack
-# at the slow corner is above this. In the first routed runs of the slice,
-# extracted setup came out 20 to 24 ps better than on global routes. The
-# current RTL misses by up to 90 ps on global routes, on port registers that
-# the tree leaves late, so the gate stands at -100 ps until the tree is
-# mended and the route still gives extracted figures.
-set route_start_slack -100
+# at the slow corner is above this. In the routed runs of the slice,
+# extracted setup came out 20 to 30 ps better than on global routes.
+set route_start_slack -60
 
 # ============================================================================
 # Detailed routing and fill
