@@ -250,10 +250,10 @@ module mkc_top_fetch_arb
   // ==========================================================================
 
   // The queue stands in the east edge channel beside the pins. Its head is
-  // a register, so fetch_valid and fetch_data leave from flops, and
-  // fetch_ready reaches only the head's clock gate and a few control flops.
-  // Its ready crosses to the host register in the spine, where out_room is
-  // the copy that the queue itself uses to qualify a push.
+  // a register, so fetch_valid and fetch_data leave from flops. fetch_ready
+  // reaches the head's hold multiplexer and a few control flops, and never
+  // a clock gate. Its ready crosses to the host register in the spine, where
+  // out_room is the copy that the queue itself uses to qualify a push.
   logic [OUT_W-1:0] out_data;
 
   always_ff @(posedge clk) begin
@@ -265,9 +265,10 @@ module mkc_top_fetch_arb
   end
 
   mkc_top_port_buffer #(
-    .WIDTH (OUT_W),
-    .DEPTH (4),
-    .LOOP  (2)
+    .WIDTH      (OUT_W),
+    .DEPTH      (4),
+    .LOOP       (2),
+    .LATE_READY (1'b1)
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -4,9 +4,10 @@
 // ----------------------------------------------------------------------------
 
 module mkc_top_port_buffer #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter int LOOP  = 3
+  parameter int WIDTH      = 8,
+  parameter int DEPTH      = 4,
+  parameter int LOOP       = 3,
+  parameter bit LATE_READY = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -150,22 +151,43 @@ module mkc_top_port_buffer #(
   // Head
   // ==========================================================================
 
+  // A ready that comes from an input port arrives too late for a clock gate,
+  // whose clock runs ahead of the registers. With LATE_READY the gate opens
+  // on registered state whenever the head may take a value, and the ready
+  // picks load or hold on the data side.
   logic head_clk;
+  logic head_open;
+
+  if (LATE_READY) begin : g_head_late
+    assign head_open = spare_any | push;
+
+    always_ff @(posedge head_clk) begin
+      if (head_free) begin
+        if (spare_any) begin
+          head_data <= spare_head;
+        end else begin
+          head_data <= in_data;
+        end
+      end
+    end
+  end else begin : g_head_early
+    assign head_open = head_free;
+
+    always_ff @(posedge head_clk) begin
+      if (spare_any) begin
+        head_data <= spare_head;
+      end else begin
+        head_data <= in_data;
+      end
+    end
+  end
 
   mkc_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (head_free),
+    .en      (head_open),
     .test_en (test_mode),
     .gclk    (head_clk)
   );
-
-  always_ff @(posedge head_clk) begin
-    if (spare_any) begin
-      head_data <= spare_head;
-    end else begin
-      head_data <= in_data;
-    end
-  end
 
   // The ready output is a copy of its own, so that the long wire to the
   // far edge hangs on no gate of the ready loop.
