@@ -593,18 +593,19 @@ record of the top's trees and routes).
 
 The die follows from the columns, the spine and the channels. Across, it holds
 two slices, the spine and four channels (two edge channels and two beside the
-spine). Up, it holds two slices and three channels. The layout uses the slice
-outline set from the synthesized area, 172.854 x 258.12 um, with channels of
-10.8 um between blocks and edge channels of 11.88 um, as listed below.
+spine). Up, it holds two slices and three channels. The layout uses the routed
+slice's outline, 173.07 x 258.39 um, with channels of 11.88 um between blocks
+and along the die edges, the widest under 12 um on the row grid, as listed
+below. The channels were 10.8 um until the top's global route showed the
+middle channels crowded.
 
 =====================================  ===========================================
 Quantity                               Value
 =====================================  ===========================================
-Die width                              2 x 11.88 + 2 x 172.854 + 2 x 10.8 + 200
-                                       = 591.07 um, 591.462 um as laid out
-Die height                             3 x 10.8 + 2 x 258.12 = 548.64 um,
-                                       549.180 um as laid out
-Spine                                  x = 195.750 to 395.750 um as laid out
+Die width                              4 x 11.88 + 2 x 173.07 + 200
+                                       = 593.66 um, 593.622 um as laid out
+Die height                             3 x 11.88 + 2 x 258.39 = 552.42 um
+Spine                                  x = 196.830 to 396.830 um as laid out
 =====================================  ===========================================
 
 The top floorplan stage of the layout flow prints these die and spine figures.
@@ -638,7 +639,11 @@ Channel tracks, M4 and M6              26 um x (1 / 0.048 + 1 / 0.064) = 950
 Tracks for the west buses              3,568, of which 2,139 are used (60%)
 =====================================  ===========================================
 
-M2 of the channels is left to the port buffers and cells. An unbuffered M6 wire
+The top's power grid has M6 straps, which would fill the free bands of a slice
+if nothing held them off. The grid is built with the band tracks of both
+columns blocked on M6, from the die edge to the spine, and the bands carry no
+strap. Before this, the straps took every band and the buses overflowed the
+channels. M2 of the channels is left to the port buffers and cells. An unbuffered M6 wire
 across a 166 um slice adds about 32 ps, and the crossing has no spare latency
 stage. West pins are placed on band and channel tracks. A slice's flow blocks M6
 inside the bands, and its abstract obstructs M6 outside them. The east ports

@@ -41,7 +41,9 @@ set block_corner_libs [dict create \
 # Floorplan
 # ============================================================================
 
-set channel      10.8
+# Channels between blocks are the widest that stay under 12 um on the row
+# grid, because the buses that cross a column crowd the middle channels.
+set channel      11.88
 set edge_channel 11.88
 set spine_width  200.0
 set bank_offset  25.0

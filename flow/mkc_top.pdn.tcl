@@ -5,6 +5,35 @@
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
+# M6 band tracks across the slice columns
+# The grid would otherwise fill each slice's free M6 bands with straps,
+# which leaves the buses that cross a column only the channels. Each band
+# is blocked on M6 from the die edge to the spine, through the edge and
+# spine channels, while the grid is built, and freed again after it.
+set block  [ord::get_db_block]
+set m6     [[$block getTech] findLayer M6]
+set die_x1 [[$block getDieArea] xMax]
+set pdn_temporary_obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mkc_slice"} continue
+  set box [$inst getBBox]
+  set gap [block_um $channel]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 0
+    set x1 [expr {[$box xMax] + $gap}]
+  } else {
+    set x0 [expr {[$box xMin] - $gap}]
+    set x1 $die_x1
+  }
+  for {set band [block_um $band_offset]} {$band + [block_um $band_height] <= [$box dy]} \
+      {incr band [block_um $band_pitch]} {
+    set y0 [expr {[$box yMin] + $band}]
+    lappend pdn_temporary_obstructions \
+      [odb::dbObstruction_create $block $m6 $x0 $y0 $x1 [expr {$y0 + [block_um $band_height]}]]
+  }
+}
+puts "pdn: [llength $pdn_temporary_obstructions] M6 bands kept free of straps"
+
 # Rails and straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -22,6 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/$design.pdn.tcl
 
 pdngen
+
+# Obstructions that held the grid off some tracks go once it stands
+if {[info exists pdn_temporary_obstructions]} {
+  foreach obstruction $pdn_temporary_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
