@@ -57,8 +57,8 @@ lassign [dict get $slice_box 2] east_x0 - east_x1 -
 
 # The edge channels hold the port registers and the buffers of the wires
 # that cross the slice columns. Each west pin group gets the stretch of the
-# west channel beside its pins, for its request edge registers and its
-# result output registers, and the east channel beside the east pins holds
+# west channel beside its pins, for its request edge registers and the last
+# two result stages (W2 and the output register), and the east channel beside the east pins holds
 # the fetch output queue and the completion input skid. The pins fill the
 # whole west edge, so the west regions cover the channel from end to end.
 # The rest of the east channel takes a soft blockage, which keeps global
@@ -102,7 +102,7 @@ for {set i 0} {$i < $count} {incr i} {
   if {$group eq "inv"} {
     set patterns {{^u_inv_port\.edge_} {^u_inv_done\.done_}}
   } else {
-    set patterns [list "^g_port\\\[$group\\\]\\.u_port\\.edge_" "^u_res_xbar\\.g_out\\\[$group\\\]\\."]
+    set patterns [list "^g_port\\\[$group\\\]\\.u_port\\.edge_" "^u_res_xbar\\.g_(edge|out)\\\[$group\\\]\\."]
   }
   lappend regions [add_region west_$group [list [list $core_x0 $y0 $west_x0 $y1]]] $patterns
 }
@@ -254,7 +254,9 @@ dict for {bank kinds} $page_box {
 # ============================================================================
 
 # Each request port's buffer, whose head is its T2 register, takes the gap
-# nearest its pins, or the west end of the centre where that is nearer.
+# nearest its pins with the first result transport register (W1) of the
+# same port, so that both cross the slice column on the bands beside the
+# port's pins, or the west end of the centre where that is nearer.
 # Between two banks a buffer keeps to the west 50 um of the gap, near the
 # wires that cross the slice column from its pins. The gap below the lowest
 # bank and the one above the highest also take the column between the bank
@@ -286,7 +288,7 @@ set gap_patterns [dict create]
 foreach entry $group_spans {
   lassign $entry group gy0 gy1
   if {$group eq "inv"} continue
-  set pattern "^g_port\\\[$group\\\]\\.u_port\\.u_buffer\\."
+  set pattern "^(g_port\\\[$group\\\]\\.u_port\\.u_buffer|u_res_xbar\\.g_west\\\[$group\\\])\\."
   set pin_y [expr {($gy0 + $gy1) / 2}]
   set best 0
   for {set i 1} {$i < [llength $gaps]} {incr i} {
@@ -305,15 +307,6 @@ dict for {index patterns} $gap_patterns {
 }
 
 lappend regions {*}$west_end_entry
-
-# The result transport registers stand in the channel between the west
-# slices, W1 in its east half and W2 in its west half, on the way from the
-# result crossbar to the west edge.
-set channel_x1 [expr {($west_x0 + $west_x1) / 2}]
-lappend regions [add_region west_middle [list [list $channel_x1 $low_y1 $west_x1 $high_y0]]] \
-  {{^u_res_xbar\.g_west\[}}
-lappend regions [add_region west_turn [list [list $west_x0 $low_y1 $channel_x1 $high_y0]]] \
-  {{^u_res_xbar\.g_edge\[}}
 
 # ============================================================================
 # South of the spine: ring node, BIST controller, its fail registers, the

@@ -72,10 +72,10 @@ module mkc_top_res_xbar
   // W1 and W2 transport registers
   // ==========================================================================
 
-  // The wire to a west port runs across half the spine, the channel between
-  // the west slices and then along the west edge to the port's row, about
-  // 520 um for the outer ports. W1 stands where its wires place it, and W2
-  // in the west edge channel beside the middle of the edge.
+  // The wire to a west port runs from the middle of the spine to the port's
+  // row, up to 380 um, and then across the slice column on the bands beside
+  // the port's pins. W1 stands at the spine's west side in the port's row,
+  // and W2 in the west edge channel beside the port's pins.
   for (genvar q = 0; q < PORTS; q++) begin : g_west
     logic             valid;
     logic [RES_W-1:0] data;
