@@ -119,9 +119,11 @@ set_input_delay  {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max [expr {0.4 * $scan_period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
-# Resets
+# Resets. Their bound below ignores clock latency, so their input delay
+# counts from the clock's edge at the port and not from the tree's mean
+# arrival, which would charge the tree's insertion to the reset wire.
 set resets [get_ports {core_rst_n ring_rst_n}]
-set_input_delay {*}$core_outside 0 $resets
+set_input_delay -clock $core_clock 0 $resets
 
 # ============================================================================
 # Exceptions
