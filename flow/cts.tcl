@@ -254,10 +254,10 @@ foreach sink $macro_sinks {
 
 # A hardened block's pin must see the clock by the block's insertion delay
 # ahead of the top's registers, and no tree net near a far block is that
-# early. Each block pin gets a buffered line of its own from the root, run
-# along the root's row and then up beside the pin. The first buffer of each
-# line stands at the root, so that the lines add no wire to the root net. Buffers are then added
-# at its end until the pin comes within half a buffer of its aim.
+# early. Each block pin gets a buffered line of its own, run along the row
+# of its start and then up beside the pin. The first buffer of each line
+# stands at its start, so that the line adds no wire there. Buffers are then
+# added at its end until the pin comes within half a buffer of its aim.
 set branch_index 0
 if {[llength $block_sinks]} {
   set root_iterm [$block findITerm $root_pin]
@@ -265,22 +265,43 @@ if {[llength $block_sinks]} {
   lassign [[$root_iterm getInst] getLocation] root_x root_y
   set branch_master [$db findMaster $block_branch_cell]
   set step [expr {$block_branch_step * $units}]
+  set root_time [slow_arrival $root_pin]
   foreach sink $block_sinks {
     lassign $sink stage_input pin
     lassign [[$stage_input getInst] getLocation] stage_x stage_y
-    set across [expr {abs($stage_x - $root_x)}]
-    set length [expr {$across + abs($stage_y - $root_y)}]
+
+    # The line starts at the root or at the strong tree net from whose
+    # driver it would arrive first, counting block_branch_delay ps a um.
+    set start_net  $root_net
+    set start_x    $root_x
+    set start_y    $root_y
+    set best [expr {$root_time + $block_branch_delay * \
+      (abs($stage_x - $root_x) + abs($stage_y - $root_y)) / $units}]
+    foreach candidate $tree_nets {
+      lassign $candidate net net_x net_y driver_pin
+      if {[drive_strength $net] < 12} continue
+      set time [expr {[slow_arrival $driver_pin] + $block_branch_delay * \
+        (abs($stage_x - $net_x) + abs($stage_y - $net_y)) / $units}]
+      if {$time < $best} {
+        set best $time
+        set start_net $net
+        set start_x $net_x
+        set start_y $net_y
+      }
+    }
+    set across [expr {abs($stage_x - $start_x)}]
+    set length [expr {$across + abs($stage_y - $start_y)}]
     set count [expr {max(1, int(ceil(double($length) / $step)))}]
-    set previous $root_net
+    set previous $start_net
     for {set i 1} {$i <= $count} {incr i} {
       set distance [expr {double($length) * ($i - 1) / $count}]
       if {$distance <= $across} {
-        set x [expr {$root_x + ($stage_x > $root_x ? $distance : -$distance)}]
-        set y $root_y
+        set x [expr {$start_x + ($stage_x > $start_x ? $distance : -$distance)}]
+        set y $start_y
       } else {
         set x $stage_x
         set up [expr {$distance - $across}]
-        set y [expr {$root_y + ($stage_y > $root_y ? $up : -$up)}]
+        set y [expr {$start_y + ($stage_y > $start_y ? $up : -$up)}]
       }
       set buffer [odb::dbInst_create $block $branch_master clkbranch_$branch_index]
       $buffer setLocation [expr {round($x)}] [expr {round($y)}]
@@ -294,6 +315,7 @@ if {[llength $block_sinks]} {
     }
     $stage_input disconnect
     $stage_input connect $previous
+    puts [format "cts: %s branch starts at %s, about %.1f ps expected" $pin [$start_net getName] $best]
   }
   global_connect
   estimate_parasitics -placement
@@ -371,9 +393,14 @@ if {[info exists port_skew_target]} {
   }
   set port_clock_pins [lsort -unique $port_clock_pins]
   set arrivals [dict create]
+  # Ports of other clocks (the ring node's) keep their own tree.
+  set core_pins {}
   foreach pin $port_clock_pins {
-    dict set arrivals $pin [slow_arrival $pin]
+    if {[catch {slow_arrival $pin} time]} continue
+    dict set arrivals $pin $time
+    lappend core_pins $pin
   }
+  set port_clock_pins $core_pins
   set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set gates [dict create]
   foreach candidate $tree_nets {

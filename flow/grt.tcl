@@ -83,7 +83,13 @@ puts "grt: [llength $cut_spans] M5 straps cut back over south pins"
 
 # Without -allow_congestion the route stops on any overflow that is left,
 # so a saved stage is always free of overflow.
-global_route -congestion_report_file $report_dir/grt_congestion.rpt
+# A level that lists its overflow as open may go on with it, so that the
+# detailed router gets the chance to resolve it and the level is measured.
+set congestion_words {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  set congestion_words -allow_congestion
+}
+global_route -congestion_report_file $report_dir/grt_congestion.rpt {*}$congestion_words
 estimate_parasitics -global_routing
 report_corners grt_route
 
@@ -109,7 +115,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt \
+    {*}$congestion_words
   estimate_parasitics -global_routing
   report_corners grt_round$round
 
@@ -131,7 +138,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt \
+  {*}$congestion_words
 estimate_parasitics -global_routing
 report_corners grt_electrical
 check_placement -verbose

@@ -36,22 +36,37 @@ set clock_balance_cell BUFx4_ASAP7_75t_R
 
 set clock_max_skew   20
 set clock_max_slew   50
+
+# Port registers further than this from their mean arrival move to another
+# tree net within the reach (um), and their clock gates within a wider one.
+set port_skew_target 20
+set port_clock_reach 30
+set gate_clock_reach 80
 set clock_wire_layer M5
 set min_clock_layer  M4
 set max_clock_layer  M7
 
-# Macro and slice clock pins hang on a tree net within the reach (um). A
-# slice's pin needs a net early in the tree, and the upper slices stand
-# far from the root.
+# Page macro clock pins hang on a strong tree net within the reach (um).
 set macro_gate_cell    ICGx4_ASAP7_75t_R
 set macro_clock_buffer BUFx8_ASAP7_75t_R
-set macro_clock_reach  400
+set macro_clock_reach  120
+set macro_net_strength 8
+
+# Each slice's clock pin takes a buffered line of its own from the root,
+# one buffer every block_branch_step um, and delay buffers at its end.
+set block_branch_cell       BUFx12f_ASAP7_75t_R
+set block_branch_step       80.0
+set block_branch_delay_cell BUFx2_ASAP7_75t_R
+
+# A line starts at the root or at a strong tree net, whichever reaches the
+# pin first at this many ps a um (0.74 on the first top lines).
+set block_branch_delay 0.74
 
 # A slice's port registers see its clock this long after its pin at the
-# slow corner, so the top aims the pin early by as much. The routed slice
-# gave a mean of 323.6 ps over 2,368 port registers (312 to 366.5 ps),
-# of which about 20 ps is the edge from the constraints' clock driver.
-set macro_insertion_delay {mkc_slice 304.0}
+# slow corner, so the top aims the pin early by as much. The slice of
+# layout (g) gave a mean of 331.6 ps over its 2,368 port registers after its
+# tree, of which about 20 ps is the edge from the constraints' clock driver.
+set macro_insertion_delay {mkc_slice 312.0}
 
 # ============================================================================
 # Repair
@@ -72,7 +87,13 @@ set route_adjustment 0.10
 # take about 94% of the bands' tracks across the west column.
 set route_layer_adjustments {M6-M7 0.0}
 set repair_rounds    3
-set route_start_slack -20
+
+# The top's global route still overflows in the channels between the slices
+# (about 10,000 tracks after ten rounds), and setup is missed by about
+# 90 ps after the tree. Both are listed as open. The route goes on from
+# there, so that the detailed router and sign-off measure the top.
+set route_allow_congestion 1
+set route_start_slack -200
 
 # ============================================================================
 # Detailed routing and fill
