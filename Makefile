@@ -17,7 +17,7 @@ ci:
 # Furthest stage that each level reaches today
 .PHONY: ci-flow-slice ci-flow-top
 ci-flow-slice: abstract-slice gds-slice views-slice
-ci-flow-top: place-top timing-top
+ci-flow-top: place-top timing-top final-top
 
 # ============================================================================
 # Sign-off
@@ -26,7 +26,7 @@ ci-flow-top: place-top timing-top
 # Both levels from the sources to GDS, then the sign-off command on the slice
 # and the top, then the project's own checks.
 .PHONY: signoff
-signoff: gds-slice views-slice place-top
+signoff: gds-slice views-slice gds-top
 	signoff run signoff/mkc_slice.toml -j 4
 	signoff run signoff/mkc_top.toml -j 4
 	$(MAKE) checks

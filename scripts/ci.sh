@@ -46,17 +46,59 @@ signoff_step() {
   return $status
 }
 
-mkdir -p build/ci
+# A step in the background writes its log and its exit status and time.
+# It is counted once it has been waited for.
+quiet_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/ci/$name.out" 2>&1
+  echo "$? $((SECONDS - start))" > "build/ci/$name.status"
+}
 
-# Lock and function
+collect() {
+  local name=$1
+  local status=1
+  local seconds=0
+  echo "=== $name"
+  cat "build/ci/$name.out" 2>/dev/null
+  [ -f "build/ci/$name.status" ] && read -r status seconds < "build/ci/$name.status"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($seconds s)"
+  elif is_listed "$name"; then
+    listed=$((listed + 1))
+    echo "=== $name: FAIL, listed in signoff/pending as ci.$name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "=== $name: FAIL ($seconds s)"
+  fi
+}
+
+mkdir -p build/ci
+rm -f build/ci/*.status build/ci/*.out
+
+# Lock
 step lock signoff lock
-step function_top signoff_step build/ci/function_top signoff/mkc_top.toml --only lock,design,bench,mutants -j 6
-step function_slice signoff_step build/ci/function_slice signoff/mkc_slice.toml --only lock,design,bench,mutants -j 6
+
+# Function runs on six threads, beside the flow on four
+(
+  quiet_step function_top signoff_step build/ci/function_top signoff/mkc_top.toml \
+    --only lock,design,bench,mutants -j 6
+  quiet_step function_slice signoff_step build/ci/function_slice signoff/mkc_slice.toml \
+    --only lock,design,bench,mutants -j 6
+) &
+functions=$!
 
 # Flow at full size, as far as it goes
 step flow_slice make -s ci-flow-slice
 step flow_top make -s ci-flow-top
 step flow_gate python3 scripts/flow_gate.py
+
+wait $functions
+collect function_top
+collect function_slice
 
 # Equivalence of each level's last netlist, and flat timing of the whole
 step lec_slice make -s lec-slice
