@@ -35,4 +35,7 @@ top-tree-2026-12-23 (5)        top        placement   -129.2     -3,037       - 
 slice-route-2026-12-23 (f)     slice      global      -85.4      -1,222       +8.2    0         -      -            fill engine's same-set wait, moves capped at 4 a net
 slice-route-2026-12-23 (f)     slice      final       -57.8      -928         +3.4    0         0      -            as above, routed under the -100 ps gate
 top-tree-2026-12-23 (6)        top        placement   -158.7     -14,232      -       -         -      -            against the slice of layout (f)
+slice-tree-2026-12-24 (g)      slice      global      -12.1      -34          +8.4    0         -      -            one macro a strong tree net, data slew 150 ps
+slice-tree-2026-12-24 (g)      slice      final       +0.6       0            +6.9    0         0      44,720       97,382 cells
+slice-tree-2026-12-24 (g)      slice      sign-off    +2.2       0            +7.3    0         0      44,720       FAIL on the record only, renewed
 =============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================
