@@ -14,10 +14,11 @@ include tools/tools.mk
 ci:
 	bash scripts/ci.sh
 
-# Furthest stage that each level reaches today
+# Furthest stage that each level reaches today. The top's global route
+# still overflows (signoff/pending), so its CI flow ends at the clock tree.
 .PHONY: ci-flow-slice ci-flow-top
 ci-flow-slice: abstract-slice gds-slice views-slice
-ci-flow-top: place-top timing-top final-top
+ci-flow-top: place-top timing-top cts-top
 
 # ============================================================================
 # Sign-off

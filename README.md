@@ -11,24 +11,20 @@ has 80 SRAM macros, muxed scan and a March C- BIST at core speed.
 
 ![Routed slice partition](doc/images/mkc_slice.png)
 
-The picture shows the routed slice (layout (f) of run `slice-route-2026-12-23`, see
-`runs/`): descriptor macros in face-to-face pairs toward the outer edge, the
-parking macros beside the miss logic, and the pipe logic and functional pins
-along the spine edge on the right.
+The picture shows the routed slice (layout (g) of run `slice-tree-2026-12-24`,
+see `runs/`): descriptor macros in face-to-face pairs toward the outer edge,
+the parking macros beside the miss logic, and the pipe logic and functional
+pins along the spine edge on the right.
 
-**Status: not signed off.** The slice of layout (c) had a whole sign-off
-run (`slice-signoff-2026-12-23`): every physical and timing check passed,
-and it failed on port skew (up to 34.6 ps against 32 ps, at two port registers) and
-on the netlist simulations, whose monitors judged outputs before the first
-reset; the netlist simulations pass on layout (f) since the testbench fix
-(`signoff --only gatesim`, 24 of 24). The slice rebuilt with
-the current RTL (layout (f)) routes clean but misses setup by 57.8 ps,
-because its clock tree leaves some port registers late. The top
-has a clock tree but no clean global route: the west slice column lacks
-about 4% of the tracks that the west ports need, and on the current RTL the
-channel between the west slices, which holds the result transport registers,
-has half the tracks that its nets need. The top misses setup by 158.7 ps at
-placement. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The slice of layout (g) had a whole sign-off run
+(`slice-tree-2026-12-24`, section 4) in which every check that judges the
+design passed (slack +2.2 ps, hold +7.3 ps, clocks, DRC, IR 0.385%,
+mutants 90%); it failed only on the record of earlier figures, which was then
+renewed, and it needs one more whole run to say PASS. The top is placed and
+has a clock tree, but its global route still overflows in the channels
+between the slices and its setup is short by about 90 ps after the tree, so
+it has no clean route, GDS or sign-off run (`top-route-2026-12-24`). Every
+open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -39,11 +35,11 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
 | Hit latency, request port to result port | at most 20 cycles | 20 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner | at least 0 | +6.4 ps (sign-off, layout (c)); -57.8 ps (flow, layout (f)) | `slice-signoff-2026-12-23`, `slice-route-2026-12-23` (f) |
-| Slice hold slack, fast corner | at least 0 | +7.8 ps (sign-off, layout (c)); +3.4 ps (flow, layout (f)) | as above |
-| Slice port skew | at most 32 ps | 34.6 ps (layout (c)) | `slice-signoff-2026-12-23` |
-| Slice static IR drop | at most 1% (own share) | 0.33% (sign-off, ideal supplies on the M6 pins) | `slice-signoff-2026-12-23` |
-| Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-23` |
+| Slice setup slack, slow corner | at least 0 | +2.2 ps (sign-off, layout (g)) | `slice-tree-2026-12-24` |
+| Slice hold slack, fast corner | at least 0 | +7.3 ps (sign-off, layout (g)) | as above |
+| Slice port skew | at most 32 ps | 25.9 ps (functional mode, slow corner) | `slice-tree-2026-12-24` |
+| Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins) | `slice-tree-2026-12-24` |
+| Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-tree-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
 | Top setup slack, slow corner | at least 0 | -158.7 ps at placement (-129.2 ps against layout (e)) | `top-tree-2026-12-23` (5), (6) |
 | Top global route | no overflow | overflow, 315% peak over the west column, 2205% in the west channel on the current RTL | `top-tree-2026-12-23` (4), record section 5 |
@@ -52,14 +48,14 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Static IR drop, top share | at most 2% | 8.6% VDD, 10.0% VSS (estimate, earlier placement) | `make check-ir` |
 | Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,009 to 3,010 flops, one lockup latch | `make check-scan` |
-| Line and branch coverage | at least 90% | top 100% and 99.2%, slice 100% and 99.4% | `make coverage` (testbench before the four-key reset sequence) |
-| Cells, slice (synthesized) | plan 62,000, limit 124,000 | 73,136 | `slice-signoff-2026-12-23` |
+| Line and branch coverage | at least 90% | slice 99.4% and 98.6% (sign-off); top 100% and 99.2% | `slice-tree-2026-12-24`; top from `make coverage` before the four-key reset sequence |
+| Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 73,097 synthesized, 97,382 placed | `slice-tree-2026-12-24` |
 
 The top's IR figure comes from an earlier placement and an activity of 0.1,
 and every figure that touches an SRAM rests on the kit's typical-only views,
-so these are estimates. Mutants: 24 of 30 caught at the top (80%, bar 85%) and
-27 of 30 in the slice (90%), with the control draws passing
-(`runs/2026-12-23-mutants.rst`).
+so these are estimates. Mutants: 26 of 30 caught at the top (86.7%, bar 85%)
+and 27 of 30 in the slice (90%, in the slice's sign-off run), with the
+control draws passing (`runs/2026-12-23-mutants.rst`).
 
 ## Building and testing
 
