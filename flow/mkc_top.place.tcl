@@ -322,9 +322,11 @@ lappend regions [add_region south [list [list $west_x1 $core_y0 $east_x0 $south_
 # ============================================================================
 
 # The channels above, between and below the slices of each column take only
-# buffers and the registers of the regions set in them. Logic placed there
-# had every net to the spine cross the column, and the west column ran out
-# of tracks.
+# the registers of the regions set in them. Logic placed there had every net
+# to the spine cross the column, and the west column ran out of tracks.
+# Repair buffers placed there pulled the buses that cross a column off the
+# bands and into the middle channel, which overflowed by about 4,400 tracks
+# in the east column, so the blockages are hard.
 foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
   foreach {y0 y1} [list $core_y0 $low_y0 $low_y1 $high_y0 $high_y1 $core_y1] {
     if {$y1 <= $y0} continue
@@ -342,11 +344,29 @@ foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
         set pieces $next
       }
     }
+    # The tap cells stay outside, so each piece is split at their columns.
+    set tap_spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+      lassign [box_um [$inst getBBox]] tx0 ty0 tx1 ty1
+      if {$ty1 <= $y0 || $ty0 >= $y1 || $tx1 <= $x0 || $tx0 >= $x1} continue
+      lappend tap_spans [list $tx0 $tx1]
+    }
+    set tap_spans [lsort -real -index 0 $tap_spans]
     foreach piece $pieces {
       lassign $piece px0 px1
-      if {$px1 - $px0 < 1.0} continue
-      create_blockage -region [list $px0 $y0 $px1 $y1] -soft
-      puts [format "place: soft blockage %.2f %.2f %.2f %.2f" $px0 $y0 $px1 $y1]
+      set start $px0
+      foreach span [concat $tap_spans [list [list $px1 $px1]]] {
+        lassign $span tx0 tx1
+        if {$tx1 <= $start || $tx0 > $px1} continue
+        set end [expr {min($tx0, $px1)}]
+        if {$end - $start >= 1.0} {
+          create_blockage -region [list $start $y0 $end $y1]
+        }
+        set start [expr {max($start, $tx1)}]
+      }
+      puts [format "place: blockage %.2f %.2f %.2f %.2f between %d tap cells" \
+        $px0 $y0 $px1 $y1 [llength $tap_spans]]
     }
   }
 }
