@@ -11,7 +11,9 @@ The table below lists every run that decided something, newest last. Slack
 is in ps at the slow corner for setup and at the fast corner for hold, from
 the flow's own reports (placement uses ideal clocks). Area is the design area
 of the level's core, cells and macros. A dash means that the stage did not
-produce the figure.
+produce the figure. Overflow is the global route's peak in percent in the
+earlier rows, and the number of tracks over in the rows of
+``top-route-2026-12-24``.
 
 =============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================
 Run                            Level      Stage       WNS        TNS          Hold    Overflow  DRC    Area um2     Note
@@ -38,4 +40,8 @@ top-tree-2026-12-23 (6)        top        placement   -158.7     -14,232      - 
 slice-tree-2026-12-24 (g)      slice      global      -12.1      -34          +8.4    0         -      -            one macro a strong tree net, data slew 150 ps
 slice-tree-2026-12-24 (g)      slice      final       +0.6       0            +6.9    0         0      44,720       97,382 cells
 slice-tree-2026-12-24 (g)      slice      sign-off    +2.2       0            +7.3    0         0      44,720       FAIL on the record only, renewed
+top-route-2026-12-24 (1)       top        placement   -108.1     -2,008       -       644,467   -      -            W1 and W2 beside each port, M6 straps in the bands
+top-route-2026-12-24 (2)       top        clock tree  -93.5      -23,452      -2.5    9,678     -      -            bands free of straps, slice clock lines
+top-route-2026-12-24 (3)       top        clock tree  -89.5      -15,904      -12.1   6,850     -      -            11.88 um channels, soft channel blockages
+top-route-2026-12-24 (4)       top        clock tree  -125.5     -63,349      -3.9    4,177     -      -            hard channel blockages, -48.0 ps at placement
 =============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================

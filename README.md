@@ -22,7 +22,7 @@ design passed (slack +2.2 ps, hold +7.3 ps, clocks, DRC, IR 0.385%,
 mutants 90%); it failed only on the record of earlier figures, which was then
 renewed, and it needs one more whole run to say PASS. The top is placed and
 has a clock tree, but its global route still overflows in the channels
-between the slices and its setup is short by about 90 ps after the tree, so
+between the slices and its setup is short by about 125 ps after the tree, so
 it has no clean route, GDS or sign-off run (`top-route-2026-12-24`). Every
 open item stands in `signoff/pending`.
 
@@ -41,8 +41,8 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins) | `slice-tree-2026-12-24` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-tree-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -158.7 ps at placement (-129.2 ps against layout (e)) | `top-tree-2026-12-23` (5), (6) |
-| Top global route | no overflow | overflow, 315% peak over the west column, 2205% in the west channel on the current RTL | `top-tree-2026-12-23` (4), record section 5 |
+| Top setup slack, slow corner | at least 0 | -48.0 ps at placement, -125.5 ps after the clock tree (flow) | `top-route-2026-12-24` (5) |
+| Top global route | no overflow | 4,177 tracks over, in the middle channels and the west edge channel | `top-route-2026-12-24` (5) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
 | Static IR drop, top share | at most 2% | 8.6% VDD, 10.0% VSS (estimate, earlier placement) | `make check-ir` |
