@@ -23,7 +23,9 @@ mutants 90%); it failed only on the record of earlier figures, which was then
 renewed, and it needs one more whole run to say PASS. The top is placed and
 has a clock tree, but its global route still overflows in the channels
 between the slices and its setup is short by about 125 ps after the tree, so
-it has no clean route, GDS or sign-off run (`top-route-2026-12-24`). Every
+it has no clean route, GDS or sign-off run (`top-route-2026-12-24`). Its placed
+layout is in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png)
+(row (4) of that run). Every
 open item stands in `signoff/pending`.
 
 ## Targets and measured results
