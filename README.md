@@ -47,7 +47,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Top global route | no overflow | 4,177 tracks over, in the middle channels and the west edge channel | `top-route-2026-12-24` (5) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
-| Static IR drop, top share | at most 2% | 8.6% VDD, 10.0% VSS (estimate, earlier placement) | `make check-ir` |
+| Static IR drop, top share | at most 2% | 7.97% VDD, 9.23% VSS (estimate, placement of `top-route-2026-12-24` (4)) | `make check-ir` |
 | Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,009 to 3,010 flops, one lockup latch | `make check-scan` |
 | Line and branch coverage | at least 90% | slice 99.4% and 98.6% (sign-off); top 100% and 99.2% | `slice-tree-2026-12-24`; top from `make coverage` before the four-key reset sequence |
