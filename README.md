@@ -40,7 +40,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice setup slack, slow corner | at least 0 | +2.2 ps (sign-off, layout (g)) | `slice-tree-2026-12-24` |
 | Slice hold slack, fast corner | at least 0 | +7.3 ps (sign-off, layout (g)) | as above |
 | Slice port skew | at most 32 ps | 25.9 ps (functional mode, slow corner) | `slice-tree-2026-12-24` |
-| Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins) | `slice-tree-2026-12-24` |
+| Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-tree-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-tree-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
 | Top setup slack, slow corner | at least 0 | -48.0 ps at placement, -125.5 ps after the clock tree (flow) | `top-route-2026-12-24` (5) |
