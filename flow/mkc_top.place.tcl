@@ -182,7 +182,10 @@ foreach slice [dict keys $slice_box] {
 }
 
 # Test pins of each slice, on its south edge: the last BIST broadcast copy
-# and the first register of the fail bits
+# and the first register of the fail bits. They stand at the spine end of
+# the channel below the pins, outside the column, because an open box in a
+# channel took the repair buffers that the channel blockages keep out
+# elsewhere, and the buses followed them into the channel.
 set slice_insts [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mkc_slice"} {
@@ -200,8 +203,17 @@ dict for {slice inst} $slice_insts {
     set x1 [expr {max($x1, $px1)}]
     set pin_y $py0
   }
+  set width [expr {$x1 - $x0 + 20.0}]
+  lassign [box_um [$inst getBBox]] sx0 - sx1 -
+  if {[$inst getOrient] eq "R0"} {
+    set bx0 $sx1
+    set bx1 [expr {$sx1 + $width}]
+  } else {
+    set bx0 [expr {$sx0 - $width}]
+    set bx1 $sx0
+  }
   lappend regions [add_region test_$slice [list \
-    [list [expr {$x0 - 10.0}] [expr {max($core_y0, $pin_y - $channel)}] [expr {$x1 + 10.0}] $pin_y]]] \
+    [list $bx0 [expr {max($core_y0, $pin_y - $channel)}] $bx1 $pin_y]]] \
     [list "^u_bist_fanout\\.g_slice\\\[$slice\\\]\\.ctl" "^g_fail\\\[$slice\\\]\\."]
 }
 

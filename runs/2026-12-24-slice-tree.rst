@@ -100,7 +100,7 @@ Figure                             Sign-off, layout (g)
 =================================  ==============================
 Setup slack, slow corner           +2.2 ps
 Hold slack, fast corner            +7.3 ps
-Port skew                          34.4 ps (clocks passed)
+Port skew, functional mode         25.9 ps (limit 32 ps)
 Clock latency, slow corner         318 ps
 Static IR drop                     0.385% (2.7 mV)
 Router violations, DRC             0, DRC pass

@@ -99,6 +99,8 @@ bands free                      clock tree  -93.5      -23,452     -2.5     -
 11.88 um channels, soft         clock tree  -89.5      -15,904     -12.1    6,850
 11.88 um channels, hard         placement   -48.0      -1,125      -        -
 11.88 um channels, hard         clock tree  -125.5     -63,349     -3.9     4,177
+test boxes at the spine         placement   -41.4      -485        -        -
+test boxes at the spine         clock tree  -111.0     -14,992     -1.1     2,029
 ==============================  ==========  =========  ==========  =======  ===================
 
 The overflow counts are the sums of the congestion report's overflow per
@@ -113,14 +115,23 @@ What is left sits in the middle channels at the upper slices' test regions
 735 tracks over in 20 um of the east one) and in the west edge channel beside
 the invalidate pins. The placer's regions are released after global
 placement, so the test region boxes, the only part of a channel left open,
-take the buffers that the blockages keep out elsewhere. That is the next
-change to make.
+take the buffers that the blockages keep out elsewhere. The test registers
+of each slice now stand at the spine end of the channel below its test pins,
+outside the column, and every channel of a column is blocked. The overflow
+fell to 2,029 tracks (the router: 15% of the die above 100%, "most such dies
+close"), left in the column between the page-bank pairs beside the middle
+(x = 300 to 320 um, about 1,200 tracks) and in the west middle channel
+(about 500). The slice clock lines then arrive 5 to 54 ps after their aim.
+This last figure comes from a first global route run on its own with the
+overflow allowed, without the flow's cut of the M5 straps over the south
+pins; the flow's own global route stage has not run on this layout.
 
 6. Open
 =======
 
 The top has no clean global route, so it was not routed in detail and has
-no GDS or sign-off run. Its setup is short by 90 to 126 ps after the tree,
+no GDS or sign-off run. Its setup is short by 90 to 126 ps after the tree
+(111 ps on the last layout),
 on the east completion skid (hold buffers on inputs whose registers the
 tree clocks early), on paths out of the upper slices, whose clock lines
 arrive 68 to 170 ps after their aim, and on the page banks' fill write,

@@ -44,4 +44,5 @@ top-route-2026-12-24 (1)       top        placement   -108.1     -2,008       - 
 top-route-2026-12-24 (2)       top        clock tree  -93.5      -23,452      -2.5    9,678     -      -            bands free of straps, slice clock lines
 top-route-2026-12-24 (3)       top        clock tree  -89.5      -15,904      -12.1   6,850     -      -            11.88 um channels, soft channel blockages
 top-route-2026-12-24 (4)       top        clock tree  -125.5     -63,349      -3.9    4,177     -      -            hard channel blockages, -48.0 ps at placement
+top-route-2026-12-24 (5)       top        clock tree  -111.0     -14,992      -1.1    2,029     -      -            test registers at the spine, -41.4 ps at placement
 =============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================

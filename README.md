@@ -22,10 +22,10 @@ design passed (slack +2.2 ps, hold +7.3 ps, clocks, DRC, IR 0.385%,
 mutants 90%); it failed only on the record of earlier figures, which was then
 renewed, and it needs one more whole run to say PASS. The top is placed and
 has a clock tree, but its global route still overflows in the channels
-between the slices and its setup is short by about 125 ps after the tree, so
+between the slices and its setup is short by about 111 ps after the tree, so
 it has no clean route, GDS or sign-off run (`top-route-2026-12-24`). Its placed
 layout is in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png)
-(row (4) of that run). Every
+(row (5) of that run). Every
 open item stands in `signoff/pending`.
 
 ## Targets and measured results
@@ -43,8 +43,8 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-tree-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-tree-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -48.0 ps at placement, -125.5 ps after the clock tree (flow) | `top-route-2026-12-24` (5) |
-| Top global route | no overflow | 4,177 tracks over, in the middle channels and the west edge channel | `top-route-2026-12-24` (5) |
+| Top setup slack, slow corner | at least 0 | -41.4 ps at placement, -111.0 ps after the clock tree (flow) | `top-route-2026-12-24` (5) |
+| Top global route | no overflow | 2,029 tracks over, between the bank pairs and in the west middle channel | `top-route-2026-12-24` (5) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
 | Static IR drop, top share | at most 2% | 7.97% VDD, 9.23% VSS (estimate, placement of `top-route-2026-12-24` (4)) | `make check-ir` |
