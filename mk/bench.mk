@@ -50,27 +50,45 @@ $(BENCH_EXE): $(BENCH_RTL) $(BENCH_TB) tb/mkc_tb.f
 	  --Mdir $(BENCH_BUILD)/verilator $(BENCH_LIBS) $(BENCH_RTL) $(BENCH_TB) \
 	  > $(BENCH_BUILD)/verilator.log 2>&1 || (tail -30 $(BENCH_BUILD)/verilator.log; exit 1)
 
-# A run passes when it exits cleanly and its last own line is BENCH PASS.
-# Lines starting with "- " are the simulator's closing report.
+# The runs go side by side, BENCH_JOBS at a time, each under its own time
+# limit, and the whole set must end within BENCH_WALL seconds, as the
+# requirements ask of the twelve runs together. A run passes when it exits
+# cleanly and its last own line is BENCH PASS. Lines starting with "- " are
+# the simulator's closing report.
+BENCH_JOBS ?= 6
+BENCH_WALL ?= 40
+
 bench: $(BENCH_EXE)
-	@passed=0; failed=0; \
+	@start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do echo $$run; done | \
+	  xargs -P $(BENCH_JOBS) -I RUN sh -c ' \
+	    args="+$$(echo RUN | sed "s/,/ +/g")"; \
+	    log=$(BENCH_BUILD)/$$(echo RUN | tr ",=" "_-").log; \
+	    begin=$$(date +%s.%N); \
+	    timeout $(BENCH_LIMIT) $(BENCH_EXE) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    echo "$$? $$(echo "$$(date +%s.%N) - $$begin" | bc)" > $$log.status'; \
+	wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(BENCH_BUILD)/$$(echo $$run | tr ',=' '_-').log; \
-	  start=$$(date +%s.%N); \
-	  timeout $(BENCH_LIMIT) $(BENCH_EXE) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  status=$$(cut -d' ' -f1 $$log.status 2>/dev/null || echo 1); \
+	  seconds=$$(cut -d' ' -f2 $$log.status 2>/dev/null || echo 0); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
+	  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); verdict=pass; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
 	  fi; \
 	  printf '%-22s %-4s %6.2f s  %s\n' "$$args" $$verdict $$seconds "$$(grep -m1 '%Error' $$log | cut -c1-160)"; \
 	  grep '^FIGURE' $$log | sed 's/^/                       /'; \
+	  rm -f $$log.status; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	printf 'wall time %.1f s for %d runs, %d at a time (limit %s s)\n' $$wall $$((passed + failed)) $(BENCH_JOBS) $(BENCH_WALL); \
+	over=$$(echo "$$wall > $(BENCH_WALL)" | bc); \
+	if [ $$over -eq 1 ]; then echo "BENCH FAIL: the runs together took over $(BENCH_WALL) s"; fi; \
+	test $$failed -eq 0 && test $$over -eq 0
 
 # ============================================================================
 # Four-state runs
