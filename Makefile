@@ -15,10 +15,11 @@ ci:
 	bash scripts/ci.sh
 
 # Furthest stage that each level reaches today. The top's global route
-# still overflows (signoff/pending), so its CI flow ends at the clock tree.
+# still overflows and misses setup by far (signoff/pending), so its CI flow
+# ends at the global route, which it measures without repair.
 .PHONY: ci-flow-slice ci-flow-top
 ci-flow-slice: abstract-slice gds-slice views-slice
-ci-flow-top: place-top timing-top cts-top
+ci-flow-top: place-top timing-top cts-top grt-top
 
 # ============================================================================
 # Sign-off

@@ -97,19 +97,49 @@ report_corners grt_route
 # Repair on global routes
 # ============================================================================
 
-# Each round reroutes the nets that the repair touched, which can move wires
-# of late paths too, so the repair runs again on the new routes. The rounds
-# end once both corners meet, or when a round gains nothing.
-proc worst_slack_ps {side} {
-  set worst 1e30
-  foreach scene [sta::scenes] {
-    set worst [expr {min($worst, [sta::worst_slack_scene $scene $side] * 1e12)}]
-  }
-  return $worst
+# A level may leave repair to the later stages: repair on routes that still
+# detour round congestion sizes for wires that the detailed router will not
+# keep (route_repair 0 in its layout settings).
+if {![info exists route_repair]} {
+  set route_repair 1
 }
+if {$route_repair} {
+  # Each round reroutes the nets that the repair touched, which can move
+  # wires of late paths too, so the repair runs again on the new routes. The
+  # rounds end once both corners meet, or when a round gains nothing.
+  proc worst_slack_ps {side} {
+    set worst 1e30
+    foreach scene [sta::scenes] {
+      set worst [expr {min($worst, [sta::worst_slack_scene $scene $side] * 1e12)}]
+    }
+    return $worst
+  }
 
-set previous [worst_slack_ps max]
-for {set round 1} {$round <= $repair_rounds} {incr round} {
+  set previous [worst_slack_ps max]
+  for {set round 1} {$round <= $repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt \
+      {*}$congestion_words
+    estimate_parasitics -global_routing
+    report_corners grt_round$round
+
+    set setup [worst_slack_ps max]
+    set hold  [worst_slack_ps min]
+    if {$setup >= 0 && $hold >= 0} break
+    if {$setup <= $previous} {
+      puts "grt: round $round gained nothing on setup ($previous to $setup ps), repair stops"
+      break
+    }
+    set previous $setup
+  }
+
+  # Repair's last moves can leave a driver on a longer route than it was sized
+  # for. A closing pass mends slew and capacitance on the final routes, and
+  # setup and hold behind them.
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
@@ -118,30 +148,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt \
     {*}$congestion_words
   estimate_parasitics -global_routing
-  report_corners grt_round$round
-
-  set setup [worst_slack_ps max]
-  set hold  [worst_slack_ps min]
-  if {$setup >= 0 && $hold >= 0} break
-  if {$setup <= $previous} {
-    puts "grt: round $round gained nothing on setup ($previous to $setup ps), repair stops"
-    break
-  }
-  set previous $setup
+  report_corners grt_electrical
 }
-
-# Repair's last moves can leave a driver on a longer route than it was sized
-# for. A closing pass mends slew and capacitance on the final routes, and
-# setup and hold behind them.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt \
-  {*}$congestion_words
-estimate_parasitics -global_routing
-report_corners grt_electrical
 check_placement -verbose
 
 # ============================================================================

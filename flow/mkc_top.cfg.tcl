@@ -84,7 +84,10 @@ set m5_width   0.216
 set m5_spacing 0.24
 set m5_pitch   2.16
 set m5_offset  0.54
-set m6_width   0.544
+# M6 is the only horizontal layer over the page macros. The straps only
+# carry current the few um between an M7 strap and the nearest M5 strap, so
+# they are narrow and leave the tracks to the buses that cross the banks.
+set m6_width   0.288
 set m6_spacing 0.896
 set m6_pitch   2.88
 set m7_width   0.544

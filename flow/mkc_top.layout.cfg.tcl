@@ -88,10 +88,19 @@ set route_adjustment 0.10
 set route_layer_adjustments {M6-M7 0.0}
 set repair_rounds    3
 
-# The top's global route still overflows in the channels between the slices
-# (about 10,000 tracks after ten rounds), and setup is missed by about
-# 90 ps after the tree. Both are listed as open. The route goes on from
-# there, so that the detailed router and sign-off measure the top.
+# The top's first global route still detours clock and bus nets round the
+# crowded middle channel and page channels (up to 608 ps on one wire). On
+# the first routability-driven placement, repair on those routes put 26,000
+# hold buffers and 3,000 setup buffers into the crowded places and took the
+# overflow from 855 to 237,567 tracks, so the top stage measures its routes
+# and repairs nothing until they are clean.
+set route_repair 0
+
+# The top's global route still overflows (361 tracks, in the west middle
+# channel and the page channels beside the middle) and misses setup by
+# about 550 ps on its detours. Both are listed as open. The global route
+# stage saves its routes all the same, so that they can be measured; the
+# detailed route refuses to start below route_start_slack.
 set route_allow_congestion 1
 set route_start_slack -200
 

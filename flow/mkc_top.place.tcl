@@ -518,9 +518,13 @@ proc route_long_nets_high {} {
 # The regions hold only while global placement runs. Repairs add cells that
 # belong to no region, and legalization would push those out of every
 # region, far from the logic that they serve.
+# The placer's own estimate of the routes put the top 1% of the die at 12.5
+# times its target, and the first global route overflowed where the
+# crossbars stand at only 55% density: their wires, not their cells, fill
+# the centre. Routability-driven placement swells cells where routes crowd.
 rename global_placement global_placement_in_regions
 proc global_placement {args} {
-  global_placement_in_regions {*}$args
+  global_placement_in_regions -routability_driven {*}$args
   foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
   }

@@ -1,0 +1,126 @@
+.. ---------------------------------------------------------------------------
+.. 2026-12-24-top-routability.rst
+.. Top global route: what it does to the clock tree and the buses
+.. ---------------------------------------------------------------------------
+
+=================================================
+Run record: top global route and routability
+=================================================
+
+All runs below place the top against the slice of layout (g) (record
+``slice-tree-2026-12-24``), four threads each. The figures come from the
+flow's own stage reports; overflow is the sum of the congestion report's
+overflow per gcell edge after the first global route.
+
+1. The flow's global route on layout (5)
+========================================
+
+Layout (5) of ``top-route-2026-12-24`` had not been through the flow's own
+global route stage. On its first routes, before any repair, timing fell far
+below what the clock tree stage had read (-111.0 ps setup, -1.1 ps hold):
+
+.. code-block:: text
+
+   grt_route slow   setup  wns   -622.1 ps  tns  -1828923.9 ps
+   grt_route slow   hold   wns   -259.2 ps  tns   -491215.3 ps
+   grt_route fast   hold   wns   -333.4 ps  tns  -1273997.0 ps
+
+The first repair round started from -848 ps and was stopped. The worst hold
+path showed why: the capture clock passed a tree net whose global route
+detours round the page macros.
+
+.. code-block:: text
+
+   clknet_7_1_0__033560_   82 um between its pins, 367 um routed, 265 um on M5
+   clkbuf_8_2_0__033560_   273.5 ps at the fast corner (INVx11 at 18 fF)
+
+Of the 2,945 clock nets, 1,257 were routed over twice their pin box plus
+5 um. The tree's buffers stand in the page channels and the centre, where
+the routes crowd, and the router gave up their wider rule there (GRT-0273).
+
+2. Where the centre crowds
+==========================
+
+The overflow of layout (5) lay mostly at x = 303 to 314 um, y = 244 to
+304 um, in the centre between the middle bank rows. The cells there stand at
+the placer's target density of 55%, so the crowding is in the wires of the
+crossbar multiplexers (OA332, OA222, AO221) and the buffers that repair put
+among them, not in the cells. The placer's own estimate had put the top 1%
+of the die at 12.5 times its routing target.
+
+3. Routability-driven placement
+===============================
+
+The top's global placement now swells cells where its routes crowd
+(``-routability_driven``). The estimate's top 1% fell to 8.3 times the
+target, placement read -13.4 ps (TNS -140 ps), and the first global route
+overflowed by 855 tracks, with the centre down from 897 to 110. After the
+tree, setup was -132.2 ps and hold -35.3 ps slow and -41.4 ps fast. On the
+global routes setup read -493.2 ps and hold -142.0 ps.
+
+The flow's repair on those routes inserted 26,338 hold buffers in five
+passes (18,325 in the first) and 2,992 setup buffers, left setup at -413 ps,
+and its incremental route started from an overflow of 237,567 tracks; the
+run was stopped. Repair on
+routes that still detour sizes for wires that the detailed router will not
+keep, and puts its buffers where the routes crowd. The global route stage
+now takes a switch, ``route_repair``, that the top sets off; the slice keeps
+its repair.
+
+4. Narrow M6 straps
+===================
+
+Over the page macros M6 is the only horizontal layer, and the top's M6
+straps (two of 0.544 um every 2.88 um) took about 20 of the 45 tracks in
+each pitch. They carry current only the few um between an M7 strap and the
+nearest M5 strap, so they are now 0.288 um wide. The top's IR estimate
+(``make check-ir``) read 7.98% on VDD and 9.24% on VSS, against 7.97% and
+9.23% with the wide straps.
+
+With both changes (run (3)) the first global route overflows by 361 tracks:
+about 180 in the west middle channel and at the west edge beside it, about
+110 in the page channels of banks 1 and 2, and 11 in the centre. Placement
+read -47.7 ps (TNS -1,232 ps), the tree -130.0 ps (TNS -69,599 ps) with hold
+-10.5 ps slow and -27.3 ps fast, and the global routes -551.8 ps setup and
+-105.7 ps hold (fast corner, functional mode). The top has 181,329 cells.
+
+5. What the global routes miss
+==============================
+
+Of the 3,000 worst setup ends on the routes of run (3), 1,725 are on the
+request buses from the west edge registers (``edge_data``) to the port
+buffers in the spine, and 155 on the result buses back (``g_west`` to
+``g_edge``); both cross the west slice column. One such wire:
+
+.. code-block:: text
+
+   rebuffer106224  (6.5, 270.5) um  BUFx16f
+   rebuffer106225  (189.1, 270.0) um
+   net104754       591.7 um routed: M7 277.0, M6 140.8, M2 72.4, M3 52.4, M5 29.6, M4 19.4
+   delay           608.2 ps at the slow corner
+
+The two ends stand 182 um apart at the height of the middle channel, and
+the route climbs on M7 to find a free band track. Counting the top's nets
+with pins at both sides of the west column (DEF of run (3)), 2,944 cross
+it, against 14 bands of about 180 M6 tracks (2,520) and the three channels.
+They do not cross where their pins stand: 606 of them have their pins'
+mean height between y = 260 and 300 um, beside the middle channel, where
+repair placed the buffers of several ports. The east column carries 1,082.
+
+The worst hold ends are ``fetch_ready`` and the completion inputs
+(``cpl_*``), whose registers sit behind clock gates whose subtrees come
+late on the detoured tree nets; the flow repairs no hold on these routes.
+
+6. Open
+=======
+
+The top is not routed in detail: its global route overflows by 361 tracks
+and misses setup by 552 ps on those routes, so the detailed route, GDS and
+sign-off of the top have not run. The next steps that these runs point to:
+
+* give each crossing net a band track at the height of its pins, with its
+  spine register at the same height, and keep repair buffers off the
+  crossing (the buffers in the channels pull the wires there);
+* a shallower top tree with its buffers out of the page channels and the
+  centre, and clock nets routed ahead of the signals;
+* the page channels of the middle banks, whose vertical routes overflow.
