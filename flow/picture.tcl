@@ -22,4 +22,8 @@ set width 1600
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
-save_image -width $width $flow_dir/${level}_place.png
+# The supply straps would cover the cells, so they are left out, and the
+# cells are drawn by their kind.
+save_image -width $width \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $flow_dir/${level}_place.png
