@@ -11,8 +11,20 @@
 
 # Without -max_skew the tree builder trades skew for slack, which the port
 # budgets can't follow.
+# The gcell-centre estimate (see Wire estimates) prices clock trunks by
+# set_wire_rc -clock alone; under it the top's tree came out 400 ps slower
+# (1,080 to 1,119 ps against 685 to 700 ps). The tree is built on the
+# default estimate, which prices trunks by the layers they will route on.
 proc build_clock_tree {max_skew max_slew} {
+  global route_estimate
+  set straight [expr {[info exists route_estimate] && $route_estimate eq "straight"}]
+  if {$straight} {
+    set_global_route_estimate taut
+  }
   clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+  if {$straight} {
+    set_global_route_estimate centers
+  }
 }
 
 # ============================================================================
@@ -44,4 +56,20 @@ proc check_connections {} {
 
 proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
+}
+
+# ============================================================================
+# Wire estimates
+# ============================================================================
+
+# laypnr's estimates lead a wire round places where every layer of one
+# direction is closed (EST-0332), and over a slice only the M6 bands run
+# along x. At the top its repairs then led the buses that cross a slice
+# column round through the middle channel. The gcell-centre estimate takes
+# such wires straight across, as the router routes them on the bands.
+proc estimate_wires {mode} {
+  if {$mode eq "straight"} {
+    set_global_route_estimate centers
+    puts "estimate_wires: gcell-centre estimates"
+  }
 }
