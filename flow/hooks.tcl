@@ -35,6 +35,18 @@ proc route_nets_on_layers {layers nets} {
   puts "route_nets_on_layers: [llength $nets] nets keep the full layer range in this tool"
 }
 
+# Wire estimates before global routing. The plain tool estimates each net
+# by its Steiner tree, straight across blocks, whatever the mode.
+proc estimate_wires {mode} {
+  puts "estimate_wires: Steiner estimates in this tool"
+}
+
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
+}
+
+# A level may ask for estimates that cross its blocks straight
+# (route_estimate straight in its settings).
+if {[info exists route_estimate]} {
+  estimate_wires $route_estimate
 }

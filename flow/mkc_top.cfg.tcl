@@ -74,6 +74,10 @@ set max_signal_layer M7
 # Nets of the top that are longer than this after global placement route on
 # M6 and M7, the only layers that cross a slice, and are estimated there.
 set upper_layers     M6-M7
+
+# Estimates take a net that crosses a slice straight over it, on the band
+# tracks, rather than round through the channels (see flow/hooks.tcl).
+set route_estimate   straight
 set upper_net_length 40.0
 
 # ============================================================================
