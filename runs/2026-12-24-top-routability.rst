@@ -111,16 +111,82 @@ The worst hold ends are ``fetch_ready`` and the completion inputs
 (``cpl_*``), whose registers sit behind clock gates whose subtrees come
 late on the detoured tree nets; the flow repairs no hold on these routes.
 
-6. Open
+6. Estimates across the slices
+==============================
+
+The layout tool's estimate led each wire round the places where every layer
+of one direction is closed (its message EST-0332), and over a slice only
+the M6 bands run along x, so repair buffered the crossing buses as if they
+ran round through the middle channel. Port 2's bit above had buffers at
+y = 242 and 270 um, although its edge register stands at y = 185.5 um and
+its port buffer at 148.5 um. The top now asks for estimates that take such
+nets straight across (``route_estimate straight``, a hook whose plain
+OpenROAD default is the Steiner estimate). Run (4), on the layout of (3):
+
+* placement -97.4 ps (TNS -1,826 ps);
+* first global route 4 tracks over, setup -236.8 ps and hold -66.0 ps on the
+  routes; the request buses are no longer among the worst ends.
+
+Under that estimate the tree builder priced its trunks by the clock wire
+setting alone, and the tree came out at 1,080 to 1,119 ps (685 to 700 ps in
+run (3)), with the top's registers at about 1.25 ns on the routes.
+
+7. Tree on the default estimate
+===============================
+
+The tree is now built on the default estimate and the rest of the stage
+goes on with the straight one. Run (5), on the placement of (4): tree
+latency 672 to 688 ps, setup -166.2 ps and hold +5.3 ps slow and -1.1 ps
+fast after the tree; on the first global routes 8 tracks over, setup
+-224.4 ps (TNS -257,594 ps), hold -1.3 ps slow and -20.4 ps fast. This is
+the layout that landed.
+
+The worst ends on its routes:
+
+==================================================  =========  ==========
+From, to                                            Worst ps   Ends
+==================================================  =========  ==========
+completion router slice stage to ``u_slice0``       -224.4     59
+invalidate-done logic                               -194.1     13
+page-entry macro write data                         -191.8     394
+``fetch_ready`` into the fetch arbiter              -169.7     87
+result stage W1 to W2                               -158.0     44
+completion inputs into the completion skid          -146.8     320
+request inputs into their edge registers            -139.7     1,280
+==================================================  =========  ==========
+
+The first is a clock matter: the completion router's register reaches the
+clock at 868 ps and slice 0's pin at 434 ps, 434 ps apart against the 312 ps
+of the slice's insertion. The tree's registers average about 770 ps after
+the tree, and the slice lines aim at that mean, but the top's registers at
+the slices' pins are among the latest (856 to 868 ps). The page-entry ends
+run from a BIST collar control register through one BUFx24 into 265 collar
+multiplexers (342 ps on that net) and three hold buffers in front of each
+macro input. The flow repairs none of these on the global routes.
+
+8. Tried and not kept
+=====================
+
+Two runs aimed the slice clock lines again at the end of the tree stage,
+against the mean of all the tree's registers (run (6): -262.9 ps on the
+global routes) and against the registers within 40 um of each slice (run
+(7): 2,903 to 5,536 registers at 760 to 778 ps, one delay buffer added in
+all, -220.6 ps and 10 tracks over). The registers near a slice average the
+same as the whole tree, so neither moved the lines, and neither change
+landed.
+
+9. Open
 =======
 
-The top is not routed in detail: its global route overflows by 361 tracks
-and misses setup by 552 ps on those routes, so the detailed route, GDS and
-sign-off of the top have not run. The next steps that these runs point to:
+The top is not routed in detail: on its global routes it misses setup by
+224 ps, past the -200 ps at which the flow starts the detailed route, so the
+detailed route, GDS and sign-off of the top have not run. The next steps
+that these runs point to:
 
-* give each crossing net a band track at the height of its pins, with its
-  spine register at the same height, and keep repair buffers off the
-  crossing (the buffers in the channels pull the wires there);
-* a shallower top tree with its buffers out of the page channels and the
-  centre, and clock nets routed ahead of the signals;
-* the page channels of the middle banks, whose vertical routes overflow.
+* repair on the global routes, now that they are nearly free of overflow
+  (it was turned off while the routes detoured);
+* aim the slice clock lines at the registers that exchange data with each
+  slice, which come late in the tree, or bring those registers to the mean;
+* the BIST collar control nets, which need a buffer tree of their own, and
+  hold padding on macro inputs that costs their setup paths;
+* a shallower top tree.

@@ -52,4 +52,10 @@ top-routability-2026-12-24 (2)   top        global      -493.2     -513,546     
 top-routability-2026-12-24 (3)   top        placement   -47.7      -1,232       -       -         -      -            as (2), M6 straps 0.288 um wide
 top-routability-2026-12-24 (3)   top        clock tree  -130.0     -69,599      -27.3   -         -      -            as above
 top-routability-2026-12-24 (3)   top        global      -551.8     -507,670     -105.7  361       -      -            no repair on global routes
+top-routability-2026-12-24 (4)   top        placement   -97.4      -1,826       -       -         -      -            as (3), estimates straight across the slices
+top-routability-2026-12-24 (4)   top        clock tree  -197.0     -235,520     -65.6   -         -      -            tree built on the same estimate: 1,080 to 1,119 ps
+top-routability-2026-12-24 (4)   top        global      -236.8     -386,239     -66.0   4         -      -            no repair on global routes
+top-routability-2026-12-24 (5)   top        clock tree  -166.2     -168,715     -1.1    -         -      -            placement (4), tree on the default estimate
+top-routability-2026-12-24 (5)   top        global      -224.4     -257,594     -20.4   8         -      -            landed layout
+slice-signoff-2026-12-24         slice      sign-off    +2.2       0            +7.3    0         0      44,720       layout (g), SIGNOFF PASS
 ===============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================

@@ -16,16 +16,15 @@ see `runs/`): descriptor macros in face-to-face pairs toward the outer edge,
 the parking macros beside the miss logic, and the pipe logic and functional
 pins along the spine edge on the right.
 
-**Status: not signed off.** The slice of layout (g) had a whole sign-off run
-(`slice-tree-2026-12-24`, section 4) in which every check that judges the
-design passed (slack +2.2 ps, hold +7.3 ps, clocks, DRC, IR 0.385%,
-mutants 90%); it failed only on the record of earlier figures, which was then
-renewed, and it needs one more whole run to say PASS. The top is placed and
-has a clock tree, but its global route still overflows in the channels
-between the slices and its setup is short by about 111 ps after the tree, so
-it has no clean route, GDS or sign-off run (`top-route-2026-12-24`). Its placed
-layout is in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png)
-(row (5) of that run). Every
+**Status: the slice is signed off, the top is not.** The slice of layout (g)
+passed a whole sign-off run, `SIGNOFF PASS mkc_slice` (`slice-signoff-2026-12-24`:
+slack +2.2 ps, hold +7.3 ps, port skew 25.9 ps, DRC, LVS, IR 0.385%,
+coverage 99.4% and 98.6%, mutants 90%). The top is placed, has its clock
+tree and its first global route, which now overflows by only 8 tracks, but it
+misses setup by 224 ps on those routes, so it has no detailed route, GDS or
+sign-off run (`top-routability-2026-12-24`, run (5)). Its floorplan is in
+[doc/images/mkc_top_place.png](doc/images/mkc_top_place.png) (placement of
+run (3): slices with their M6 bands, page macros, channel blockages). Every
 open item stands in `signoff/pending`.
 
 ## Targets and measured results
@@ -37,27 +36,28 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
 | Hit latency, request port to result port | at most 20 cycles | 20 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner | at least 0 | +2.2 ps (sign-off, layout (g)) | `slice-tree-2026-12-24` |
+| Slice setup slack, slow corner | at least 0 | +2.2 ps (sign-off, layout (g)) | `slice-signoff-2026-12-24` |
 | Slice hold slack, fast corner | at least 0 | +7.3 ps (sign-off, layout (g)) | as above |
-| Slice port skew | at most 32 ps | 25.9 ps (functional mode, slow corner) | `slice-tree-2026-12-24` |
-| Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-tree-2026-12-24`; `make check-ir` |
-| Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-tree-2026-12-24` |
+| Slice port skew | at most 32 ps | 25.9 ps (functional mode, slow corner) | `slice-signoff-2026-12-24` |
+| Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
+| Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -41.4 ps at placement, -111.0 ps after the clock tree (flow) | `top-route-2026-12-24` (5) |
-| Top global route | no overflow | 2,029 tracks over, between the bank pairs and in the west middle channel | `top-route-2026-12-24` (5) |
+| Top setup slack, slow corner | at least 0 | -97.4 ps at placement, -166.2 ps after the clock tree, -224.4 ps on the first global routes (flow, no repair on the routes) | `top-routability-2026-12-24` (5) |
+| Top global route | no overflow | 8 tracks over (5 in the centre) | `top-routability-2026-12-24` (5) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
-| Static IR drop, top share | at most 2% | 7.97% VDD, 9.23% VSS (estimate, placement of `top-route-2026-12-24` (4)) | `make check-ir` |
+| Static IR drop, top share | at most 2% | 7.98% VDD, 9.24% VSS (estimate, placement of `top-routability-2026-12-24` (3)) | `make check-ir` |
 | Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,009 to 3,010 flops, one lockup latch | `make check-scan` |
-| Line and branch coverage | at least 90% | slice 99.4% and 98.6% (sign-off); top 100% and 99.2% | `slice-tree-2026-12-24`; top from `make coverage` before the four-key reset sequence |
+| Line and branch coverage | at least 90% | slice 99.4% and 98.6% (sign-off); top 100% and 99.2% | `slice-signoff-2026-12-24`; top from `make coverage` before the four-key reset sequence |
+| Twelve testbench runs together | under 40 s | 16.5 s wall, six at a time, beside three layout jobs | `make bench` |
 | Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 73,097 synthesized, 97,382 placed | `slice-tree-2026-12-24` |
 
 The top's IR figure comes from an earlier placement and an activity of 0.1,
 and every figure that touches an SRAM rests on the kit's typical-only views,
 so these are estimates. Mutants: 26 of 30 caught at the top (86.7%, bar 85%)
-and 27 of 30 in the slice (90%, in the slice's sign-off run), with the
-control draws passing (`runs/2026-12-23-mutants.rst`).
+and 27 of 30 in the slice (90%, in `slice-signoff-2026-12-24`, where one
+survivor of the control draw is still open), with the control draws passing (`runs/2026-12-23-mutants.rst`).
 
 ## Building and testing
 
@@ -88,3 +88,19 @@ versions and the step each runs.
 
 The specification, the interface, the integration notes, the model results
 and the design review table are in `doc/`.
+
+## RTL freeze
+
+RTL freeze is declared at commit `b888079`, the last commit that changed
+`rtl/`. The slice's whole sign-off run of `slice-signoff-2026-12-24` ran its
+bench, coverage and mutants on it, and the function runs of CI (bench and
+mutants at both levels) passed on it at the last landing; the top's mutant
+count in the table above comes from the RTL before it. From here on every RTL change names in its commit message the report,
+review finding or failing test that calls for it. One change is known to be
+needed: at the top's placement the page banks' fill write takes the tag
+compare into the macros' write enables (a tag macro's own read data into its
+write enable, about -100 ps with ideal clocks); the change that gives the
+compare a second cycle leaves a pipe slot empty after every fill pair, an
+architectural change that has not been made (`signoff/pending`,
+`mkc_top.flow.setup`).
+
