@@ -680,7 +680,12 @@ script.
 
 A slice grid uses M1 rails and M2, M5 and M6 straps, with M6 kept out of the
 bands and the supply pins on M6. The top adds M7 straps over the whole die,
-joined to the slice pins by vias, with its supply pins on M7. Power is fed at
+joined to the slice pins by vias, with its supply pins on M7. In the spine
+and the channels the top's M6 straps are 0.288 um wide every 2.88 um: they
+carry current only the few um between an M7 strap and the nearest M5 strap,
+and M6 is the only horizontal layer over the page macros, so the straps
+leave it most of its tracks (the top's IR estimate moved from 7.97% to 7.98%
+on VDD when they were narrowed from 0.544 um). Power is fed at
 points on the M7 straps that stand for the chip's upper grid. Static IR drop is
 limited to 3% per rail, shared as 1% inside a slice and 2% at the top, because
 the drops of the two levels add. At 0.63 V these are 6.3 mV and 12.6 mV.
