@@ -175,6 +175,12 @@ all, -220.6 ps and 10 tracks over). The registers near a slice average the
 same as the whole tree, so neither moved the lines, and neither change
 landed.
 
+Run (8) took the global routes of run (5), 8 tracks over, and let the
+stage repair them (``route_repair 1``). Its first round inserted 24,066 hold
+buffers and 4,912 setup buffers, its incremental route started from an
+overflow of 216,829 tracks, and setup fell to -1,171.0 ps; the top keeps
+``route_repair 0``.
+
 9. Open
 =======
 
@@ -183,8 +189,9 @@ The top is not routed in detail: on its global routes it misses setup by
 detailed route, GDS and sign-off of the top have not run. The next steps
 that these runs point to:
 
-* repair on the global routes, now that they are nearly free of overflow
-  (it was turned off while the routes detoured);
+* repair on the global routes that does not bury them in hold buffers:
+  run (8) shows that the flow's repair still does, even on routes 8 tracks
+  over, and the -20 ps of hold behind it come from inputs and macro inputs;
 * aim the slice clock lines at the registers that exchange data with each
   slice, which come late in the tree, or bring those registers to the mean;
 * the BIST collar control nets, which need a buffer tree of their own, and
