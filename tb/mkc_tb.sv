@@ -1191,14 +1191,21 @@ module mkc_tb;
   endtask
 
   // Five keys of one set on each pipe in turn, completed in consecutive
-  // cycles. The lookups of each later key sit in lower parking slots, so they
-  // repeat ahead of those of the keys filled before it, and the first four
-  // lines are all still pinned when the fifth completion reaches the head of
-  // the fill queue, directly behind the fourth. The fifth must wait for a
-  // way, and no key may be fetched twice.
+  // cycles. Fills of one set come about 13 cycles apart and repeats one a
+  // cycle, so each of the first four keys parks 15 lookups, and each later
+  // key sits in lower parking slots and repeats ahead of the keys filled
+  // before it. The first four lines are then all still pinned when the fifth
+  // fill looks for a way, so it must wait, and a line whose pin falls early
+  // is evicted and its key fetched twice. Held fillers of other sets push
+  // the first four keys into miss entries 4 * (pipe / 2) and up, so that the
+  // pipes of each slice position reach all 16 entries between them.
+  localparam int PINNED_LOOKUPS = 15;
+
   task automatic pinned_set_order();
     logic [31:0]      keys [5];
+    logic [31:0]      fillers [$];
     logic [REQ_W-1:0] req;
+    int unsigned      waited;
 
     u_host.delay_min = 0;
     u_host.delay_max = 0;
@@ -1210,14 +1217,61 @@ module mkc_tb;
         u_host.held_keys.push_back(keys[k][31:8]);
       end
 
-      // The fifth key first, so that its lookups take the lowest slots
+      // Fillers in the lowest miss entries
+      fillers.delete();
       /*verilator unroll_disable*/
-      for (int k = 4; k >= 0; k--)
-        for (int n = 0; n < ((k == 4) ? 4 : 12); n++) begin
+      while (fillers.size() < 4 * (pipe / 2)) begin
+        logic [31:0] key;
+        key = fresh_key(pipe, -1);
+        if (key_set(key) == 60)
+          continue;
+        fillers.push_back(key);
+        u_host.held_keys.push_back(key[31:8]);
+        req = good_lookup(pipe, key, 0, 4'h0);
+        req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+        send_strict(pipe, req, ST_DOMAIN, 0);
+      end
+
+      // One lookup of each of the first four keys takes the next entries.
+      /*verilator unroll_disable*/
+      for (int k = 3; k >= 0; k--) begin
+        req = good_lookup(pipe, keys[k], 0, 4'h0);
+        req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+        send_strict(pipe, req, ST_DOMAIN, 0);
+      end
+      wait_accepted();
+      wait_cycles(30);
+
+      // Fillers leave and free their parking slots.
+      foreach (fillers[f])
+        foreach (u_host.held_keys[i])
+          if (u_host.held_keys[i] == fillers[f][31:8]) begin
+            u_host.held_keys.delete(i);
+            break;
+          end
+      waited = 0;
+      while (outstanding_lookups() > 4 && waited < 1000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 1000)
+        bench_error($sformatf("pipe %0d: fillers of the pinned set still outstanding after 1000 cycles", pipe));
+      wait_cycles(10);
+
+      // Later keys in lower slots, the fifth key last
+      /*verilator unroll_disable*/
+      for (int k = 3; k >= 0; k--)
+        for (int n = 1; n < PINNED_LOOKUPS; n++) begin
           req = good_lookup(pipe, keys[k], 0, 4'h0);
           req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
           send_strict(pipe, req, ST_DOMAIN, 0);
         end
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 3; n++) begin
+        req = good_lookup(pipe, keys[4], 0, 4'h0);
+        req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+        send_strict(pipe, req, ST_DOMAIN, 0);
+      end
       wait_accepted();
       wait_cycles(60);
 
