@@ -59,4 +59,5 @@ top-routability-2026-12-24 (5)   top        clock tree  -166.2     -168,715     
 top-routability-2026-12-24 (5)   top        global      -224.4     -257,594     -20.4   8         -      -            landed layout
 top-routability-2026-12-24 (8)   top        global      -1,171.0   -587,623     -48.1   216,829   -      -            repair on the routes of (5), round 1, stopped
 slice-signoff-2026-12-24         slice      sign-off    +2.2       0            +7.3    0         0      44,720       layout (g), SIGNOFF PASS
+mutant-107-2026-12-24            slice      mutants     -          -            -       -         -      -            control draw 19 of 20, 107 caught by the parking run
 ===============================  =========  ==========  =========  ===========  ======  ========  =====  ===========  ================================================

@@ -56,8 +56,10 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 The top's IR figure comes from an earlier placement and an activity of 0.1,
 and every figure that touches an SRAM rests on the kit's typical-only views,
 so these are estimates. Mutants: 26 of 30 caught at the top (86.7%, bar 85%)
-and 27 of 30 in the slice (90%, in `slice-signoff-2026-12-24`, where one
-survivor of the control draw is still open), with the control draws passing (`runs/2026-12-23-mutants.rst`).
+and 27 of 30 in the slice (90%, in `slice-signoff-2026-12-24`), with the
+control draws passing (`runs/2026-12-23-mutants.rst`). The slice's control
+draw now catches 19 of 20 (95%): mutant 107 of the miss table fell to a
+corrected parking run (`mutant-107-2026-12-24`).
 
 ## Building and testing
 
