@@ -597,8 +597,14 @@ read_modes
 estimate_parasitics -placement
 report_corners cts_tree
 
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

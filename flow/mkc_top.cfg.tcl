@@ -71,9 +71,12 @@ set band_offset  19.584
 set min_signal_layer M2
 set max_signal_layer M7
 
-# Nets of the top that are longer than this after global placement route on
-# M6 and M7, the only layers that cross a slice, and are estimated there.
-set upper_layers     M6-M7
+# Nets of the top that are longer than this after global placement, and
+# whose pins lie on both sides of a slice or over it, route on M6 and M7,
+# the only layers that cross a slice, and are estimated there. A slice's
+# outline shrunk by the margin (um) decides what crosses it.
+set upper_layers       M6-M7
+set slice_cross_margin 2.0
 
 # Estimates take a net that crosses a slice straight over it, on the band
 # tracks, rather than round through the channels (see flow/hooks.tcl).

@@ -75,32 +75,41 @@ set macro_insertion_delay {mkc_slice 312.0}
 set setup_margin 0
 set hold_margin  8
 
+# After the tree, hold repair put 28,000 buffers into the top, about five
+# on each input port and each page-bank input from a slice, and they crowd
+# the spine. The kit's delay cells give the same delay in fewer cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# One buffer drove the 265 collar multiplexers of a page-entry macro's
+# inputs, 342 ps through the wire. Repair splits nets with more loads.
+set repair_max_fanout 32
+
 # ============================================================================
 # Global routing
 # ============================================================================
 
 set strap_cut_margin 0.18
-set route_adjustment 0.10
 
-# Over the slices only the M6 bands and M7 carry the top's wires, and these
-# are long straight runs that need no room for local detours. The west ports
-# take about 94% of the bands' tracks across the west column.
-set route_layer_adjustments {M6-M7 0.0}
+# Global routes that used every track of M6 and M7 left the first detailed
+# route of the top over a million violations, most of them in the spine
+# centre. The global route keeps back 30% of the tracks on every layer.
+# Keeping back 30% only off the slices, with the bands full, left more
+# violations after the detailed route's first pass (540,962 against
+# 273,868).
+set route_adjustment 0.30
 set repair_rounds    3
 
-# The top's first global route still detours clock and bus nets round the
-# crowded middle channel and page channels (up to 608 ps on one wire). On
-# the first routability-driven placement, repair on those routes put 26,000
-# hold buffers and 3,000 setup buffers into the crowded places and took the
-# overflow from 855 to 237,567 tracks, so the top stage measures its routes
-# and repairs nothing until they are clean.
+# Repair on detoured global routes put 26,000 hold buffers and 3,000 setup
+# buffers into the crowded places and took the overflow from 855 to 237,567
+# tracks, so the top stage measures its routes and repairs nothing until
+# they are clean.
 set route_repair 0
 
-# The top's global route still overflows (361 tracks, in the west middle
-# channel and the page channels beside the middle) and misses setup by
-# about 550 ps on its detours. Both are listed as open. The global route
-# stage saves its routes all the same, so that they can be measured; the
-# detailed route refuses to start below route_start_slack.
+# The top's global route misses setup by about 620 ps on the wires that
+# cross the west slices and have to leave full bands, and the detailed
+# route does not close. Both are listed as open. The global route stage
+# saves its routes all the same, so that they can be measured; the detailed
+# route refuses to start below route_start_slack.
 set route_allow_congestion 1
 set route_start_slack -200
 

@@ -486,29 +486,52 @@ foreach direction {loads drivers} {
 # and M4 and makes these wires look three times slower than they are, so
 # repair had buffered them, and the buffers, which can't stand over a
 # slice, led the nets round through the channels. Placement and its repair
-# estimate every signal wire on M6 and M7. After global placement the nets
-# that are long enough route on M6 and M7 by rule, so the router keeps to
-# the estimate, and later stages that read the kit's average price these
+# estimate every signal wire on M6 and M7. After global placement the long
+# nets that cross a slice route on M6 and M7 by rule, so the router keeps
+# to the estimate, and later stages that read the kit's average price these
 # nets by their layers still.
 set_wire_rc -signal -layers {M6 M7}
 
+# Only nets whose pins lie on both sides of a slice, or over it, are held
+# there. Held as well, the spine's own long nets (28,116 nets over 40 um in
+# all) took 72% of the detailed route's wire onto M6 and M7, whose tracks
+# in the spine centre then ran out (over a million violations).
+proc crosses_slice {box} {
+  global slice_box units slice_cross_margin
+  dict for {slice outline} $slice_box {
+    lassign $outline x0 y0 x1 y1
+    set x0 [expr {round(($x0 + $slice_cross_margin) * $units)}]
+    set y0 [expr {round(($y0 + $slice_cross_margin) * $units)}]
+    set x1 [expr {round(($x1 - $slice_cross_margin) * $units)}]
+    set y1 [expr {round(($y1 - $slice_cross_margin) * $units)}]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc route_long_nets_high {} {
-  global upper_layers upper_net_length platform_dir
+  global upper_layers upper_net_length
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set long_nets {}
+  set spine_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     if {[$net getITermCount] + [$net getBTermCount] < 2} continue
     set box [$net getTermBBox]
     set length [expr {double([$box getDX] + [$box getDY]) / $units}]
-    if {$length > $upper_net_length} {
+    if {$length <= $upper_net_length} continue
+    if {[crosses_slice $box]} {
       lappend long_nets [get_nets [$net getName]]
+    } else {
+      incr spine_nets
     }
   }
   route_nets_on_layers $upper_layers $long_nets
-  puts [format "place: %d nets over %.0f um route on %s" \
-    [llength $long_nets] $upper_net_length $upper_layers]
+  puts [format "place: %d nets over %.0f um cross a slice and route on %s, %d others left free" \
+    [llength $long_nets] $upper_net_length $upper_layers $spine_nets]
 }
 
 # ============================================================================
