@@ -72,10 +72,13 @@ set min_signal_layer M2
 set max_signal_layer M7
 
 # Nets of the top that are longer than this after global placement, and
-# whose pins lie on both sides of a slice or over it, route on M6 and M7,
-# the only layers that cross a slice, and are estimated there. A slice's
-# outline shrunk by the margin (um) decides what crosses it.
-set upper_layers       M6-M7
+# whose pins lie on both sides of a slice or over it, route on M4 to M7. Over
+# a slice only M6 and M7 are open to them. Held to M6 and M7 everywhere,
+# their turns in the edge channels and at the spine edge crowded M7 and the
+# channels' M6 (187,089 router violations); with M4 and M5 as well the
+# same placement and tree routed to 14,567 in the router's 20 minutes. A
+# slice's outline shrunk by the margin (um) decides what crosses it.
+set upper_layers       M4-M7
 set slice_cross_margin 2.0
 
 # Estimates take a net that crosses a slice straight over it, on the band

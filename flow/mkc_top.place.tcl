@@ -487,9 +487,9 @@ foreach direction {loads drivers} {
 # repair had buffered them, and the buffers, which can't stand over a
 # slice, led the nets round through the channels. Placement and its repair
 # estimate every signal wire on M6 and M7. After global placement the long
-# nets that cross a slice route on M6 and M7 by rule, so the router keeps
-# to the estimate, and later stages that read the kit's average price these
-# nets by their layers still.
+# nets that cross a slice are kept off the lowest layers by rule, so the
+# router stays near the estimate, and later stages that read the kit's
+# average price these nets by their layers still.
 set_wire_rc -signal -layers {M6 M7}
 
 # Only nets whose pins lie on both sides of a slice, or over it, are held
