@@ -105,9 +105,8 @@ set repair_rounds    3
 # they are clean.
 set route_repair 0
 
-# The top's global route misses setup by about 620 ps on the wires that
-# cross the west slices and have to leave full bands, and the detailed
-# route does not close. Both are listed as open. The global route stage
+# The top's global route misses setup by about 570 ps, and the detailed
+# route does not close yet. Both are listed as open. The global route stage
 # saves its routes all the same, so that they can be measured; the detailed
 # route refuses to start below route_start_slack.
 set route_allow_congestion 1
@@ -117,8 +116,10 @@ set route_start_slack -200
 # Detailed routing and fill
 # ============================================================================
 
+# The top's first route that converged was still falling (2,475 to 1,988
+# violations in its last 16 passes) when 40 minutes ran out.
 set route_seed       0
-set route_time_limit 1200
+set route_time_limit 3600
 
 # The top places no SLVT cell, so it needs no SLVT fill.
 set fill_cells {}

@@ -52,7 +52,7 @@ def master_lefs(master):
 
 def read_violations(path):
     text = open(path, errors="replace").read()
-    return [(float(x), float(y)) for x, y in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\)", text)]
+    return [(float(x), float(y)) for x, y in re.findall(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\)", text)]
 
 
 def write_png(path, width, height, pixels):
