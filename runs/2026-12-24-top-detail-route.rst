@@ -109,11 +109,8 @@ register that the input budget counts from, behind four delay cells
    Number of violations = 933174.
    Number of violations = 187089.     at its end
 
-The configuration of run (5) is that of commit ``fa257eb``; its picture of
-the violations where the router stopped, drawn by ``scripts/drc_map.py``
-from the route's report, is ``doc/images/mkc_top_route_drc.png`` (slices in
-blue, page macros in green, violations from dark red to yellow on a log
-scale). Of the 187,089 left, 90,354 lie in the spine (42,114 in the band between
+The configuration of run (5) is that of commit ``fa257eb``. Of the 187,089
+left, 90,354 lie in the spine (42,114 in the band between
 the middle bank rows), 63,009 in the horizontal channels beside the west
 slices (south, middle and north), 24,954 in the west edge channel and 4,705
 over the west slices' bands. The east side holds 4,064.
@@ -135,13 +132,71 @@ with 2 short edges, since the crossing wires stay straight. The detailed
 route went from 529,583 to 540,962 and 574,818 violations and was stopped.
 Not kept.
 
+8. Crossing nets on M4 to M7
+============================
+
+In run (5) the violations beside the west slices were M6 shorts in the
+horizontal channels (20,500 of 23,401 in the middle channel) and M7 shorts
+in the west edge channel and at the spine edge: the crossing nets, held to
+M6 and M7, could turn only on M7 and run along a channel only on M6. On the
+tree database of run (5), the 9,355 nets under that rule (the crossing nets
+and their buffered parts) were allowed M4 to M7 instead, and the flow's
+global and detailed routes were run again:
+
+.. code-block:: text
+
+   grt_route slow   setup  wns   -371.8 ps  tns  -313098.4 ps
+   grt_route fast   hold   wns     -5.5 ps  tns     -151.8 ps
+   0 gcell edges short of free tracks
+   Number of violations = 264265.     first repair pass
+   Number of violations = 45263.
+   Number of violations = 14733.
+   Number of violations = 14567.      at the router's time limit of 20 minutes
+
+The channels beside the west slices emptied. Of the 14,567 left, most lie
+where the column between the bank pairs meets the band between the middle
+bank rows (x = 300 to 310 um, y = 250 to 260 um: more nets than tracks), and
+the rest in the spine centre and the west middle channel.
+
+9. Run (8) from the start
+=========================
+
+Commit ``49dea13`` places the crossing nets on M4 to M7 from the start.
+Placement read -65.6 ps (TNS -935 ps), the tree stage -246.6 ps with a tree
+of 712.5 to 741.7 ps, and the global routes -565.2 ps setup and -6.1 ps hold
+with one short gcell edge. The worst paths on them are again wires that
+cross the west slices (-565.2 ps from a W1 register of port 3 to its edge
+register), then the invalidate-done logic (-264.3 ps) and the ring node's
+header into its core registers (-261.2 ps). The detailed route, given 40
+minutes at five
+threads, still converged when its time ran out:
+
+.. code-block:: text
+
+   Number of violations = 298600.     first repair pass
+   Number of violations = 42673.
+   Number of violations = 9007.
+   Number of violations = 4021.
+   Number of violations = 2475.
+   7958 violations are left after 4 rounds; the router was stopped.
+   Why: it was stopped (2475 to 1988 in 16 passes). Cure: more time, while the count falls
+
+Of the 7,964 counted at the end, 5,174 are dead ends of wires that the
+stopped pass left unfinished. Nearly all lie in the spine centre, where the
+column between the bank pairs meets the middle band (x = 290 to 320 um,
+y = 250 to 300 um), as ``doc/images/mkc_top_route_drc.png`` shows (drawn
+by ``scripts/drc_map.py`` from this route's report). The top's route stage
+now allows the router an hour.
+
 What is open
 ============
 
 The top still does not route in detail, so it has no GDS and no sign-off
-run. The crowding is now in the west horizontal channels and the west edge
-channel, where the wires that the bands cannot take go, and in the spine
-centre. The bands themselves route nearly clean. The next runs have to
-bring the west crossing into the bands and the spine's middle, and the
-global route's figures stay estimates until a detailed route closes.
+run. The route of run (9) was stopped by its time limit while its count
+still fell, and the crowding that is left is in the spine centre, where the
+column between the bank pairs meets the middle band (the picture shows
+slices in blue, page macros in green, violations from dark red to yellow on
+a log scale). The global route's figures
+stay estimates until a detailed route closes, and setup on them is still
+missed by over 500 ps, mostly on the wires that cross the west slices.
 Nothing in this record was checked by sign-off.

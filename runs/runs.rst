@@ -73,4 +73,8 @@ top-detail-route-2026-12-24 (4)  top        global      -800.4     -2,489,952   
 top-detail-route-2026-12-24 (5)  top        global      -622.5     -350,460     -14.3   3         187,089    -            landed: (2) placement, (3) tree, 30% everywhere
 top-detail-route-2026-12-24 (6)  top        global      -568.7     -380,700     -13.0   1         -          -            (5) with a clock skew limit of 50 ps
 top-detail-route-2026-12-24 (7)  top        global      -365.3     -326,785     -18.3   2         574,818    -            (5) with full bands, stopped
+top-detail-route-2026-12-24 (8)  top        global      -371.8     -313,098     -5.5    0         14,567     -            (5) tree, crossing nets on M4-M7, 20 min
+top-detail-route-2026-12-24 (9)  top        placement   -65.6      -935         -       -         -          -            commit 49dea13, crossing nets on M4-M7
+top-detail-route-2026-12-24 (9)  top        clock tree  -246.6     -162,510     +0.5    -         -          -            as above, tree 713 to 742 ps
+top-detail-route-2026-12-24 (9)  top        global      -565.2     -318,238     -6.1    1         7,964      -            route stopped at 40 min, falling (1,988)
 ===============================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================

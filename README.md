@@ -20,12 +20,12 @@ pins along the spine edge on the right.
 passed a whole sign-off run, `SIGNOFF PASS mkc_slice` (`slice-signoff-2026-12-24`:
 slack +2.2 ps, hold +7.3 ps, port skew 25.9 ps, DRC, LVS, IR 0.385%,
 coverage 99.4% and 98.6%, mutants 90%). The top is placed and has its
-clock tree and global route, but it does not route in detail: its first
-detailed routes stopped with 187,089 router violations at best, in the
-spine centre and in the channels beside the west slices, so it has no GDS
-or sign-off run (`top-detail-route-2026-12-24`). On global routes that keep
-30% of the tracks back, so that they foretell the detailed route, it misses
-setup by 622 ps. Its floorplan is in
+clock tree and global route, but its detailed route does not close yet: the
+last one fell from 298,600 to 1,988 violations and was stopped by its time
+limit, with what is left in the spine centre, so the top has no GDS or
+sign-off run (`top-detail-route-2026-12-24`, run (9), commit `49dea13`).
+On global routes that keep 30% of the tracks back, so that they foretell
+the detailed route, it misses setup by 565 ps. Its floorplan is in
 [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png) (placement of
 `top-routability-2026-12-24` (3): slices with their M6 bands, page macros,
 channel blockages), and where its detailed route stopped in
@@ -47,9 +47,10 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -50.3 ps at placement, -236.9 ps after the clock tree, -622.5 ps on the first global routes (flow, no repair on the routes, 30% of tracks kept back) | `top-detail-route-2026-12-24` (5) |
-| Top global route | no overflow | 3 gcell edges short of free tracks | `top-detail-route-2026-12-24` (5) |
-| Top detailed route | no violations | does not close: 187,089 violations where the router stopped | `top-detail-route-2026-12-24` (5) |
+| Top setup slack, slow corner | at least 0 | -65.6 ps at placement, -246.6 ps after the clock tree, -565.2 ps on the first global routes (flow, no repair on the routes, 30% of tracks kept back) | `top-detail-route-2026-12-24` (9), commit `49dea13` |
+| Top hold slack, fast corner | at least 0 | +0.5 ps after the clock tree, -6.1 ps on the first global routes | as above |
+| Top global route | no overflow | 1 gcell edge short of free tracks | as above |
+| Top detailed route | no violations | not closed: 7,964 (5,174 unfinished ends) when the 40-minute limit stopped it, 1,988 at its last full count | as above |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
 | Static IR drop, top share | at most 2% | 7.98% VDD, 9.24% VSS (estimate, placement of `top-routability-2026-12-24` (3)) | `make check-ir` |
