@@ -48,7 +48,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
 | Top setup slack, slow corner | at least 0 | -65.6 ps at placement, -246.6 ps after the clock tree, -565.2 ps on the first global routes (flow, no repair on the routes, 30% of tracks kept back) | `top-detail-route-2026-12-24` (9), commit `49dea13` |
-| Top hold slack, fast corner | at least 0 | +0.5 ps after the clock tree, -6.1 ps on the first global routes | as above |
+| Top hold slack, fast corner | at least 0 | +0.5 ps after the clock tree, -6.1 ps on the first global routes (-9.2 ps in shift mode) | as above |
 | Top global route | no overflow | 1 gcell edge short of free tracks | as above |
 | Top detailed route | no violations | not closed: 7,964 (5,174 unfinished ends) when the 40-minute limit stopped it, 1,988 at its last full count | as above |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
