@@ -89,6 +89,15 @@ versions and the step each runs.
 | `make lec-slice lec-top` | equivalence of each level's last netlist with the RTL |
 | `make flat-timing` | both levels timed flat in every mode and corner |
 
+CI runs the slice to GDS and the top to its global route, sign-off's
+function checks at both levels, equivalence, flat timing, the early
+checks on both placements and the floorplan and scan checks. A rehearsal on
+a clean clone with an empty HOME at commit `49dea13` took 69 minutes (12
+passed, 0 failed, the floorplan check failing on its listed item), over
+the 30-minute aim: the slice flow took 25 minutes, the top flow 21 and the
+top's function checks, which run beside them, 27. CI does not route the top
+in detail.
+
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
 `signoff/*.limits.toml`.
