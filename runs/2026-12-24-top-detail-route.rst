@@ -188,13 +188,28 @@ y = 250 to 300 um), as ``doc/images/mkc_top_route_drc.png`` shows (drawn
 by ``scripts/drc_map.py`` from this route's report). The top's route stage
 now allows the router an hour.
 
+10. A second call on the route of run (9)
+=========================================
+
+A further detailed route on the wires of run (9), from a scratch script at
+six threads, went on for 19 minutes and ended on its own:
+
+.. code-block:: text
+
+   946 violations are left after 19 rounds; this call does not close the route.
+   Why: the count falls too slowly to reach 0 (726 to 788 in 16 passes).
+
+All 946 lie in the spine centre, at x = 300 to 350 um and y = 200 to
+300 um, 297 on M4, 234 on M2 and 147 on M6. The route there needs more room,
+not more time.
+
 What is open
 ============
 
 The top still does not route in detail, so it has no GDS and no sign-off
 run. The route of run (9) was stopped by its time limit while its count
-still fell, and the crowding that is left is in the spine centre, where the
-column between the bank pairs meets the middle band (the picture shows
+still fell, and a second call settled at 946 violations, all in the spine
+centre, where the column between the bank pairs meets the middle band (the picture shows
 slices in blue, page macros in green, violations from dark red to yellow on
 a log scale). The global route's figures
 stay estimates until a detailed route closes, and setup on them is still

@@ -77,4 +77,5 @@ top-detail-route-2026-12-24 (8)  top        global      -371.8     -313,098     
 top-detail-route-2026-12-24 (9)  top        placement   -65.6      -935         -       -         -          -            commit 49dea13, crossing nets on M4-M7
 top-detail-route-2026-12-24 (9)  top        clock tree  -246.6     -162,510     +0.5    -         -          -            as above, tree 713 to 742 ps
 top-detail-route-2026-12-24 (9)  top        global      -565.2     -318,238     -6.1    1         7,964      -            route stopped at 40 min, falling (1,988)
+top-detail-route-2026-12-24 (10)  top        detailed    -          -            -       -         946        -            second call on (9), settled in the spine centre
 ===============================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
