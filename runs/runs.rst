@@ -18,64 +18,64 @@ of gcell edges short of free tracks in those of
 ``top-detail-route-2026-12-24``, whose DRC column counts the detailed
 route's violations where it stopped.
 
-===============================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
-Run                              Level      Stage       WNS        TNS          Hold    Overflow  DRC        Area um2     Note
-===============================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
-first-synthesis-2026-12-23       slice      placement   -120.9     -27,379      -       -         -          27,733       first RTL, 72,962 cells
-first-synthesis-2026-12-23       top        placement   -1,175.6   -892,780     -       -         -          -            request crossbar wires cross the spine twice
-slice-route-2026-12-23 (a)       slice      final       +15.3      0            +7.3    0         0          40,763       RTL of 09:47, sign-off run FAIL (see record)
-top-closure-2026-12-23 (1)       top        placement   -897.4     -149,826     -       -         -          -            central crossbars, transport stages
-top-closure-2026-12-23 (2)       top        placement   -1,739.7   -302,674     -       -         -          -            same files, slice and synthesis rebuilt
-top-closure-2026-12-23 (3)       top        placement   -276.1     -85,909      -       -         -          225,641      wires on M6-M7, edge channels for buffers
-slice-route-2026-12-23 (b)       slice      final       -2.5       -5.0         +8.3    0         0          42,222       RTL with kept collar cells
-slice-route-2026-12-23 (c)       slice      final       +0.8       0            +8.2    0         0          44,616       62% start, centred bands, collar cells kept
-top-closure-2026-12-23 (4)       top        placement   -236.8     -59,338      -       -         -          233,190      against the slice of layout (c)
-slice-signoff-2026-12-23         slice      sign-off    +6.4       0            +7.8    0         0          44,617       layout (c) rebuilt, FAIL: port skew 34.0 ps, gatesim
-top-tree-2026-12-23 (1)          top        clock tree  -172.6     -144,274     +1.3    -         -          -            150 um spine; shift hold -391.3 ps
-top-tree-2026-12-23 (2)          top        global      -          -            -       401%      -          -            overflow at u_slice1's spine edge
-top-tree-2026-12-23 (3)          top        clock tree  -274.0     -168,437     +0.8    -         -          -            200 um spine, ring tree balanced
-top-tree-2026-12-23 (4)          top        global      -          -            -       315%      -          -            2,536 nets for 2,440 tracks over west column
-slice-route-2026-12-23 (e)       slice      final       -5.1       -20.2        +8.0    0         0          44,617       rule 5.1/5.5 RTL, port registers moved at CTS
-top-tree-2026-12-23 (5)          top        placement   -129.2     -3,037       -       -         -          -            registered west inputs, result stage at pins
-slice-route-2026-12-23 (f)       slice      global      -85.4      -1,222       +8.2    0         -          -            fill engine's same-set wait, moves capped at 4 a net
-slice-route-2026-12-23 (f)       slice      final       -57.8      -928         +3.4    0         0          -            as above, routed under the -100 ps gate
-top-tree-2026-12-23 (6)          top        placement   -158.7     -14,232      -       -         -          -            against the slice of layout (f)
-slice-tree-2026-12-24 (g)        slice      global      -12.1      -34          +8.4    0         -          -            one macro a strong tree net, data slew 150 ps
-slice-tree-2026-12-24 (g)        slice      final       +0.6       0            +6.9    0         0          44,720       97,382 cells
-slice-tree-2026-12-24 (g)        slice      sign-off    +2.2       0            +7.3    0         0          44,720       FAIL on the record only, renewed
-top-route-2026-12-24 (1)         top        placement   -108.1     -2,008       -       644,467   -          -            W1 and W2 beside each port, M6 straps in the bands
-top-route-2026-12-24 (2)         top        clock tree  -93.5      -23,452      -2.5    9,678     -          -            bands free of straps, slice clock lines
-top-route-2026-12-24 (3)         top        clock tree  -89.5      -15,904      -12.1   6,850     -          -            11.88 um channels, soft channel blockages
-top-route-2026-12-24 (4)         top        clock tree  -125.5     -63,349      -3.9    4,177     -          -            hard channel blockages, -48.0 ps at placement
-top-route-2026-12-24 (5)         top        clock tree  -111.0     -14,992      -1.1    2,029     -          -            test registers at the spine, -41.4 ps at placement
-top-routability-2026-12-24 (1)   top        global      -622.1     -1,828,924   -333.4  2,029     -          -            layout (5) above, the flow's own global route
-top-routability-2026-12-24 (2)   top        placement   -13.4      -140         -       -         -          -            routability-driven placement
-top-routability-2026-12-24 (2)   top        clock tree  -132.2     -87,691      -41.4   -         -          -            as above
-top-routability-2026-12-24 (2)   top        global      -493.2     -513,546     -140.4  855       -          -            repair on these routes: 237,567 over, stopped
-top-routability-2026-12-24 (3)   top        placement   -47.7      -1,232       -       -         -          -            as (2), M6 straps 0.288 um wide
-top-routability-2026-12-24 (3)   top        clock tree  -130.0     -69,599      -27.3   -         -          -            as above
-top-routability-2026-12-24 (3)   top        global      -551.8     -507,670     -105.7  361       -          -            no repair on global routes
-top-routability-2026-12-24 (4)   top        placement   -97.4      -1,826       -       -         -          -            as (3), estimates straight across the slices
-top-routability-2026-12-24 (4)   top        clock tree  -197.0     -235,520     -65.6   -         -          -            tree built on the same estimate: 1,080 to 1,119 ps
-top-routability-2026-12-24 (4)   top        global      -236.8     -386,239     -66.0   4         -          -            no repair on global routes
-top-routability-2026-12-24 (5)   top        clock tree  -166.2     -168,715     -1.1    -         -          -            placement (4), tree on the default estimate
-top-routability-2026-12-24 (5)   top        global      -224.4     -257,594     -20.4   8         -          -            landed layout
-top-routability-2026-12-24 (8)   top        global      -1,171.0   -587,623     -48.1   216,829   -          -            repair on the routes of (5), round 1, stopped
-slice-signoff-2026-12-24         slice      sign-off    +2.2       0            +7.3    0         0          44,720       layout (g), SIGNOFF PASS
-mutant-107-2026-12-24            slice      mutants     -          -            -       -         -          -            control draw 19 of 20, 107 caught by the parking run
-top-detail-route-2026-12-24 (1)  top        detailed    -          -            -       -         1,046,907  -            layout (5) routed, stopped after its first pass
-top-detail-route-2026-12-24 (2)  top        placement   -50.3      -797         -       -         -          -            long nets on M6-M7 only across a slice
-top-detail-route-2026-12-24 (2)  top        clock tree  -235.4     -161,841     +2.5    -         -          -            as above
-top-detail-route-2026-12-24 (2)  top        global      -478.5     -282,937     -31.3   4         265,441    -            30% kept back on every layer
-top-detail-route-2026-12-24 (3)  top        clock tree  -236.9     -177,903     +2.8    -         -          -            delay cells for hold, 32 loads a net
-top-detail-route-2026-12-24 (3)  top        global      -388.6     -322,864     -12.0   12        662,018    -            30% kept back in the spine only, stopped
-top-detail-route-2026-12-24 (4)  top        global      -800.4     -2,489,952   -162.0  14        -          -            centre region 2.4 times larger
-top-detail-route-2026-12-24 (5)  top        global      -622.5     -350,460     -14.3   3         187,089    -            landed: (2) placement, (3) tree, 30% everywhere
-top-detail-route-2026-12-24 (6)  top        global      -568.7     -380,700     -13.0   1         -          -            (5) with a clock skew limit of 50 ps
-top-detail-route-2026-12-24 (7)  top        global      -365.3     -326,785     -18.3   2         574,818    -            (5) with full bands, stopped
-top-detail-route-2026-12-24 (8)  top        global      -371.8     -313,098     -5.5    0         14,567     -            (5) tree, crossing nets on M4-M7, 20 min
-top-detail-route-2026-12-24 (9)  top        placement   -65.6      -935         -       -         -          -            commit 49dea13, crossing nets on M4-M7
-top-detail-route-2026-12-24 (9)  top        clock tree  -246.6     -162,510     +0.5    -         -          -            as above, tree 713 to 742 ps
-top-detail-route-2026-12-24 (9)  top        global      -565.2     -318,238     -6.1    1         7,964      -            route stopped at 40 min, falling (1,988)
+================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
+Run                               Level      Stage       WNS        TNS          Hold    Overflow  DRC        Area um2     Note
+================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
+first-synthesis-2026-12-23        slice      placement   -120.9     -27,379      -       -         -          27,733       first RTL, 72,962 cells
+first-synthesis-2026-12-23        top        placement   -1,175.6   -892,780     -       -         -          -            request crossbar wires cross the spine twice
+slice-route-2026-12-23 (a)        slice      final       +15.3      0            +7.3    0         0          40,763       RTL of 09:47, sign-off run FAIL (see record)
+top-closure-2026-12-23 (1)        top        placement   -897.4     -149,826     -       -         -          -            central crossbars, transport stages
+top-closure-2026-12-23 (2)        top        placement   -1,739.7   -302,674     -       -         -          -            same files, slice and synthesis rebuilt
+top-closure-2026-12-23 (3)        top        placement   -276.1     -85,909      -       -         -          225,641      wires on M6-M7, edge channels for buffers
+slice-route-2026-12-23 (b)        slice      final       -2.5       -5.0         +8.3    0         0          42,222       RTL with kept collar cells
+slice-route-2026-12-23 (c)        slice      final       +0.8       0            +8.2    0         0          44,616       62% start, centred bands, collar cells kept
+top-closure-2026-12-23 (4)        top        placement   -236.8     -59,338      -       -         -          233,190      against the slice of layout (c)
+slice-signoff-2026-12-23          slice      sign-off    +6.4       0            +7.8    0         0          44,617       layout (c) rebuilt, FAIL: port skew 34.0 ps, gatesim
+top-tree-2026-12-23 (1)           top        clock tree  -172.6     -144,274     +1.3    -         -          -            150 um spine; shift hold -391.3 ps
+top-tree-2026-12-23 (2)           top        global      -          -            -       401%      -          -            overflow at u_slice1's spine edge
+top-tree-2026-12-23 (3)           top        clock tree  -274.0     -168,437     +0.8    -         -          -            200 um spine, ring tree balanced
+top-tree-2026-12-23 (4)           top        global      -          -            -       315%      -          -            2,536 nets for 2,440 tracks over west column
+slice-route-2026-12-23 (e)        slice      final       -5.1       -20.2        +8.0    0         0          44,617       rule 5.1/5.5 RTL, port registers moved at CTS
+top-tree-2026-12-23 (5)           top        placement   -129.2     -3,037       -       -         -          -            registered west inputs, result stage at pins
+slice-route-2026-12-23 (f)        slice      global      -85.4      -1,222       +8.2    0         -          -            fill engine's same-set wait, moves capped at 4 a net
+slice-route-2026-12-23 (f)        slice      final       -57.8      -928         +3.4    0         0          -            as above, routed under the -100 ps gate
+top-tree-2026-12-23 (6)           top        placement   -158.7     -14,232      -       -         -          -            against the slice of layout (f)
+slice-tree-2026-12-24 (g)         slice      global      -12.1      -34          +8.4    0         -          -            one macro a strong tree net, data slew 150 ps
+slice-tree-2026-12-24 (g)         slice      final       +0.6       0            +6.9    0         0          44,720       97,382 cells
+slice-tree-2026-12-24 (g)         slice      sign-off    +2.2       0            +7.3    0         0          44,720       FAIL on the record only, renewed
+top-route-2026-12-24 (1)          top        placement   -108.1     -2,008       -       644,467   -          -            W1 and W2 beside each port, M6 straps in the bands
+top-route-2026-12-24 (2)          top        clock tree  -93.5      -23,452      -2.5    9,678     -          -            bands free of straps, slice clock lines
+top-route-2026-12-24 (3)          top        clock tree  -89.5      -15,904      -12.1   6,850     -          -            11.88 um channels, soft channel blockages
+top-route-2026-12-24 (4)          top        clock tree  -125.5     -63,349      -3.9    4,177     -          -            hard channel blockages, -48.0 ps at placement
+top-route-2026-12-24 (5)          top        clock tree  -111.0     -14,992      -1.1    2,029     -          -            test registers at the spine, -41.4 ps at placement
+top-routability-2026-12-24 (1)    top        global      -622.1     -1,828,924   -333.4  2,029     -          -            layout (5) above, the flow's own global route
+top-routability-2026-12-24 (2)    top        placement   -13.4      -140         -       -         -          -            routability-driven placement
+top-routability-2026-12-24 (2)    top        clock tree  -132.2     -87,691      -41.4   -         -          -            as above
+top-routability-2026-12-24 (2)    top        global      -493.2     -513,546     -140.4  855       -          -            repair on these routes: 237,567 over, stopped
+top-routability-2026-12-24 (3)    top        placement   -47.7      -1,232       -       -         -          -            as (2), M6 straps 0.288 um wide
+top-routability-2026-12-24 (3)    top        clock tree  -130.0     -69,599      -27.3   -         -          -            as above
+top-routability-2026-12-24 (3)    top        global      -551.8     -507,670     -105.7  361       -          -            no repair on global routes
+top-routability-2026-12-24 (4)    top        placement   -97.4      -1,826       -       -         -          -            as (3), estimates straight across the slices
+top-routability-2026-12-24 (4)    top        clock tree  -197.0     -235,520     -65.6   -         -          -            tree built on the same estimate: 1,080 to 1,119 ps
+top-routability-2026-12-24 (4)    top        global      -236.8     -386,239     -66.0   4         -          -            no repair on global routes
+top-routability-2026-12-24 (5)    top        clock tree  -166.2     -168,715     -1.1    -         -          -            placement (4), tree on the default estimate
+top-routability-2026-12-24 (5)    top        global      -224.4     -257,594     -20.4   8         -          -            landed layout
+top-routability-2026-12-24 (8)    top        global      -1,171.0   -587,623     -48.1   216,829   -          -            repair on the routes of (5), round 1, stopped
+slice-signoff-2026-12-24          slice      sign-off    +2.2       0            +7.3    0         0          44,720       layout (g), SIGNOFF PASS
+mutant-107-2026-12-24             slice      mutants     -          -            -       -         -          -            control draw 19 of 20, 107 caught by the parking run
+top-detail-route-2026-12-24 (1)   top        detailed    -          -            -       -         1,046,907  -            layout (5) routed, stopped after its first pass
+top-detail-route-2026-12-24 (2)   top        placement   -50.3      -797         -       -         -          -            long nets on M6-M7 only across a slice
+top-detail-route-2026-12-24 (2)   top        clock tree  -235.4     -161,841     +2.5    -         -          -            as above
+top-detail-route-2026-12-24 (2)   top        global      -478.5     -282,937     -31.3   4         265,441    -            30% kept back on every layer
+top-detail-route-2026-12-24 (3)   top        clock tree  -236.9     -177,903     +2.8    -         -          -            delay cells for hold, 32 loads a net
+top-detail-route-2026-12-24 (3)   top        global      -388.6     -322,864     -12.0   12        662,018    -            30% kept back in the spine only, stopped
+top-detail-route-2026-12-24 (4)   top        global      -800.4     -2,489,952   -162.0  14        -          -            centre region 2.4 times larger
+top-detail-route-2026-12-24 (5)   top        global      -622.5     -350,460     -14.3   3         187,089    -            landed: (2) placement, (3) tree, 30% everywhere
+top-detail-route-2026-12-24 (6)   top        global      -568.7     -380,700     -13.0   1         -          -            (5) with a clock skew limit of 50 ps
+top-detail-route-2026-12-24 (7)   top        global      -365.3     -326,785     -18.3   2         574,818    -            (5) with full bands, stopped
+top-detail-route-2026-12-24 (8)   top        global      -371.8     -313,098     -5.5    0         14,567     -            (5) tree, crossing nets on M4-M7, 20 min
+top-detail-route-2026-12-24 (9)   top        placement   -65.6      -935         -       -         -          -            commit 49dea13, crossing nets on M4-M7
+top-detail-route-2026-12-24 (9)   top        clock tree  -246.6     -162,510     +0.5    -         -          -            as above, tree 713 to 742 ps
+top-detail-route-2026-12-24 (9)   top        global      -565.2     -318,238     -6.1    1         7,964      -            route stopped at 40 min, falling (1,988)
 top-detail-route-2026-12-24 (10)  top        detailed    -          -            -       -         946        -            second call on (9), settled in the spine centre
-===============================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
+================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
