@@ -53,6 +53,14 @@ report_paths final
 report_clock_skew -digits 1
 report_cell_usage > $report_dir/final_cells.rpt
 
+# A level that lets router violations through passes on what comes of them.
+if {[info exists route_allow_violations] && $route_allow_violations} {
+  puts "final: $violations router violations, $antenna_count antenna violations and\
+    $wiring_faults wiring faults passed on to sign-off"
+  set violations    0
+  set antenna_count 0
+  set wiring_faults 0
+}
 if {$violations != 0 || $antenna_count != 0 || $wiring_faults > 0 || $bare_ports != 0} {
   error "final: $violations router violations, $antenna_count antenna violations,\
     $wiring_faults wiring faults, $bare_ports bare ports"

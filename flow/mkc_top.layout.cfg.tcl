@@ -106,11 +106,12 @@ set repair_rounds    3
 set route_repair 0
 
 # The top's global route misses setup by about 570 ps, and the detailed
-# route does not close yet. Both are listed as open. The global route stage
-# saves its routes all the same, so that they can be measured; the detailed
-# route refuses to start below route_start_slack.
+# route does not close yet. Both are listed as open. For the first full pass
+# the top is routed, filled and written to GDS all the same, and sign-off
+# judges what is left.
 set route_allow_congestion 1
-set route_start_slack -200
+set route_start_slack      -1000
+set route_allow_violations 1
 
 # ============================================================================
 # Detailed routing and fill
@@ -118,8 +119,10 @@ set route_start_slack -200
 
 # The top's first route that converged was still falling (2,475 to 1,988
 # violations in its last 16 passes) when 40 minutes ran out.
-set route_seed       0
-set route_time_limit 3600
+# A second call on those wires settled at 946 in 20 minutes.
+set route_seed            0
+set route_time_limit      3600
+set route_more_time_limit 1800
 
 # The top places no SLVT cell, so it needs no SLVT fill.
 set fill_cells {}

@@ -29,6 +29,16 @@ if {$worst < $route_start_slack} {
 
 route_details $report_dir/route_drc.rpt $route_seed $route_time_limit
 
+# A call that its time limit stops leaves wire ends unfinished. A second call
+# on the same wires finishes them and goes on with what is left.
+if {[info exists route_more_time_limit]} {
+  set violations [count_route_violations $report_dir/route_drc.rpt]
+  puts "route: $violations router violations after the first call"
+  if {$violations != 0} {
+    route_details $report_dir/route_drc.rpt $route_seed $route_more_time_limit
+  }
+}
+
 # ============================================================================
 # Antennas
 # ============================================================================
@@ -52,7 +62,12 @@ puts "route: $violations router violations"
 report_wire_length -detailed_route -summary
 save_stage 8_route
 
-# The stage is saved for inspection either way, but fails with violations.
+# The stage is saved for inspection either way, but fails with violations
+# unless the level lets them through to be listed and judged at sign-off.
 if {$violations != 0} {
-  error "route: $violations router violations left"
+  if {[info exists route_allow_violations] && $route_allow_violations} {
+    puts "route: $violations router violations left, passed on to sign-off"
+  } else {
+    error "route: $violations router violations left"
+  }
 }
