@@ -7,12 +7,18 @@
 #   -rd gds_file=F.gds -rd tech_file=KIT.lyt -rd lef_files="A.lef B.lef"
 #   -rd cell_gds="C.gds D.gds" -rd allow_empty=REGEXP
 
+import os
 import re
 import sys
 
 import klayout.db as db
 
-lefs = lef_files.split()
+# The reader looks for a relative LEF beside the DEF, and on a miss places
+# an empty stand-in whose mirrored copies land a block's width off.
+lefs = [os.path.abspath(path) for path in lef_files.split()]
+absent = [path for path in lefs if not os.path.isfile(path)]
+if absent:
+    sys.exit("gds: LEF files not found: " + " ".join(absent))
 layouts = cell_gds.split()
 
 # ============================================================================

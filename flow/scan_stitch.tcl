@@ -189,7 +189,7 @@ foreach order $orders bit $scan_chain_bits {
     }
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect $branch_net
-    set latch_net [odb::dbNet_create $block "scan_lockup_$bit"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_q_$bit"]
     [$latch findITerm Q] connect $latch_net
     [$gate findITerm A] connect $latch_net
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
