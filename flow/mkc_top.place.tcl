@@ -157,6 +157,22 @@ set centre_entry [list [add_region centre [list \
   [list $column_x0 $middle_y1 $column_x1 $column_y1]]] \
   {{^u_req_xbar\.} {^u_res_xbar\.} {^u_cpl_router\.} {^u_inv_done\.} {^u_fetch_arb\.}}]
 
+# The top's detailed route left its last violations where the column meets
+# the middle band, at crossbar logic packed to the column's mouth, and the
+# global route overflowed there alone. Partial blockages cap the density of
+# cells at both mouths of the column and across the band beside them. They
+# steer global placement only: the placement check counts the fixed tap
+# cells under them as faults.
+set junction_boxes [list \
+  [list $column_x0 [expr {$middle_y0 - $junction_depth}] $column_x1 $middle_y0] \
+  [list [expr {$column_x0 - $junction_margin}] $middle_y0 [expr {$column_x1 + $junction_margin}] $middle_y1] \
+  [list $column_x0 $middle_y1 $column_x1 [expr {$middle_y1 + $junction_depth}]]]
+set junction_blockages {}
+foreach box $junction_boxes {
+  lappend junction_blockages [create_blockage -region $box -max_density $junction_density]
+  puts [format "place: blockage at %d%% density %.2f %.2f %.2f %.2f" $junction_density {*}$box]
+}
+
 # ============================================================================
 # Transport registers at the slices' spine-edge pins
 # ============================================================================
@@ -552,6 +568,11 @@ proc global_placement {args} {
     odb::dbRegion_destroy $region
   }
   puts "place: regions released after global placement"
+  global junction_blockages
+  foreach blockage $junction_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "place: junction blockages released after global placement"
   route_long_nets_high
 }
 
