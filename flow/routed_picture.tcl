@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # routed_picture.tcl
-# Layout picture of the routed slice
+# Layout picture of a routed level
 # ----------------------------------------------------------------------------
 
 set level    $::env(FLOW_LEVEL)
@@ -14,6 +14,11 @@ foreach lef $cell_lef_files {
 }
 foreach cell $macro_cells {
   read_lef $platform_dir/lef/$cell.lef
+}
+if {[info exists block_lef_files]} {
+  foreach lef $block_lef_files {
+    read_lef $lef
+  }
 }
 read_def $flow_dir/final.def
 
