@@ -48,6 +48,7 @@ set edge_channel 11.88
 set spine_width  200.0
 set bank_offset  25.0
 set page_channel 14.04
+set middle_bank_shift 12.15
 set core_margin  1.08
 
 # West pin groups from bottom to top, one per request and result port pair,

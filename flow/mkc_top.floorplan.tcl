@@ -63,6 +63,9 @@ foreach inst [$block getInsts] {
 # Page bank g serves pipe g, which is bank g % 2 of slice g / 2. Each bank
 # stands at the height of its pipe, beside the spine edge of its slice, with
 # the page-tag macro facing the page-entry macro across the compare logic.
+# The banks beside the middle of the die stand middle_bank_shift further
+# out, toward their pipes' pins, so that the band between them, which every
+# wire between the spine's halves crosses, is wider.
 # The tag macro is the one nearer the slice. Both stand back from the spine
 # edge by bank_offset, so that the slice's spine-edge pins fan out into the
 # spine in front of them rather than through the slice channel alone.
@@ -80,6 +83,11 @@ foreach inst [$block getInsts] {
   set column [expr {$slice / 2}]
   set slice_y [lindex $row_y [expr {$slice % 2}]]
   set y [expr {$slice_y + $pipe * $half_height + ($half_height - $page_height) / 2}]
+  if {$slice % 2 == 0 && $pipe == 1} {
+    set y [expr {$y - $middle_bank_shift}]
+  } elseif {$slice % 2 == 1 && $pipe == 0} {
+    set y [expr {$y + $middle_bank_shift}]
+  }
   set kind [expr {$master eq "fakeram_256x128" ? "tag" : "entry"}]
   if {$column == 0} {
     if {$kind eq "tag"} {
