@@ -101,6 +101,34 @@ if {![llength $tree_nets]} {
   error "cts: no clock tree nets found"
 }
 
+# Clock gate above a net, or root for the ungated tree of the first root.
+proc net_gate {net} {
+  global root_net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $root_net} { return root }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return root }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$inst getName] }
+    set net [$input getNet]
+  }
+  return root
+}
+
+# A subtree under a clock gate carries the gate's enable, so macros and
+# blocks hang only on nets of the ungated tree.
+set core_tree_nets {}
+foreach candidate $tree_nets {
+  if {[net_gate [lindex $candidate 0]] eq "root"} {
+    lappend core_tree_nets $candidate
+  }
+}
+
 proc nearest_net {candidates x y} {
   set best ""
   set best_distance 0
@@ -120,7 +148,7 @@ proc nearest_net {candidates x y} {
 # buffer of its own. Every one first hangs on the net that feeds its
 # nearest leaf buffer.
 set leaf_nets {}
-foreach candidate $tree_nets {
+foreach candidate $core_tree_nets {
   if {[lindex $candidate 4] > 0} {
     lappend leaf_nets $candidate
   }
@@ -198,11 +226,11 @@ set reach [expr {$macro_clock_reach * $units}]
 if {![info exists macro_net_strength]} {
   set macro_net_strength 0
 }
-set strong_nets [lmap candidate $tree_nets {
+set strong_nets [lmap candidate $core_tree_nets {
   expr {[drive_strength [lindex $candidate 0]] >= $macro_net_strength}
 }]
 foreach round {1 2 3} {
-  set net_times [lmap candidate $tree_nets { slow_arrival [lindex $candidate 3] }]
+  set net_times [lmap candidate $core_tree_nets { slow_arrival [lindex $candidate 3] }]
   set holders [dict create]
   foreach sink $macro_sinks {
     set net [[lindex $sink 0] getNet]
@@ -220,7 +248,7 @@ foreach round {1 2 3} {
     dict set holders $current [lsearch -all -inline -exact -not [dict get $holders $current] $macro]
     set best ""
     set best_error 0
-    foreach candidate $tree_nets time $net_times strong $strong_nets {
+    foreach candidate $core_tree_nets time $net_times strong $strong_nets {
       lassign $candidate net net_x net_y
       if {!$strong} continue
       if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
@@ -241,6 +269,12 @@ foreach round {1 2 3} {
       [[$stage_input getNet] getName] $stage_delay $target]
   }
   estimate_parasitics -placement
+}
+foreach sink $macro_sinks {
+  set gate [net_gate [[lindex $sink 0] getNet]]
+  if {$gate ne "root"} {
+    error "cts: [lindex $sink 1] hangs under clock gate $gate"
+  }
 }
 foreach sink $macro_sinks {
   set pin [lindex $sink 1]
@@ -277,7 +311,7 @@ if {[llength $block_sinks]} {
     set start_y    $root_y
     set best [expr {$root_time + $block_branch_delay * \
       (abs($stage_x - $root_x) + abs($stage_y - $root_y)) / $units}]
-    foreach candidate $tree_nets {
+    foreach candidate $core_tree_nets {
       lassign $candidate net net_x net_y driver_pin
       if {[drive_strength $net] < 12} continue
       set time [expr {[slow_arrival $driver_pin] + $block_branch_delay * \
@@ -353,22 +387,6 @@ if {[llength $block_sinks]} {
 # register that the tree left further out than port_skew_target moves to the
 # nearby tree net, under the same clock gate, whose arrival brings it
 # nearest the mean.
-proc net_gate {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return root }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$inst getName] }
-    set net [$input getNet]
-  }
-  return root
-}
-
 proc net_driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
