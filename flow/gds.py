@@ -62,7 +62,16 @@ for path in layouts:
     layout.read(path)
 
 # A hardened block's own GDS brings its cells again: it replaces them, so
-# that no shape is drawn twice.
+# that no shape is drawn twice. Only the block and the kit's cells may be
+# replaced: this level's via cells are renamed first where the block has
+# cells of the same names, which may hold other shapes.
+for path in block_gds.split():
+    block_layout = db.Layout()
+    block_layout.read(path)
+    block_names = {cell.name for cell in block_layout.each_cell()}
+    for cell in list(layout.each_cell()):
+        if cell.name in block_names and cell.name not in masters and cell.name != design:
+            cell.name = f"{cell.name}_{design}"
 block_options = db.LoadLayoutOptions()
 block_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for path in block_gds.split():
