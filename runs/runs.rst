@@ -78,4 +78,13 @@ top-detail-route-2026-12-24 (9)   top        placement   -65.6      -935        
 top-detail-route-2026-12-24 (9)   top        clock tree  -246.6     -162,510     +0.5    -         -          -            as above, tree 713 to 742 ps
 top-detail-route-2026-12-24 (9)   top        global      -565.2     -318,238     -6.1    1         7,964      -            route stopped at 40 min, falling (1,988)
 top-detail-route-2026-12-24 (10)  top        detailed    -          -            -       -         946        -            second call on (9), settled in the spine centre
+top-first-pass-2026-12-24 (1)     top        detailed    -          -            -       -         749        -            flow route on the globals of (9), two calls
+top-first-pass-2026-12-24 (1)     top        final       -243.3     -241,958     +6.8    -         749        -            placement estimate, GDS, whole sign-off run
+top-first-pass-2026-12-24 (a)     top        placement   -41.8      -672         -       -         -          -            cells capped at 35% at the column's mouths
+top-first-pass-2026-12-24 (a)     top        global      -325.5     -402,404     -20.8   6         47         -            route after two calls, 8 threads
+top-first-pass-2026-12-24 (b)     top        placement   -76.2      -1,718       -       -         -          -            (a) with the middle banks 12.15 um out
+top-first-pass-2026-12-24 (b)     top        clock tree  -151.1     -138,609     -9.4    -         -          -            commit 005825f in the flow
+top-first-pass-2026-12-24 (b)     top        global      -260.7     -209,768     -8.8    0         0          -            route closes in its fifth pass
+top-first-pass-2026-12-24 (b)     top        final       -185.2     -190,990     -3.6    0         0          -            extracted; rtl and equiv find macro clocks
+top-first-pass-2026-12-24 (c)     top        clock tree  -149.7     -137,694     -5.1    -         -          -            macros on the ungated tree only, commit ea422ce
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================

@@ -19,18 +19,27 @@ pins along the spine edge on the right.
 **Status: the slice is signed off, the top is not.** The slice of layout (g)
 passed a whole sign-off run, `SIGNOFF PASS mkc_slice` (`slice-signoff-2026-12-24`:
 slack +2.2 ps, hold +7.3 ps, port skew 25.9 ps, DRC, LVS, IR 0.385%,
-coverage 99.4% and 98.6%, mutants 90%). The top is placed and has its
-clock tree and global route, but its detailed route does not close yet: the
-last one fell from 298,600 to 1,988 violations and was stopped by its time
-limit, with what is left in the spine centre, so the top has no GDS or
-sign-off run (`top-detail-route-2026-12-24`, run (9), commit `49dea13`).
-On global routes that keep 30% of the tracks back, so that they foretell
-the detailed route, it misses setup by 565 ps. Its floorplan is in
-[doc/images/mkc_top_place.png](doc/images/mkc_top_place.png) (placement of
-`top-routability-2026-12-24` (3): slices with their M6 bands, page macros,
-channel blockages), and where its detailed route stopped in
-[doc/images/mkc_top_route_drc.png](doc/images/mkc_top_route_drc.png). Every
-open item stands in `signoff/pending`.
+coverage 99.4% and 98.6%, mutants 90%). The top now routes in the flow
+without a violation (commit `005825f`, `top-first-pass-2026-12-24` (b)),
+since the page banks beside the middle of the die stand further out and the
+cells at the column's mouths are capped at 35%. On that layout it misses
+setup by 185.2 ps and hold by 3.6 ps (83.3 ps in shift mode), and sign-off's
+rtl and equiv checks found page-macro clocks under the wrong clock gates,
+which the clock tree stage now prevents (commit `ea422ce`); the top has not
+been rebuilt with it. The first whole sign-off run of the top, on the
+earlier layout with 749 router violations, found two faults of the flow
+(mirrored slices misplaced in the GDS, a latch and its net of one name),
+both mended, and was then killed for memory before it gave a verdict. The
+routed top:
+
+![Routed top](doc/images/mkc_top.png)
+
+The picture shows the top of `005825f`: the four slices with the east pair
+mirrored, and the spine with its eight page banks. Where the earlier
+layout's route stopped is in
+[doc/images/mkc_top_route_drc.png](doc/images/mkc_top_route_drc.png), and
+its placement in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png).
+Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -47,10 +56,10 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -65.6 ps at placement, -246.6 ps after the clock tree, -565.2 ps on the first global routes (flow, no repair on the routes, 30% of tracks kept back) | `top-detail-route-2026-12-24` (9), commit `49dea13` |
-| Top hold slack, fast corner | at least 0 | +0.5 ps after the clock tree, -6.1 ps on the first global routes (-9.2 ps in shift mode) | as above |
-| Top global route | no overflow | 1 gcell edge short of free tracks | as above |
-| Top detailed route | no violations | not closed: 7,964 (5,174 unfinished ends) when the 40-minute limit stopped it, 1,988 at its last full count | as above |
+| Top setup slack, slow corner | at least 0 | -185.2 ps on the extracted routed layout (flow, no repair on the routes); -76.2 ps at placement, -151.1 ps after the clock tree, -260.7 ps on the global routes; -377.5 ps in sign-off on the earlier layout with 749 router violations | `top-first-pass-2026-12-24` (b), commit `005825f`; sign-off in run (1) |
+| Top hold slack, fast corner | at least 0 | -3.6 ps on the routed layout (-83.3 ps in shift mode at the slow corner) | `top-first-pass-2026-12-24` (b) |
+| Top global route | no overflow | no gcell edge short of free tracks | as above |
+| Top detailed route | no violations | 0 (route closes in its fifth pass, 43 minutes) | as above |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
 | Static IR drop, top share | at most 2% | 7.98% VDD, 9.24% VSS (estimate, placement of `top-routability-2026-12-24` (3)) | `make check-ir` |
@@ -96,7 +105,13 @@ a clean clone with an empty HOME at commit `49dea13` took 69 minutes (12
 passed, 0 failed, the floorplan check failing on its listed item), over
 the 30-minute aim: the slice flow took 25 minutes, the top flow 21 and the
 top's function checks, which run beside them, 27. CI does not route the top
-in detail.
+in detail. Since that rehearsal the top's floorplan, placement, clock tree,
+route, final and GDS stages have changed. The steps that CI runs on the top
+were run on commit `005825f` in the flow (placement, tree, global route,
+flow gate, scan and floorplan checks, the early sign-off check, which passed)
+and the changed clock tree stage once more from a scratch copy, but CI as a
+whole was not rehearsed again. CI's equivalence check of the top reads the
+placed netlist, so it cannot see what the clock tree stage changes.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
