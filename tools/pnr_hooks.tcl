@@ -37,6 +37,15 @@ proc route_details {drc_file seed time_limit} {
   detailed_route -output_drc $drc_file -or_seed $seed -droute_time_limit $time_limit
 }
 
+# laypnr repairs a routed layout in rounds: it extracts, repairs, routes the
+# changed nets and extracts again, and takes back a round that loses.
+proc repair_routed_design {drc_file setup_margin hold_margin time_limit} {
+  global platform_dir
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -output_drc $drc_file -droute_time_limit $time_limit]
+}
+
 proc count_route_violations {drc_file} {
   detailed_route -check_only -output_drc $drc_file
   return [drt::detailed_route_num_drvs]
