@@ -14,12 +14,15 @@ include tools/tools.mk
 ci:
 	bash scripts/ci.sh
 
-# Furthest stage that each level reaches today. The top's global route
-# still overflows and misses setup by far (signoff/pending), so its CI flow
-# ends at the global route, which it measures without repair.
+# Furthest stage that each level reaches in CI. The top goes through its
+# detailed route; fill and GDS follow in gds-top. The top's detailed route runs on eight threads, since nothing
+# runs beside it by then (the flow's runs at four threads repeated the
+# placement, tree, global route and route counts of eight, record
+# top-first-pass-2026-12-24).
 .PHONY: ci-flow-slice ci-flow-top
 ci-flow-slice: abstract-slice gds-slice views-slice
 ci-flow-top: place-top timing-top cts-top grt-top
+	$(MAKE) -s FLOW_THREADS=8 route-top
 
 # ============================================================================
 # Sign-off

@@ -22,6 +22,23 @@ proc count_route_violations {drc_file} {
   return $count
 }
 
+# Repair on the routed layout: extraction, repair of limits, setup and hold,
+# and a new route of the nets that changed. This plain default has not been
+# run in the project; the layout tool's hooks replace it.
+proc repair_routed_design {drc_file setup_margin hold_margin time_limit} {
+  global platform_dir flow_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/eco.spef
+  read_spef  $flow_dir/eco.spef
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_file
+}
+
 # The plain tool has no wiring check of its own. Opens and shorts are then
 # judged at sign-off alone.
 proc check_connections {} {

@@ -124,6 +124,10 @@ set route_seed            0
 set route_time_limit      3600
 set route_more_time_limit 1800
 
+# Repair on the routed layout (eco stage): the router's calls for the nets
+# that the repair changed share this many seconds.
+set eco_time_limit 3600
+
 # The top places no SLVT cell, so it needs no SLVT fill.
 set fill_cells {}
 foreach vt {R L} {

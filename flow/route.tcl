@@ -62,6 +62,9 @@ puts "route: $violations router violations"
 report_wire_length -detailed_route -summary
 save_stage 8_route
 
+# The routed netlist, for the equivalence check of a flow that ends here
+write_verilog $flow_dir/8_route.v
+
 # The stage is saved for inspection either way, but fails with violations
 # unless the level lets them through to be listed and judged at sign-off.
 if {$violations != 0} {

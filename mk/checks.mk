@@ -16,7 +16,7 @@ XCHECK_SEEDS     ?= 1 2
 
 CHECK_TARGETS := check-floorplan check-scan check-slvt check-collars sim-no-x sim-scan check-ir
 
-.PHONY: checks $(CHECK_TARGETS) ir-estimate
+.PHONY: checks $(CHECK_TARGETS) ir-estimate check-flow-gate-bad
 
 # ============================================================================
 # Layout and netlist checks
@@ -33,6 +33,16 @@ check-slvt:
 
 check-collars:
 	@$(CHECKS_PYTHON) scripts/check_collars.py
+
+# The flow gate on stage logs that miss setup and leave router violations,
+# with nothing listed: the target passes only if the gate fails.
+check-flow-gate-bad:
+	@if $(CHECKS_PYTHON) scripts/flow_gate.py --flow tests/cases/flow_gate/flow \
+	  --pending tests/cases/flow_gate/pending; then \
+	  echo "flow gate passed a bad case"; exit 1; \
+	else \
+	  echo "flow gate failed on the bad case, as it must"; \
+	fi
 
 # ============================================================================
 # Simulations

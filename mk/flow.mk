@@ -60,6 +60,10 @@ mkc_top_GDS_DEPS := $(call stamp,gds,mkc_slice,$(mkc_slice_GDS_KEY))
 $(eval $(call level_keys,mkc_top,$(mkc_slice_VIEWS_KEY)))
 $(eval $(call route_keys,mkc_top))
 
+# The repair of the top's routed layout (eco) stands on its own for now:
+# no run of it has yet finished, so fill and GDS still read the route.
+mkc_top_ECO_KEY   := $(call chain_key,$(mkc_top_ROUTE_KEY),$(mkc_top_ROUTE_FLOW) flow/eco.tcl)
+
 # ============================================================================
 # Stage rules
 # ============================================================================
@@ -127,6 +131,8 @@ endef
 
 $(eval $(call route_rules,mkc_slice))
 $(eval $(call route_rules,mkc_top))
+$(eval $(call stage_rule,mkc_top,eco,$(mkc_top_ECO_KEY),$(call stamp,route,mkc_top,$(mkc_top_ROUTE_KEY)),\
+  $(call route_step,mkc_top,eco)))
 
 # ============================================================================
 # Targets
@@ -157,13 +163,14 @@ define route_targets
 cts-$(2):   $(call stamp,cts,$(1),$($(1)_CTS_KEY))
 grt-$(2):   $(call stamp,grt,$(1),$($(1)_GRT_KEY))
 route-$(2): $(call stamp,route,$(1),$($(1)_ROUTE_KEY))
+eco-$(2):   $(if $($(1)_ECO_KEY),$(call stamp,eco,$(1),$($(1)_ECO_KEY)),route-$(2))
 final-$(2): $(call stamp,final,$(1),$($(1)_FINAL_KEY))
 views-$(2): $(call stamp,views,$(1),$($(1)_VIEWS_KEY))
 gds-$(2):   $(call stamp,gds,$(1),$($(1)_GDS_KEY))
 routed-picture-$(2): final-$(2)
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) \
 	  openroad -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/$(1)/routed_picture.log 2>&1
-.PHONY: cts-$(2) grt-$(2) route-$(2) final-$(2) views-$(2) gds-$(2) routed-picture-$(2)
+.PHONY: cts-$(2) grt-$(2) route-$(2) eco-$(2) final-$(2) views-$(2) gds-$(2) routed-picture-$(2)
 endef
 
 $(eval $(call route_targets,mkc_slice,slice))
@@ -172,6 +179,6 @@ $(eval $(call route_targets,mkc_top,top))
 flow-keys:
 	@$(foreach level,mkc_slice mkc_top,$(foreach stage,SYNTH FLOORPLAN SCAN PDN PLACE ABSTRACT,\
 	  echo "$(level) $(stage) $($(level)_$(stage)_KEY)";))
-	@$(foreach level,mkc_slice mkc_top,$(foreach stage,CTS GRT ROUTE FINAL VIEWS GDS,\
-	  echo "$(level) $(stage) $($(level)_$(stage)_KEY)";))
+	@$(foreach level,mkc_slice mkc_top,$(foreach stage,CTS GRT ROUTE ECO FINAL VIEWS GDS,\
+	  $(if $($(level)_$(stage)_KEY),echo "$(level) $(stage) $($(level)_$(stage)_KEY)";)))
 .PHONY: flow-keys

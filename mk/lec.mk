@@ -15,7 +15,7 @@ LEC_TOP_RESET_CYCLES := 16
 # The last netlist that the flow wrote at each level
 LEC_SLICE_NETLIST ?= build/flow/mkc_slice/final.v
 LEC_TOP_NETLIST   ?= $(lastword $(wildcard build/flow/mkc_top/5_place.v \
-                       build/flow/mkc_top/6_final.v build/flow/mkc_top/final.v))
+                       build/flow/mkc_top/8_route.v build/flow/mkc_top/final.v))
 
 lec_run = SYNTH="$(SYNTH)" LEC="$(LEC)" LEC_BUILD=$(1) LEC_BUDGET=$(LEC_BUDGET) \
   LEC_THREADS=$(LEC_THREADS) bash tools/lec.sh

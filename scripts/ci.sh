@@ -95,6 +95,7 @@ functions=$!
 step flow_slice make -s ci-flow-slice
 step flow_top make -s ci-flow-top
 step flow_gate python3 scripts/flow_gate.py
+step flow_gate_bad make -s check-flow-gate-bad
 
 wait $functions
 collect function_top
