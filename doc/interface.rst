@@ -604,9 +604,12 @@ sends a page fetch, or merges into the live page-miss entry of the same index.
 Page-miss entries share the 16 miss entries with descriptor misses. Outside the
 window of an invalidate (section 6), at most one page fetch for a page index is
 outstanding per pipe. When the page completion arrives without an error, the
-entry is installed in its row (also an entry whose present bit is low), by
-round-robin replacement over the four ways, and every lookup parked on the miss
-entry leaves with that entry, without reading its descriptor again. An errored
+entry is installed in its row (also an entry whose present bit is low). It
+takes the lowest invalid way of the row, or the way of the bank's round-robin
+pointer when every way is valid, and nothing is written when the row already
+holds the page index (specification, section 5.1). Every lookup parked on the
+miss entry leaves with the completion's entry, without reading its descriptor
+again. An errored
 page completion is never installed, and its parked lookups leave with
 ``ST_HOST_ERROR``.
 
