@@ -15,7 +15,8 @@ ci:
 	bash scripts/ci.sh
 
 # Furthest stage that each level reaches in CI. The top goes through its
-# detailed route; fill and GDS follow in gds-top. The top's detailed route runs on eight threads, since nothing
+# detailed route; the repair on the routed layout, fill and GDS follow in
+# gds-top. The top's detailed route runs on eight threads, since nothing
 # runs beside it by then (the flow's runs at four threads repeated the
 # placement, tree, global route and route counts of eight, record
 # top-first-pass-2026-12-24).

@@ -19,6 +19,111 @@ set_dont_use $dont_use_cells
 set report_dir $flow_dir/reports
 
 # ============================================================================
+# Tie cells, and hold cells with hold to spare on late paths
+# ============================================================================
+
+# Hold repair after the tree worked on estimated wires and clocks. On the
+# routed layout of a507a17, 6,805 of its 17,176 cells stood on paths that
+# missed setup, and 5,155 of those had over 20 ps of hold slack to spare in
+# every scene. A delay cell is taken out, the latest paths first, when the
+# hold slack through it stays above the hold margin and a guard in every
+# scene once its own delay there is gone.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/eco_start.spef
+read_spef  $flow_dir/eco_start.spef
+report_corners eco_start
+
+proc cell_delay_on {path inst} {
+  set before ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {$name eq "$inst/Y" && $before ne ""} {
+      return [expr {[get_property $point arrival] - $before}]
+    }
+    set before [get_property $point arrival]
+  }
+  return ""
+}
+
+proc spare_hold {inst} {
+  global hold_margin hold_relief_guard
+  set pin [get_pins $inst/Y]
+  foreach scene [sta::scenes] {
+    set path [lindex [find_timing_paths -through $pin -path_delay min -scenes [$scene name]] 0]
+    if {$path eq ""} continue
+    set delay [cell_delay_on $path $inst]
+    if {$delay eq ""} {
+      return 0
+    }
+    if {[get_property $path slack] - $delay < $hold_margin + $hold_relief_guard} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set candidates {}
+foreach pin [get_pins -quiet hold*/Y] {
+  set slack [get_property $pin slack_max]
+  if {$slack < 0} {
+    lappend candidates [list [get_full_name [get_property $pin instance]] $slack]
+  }
+}
+set candidates [lsort -real -index 1 $candidates]
+
+global_route -start_incremental
+set block [ord::get_db_block]
+set relieved 0
+set touched {}
+
+# Synthesis left one tie cell driving 152 loads across the die, 4.2 ns of
+# slew at sign-off. Each load gets a tie cell of its own beside it, and the
+# old tie nets are routed anew.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_L
+      TIEHIx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_L}} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+repair_tie_fanout -separation 1 -dont_touch_loads
+
+# remove_buffers with an empty list would take every buffer, so it gets
+# one named cell at a time.
+foreach candidate $candidates {
+  set inst [lindex $candidate 0]
+  if {[get_property [get_pins $inst/Y] slack_max] >= 0} continue
+  if {![spare_hold $inst]} continue
+  set db_inst [$block findInst $inst]
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  remove_buffers [get_cells $inst]
+  incr relieved
+}
+
+# The net that remains of each pair keeps only part of its wire, so it is
+# routed anew.
+set rerouted 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $relieved of [llength $candidates] hold cells on late paths taken out, $rerouted nets routed anew with the tie nets"
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion
+route_details $report_dir/eco_drc.rpt $route_seed $eco_time_limit
+
+# ============================================================================
 # Repair on the extracted layout
 # ============================================================================
 

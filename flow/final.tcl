@@ -5,7 +5,11 @@
 
 source flow/corners.tcl
 set clock_tree_built 1
-load_stage 8_route
+# A level with a repair stage on its routed layout goes on from that.
+if {![info exists final_input_stage]} {
+  set final_input_stage 8_route
+}
+load_stage $final_input_stage
 set report_dir $flow_dir/reports
 
 # ============================================================================

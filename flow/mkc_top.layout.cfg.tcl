@@ -126,7 +126,13 @@ set route_more_time_limit 1800
 
 # Repair on the routed layout (eco stage): the router's calls for the nets
 # that the repair changed share this many seconds.
-set eco_time_limit 3600
+set eco_time_limit    3600
+set final_input_stage 8_eco
+
+# A hold cell on a late path comes out only if every scene keeps this much
+# hold slack (ps) over the margin without it, for the load that its driver
+# takes over.
+set hold_relief_guard 5
 
 # The top places no SLVT cell, so it needs no SLVT fill.
 set fill_cells {}

@@ -60,9 +60,11 @@ mkc_top_GDS_DEPS := $(call stamp,gds,mkc_slice,$(mkc_slice_GDS_KEY))
 $(eval $(call level_keys,mkc_top,$(mkc_slice_VIEWS_KEY)))
 $(eval $(call route_keys,mkc_top))
 
-# The repair of the top's routed layout (eco) stands on its own for now:
-# no run of it has yet finished, so fill and GDS still read the route.
+# The top repairs timing and limits on its routed layout (eco) before fill.
 mkc_top_ECO_KEY   := $(call chain_key,$(mkc_top_ROUTE_KEY),$(mkc_top_ROUTE_FLOW) flow/eco.tcl)
+mkc_top_FINAL_KEY := $(call chain_key,$(mkc_top_ECO_KEY),$(mkc_top_ROUTE_FLOW) flow/final.tcl)
+mkc_top_VIEWS_KEY := $(call chain_key,$(mkc_top_FINAL_KEY),$(mkc_top_ROUTE_FLOW) flow/views.tcl)
+mkc_top_GDS_KEY   := $(call chain_key,$(mkc_top_FINAL_KEY),flow/gds.py)
 
 # ============================================================================
 # Stage rules
@@ -110,6 +112,9 @@ mkc_top_MACRO_LEFS   := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakera
                         $(FLOW_BUILD)/mkc_slice/views/mkc_slice.lef
 mkc_top_BLOCK_GDS    := $(FLOW_BUILD)/mkc_slice/final.gds
 
+# Final reads the repaired layout where a level has an eco stage.
+final_input = $(if $($(1)_ECO_KEY),$(call stamp,eco,$(1),$($(1)_ECO_KEY)),$(call stamp,route,$(1),$($(1)_ROUTE_KEY)))
+
 define route_rules
 $(call stage_rule,$(1),cts,$($(1)_CTS_KEY),$(call stamp,place,$(1),$($(1)_PLACE_KEY)),\
   $(call route_step,$(1),cts))
@@ -117,7 +122,7 @@ $(call stage_rule,$(1),grt,$($(1)_GRT_KEY),$(call stamp,cts,$(1),$($(1)_CTS_KEY)
   $(call route_step,$(1),grt))
 $(call stage_rule,$(1),route,$($(1)_ROUTE_KEY),$(call stamp,grt,$(1),$($(1)_GRT_KEY)),\
   $(call route_step,$(1),route))
-$(call stage_rule,$(1),final,$($(1)_FINAL_KEY),$(call stamp,route,$(1),$($(1)_ROUTE_KEY)),\
+$(call stage_rule,$(1),final,$($(1)_FINAL_KEY),$(call final_input,$(1)),\
   $(call route_step,$(1),final))
 $(call stage_rule,$(1),views,$($(1)_VIEWS_KEY),$(call stamp,final,$(1),$($(1)_FINAL_KEY)),\
   ($(call corner_step,$(1),views,slow) && $(call corner_step,$(1),views,typical) && \
