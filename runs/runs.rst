@@ -87,4 +87,7 @@ top-first-pass-2026-12-24 (b)     top        clock tree  -151.1     -138,609    
 top-first-pass-2026-12-24 (b)     top        global      -260.7     -209,768     -8.8    0         0          -            route closes in its fifth pass
 top-first-pass-2026-12-24 (b)     top        final       -185.2     -190,990     -3.6    0         0          -            extracted; rtl and equiv find macro clocks
 top-first-pass-2026-12-24 (c)     top        clock tree  -149.7     -137,694     -5.1    -         -          -            macros on the ungated tree only, commit ea422ce
+top-signoff-2026-12-25 (1)        top        final       -158.6     -173,548     -17.9   0         0          -            commit a507a17, route 25.5 min at 8 threads
+top-signoff-2026-12-25 (1)        top        sign-off    -149.2     -161,900     -19.3   -         -          -            whole run; DRC and routing checks unfinished
+top-signoff-2026-12-25 (2)        top        final       -144.1     -116,564     +6.4    0         0          -            repair stage: 976 delay cells out, ties split
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================

@@ -19,23 +19,26 @@ pins along the spine edge on the right.
 **Status: the slice is signed off, the top is not.** The slice of layout (g)
 passed a whole sign-off run, `SIGNOFF PASS mkc_slice` (`slice-signoff-2026-12-24`:
 slack +2.2 ps, hold +7.3 ps, port skew 25.9 ps, DRC, LVS, IR 0.385%,
-coverage 99.4% and 98.6%, mutants 90%). The top now routes in the flow
-without a violation (commit `005825f`, `top-first-pass-2026-12-24` (b)),
-since the page banks beside the middle of the die stand further out and the
-cells at the column's mouths are capped at 35%. On that layout it misses
-setup by 185.2 ps and hold by 3.6 ps (83.3 ps in shift mode), and sign-off's
-rtl and equiv checks found page-macro clocks under the wrong clock gates,
-which the clock tree stage now prevents (commit `ea422ce`); the top has not
-been rebuilt with it. The first whole sign-off run of the top, on the
-earlier layout with 749 router violations, found two faults of the flow
-(mirrored slices misplaced in the GDS, a latch and its net of one name),
-both mended, and was then killed for memory before it gave a verdict. The
-routed top:
+coverage 99.4% and 98.6%, mutants 90%). The top routes in the flow
+without a violation, and a repair stage on its routed layout takes out
+delay cells that hold repair left on late paths, splits a tie cell with 152
+loads and repairs on extracted wires: the flow then reads -144.1 ps setup
+and meets hold in every scene, and sign-off's slack and slew checks read
+-148.9 ps setup, -4.7 ps hold and 702 slew pins (commit `94e808d` on the
+route of `a507a17`, `top-signoff-2026-12-25` (2)). The top's first whole sign-off run that
+reached its timing, equivalence and power checks ran on the layout before
+that stage (commit `a507a17`): rtl, equiv, gatesim, structure, crossings,
+LVS, power, parasitics, coverage, bench, placement, grid and mutants pass,
+while slack (-149.2 ps setup, -19.3 ps hold, -83.4 ps in shift mode) and
+slew (837 pins) are open. Its DRC (404 of 672 windows checked after 4.6
+hours), routing, IR, clock, constraint and exception checks had not ended
+when this landing was made, so that run gave no verdict. The routed top:
 
 ![Routed top](doc/images/mkc_top.png)
 
-The picture shows the top of `005825f`: the four slices with the east pair
-mirrored, and the spine with its eight page banks. Where the earlier
+The picture shows the top after the repair stage (`top-signoff-2026-12-25`
+(2)): the four slices with the east pair mirrored, and the spine with its
+eight page banks. Where the earlier
 layout's route stopped is in
 [doc/images/mkc_top_route_drc.png](doc/images/mkc_top_route_drc.png), and
 its placement in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png).
@@ -56,12 +59,13 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -185.2 ps on the extracted routed layout (flow, no repair on the routes); -76.2 ps at placement, -151.1 ps after the clock tree, -260.7 ps on the global routes; -377.5 ps in sign-off on the earlier layout with 749 router violations | `top-first-pass-2026-12-24` (b), commit `005825f`; sign-off in run (1) |
-| Top hold slack, fast corner | at least 0 | -3.6 ps on the routed layout (-83.3 ps in shift mode at the slow corner) | `top-first-pass-2026-12-24` (b) |
-| Top global route | no overflow | no gcell edge short of free tracks | as above |
-| Top detailed route | no violations | 0 (route closes in its fifth pass, 43 minutes) | as above |
+| Top setup slack, slow corner | at least 0 | -148.9 ps in sign-off after the repair stage (TNS -99.9 ns; flow -144.1 ps); -149.2 ps in sign-off before it (TNS -161.9 ns); -245.6 ps on the global routes | `top-signoff-2026-12-25` (2), commit `94e808d`; run (1), commit `a507a17` |
+| Top hold slack, fast corner | at least 0 | -4.7 ps in sign-off after the repair stage (request inputs; flow +3.5 ps); before it -19.3 ps at FF and -83.4 ps in shift mode at SS | `top-signoff-2026-12-25` (2); run (1) |
+| Top global route | no overflow | no gcell edge short of free tracks | `top-first-pass-2026-12-24` (b) |
+| Top detailed route | no violations | 0 in the flow (25.5 minutes at eight threads), 0 after the repair stage; sign-off's routing check not finished (run (1)) | `top-signoff-2026-12-25` (1), (2) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
+| Top slew limit, 0.32 ns | no pin over | 702 pins in sign-off after the repair stage (worst 0.86 ns); 837 before it (worst 4.21 ns, one tie cell's loads) | `top-signoff-2026-12-25` (2), (1) |
 | Static IR drop, top share | at most 2% | 7.98% VDD, 9.24% VSS (estimate, placement of `top-routability-2026-12-24` (3)) | `make check-ir` |
 | Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,009 to 3,010 flops, one lockup latch | `make check-scan` |
@@ -93,25 +97,26 @@ versions and the step each runs.
 | `make model` | the protocol and pipeline models (outside CI) |
 | `make checks` | the project's own checks beyond sign-off |
 | `make gds-slice views-slice` | the slice from RTL to GDS and its views |
-| `make place-top timing-top` | the top from RTL to placement (`grt-top`, `gds-top` go further) |
+| `make place-top timing-top` | the top from RTL to placement (`grt-top`, `route-top`, `eco-top`, `gds-top` go further) |
 | `make coverage` | line and branch coverage per level |
 | `make lec-slice lec-top` | equivalence of each level's last netlist with the RTL |
 | `make flat-timing` | both levels timed flat in every mode and corner |
 
-CI runs the slice to GDS and the top to its global route, sign-off's
-function checks at both levels, equivalence, flat timing, the early
-checks on both placements and the floorplan and scan checks. A rehearsal on
-a clean clone with an empty HOME at commit `49dea13` took 69 minutes (12
-passed, 0 failed, the floorplan check failing on its listed item), over
-the 30-minute aim: the slice flow took 25 minutes, the top flow 21 and the
-top's function checks, which run beside them, 27. CI does not route the top
-in detail. Since that rehearsal the top's floorplan, placement, clock tree,
-route, final and GDS stages have changed. The steps that CI runs on the top
-were run on commit `005825f` in the flow (placement, tree, global route,
-flow gate, scan and floorplan checks, the early sign-off check, which passed)
-and the changed clock tree stage once more from a scratch copy, but CI as a
-whole was not rehearsed again. CI's equivalence check of the top reads the
-placed netlist, so it cannot see what the clock tree stage changes.
+CI runs the slice to GDS and the top through its detailed route (on eight
+threads, since nothing runs beside it by then), sign-off's function checks
+at both levels, equivalence of each level's last netlist (the top's routed
+netlist), flat timing, the early checks on both placements, the flow gate
+(also on a bad case, which it must fail) and the floorplan and scan checks.
+The last rehearsal of CI as a whole on a clean clone with an empty HOME, at
+commit `49dea13`, took 69 minutes (12 passed, 0 failed, the floorplan check
+failing on its listed item), over the 30-minute aim: the slice flow took 25
+minutes, the top flow 21 and the top's function checks, which run beside
+them, 27. The top's detailed route adds about 26 minutes at eight threads
+(`top-signoff-2026-12-25` (1)). CI has not been rehearsed as a whole since.
+Of its new steps, the equivalence check was run on the top's routed and
+filled netlist of `a507a17` (equivalent, 37 s), and the flow gate on that
+flow's logs and on its bad case; the top's repair stage, fill and GDS are
+not in CI.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
