@@ -576,3 +576,16 @@ proc global_placement {args} {
   route_long_nets_high
 }
 
+
+# ============================================================================
+# Scan strips
+# ============================================================================
+
+# The edge channels' flops and the spine's shared the outer scan strips, so
+# the snake crossed a slice column at each step: on the final layout of
+# 94e808d 452 scan wires crossed the west column, on the M6 bands that
+# the port buses fill. The stitch cuts its strips where the flops stand over
+# this far apart in x (um). At placement the nets that cross the west column
+# fell from 5,433 to 4,793 and those that cross the east one from 1,051 to
+# 259 (record top-verdict-2026-12-25).
+set scan_strip_gap 100.0

@@ -110,9 +110,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set length [lindex $lengths $chain]
   set strip  [lrange $flops $start [expr {$start + $length - 1}]]
   set start  [expr {$start + $length}]
-  set strip  [lsort -integer -index 2 $strip]
-  if {$chain % 2} {
-    set strip [lreverse $strip]
+
+  # A strip whose flops stand on both sides of a partition column would snake
+  # across the column at every step, each step a wire over the partition. A
+  # level that sets scan_strip_gap (um) cuts its strips at every gap in x
+  # that is wider, and the snake runs through each part in turn, so that the
+  # chain crosses a gap once.
+  set parts [list $strip]
+  if {[info exists scan_strip_gap]} {
+    set parts {}
+    set part {}
+    set last_x ""
+    foreach item [lsort -integer -index 1 $strip] {
+      set x [lindex $item 1]
+      if {$last_x ne "" && $x - $last_x > $scan_strip_gap * $units} {
+        lappend parts $part
+        set part {}
+      }
+      lappend part $item
+      set last_x $x
+    }
+    lappend parts $part
+  }
+  set strip {}
+  set upward [expr {$chain % 2 == 0}]
+  foreach part $parts {
+    set part [lsort -integer -index 2 $part]
+    if {!$upward} {
+      set part [lreverse $part]
+    }
+    set strip  [concat $strip $part]
+    set upward [expr {!$upward}]
+  }
+  if {[llength $parts] > 1} {
+    puts "scan: chain $chain runs through [llength $parts] parts of its strip, cut at gaps over $scan_strip_gap um"
   }
   set order [lmap item $strip { lindex $item 0 }]
 
