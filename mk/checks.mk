@@ -14,9 +14,10 @@ SIM_RANDOM_START ?=
 SIM_NETLIST      ?=
 XCHECK_SEEDS     ?= 1 2
 
-CHECK_TARGETS := check-floorplan check-scan check-slvt check-collars sim-no-x sim-scan check-ir
+CHECK_TARGETS := check-floorplan check-scan check-slvt check-collars sim-no-x sim-scan check-ir \
+                 check-nested-pins
 
-.PHONY: checks $(CHECK_TARGETS) ir-estimate check-flow-gate-bad
+.PHONY: checks $(CHECK_TARGETS) ir-estimate check-flow-gate-bad check-nested-pins-bad check-collars-bad
 
 # ============================================================================
 # Layout and netlist checks
@@ -34,6 +35,15 @@ check-slvt:
 check-collars:
 	@$(CHECKS_PYTHON) scripts/check_collars.py
 
+# A macro behind a deep input collar and with muxed read data must fail it.
+check-collars-bad:
+	@if $(CHECKS_PYTHON) scripts/check_collars.py --level mkc_slice --synth tests/cases/collar_faults.v \
+	  --placed tests/cases/collar_faults.v > /dev/null; then \
+	  echo "collar check passed a bad case"; exit 1; \
+	else \
+	  echo "collar check failed on the bad case, as it must"; \
+	fi
+
 # The flow gate on stage logs that miss setup and leave router violations,
 # with nothing listed: the target passes only if the gate fails.
 check-flow-gate-bad:
@@ -42,6 +52,28 @@ check-flow-gate-bad:
 	  echo "flow gate passed a bad case"; exit 1; \
 	else \
 	  echo "flow gate failed on the bad case, as it must"; \
+	fi
+
+# The top's DRC run takes the kit's macros as their LEF pins only where they
+# stand at the top, so the slice's vias onto the pins of its own macros stand
+# alone there. This check holds each M4 marker of that run to those pins; it
+# stands in for the DRC items that signoff/pending lists with a 'tool:'
+# reason. Its cases: markers on the pins of a plain and a mirrored slice
+# pass, and one more marker beside them must fail.
+NESTED_PINS_CASES := tests/cases/nested_pins
+
+check-nested-pins:
+	@$(CHECKS_PYTHON) scripts/check_nested_pins.py
+
+check-nested-pins-bad:
+	@$(CHECKS_PYTHON) scripts/check_nested_pins.py --violations $(NESTED_PINS_CASES)/violations_good.txt \
+	  --slice-def $(NESTED_PINS_CASES)/slice.def --top-def $(NESTED_PINS_CASES)/top.def > /dev/null || \
+	  { echo "nested pins check failed the good case"; exit 1; }
+	@if $(CHECKS_PYTHON) scripts/check_nested_pins.py --violations $(NESTED_PINS_CASES)/violations_bad.txt \
+	  --slice-def $(NESTED_PINS_CASES)/slice.def --top-def $(NESTED_PINS_CASES)/top.def > /dev/null; then \
+	  echo "nested pins check passed a bad case"; exit 1; \
+	else \
+	  echo "nested pins check failed on the bad case, as it must"; \
 	fi
 
 # ============================================================================

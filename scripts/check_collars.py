@@ -18,6 +18,9 @@ MACRO = re.compile(r"^(fakeram\w*|fakeregfile\w*|mkc_slice)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)\w*_ASAP7_75t_(R|L|SL)$")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
+# Repair also buffers a net with a pair of inverters, which adds no collar
+# level either.
+REPEATER = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_PINS = {"clk", "rclk", "wclk"}
 READ_PINS = re.compile(r"^(rd_out|rdata_out)\[")
 
@@ -28,8 +31,9 @@ class Cones:
     A cell is collar logic when a collar register lies in its fan-in. Along
     every path from a functional source (a port, a register outside the
     collars, a macro output) the number of collar cells is counted; that is
-    the multiplexer depth the collar adds. Buffers that placement inserted
-    (present in the placed netlist only) pass through uncounted.
+    the multiplexer depth the collar adds. Buffers and inverters that
+    placement inserted (present in the placed netlist only) pass through
+    uncounted.
     """
 
     def __init__(self, connectivity, directions, inserted):
@@ -87,7 +91,7 @@ class Cones:
                     if levels is None or item_levels > levels:
                         levels = item_levels
                     cells = max(cells, item_cells)
-            passing = instance.name in self.inserted and BUFFER.match(instance.cell)
+            passing = instance.name in self.inserted and REPEATER.match(instance.cell)
             if passing:
                 self.inserted_seen.add(instance.name)
             elif levels is not None:
@@ -209,7 +213,7 @@ def check_netlist(verdict, label, path, block_lefs, synthesized_names):
     for text in bad_reads[:8]:
         verdict.note("  %s" % text)
     if synthesized_names is not None:
-        verdict.note("%s: %d buffers added by placement were passed through"
+        verdict.note("%s: %d buffers and inverters added by placement were passed through"
                      % (label, len(cones.inserted_seen)))
     return module
 

@@ -96,6 +96,8 @@ step flow_slice make -s ci-flow-slice
 step flow_top make -s ci-flow-top
 step flow_gate python3 scripts/flow_gate.py
 step flow_gate_bad make -s check-flow-gate-bad
+step nested_pins_bad make -s check-nested-pins-bad
+step collars_bad make -s check-collars-bad
 
 wait $functions
 collect function_top
