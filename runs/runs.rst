@@ -90,4 +90,9 @@ top-first-pass-2026-12-24 (c)     top        clock tree  -149.7     -137,694    
 top-signoff-2026-12-25 (1)        top        final       -158.6     -173,548     -17.9   0         0          -            commit a507a17, route 25.5 min at 8 threads
 top-signoff-2026-12-25 (1)        top        sign-off    -149.2     -161,900     -19.3   -         -          -            whole run; DRC and routing checks unfinished
 top-signoff-2026-12-25 (2)        top        final       -144.1     -116,564     +6.4    0         0          -            repair stage: 976 delay cells out, ties split
+top-verdict-2026-12-25 (1)        top        sign-off    -148.9     -99,900      -3.0    -         11,280     -            layout of (2) above, whole run; DRC on nested pins
+top-verdict-2026-12-25 (2)        top        placement   -53.3      -826         -       -         -          -            scan strips cut at the slice columns, commit 57f1531
+top-verdict-2026-12-25 (2)        top        clock tree  -131.1     -123,918     -40.2   -         -          -            as above
+top-verdict-2026-12-25 (2)        top        global      -274.6     -195,357     -178.8  1         -          -            no crowded places left; stretched clock leaves
+top-verdict-2026-12-25 (2)        top        final       -201.0     -161,903     +7.4    0         0          -            route 12.5 min at 4 threads; 374 slew pins (flow)
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================

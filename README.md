@@ -19,25 +19,35 @@ pins along the spine edge on the right.
 **Status: the slice is signed off, the top is not.** The slice of layout (g)
 passed a whole sign-off run, `SIGNOFF PASS mkc_slice` (`slice-signoff-2026-12-24`:
 slack +2.2 ps, hold +7.3 ps, port skew 25.9 ps, DRC, LVS, IR 0.385%,
-coverage 99.4% and 98.6%, mutants 90%). The top routes in the flow
-without a violation, and a repair stage on its routed layout takes out
-delay cells that hold repair left on late paths, splits a tie cell with 152
-loads and repairs on extracted wires: the flow then reads -144.1 ps setup
-and meets hold in every scene, and sign-off's slack and slew checks read
--148.9 ps setup, -4.7 ps hold and 702 slew pins (commit `94e808d` on the
-route of `a507a17`, `top-signoff-2026-12-25` (2)). The top's first whole sign-off run that
-reached its timing, equivalence and power checks ran on the layout before
-that stage (commit `a507a17`): rtl, equiv, gatesim, structure, crossings,
-LVS, power, parasitics, coverage, bench, placement, grid and mutants pass,
-while slack (-149.2 ps setup, -19.3 ps hold, -83.4 ps in shift mode) and
-slew (837 pins) are open. Its DRC (404 of 672 windows checked after 4.6
-hours), routing, IR, clock, constraint and exception checks had not ended
-when this landing was made, so that run gave no verdict. The routed top:
+coverage 99.4% and 98.6%, mutants 90%). The top's whole sign-off run on
+its layout after the repair stage (commit `94e808d`'s flow on the route of
+`a507a17`, record `top-verdict-2026-12-25`) passes lock, size, design,
+structure, bench, coverage, equiv, rtl, gatesim, mutants, grid, crossings,
+power, placement, parasitics, corners, LVS and macros. Open: slack (-148.9
+ps setup at SS, -17.9 ps at TT, -4.7 ps hold), electrical (702 slew pins)
+and DRC, whose two failing rules (11,280 markers) all lie on the pins of the
+macros inside the slices, which the top's DRC does not take as their pins
+(listed with a `tool:` reason; `make check-nested-pins` stands in and
+passes). IR passes (0.23% and 0.26% with ideal supplies on the M7 pins).
+The run gave no verdict by this landing: its routing check (715 raw markers
+in the tiles that it had reported, which the flow's own router check does
+not report) and its clock, constraint, exception, level, goal and fault
+checks had not ended after five hours. The input ports take most of the setup miss: the port
+registers' clock is earlier than the mean arrival that the input budgets
+count from at the slow corner and later at the fast one, and the 5% derate
+falls in full on both clock paths of a deep tree. Flat timing of both
+levels on that layout (`make flat-timing`) reads -262.1 ps setup and -123.3
+ps hold at the slow corner, since flat the slices' registers, 85 to 105 ps
+later than the top's, join the mean. The flow now cuts the scan strips at
+the slice columns (commit `57f1531`): the top's global route has no crowded
+place left and its detailed route closes in 9 minutes at eight threads,
+but its setup reads -201.0 ps in the flow, and that layout has had no
+sign-off run. The routed top under the sign-off run:
 
 ![Routed top](doc/images/mkc_top.png)
 
 The picture shows the top after the repair stage (`top-signoff-2026-12-25`
-(2)): the four slices with the east pair mirrored, and the spine with its
+(2), the layout of `top-verdict-2026-12-25`): the four slices with the east pair mirrored, and the spine with its
 eight page banks. Where the earlier
 layout's route stopped is in
 [doc/images/mkc_top_route_drc.png](doc/images/mkc_top_route_drc.png), and
@@ -59,16 +69,17 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Top setup slack, slow corner | at least 0 | -148.9 ps in sign-off after the repair stage (TNS -99.9 ns; flow -144.1 ps); -149.2 ps in sign-off before it (TNS -161.9 ns); -245.6 ps on the global routes | `top-signoff-2026-12-25` (2), commit `94e808d`; run (1), commit `a507a17` |
-| Top hold slack, fast corner | at least 0 | -4.7 ps in sign-off after the repair stage (request inputs; flow +3.5 ps); before it -19.3 ps at FF and -83.4 ps in shift mode at SS | `top-signoff-2026-12-25` (2); run (1) |
-| Top global route | no overflow | no gcell edge short of free tracks | `top-first-pass-2026-12-24` (b) |
-| Top detailed route | no violations | 0 in the flow (25.5 minutes at eight threads), 0 after the repair stage; sign-off's routing check not finished (run (1)) | `top-signoff-2026-12-25` (1), (2) |
+| Top setup slack, slow corner | at least 0 | -148.9 ps in the whole sign-off run after the repair stage (TNS -99.9 ns; flow -144.1 ps); -201.0 ps in the flow with the scan strips cut at the slice columns (TNS -161.9 ns, no sign-off run); -262.1 ps in flat timing | `top-verdict-2026-12-25` (1), commit `94e808d`'s flow; (2), commit `57f1531` |
+| Top hold slack, fast corner | at least 0 | -3.0 ps at FF and -4.7 ps in shift mode at FF in the whole sign-off run (request inputs; flow +3.5 ps); +6.3 ps in the flow with the scan strips cut; -123.3 ps at SS in flat timing (output ports against a mean that holds the slices' registers) | `top-verdict-2026-12-25` (1), (2) |
+| Top global route | no overflow | 1 gcell edge short of free tracks, no crowded place left (scan strips cut at the slice columns); before, 11% of the die over its fill | `top-verdict-2026-12-25` (2) |
+| Top detailed route | no violations | 0 in the flow (9 minutes at eight threads in CI, 12.5 at four); 0 after the repair stage; sign-off's routing check not finished (715 raw markers in its first tile reports) | `top-verdict-2026-12-25` |
+| Top DRC | no marker | 11,280 markers of two rules in 672 of 3,360 windows, all on the M4 pins of the macros inside the slices (`tool:` row); `make check-nested-pins` passes | `top-verdict-2026-12-25` (1) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
-| Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` |
-| Top slew limit, 0.32 ns | no pin over | 702 pins in sign-off after the repair stage (worst 0.86 ns); 837 before it (worst 4.21 ns, one tie cell's loads) | `top-signoff-2026-12-25` (2), (1) |
+| Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed (an inverter pair that repair put on a parking-macro address counts as a buffer since commit `2723257`) | `make check-collars` on the layout of `top-verdict-2026-12-25` (1) |
+| Top slew limit, 0.32 ns | no pin over | 702 pins in the whole sign-off run (worst 0.86 ns, 670 on nets across the west slice column); 374 in the flow with the scan strips cut | `top-verdict-2026-12-25` (1), (2) |
 | Static IR drop, top share | at most 2% | 7.98% VDD, 9.24% VSS (estimate, placement of `top-routability-2026-12-24` (3)) | `make check-ir` |
 | Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
-| Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,009 to 3,010 flops, one lockup latch | `make check-scan` |
+| Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch, each crossing a slice column at most once | `make check-scan` on `top-verdict-2026-12-25` (2) |
 | Line and branch coverage | at least 90% | slice 99.4% and 98.6% (sign-off); top 100% and 99.2% | `slice-signoff-2026-12-24`; top from `make coverage` before the four-key reset sequence |
 | Twelve testbench runs together | under 40 s | 16.5 s wall, six at a time, beside three layout jobs | `make bench` |
 | Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 73,097 synthesized, 97,382 placed | `slice-tree-2026-12-24` |
@@ -105,18 +116,15 @@ versions and the step each runs.
 CI runs the slice to GDS and the top through its detailed route (on eight
 threads, since nothing runs beside it by then), sign-off's function checks
 at both levels, equivalence of each level's last netlist (the top's routed
-netlist), flat timing, the early checks on both placements, the flow gate
-(also on a bad case, which it must fail) and the floorplan and scan checks.
-The last rehearsal of CI as a whole on a clean clone with an empty HOME, at
-commit `49dea13`, took 69 minutes (12 passed, 0 failed, the floorplan check
-failing on its listed item), over the 30-minute aim: the slice flow took 25
-minutes, the top flow 21 and the top's function checks, which run beside
-them, 27. The top's detailed route adds about 26 minutes at eight threads
-(`top-signoff-2026-12-25` (1)). CI has not been rehearsed as a whole since.
-Of its new steps, the equivalence check was run on the top's routed and
-filled netlist of `a507a17` (equivalent, 37 s), and the flow gate on that
-flow's logs and on its bad case; the top's repair stage, fill and GDS are
-not in CI.
+netlist), flat timing, the early checks on both placements, the flow gate,
+the nested-pin and collar checks on their bad cases (each must fail them)
+and the floorplan and scan checks. The last rehearsal of CI as a whole on a
+clean clone with an empty HOME, at commit `2723257`, took 70.5 minutes (15
+passed, 0 failed, the floorplan check failing on its listed item), over the
+30-minute aim: the slice flow took 18 minutes, the top flow 29 (its
+detailed route closed in 9 minutes at eight threads with the scan strips
+cut at the slice columns), and the function checks, which run beside them,
+19 and 9. The later commits change documents, run records and `signoff/pending`.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
