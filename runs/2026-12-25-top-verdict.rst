@@ -78,8 +78,11 @@ two of its tiles checked in parts, with 715 markers in their raw form, before th
 405, Min Width 94, Lef58SpacingEndOfLine 86, Corner Spacing 66, Metal
 Spacing 64, on M2 to M7, most of them in the spine (x from 180 to 400 um).
 The flow's own router check (the layout tool's) reports none on this
-layout, so the two checkers read the rules differently; which markers stand
-is not known until the check ends. The exception and constraint audits at
+layout, and a scratch run of OpenROAD's router checker on the final DEF,
+over a 12 x 15 um box at the west edge that holds three of the markers
+(end-of-line spacing on M4 beside request port pins), reported none
+either. The difference has not been traced; which markers stand is not
+known until the check ends. The exception and constraint audits at
 SS took 2.5 to 2.8 hours each (shift and functional mode had ended, bist
 was running), and clocks, sdc, constrained,
 exceptions, levels, goals, faults and record had not ended. The run is
