@@ -69,25 +69,26 @@ Its checks, as they ended (times from the start):
    FAIL  ir           2 of 3 items passed, 16050 s
            fail pending/*: nothing fails under the pending row mkc_top:ir: remove the row
            note: static, with ideal supplies: VDD over its 309 pin shapes on M7; VSS over its 309 pin shapes on M7
+   FAIL  routing      6 of 7 items passed, 18781 s
+           fail pending/*: nothing fails under the pending row mkc_top:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-The run gave no verdict before this landing, 5 hours after its start. IR
-passed every item (worst drop 0.23% on VDD and 0.26% on VSS at 646 mW,
-with ideal supplies on the 309 M7 pin shapes) and failed only on its
-pending row, which is removed. The routing check had written 17 reports, for
-two of its tiles checked in parts, with 715 markers in their raw form, before the check leaves out those at tile edges: Lef58EolKeepOut
-405, Min Width 94, Lef58SpacingEndOfLine 86, Corner Spacing 66, Metal
-Spacing 64, on M2 to M7, most of them in the spine (x from 180 to 400 um).
-The flow's own router check (the layout tool's) reports none on this
-layout, and a scratch run of OpenROAD's router checker on the final DEF,
-over a 12 x 15 um box at the west edge that holds three of the markers
-(end-of-line spacing on M4 beside request port pins), reported none
-either. The difference has not been traced; which markers stand is not
-known until the check ends. The exception and constraint audits at
-SS took 2.5 to 2.8 hours each (shift and functional mode had ended, bist
-was running), and clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not ended. The run is
-left going until the session's end; no later result of it is in this
-record.
+The run gave no verdict before this landing, 5.4 hours after its start.
+IR passed every item (worst drop 0.23% on VDD and 0.26% on VSS at 646 mW,
+with ideal supplies on the 309 M7 pin shapes), and so did routing (rules,
+opens, shorts; 0 markers once those at its tiles' edges are left out):
+both failed only on their pending rows, which are removed. While it ran,
+the routing check's 22 reports of tiles checked in parts listed 820 raw
+markers (Lef58EolKeepOut 471, Min Width 104, Lef58SpacingEndOfLine 101,
+Metal Spacing 74, Corner Spacing 70) on M2 to M7, and its list of the
+markers that stand is empty; a
+scratch run of OpenROAD's router checker on the final DEF, over a 12 x 15
+um box at the west edge that held three of them, had reported none. The
+exception and constraint audits at SS took 2.5 to 2.8 hours each (shift and
+functional mode had ended, bist was running), and clocks, sdc,
+constrained, exceptions, levels, goals, faults and record had not ended.
+The run is left going until the session's end; no later result of it is
+in this record.
 
 Mutants: the draw left the four survivors over all modules that record
 ``mutants-2026-12-23`` answers (3, 7, 15, 30) and, in the control draw, the

@@ -28,11 +28,10 @@ ps setup at SS, -17.9 ps at TT, -4.7 ps hold), electrical (702 slew pins)
 and DRC, whose two failing rules (11,280 markers) all lie on the pins of the
 macros inside the slices, which the top's DRC does not take as their pins
 (listed with a `tool:` reason; `make check-nested-pins` stands in and
-passes). IR passes (0.23% and 0.26% with ideal supplies on the M7 pins).
-The run gave no verdict by this landing: its routing check (715 raw markers
-in the tiles that it had reported, which the flow's own router check does
-not report) and its clock, constraint, exception, level, goal and fault
-checks had not ended after five hours. The input ports take most of the setup miss: the port
+passes). IR (0.23% and 0.26% with ideal supplies on the M7 pins) and
+routing (no marker) pass as well. The run gave no verdict by this landing:
+its clock, constraint, exception, level, goal and fault checks had not
+ended after 5.4 hours. The input ports take most of the setup miss: the port
 registers' clock is earlier than the mean arrival that the input budgets
 count from at the slow corner and later at the fast one, and the 5% derate
 falls in full on both clock paths of a deep tree. Flat timing of both
@@ -72,7 +71,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Top setup slack, slow corner | at least 0 | -148.9 ps in the whole sign-off run after the repair stage (TNS -99.9 ns; flow -144.1 ps); -201.0 ps in the flow with the scan strips cut at the slice columns (TNS -161.9 ns, no sign-off run); -262.1 ps in flat timing | `top-verdict-2026-12-25` (1), commit `94e808d`'s flow; (2), commit `57f1531` |
 | Top hold slack, fast corner | at least 0 | -3.0 ps at FF and -4.7 ps in shift mode at FF in the whole sign-off run (request inputs; flow +3.5 ps); +6.3 ps in the flow with the scan strips cut; -123.3 ps at SS in flat timing (output ports against a mean that holds the slices' registers) | `top-verdict-2026-12-25` (1), (2) |
 | Top global route | no overflow | 1 gcell edge short of free tracks, no crowded place left (scan strips cut at the slice columns); before, 11% of the die over its fill | `top-verdict-2026-12-25` (2) |
-| Top detailed route | no violations | 0 in the flow (9 minutes at eight threads in CI, 12.5 at four); 0 after the repair stage; sign-off's routing check not finished (715 raw markers in its first tile reports) | `top-verdict-2026-12-25` |
+| Top detailed route | no violations | 0 in the flow (9 minutes at eight threads in CI, 12.5 at four); 0 after the repair stage; sign-off's routing check passes (no marker, no open, no short) | `top-verdict-2026-12-25` |
 | Top DRC | no marker | 11,280 markers of two rules in 672 of 3,360 windows, all on the M4 pins of the macros inside the slices (`tool:` row); `make check-nested-pins` passes | `top-verdict-2026-12-25` (1) |
 | SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed (an inverter pair that repair put on a parking-macro address counts as a buffer since commit `2723257`) | `make check-collars` on the layout of `top-verdict-2026-12-25` (1) |
