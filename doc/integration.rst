@@ -69,9 +69,10 @@ below, and the minimum lengths are those of the interface specification
        the ring before sending lookups that can miss, because a core reset
        clears them.
    * - Entering or leaving BIST
-     - Assert ``core_rst_n``, change ``bist_mode``, release. Read
-       ``BIST_STATUS`` and ``BIST_FAIL`` before leaving BIST, because the
-       core reset that ends it clears them.
+     - Assert ``core_rst_n``, change ``bist_mode``, release. Enter BIST only
+       when every fetch has its completion. BIST may then be left at any
+       time. Read ``BIST_STATUS`` and ``BIST_FAIL`` before leaving BIST,
+       because the core reset that ends it clears them.
    * - Entering or leaving shift mode
      - Assert both resets, change ``test_mode``, release both together. The
        combined reset is needed after shift mode.
@@ -87,7 +88,8 @@ the chip must keep both.
 * The DMA engine returns the completion of every fetch within 4,096
   ``core_clk`` cycles of the fetch transfer.
 * A core reset is asserted no earlier than 4,096 ``core_clk`` cycles after the
-  readies rose following the previous core reset.
+  readies rose following the previous core reset. The core reset that leaves
+  BIST is exempt.
 
 Cycles in which the block holds ``cpl_tready`` low are counted in neither
 figure. After a core reset the block takes and discards old completions without
@@ -145,7 +147,7 @@ not outstanding, apart from those of a fetch from before a core reset.
 The descriptor table holds one 64-byte entry per value of key[31:8] from
 ``DESC_BASE``, and the page table one 8-byte entry per page index from
 ``PAGE_BASE``. Software that changes an entry must then invalidate the key, and
-for a page entry one key of every pipe whose lookups may have used it
+for a page entry one key of every set bank whose lookups may have used it
 (interface specification, section 6.2).
 
 5. Register ring

@@ -361,6 +361,8 @@ for its pipe when the pipe's fill buffer is full or when every way of the
 descriptor set that it fills is pinned by lookups still to repeat (section
 5.2). A completion that waits also holds back the completions behind it. A
 completion that the block discards (section 10.5) never waits for a pipe.
+It is high whenever the block holds no completion, outside a core reset, its
+scrub and bist mode.
 
 3.4 Fetch
 ---------
@@ -467,7 +469,9 @@ entry      [3:0]   miss entry of that bank
 =========  ======  ==============================================================
 
 The fetch address is computed from the configuration registers of section 8.3
-as listed below. Both sums wrap modulo 2\ :sup:`64`.
+as listed below. Both sums wrap modulo 2\ :sup:`64`. A fetch uses a value that
+the register held between the acceptance of the lookup that caused it and the
+fetch's transfer.
 
 ==========  ==========================================================
 Kind        Address
@@ -526,7 +530,7 @@ bank in slice  g[0]
 =============  ==========================================================
 
 Every lookup and invalidate of a key goes to the pipe of its bank, and page bank
-g serves pipe g only.
+g serves bank g only.
 
 5.2 Descriptor
 --------------
@@ -576,7 +580,7 @@ overflow (65 bits), and start is zero-extended.
 ==========  ===================================================================
 Check       Fails when
 ==========  ===================================================================
-bounds      va < start, or va + len > start + length
+bounds      va < start, or va + max(len, 1) > start + length
 rights      acc and not rights is not zero
 domain      pd of the request differs from pd of the descriptor
 ==========  ===================================================================
@@ -584,7 +588,7 @@ domain      pd of the request differs from pd of the descriptor
 5.4 Page translation
 --------------------
 
-A lookup that passes its checks is translated by the page bank of its pipe. With
+A lookup that passes its checks is translated by the page bank of its set bank. With
 s the page shift of the descriptor, the page number within the region and the
 page index are formed as listed below. The page number is below 2\ :sup:`21`
 whenever the bounds check passes.
@@ -600,10 +604,10 @@ offset               va mod 2\ :sup:`12+s`
 
 A lookup whose page index is held in its row hits. A page miss keeps the lookup
 parked, and it allocates a miss entry of its bank for the page index, which
-sends a page fetch, or merges into the live page-miss entry of the same index.
-Page-miss entries share the 16 miss entries with descriptor misses. Outside the
-window of an invalidate (section 6), at most one page fetch for a page index is
-outstanding per pipe. When the page completion arrives without an error, the
+sends a page fetch, or merges into the live page-miss entry of the same index
+and page shift. Page-miss entries share the 16 miss entries with descriptor
+misses. Outside the window of an invalidate (section 6), at most one page fetch
+for a page index and page shift is outstanding per set bank. When the page completion arrives without an error, the
 entry is installed in its row (also an entry whose present bit is low). It
 takes the lowest invalid way of the row, or the way of the bank's round-robin
 pointer when every way is valid, and nothing is written when the row already
@@ -710,10 +714,10 @@ that applies gives the status.
      - ``ST_OK``
      - None of the above
 
-A result carries ``ST_HOST_ERROR`` only when an errored completion of a fetch for
-its key or its page index was transferred while it was in flight. It carries
-``ST_BAD_KEY`` of rank 1 only when an invalidate of its key was accepted while it
-was in flight.
+A result carries ``ST_HOST_ERROR`` only when it was parked on a miss entry of
+its key or its page index whose completion was errored (section 7.9). It carries
+``ST_BAD_KEY`` of rank 1 only when it leaves between the acceptance of an
+invalidate of its key and that invalidate's done.
 
 5.7 Order of results
 --------------------
@@ -745,13 +749,14 @@ every live page-miss entry of its bank, so that later lookups do not merge into
 it, while the lookups already parked on it still leave with its page entry.
 It then waits until every lookup that held a parking slot of its bank at that
 moment has left, including lookups parked on a page miss. After that the
-invalidate scrubs its pipe's page bank in 256 reserved slots, writing every row
-invalid, and its done leaves on ``inv_done_valid`` after the last scrub slot
-and after every result that read the page bank ahead of it.
+invalidate scrubs the page bank of its key's set bank in 256 reserved slots,
+writing every row invalid, and its done leaves on ``inv_done_valid`` after the
+last scrub slot and after every result that read the page bank ahead of it.
 
 Every accepted invalidate returns its identifier on ``inv_done_id`` exactly once.
 Dones leave in any order, at most one per cycle. Each pipe holds at most four
-invalidates from acceptance to done. ``inv_ready`` falls while the invalidate
+invalidates from their issue into the pipe to their done, and further ones wait
+in the invalidate port's buffers. ``inv_ready`` falls while the invalidate
 that the port holds addresses a pipe with four invalidates in flight, which
 also holds back invalidates for other pipes behind it.
 
@@ -762,9 +767,9 @@ The host may change the descriptor entry of a key, or a page entry, only
 together with an invalidate, as follows. It changes host memory in cycle w,
 and an invalidate of the key is accepted in cycle a, with a later than w, and
 its done leaves in cycle d. A page entry is cached in the page bank of each
-pipe whose lookups used it, so after a change to a page entry an invalidate is
-needed for one key of every pipe that may hold it. The results of the key's
-pipe then follow the rules listed below.
+set bank whose lookups used it, so after a change to a page entry an invalidate
+is needed for one key of every set bank whose lookups may have used it. The
+results of the key's set bank then follow the rules listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1144,17 +1149,18 @@ resets alone or as a combined one. What each reset clears is listed below.
 10.2 Core reset alone
 ---------------------
 
-From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the
-readies rise again, ``reqN_ready``, ``inv_ready`` and ``cpl_tready`` are low and
-``resN_valid``, ``inv_done_valid`` and ``fetch_valid`` are low. A transfer at the
+``reqN_ready``, ``inv_ready`` and ``cpl_tready`` and ``resN_valid``,
+``inv_done_valid`` and ``fetch_valid`` are sampled low at the second rising edge
+of ``core_clk`` after ``core_rst_n`` falls and at every later one until the
+readies rise. A transfer at the
 first edge after the assertion may be taken and is then lost. Lookups and
 invalidates in flight are dropped and return no result or done. Outstanding
 fetches are abandoned, and their completions are discarded (section 10.5).
 
 After the release every page bank is scrubbed in 256 cycles. The readies rise
-together no earlier than 256 and no later than 300 ``core_clk`` cycles after
-``core_rst_n`` rises, and a request offered in the first cycle with ready high
-is accepted. The bases read zero after a core reset, so they must be written
+together, and they are first sampled high at a rising edge of ``core_clk``
+between the 256th and the 300th after ``core_rst_n`` rises. A request offered in
+the first cycle with ready high is accepted. The bases read zero after a core reset, so they must be written
 again before traffic that misses.
 
 A ring access that is open at a core reset is completed after the release. Its
@@ -1164,8 +1170,9 @@ reset, and a write is either kept or cleared by the reset.
 10.3 Ring reset alone
 ---------------------
 
-From the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls,
-``ring_out_valid`` is low until a flit is forwarded again. The node drops the
+``ring_out_valid`` is sampled low at the second rising edge of ``ring_clk``
+after ``ring_rst_n`` falls and at every later one until a flit is forwarded
+again. The node drops the
 packet that it holds or forwards. An access that was open is performed once,
 with its own address and data, or not at all, and no other register changes.
 The node takes flits from the fourth rising edge of ``ring_clk`` after

@@ -327,7 +327,8 @@ it leaves only by a repeated lookup through the pipe, so the key match and the
 bypass apply to it as well.
 
 A page miss at P2 returns a verdict to the slice, which allocates a page-miss
-entry in the same table, or merges into a live one of the same page index. The
+entry in the same table, or merges into the live page-miss entry of the same
+index and page shift. The
 entry holds the page index, the page shift and, after its fill, the page entry.
 A lookup parked on it repeats in a carried slot that reads its own parking slot
 and takes index, shift and entry from the miss entry, so it needs no descriptor
@@ -354,7 +355,8 @@ An invalidate enters its key's pipe through the crossbar. At S3 it clears the
 line's valid bit, marks a live miss entry of the key stale, closes every live
 page-miss entry of the bank to further merging and copies the bank's vector of
 occupied parking slots into its in-flight entry. When every slot in the vector
-has been released, the slice asks for 256 scrub slots for its pipe's page bank.
+has been released, the slice asks for 256 scrub slots for the page bank of
+the key's set bank.
 It sends the done on ``invd_`` only when the last scrub slot has reached R2, so
 that every result that read the page bank ahead of the scrub has left first.
 
