@@ -203,9 +203,9 @@ the chip's share.
 8. Slice abstract
 =================
 
-The slice abstract obstructs M1 to M5 over its whole area and M6 outside seven
-horizontal bands, each 12 um tall and repeating every 36 um from 6 um above
-the slice's lower edge. Inside the bands M6 is free for the top's buses, which
+The slice abstract obstructs M1 to M5 over its whole area and M6 outside eight
+horizontal bands, each 11.52 um tall and repeating every 34.56 um from 2.432 um
+above the slice's lower edge. Inside the bands M6 is free for the top's buses, which
 cross the slice columns there. The top does not route on M6 over a slice outside
 the bands, and M7 is free over the slices except for the top's own straps.
 

@@ -631,14 +631,14 @@ tracks are derived as listed below (M6 pitch 0.064 um).
 =====================================  ===========================================
 Quantity                               Value
 =====================================  ===========================================
-Band height                            12 um (section 8.2)
-Band pitch                             36 um, three times the height
-Bands in a slice                       7, at 6 + 36k um, k = 0 to 6
-Tracks per band                        12 / 0.064 = 187
-Band tracks per slice                  7 x 187 = 1,309, 35% of the slice's M6
-Band tracks in a column of two         2,618
-Channel tracks, M4 and M6              26 um x (1 / 0.048 + 1 / 0.064) = 950
-Tracks for the west buses              3,568, of which 2,139 are used (60%)
+Band height                            11.52 um (section 8.2)
+Band pitch                             34.56 um, three times the height
+Bands in a slice                       8, at 2.432 + 34.56k um, k = 0 to 7
+Tracks per band                        11.52 / 0.064 = 180
+Band tracks per slice                  8 x 180 = 1,440, 35.7% of the slice's M6
+Band tracks in a column of two         2,880
+Channel tracks, M4 and M6              3 x 11.88 um x (1 / 0.048 + 1 / 0.064) = 1,299
+Tracks for the west buses              4,179, of which 2,139 are used (51%)
 =====================================  ===========================================
 
 The top's power grid has M6 straps, which would fill the free bands of a slice
@@ -650,7 +650,7 @@ across a 166 um slice adds about 32 ps, and the crossing has no spare latency
 stage. West pins are placed on band and channel tracks. A slice's flow blocks M6
 inside the bands, and its abstract obstructs M6 outside them. The east ports
 carry 622 signals (96 + 2 fetch and 512 + 12 completion signals) on the same
-bands of the east column, 17% of its tracks.
+bands of the east column, 15% of its tracks.
 
 7.4 Pins
 --------

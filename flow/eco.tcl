@@ -151,10 +151,6 @@ report_paths eco
 report_wire_length -detailed_route -summary
 save_stage 8_eco
 
-if {$violations != 0} {
-  if {[info exists route_allow_violations] && $route_allow_violations} {
-    puts "eco: $violations router violations left, passed on to sign-off"
-  } else {
-    error "eco: $violations router violations left"
-  }
+if {$violations != 0 || $antenna_count != 0} {
+  error "eco: $violations router violations, $antenna_count antenna violations left"
 }

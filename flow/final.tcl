@@ -48,34 +48,17 @@ write_verilog $flow_dir/final.v
 # Parasitics and timing
 # ============================================================================
 
-# The timer sees the extraction only once it is read back. The extractor
-# refuses a layout with shorts, which only a level that lets router
-# violations through can reach; its timing then stays on the placement estimate.
-set allow_violations [expr {[info exists route_allow_violations] && $route_allow_violations}]
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  if {!$allow_violations} {
-    error $message
-  }
-  puts "final: no extraction on a layout with router violations ($message)"
-  estimate_parasitics -placement
-} else {
-  write_spef $flow_dir/final.spef
-  read_spef  $flow_dir/final.spef
-}
+# The timer sees the extraction only once it is read back.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+read_spef  $flow_dir/final.spef
 report_corners final
 report_paths final
 report_clock_skew -digits 1
 report_cell_usage > $report_dir/final_cells.rpt
 
-# A level that lets router violations through passes on what comes of them.
-if {$allow_violations} {
-  puts "final: $violations router violations, $antenna_count antenna violations and\
-    $wiring_faults wiring faults passed on to sign-off"
-  set violations    0
-  set antenna_count 0
-  set wiring_faults 0
-}
-if {$violations != 0 || $antenna_count != 0 || $wiring_faults > 0 || $bare_ports != 0} {
+# A wiring check that cannot run returns -1 and fails the stage.
+if {$violations != 0 || $antenna_count != 0 || $wiring_faults != 0 || $bare_ports != 0} {
   error "final: $violations router violations, $antenna_count antenna violations,\
     $wiring_faults wiring faults, $bare_ports bare ports"
 }

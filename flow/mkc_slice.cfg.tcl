@@ -28,12 +28,12 @@ set aspect_ratio     1.5
 set core_margin      1.08
 
 # Horizontal M6 bands left to the top. Each band is at most 12 um tall and
-# the bands repeat at three times their height. The offset centres seven
-# bands on the 258 um outline, so that neither edge strip is wider than
-# the space between two bands.
+# the bands repeat at three times their height. The offset centres eight
+# bands on the 258 um outline, which then leaves the top 35.7% of the
+# slice's M6 tracks, over the third that it keeps.
 set band_height      11.52
 set band_pitch       34.56
-set band_offset      19.584
+set band_offset      2.432
 
 # ============================================================================
 # Routing layers

@@ -63,7 +63,7 @@ set east_pin_span 280.0
 # M6 bands of the slice abstract, counted from the slice's own origin
 set band_height  11.52
 set band_pitch   34.56
-set band_offset  19.584
+set band_offset  2.432
 
 # ============================================================================
 # Routing layers

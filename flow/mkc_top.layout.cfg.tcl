@@ -105,13 +105,11 @@ set repair_rounds    3
 # they are clean.
 set route_repair 0
 
-# The top's global route misses setup by about 570 ps, and the detailed
-# route does not close yet. Both are listed as open. For the first full pass
-# the top is routed, filled and written to GDS all the same, and sign-off
-# judges what is left.
+# The top's global route leaves a gcell edge or two short of free tracks and
+# misses setup by about 275 ps, both listed as open. The detailed route
+# starts all the same, and it must end with no violation, antenna or open.
 set route_allow_congestion 1
 set route_start_slack      -1000
-set route_allow_violations 1
 
 # ============================================================================
 # Detailed routing and fill

@@ -50,7 +50,8 @@ puts "route: $antenna_count antenna violations after routing"
 if {$antenna_count > 0} {
   repair_antennas -jumper_only
   route_details $report_dir/route_drc.rpt $route_seed $route_time_limit
-  check_antennas -report_file $report_dir/route_antenna.rpt
+  set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
+  puts "route: $antenna_count antenna violations after repair"
 }
 
 # ============================================================================
@@ -59,18 +60,17 @@ if {$antenna_count > 0} {
 
 set violations [count_route_violations $report_dir/route_drc.rpt]
 puts "route: $violations router violations"
+set wiring_faults [check_connections]
+puts "route: $wiring_faults wiring faults"
 report_wire_length -detailed_route -summary
 save_stage 8_route
 
 # The routed netlist, for the equivalence check of a flow that ends here
 write_verilog $flow_dir/8_route.v
 
-# The stage is saved for inspection either way, but fails with violations
-# unless the level lets them through to be listed and judged at sign-off.
-if {$violations != 0} {
-  if {[info exists route_allow_violations] && $route_allow_violations} {
-    puts "route: $violations router violations left, passed on to sign-off"
-  } else {
-    error "route: $violations router violations left"
-  }
+# The stage is saved for inspection either way. A wiring check that cannot
+# run returns -1 and fails the stage like an open or a short.
+if {$violations != 0 || $antenna_count != 0 || $wiring_faults != 0} {
+  error "route: $violations router violations, $antenna_count antenna violations,\
+    $wiring_faults wiring faults"
 }
