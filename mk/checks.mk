@@ -44,15 +44,28 @@ check-collars-bad:
 	  echo "collar check failed on the bad case, as it must"; \
 	fi
 
-# The flow gate on stage logs that miss setup and leave router violations,
-# with nothing listed: the target passes only if the gate fails.
+# The flow gate on stage logs: unlisted misses and a listed setup miss that
+# is worse than its row's figure must fail it, each with its reason, and
+# misses no worse than their rows' figures must leave it open.
+FLOW_GATE_CASES := tests/cases/flow_gate
+
+# case name, stage logs, pending list, verdict, a line that the log must hold
+flow_gate_case = $(CHECKS_PYTHON) scripts/flow_gate.py --flow $(FLOW_GATE_CASES)/$(2) \
+  --pending $(FLOW_GATE_CASES)/$(3) > $(CHECKS_BUILD)/flow_gate_$(1).log; \
+  if grep -q '^CHECK flow_gate $(4)$$' $(CHECKS_BUILD)/flow_gate_$(1).log && \
+     grep -q '$(5)' $(CHECKS_BUILD)/flow_gate_$(1).log; then \
+    echo "flow gate case $(1): $(4), as it must"; \
+  else \
+    echo "flow gate case $(1): not $(4) on '$(5)'"; cat $(CHECKS_BUILD)/flow_gate_$(1).log; status=1; \
+  fi
+
 check-flow-gate-bad:
-	@if $(CHECKS_PYTHON) scripts/flow_gate.py --flow tests/cases/flow_gate/flow \
-	  --pending tests/cases/flow_gate/pending; then \
-	  echo "flow gate passed a bad case"; exit 1; \
-	else \
-	  echo "flow gate failed on the bad case, as it must"; \
-	fi
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	$(call flow_gate_case,unlisted,flow,pending,FAIL,route 7 router violations.*not listed as mkc_top.flow.drc); \
+	$(call flow_gate_case,worse,worse,listed,FAIL,setup slack -500.0 ps.*worse than -274.6 ps listed); \
+	$(call flow_gate_case,listed,recorded,listed,OPEN,open mkc_top: grt hold slack -186.7 ps); \
+	exit $$status
 
 # The top's DRC run takes the kit's macros as their LEF pins only where they
 # stand at the top, so the slice's vias onto the pins of its own macros stand

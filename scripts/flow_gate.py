@@ -3,11 +3,13 @@
 # flow_gate.py
 # Holds the flow's last stage to slack and routing
 # ----------------------------------------------------------------------------
-"""Fails on negative setup slack or router violations that signoff/pending does not list.
+"""Fails on negative setup or hold slack or router violations beyond what signoff/pending lists.
 
 Slack comes from the last stage that times the layout (final, eco, global
 route, clock tree or placement), router violations from the last stage that
-routes in detail (final, eco or route), each from its stage log.
+routes in detail (final, eco or route), each from its stage log. A row
+LEVEL.flow.NAME of the pending list holds that item to the figure that
+starts its reason.
 """
 
 import argparse
@@ -15,18 +17,11 @@ import re
 import sys
 from pathlib import Path
 
+import check_common
+
 LEVELS = ["mkc_slice", "mkc_top"]
 TIMING_STAGES = ["final", "eco", "grt", "cts", "place"]
 ROUTE_STAGES = ["final", "eco", "route"]
-
-
-def pending_keys(pending):
-    keys = set()
-    if pending.exists():
-        for line in pending.read_text().splitlines():
-            if line.strip() and not line.lstrip().startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def last_log(flow, level, stages):
@@ -60,43 +55,50 @@ def route_violations(log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flow", type=Path, default=Path("build/flow"))
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path(check_common.PENDING))
     args = parser.parse_args()
-    listed = pending_keys(args.pending)
-    failures = 0
-    for level in LEVELS:
-        stage, log = last_log(args.flow, level, TIMING_STAGES)
-        if log is None:
-            print(f"{level}: no stage log under {args.flow / level}")
-            failures += 1
+    verdict = check_common.Verdict("flow_gate")
+    try:
+        verdict.list_from(args.pending, [level + ".flow." for level in LEVELS])
+        for level in LEVELS:
+            judge_level(verdict, args.flow, level)
+    except (OSError, ValueError) as error:
+        verdict.fail("gate could not run: %s" % error)
+
+    # The rows hold the figures of the stage where CI's flow ends, so a
+    # later stage that meets them leaves a note rather than a failure.
+    verdict.close_listed(stale_fails=False)
+    status = "FAIL" if verdict.failures else "OPEN" if verdict.open else "PASS"
+    print("CHECK flow_gate", status)
+    return 1 if verdict.failures else 0
+
+
+def judge_level(verdict, flow, level):
+    stage, log = last_log(flow, level, TIMING_STAGES)
+    if log is None:
+        verdict.fail("%s: no stage log under %s" % (level, flow / level))
+        return
+    found = slack_figures(log)
+    names = ["setup"] if stage == "place" else ["setup", "hold"]
+    for name in names:
+        key = "%s.flow.%s" % (level, name)
+        if name not in found:
+            verdict.fail("%s: %s holds no %s slack line" % (level, log, name))
             continue
-        found = slack_figures(log)
-        if "setup" not in found:
-            print(f"{level}: {log} holds no setup slack line")
-            failures += 1
-            continue
-        checks = [("setup", found["setup"] < 0)]
-        if stage != "place":
-            checks.append(("hold", found.get("hold", -1.0) < 0))
-        route_stage, route_log = last_log(args.flow, level, ROUTE_STAGES)
-        if route_log is not None:
-            found["drc"] = route_violations(route_log)
-            if found["drc"] is None:
-                print(f"{level}: {route_log} holds no router violation count")
-            checks.append(("drc", found["drc"] is None or found["drc"] > 0))
-        for name, bad in checks:
-            key = f"{level}.flow.{name}"
-            value = found.get(name)
-            label = route_stage if name == "drc" else stage
-            if not bad:
-                print(f"{level}: {label} {name} {value}: pass")
-            elif key in listed:
-                print(f"{level}: {label} {name} {value}: listed in {args.pending} as {key}")
-            else:
-                print(f"{level}: {label} {name} {value}: FAIL, not listed as {key}")
-                failures += 1
-    print("CHECK flow_gate", "PASS" if failures == 0 else "FAIL")
-    return 1 if failures else 0
+        value = found[name]
+        verdict.bounded(key, value, "ps", value >= 0,
+                        "%s: %s %s slack %.1f ps" % (level, stage, name, value))
+
+    route_stage, route_log = last_log(flow, level, ROUTE_STAGES)
+    if route_log is None:
+        return
+    count = route_violations(route_log)
+    if count is None:
+        verdict.fail("%s: %s holds no router violation count" % (level, route_log))
+        return
+    verdict.bounded("%s.flow.drc" % level, count, "violations", count == 0,
+                    "%s: %s %d router violations" % (level, route_stage, count),
+                    higher_is_worse=True)
 
 
 if __name__ == "__main__":
