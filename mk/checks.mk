@@ -17,7 +17,8 @@ XCHECK_SEEDS     ?= 1 2
 CHECK_TARGETS := check-floorplan check-scan check-slvt check-collars sim-no-x sim-scan check-ir \
                  check-nested-pins
 
-.PHONY: checks $(CHECK_TARGETS) ir-estimate check-flow-gate-bad check-nested-pins-bad check-collars-bad
+.PHONY: checks $(CHECK_TARGETS) ir-estimate check-flow-gate-bad check-nested-pins-bad check-collars-bad \
+        check-floorplan-bad
 
 # ============================================================================
 # Layout and netlist checks
@@ -25,6 +26,36 @@ CHECK_TARGETS := check-floorplan check-scan check-slvt check-collars sim-no-x si
 
 check-floorplan:
 	@$(CHECKS_PYTHON) scripts/check_floorplan.py
+
+# The M6 band cases on a slice outline with its tracks. The seven bands of
+# the settings of e4de47d (31.2 % of the tracks) must fail unlisted, with
+# only the spine-side gap listed, and below a listed 32.0 %; listed at
+# 31.2 % they stay open. Eight bands, by rule or by list, must pass, and a
+# row under them must go.
+FLOORPLAN_CASES := tests/cases/floorplan
+
+# case name, settings, bands, pending list, verdict, a line that the log must hold
+floorplan_case = $(CHECKS_PYTHON) scripts/check_floorplan.py --level bands \
+  --slice-cfg $(FLOORPLAN_CASES)/$(2).cfg.tcl --top-cfg $(FLOORPLAN_CASES)/$(2).cfg.tcl \
+  --slice-place $(FLOORPLAN_CASES)/slice_$(3).def --pending $(FLOORPLAN_CASES)/$(4) \
+  > $(CHECKS_BUILD)/floorplan_$(1).log; \
+  if grep -q '^CHECK FLOORPLAN $(5)$$' $(CHECKS_BUILD)/floorplan_$(1).log && \
+     grep -q '$(6)' $(CHECKS_BUILD)/floorplan_$(1).log; then \
+    echo "floorplan case $(1): $(5), as it must"; \
+  else \
+    echo "floorplan case $(1): not $(5) on '$(6)'"; cat $(CHECKS_BUILD)/floorplan_$(1).log; status=1; \
+  fi
+
+check-floorplan-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	$(call floorplan_case,unlisted,bands7,bands7,pending_gap,FAIL,31.2 %.*not listed as floorplan.m6_share); \
+	$(call floorplan_case,worse,bands7,bands7,pending_share_better,FAIL,31.2 %.*worse than 32.0 % listed); \
+	$(call floorplan_case,listed,bands7,bands7,pending_share,OPEN,open slice: flow bands hold 1260 of 4037); \
+	$(call floorplan_case,eight,bands8,bands8,pending_none,PASS,ok   slice: flow bands hold 1440 of 4037); \
+	$(call floorplan_case,list,bands8_list,bands8,pending_none,PASS,ok   slice: flow bands hold 1440 of 4037); \
+	$(call floorplan_case,stale,bands8,bands8,pending_share,FAIL,nothing fails under the row floorplan.m6_share); \
+	exit $$status
 
 check-scan:
 	@$(CHECKS_PYTHON) scripts/check_scan.py
@@ -127,19 +158,24 @@ check-ir:
 # Summary
 # ============================================================================
 
+# A check that is OPEN fails only items that signoff/pending lists, each no
+# worse than its row's figure. It is counted apart, and does not fail the
+# summary.
 checks:
 	@mkdir -p $(CHECKS_BUILD)
-	@passed=0; failed=0; \
+	@passed=0; open=0; failed=0; \
 	for target in $(CHECK_TARGETS); do \
 	  log=$(CHECKS_BUILD)/$$target.log; \
 	  $(MAKE) --no-print-directory $$target > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep '^CHECK ' $$log | tail -1); \
-	  if [ $$status -eq 0 ] && [ -n "$$verdict" ] && ! grep -q '^CHECK .* FAIL' $$log; then \
-	    passed=$$((passed + 1)); \
-	  else \
+	  if [ $$status -ne 0 ] || [ -z "$$verdict" ] || grep -q '^CHECK .* FAIL' $$log; then \
 	    failed=$$((failed + 1)); \
+	  elif grep -q '^CHECK .* OPEN' $$log; then \
+	    open=$$((open + 1)); \
+	  else \
+	    passed=$$((passed + 1)); \
 	  fi; \
-	  printf '%-16s %s\n' $$target "$$(grep '^CHECK ' $$log | tr '\n' ' ')"; \
+	  printf '%-17s %s\n' $$target "$$(grep '^CHECK ' $$log | tr '\n' ' ')"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$open open on listed misses, $$failed failed"; \
 	test $$failed -eq 0

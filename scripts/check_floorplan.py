@@ -268,36 +268,7 @@ def check_slice(verdict, paths, common):
     check_keepouts(verdict, label, level, halo)
 
     # M6 bands
-    bands = sorted(box for layer, box in placed.blockages if layer == "M6")
-    verdict.item(len(bands) > 0, "%s: %d M6 routing blockages" % (label, len(bands)))
-    for index, band in enumerate(bands):
-        height = band[3] - band[1]
-        full = band[0] <= x0 + 1e-3 and band[2] >= x1 - 1e-3
-        verdict.item(height <= BAND_HEIGHT_MAX and full,
-                     "%s: M6 band %d at %.2f um, %.2f um tall, %s"
-                     % (label, index, band[1], height, "full width" if full else "not full width"))
-        if index > 0:
-            pitch = band[1] - bands[index - 1][1]
-            verdict.item(abs(pitch - 3 * height) <= 0.01,
-                         "%s: M6 band %d repeats at %.2f um (three heights %.2f um)"
-                         % (label, index, pitch, 3 * height))
-    # The pattern must run over the whole outline, so no stretch between
-    # bands or at either end of the slice is longer than two band heights.
-    if bands:
-        height = bands[0][3] - bands[0][1]
-        below = bands[0][1] - y0
-        above = y1 - bands[-1][3]
-        verdict.item(below <= 2 * height + 0.01,
-                     "%s: %.2f um without a band below the first band" % (label, below))
-        verdict.item(above <= 2 * height + 0.01,
-                     "%s: %.2f um without a band above the last band (at most %.2f um)"
-                     % (label, above, 2 * height))
-        share = sum(band[3] - band[1] for band in bands) / (y1 - y0)
-        verdict.note("%s: bands hold %.1f %% of the M6 tracks" % (label, 100 * share))
-    band_height = float(settings.get("band_height", "nan"))
-    band_pitch = float(settings.get("band_pitch", "nan"))
-    verdict.item(band_height <= BAND_HEIGHT_MAX and abs(band_pitch - 3 * band_height) < 1e-6,
-                 "%s: flow bands %s um at a pitch of %s um" % (label, band_height, band_pitch))
+    bands = check_bands(verdict, label, paths, placed)
     straps = [box for layer, box in placed.special_wires if layer == "M6"]
     inside = [box for box in straps if any(layout.overlap(box, band) for band in bands)]
     verdict.item(straps and not inside, "%s: %d M6 supply straps, %d inside a band"
@@ -318,8 +289,144 @@ def check_slice(verdict, paths, common):
 
 
 # ============================================================================
+# M6 bands
+# ============================================================================
+
+M6_SHARE_KEY = "floorplan.m6_share"
+BAND_SETTING = re.compile(r"^\s*set\s+(band_\w+)\s+(.*?)\s*$")
+TRACKS = re.compile(r"^TRACKS\s+Y\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+([^;]*);")
+
+
+def read_band_settings(path):
+    """Every band_* setting of a flow settings file, as lists of numbers.
+
+    The bands are a rule (band_offset and band_pitch), a list of lower edges
+    (band_bottoms), or both. A band setting of any other name, or one that
+    is not a plain number or braced list, stops the check, so that a new
+    band layout cannot go uncounted.
+    """
+    values = {}
+    with open(check_common.require_file(path)) as handle:
+        for line in handle:
+            match = BAND_SETTING.match(line)
+            if not match:
+                continue
+            name, text = match.groups()
+            if name not in ("band_height", "band_offset", "band_pitch", "band_bottoms"):
+                raise ValueError("%s sets %s, which this check does not count" % (path, name))
+            try:
+                values[name] = [float(word) for word in text.strip("{}").split()]
+            except ValueError:
+                raise ValueError("%s: %s is not a list of numbers: %s" % (path, name, text)) from None
+            if name != "band_bottoms" and len(values[name]) != 1:
+                raise ValueError("%s: %s is not one number: %s" % (path, name, text))
+    return values
+
+
+def settings_bands(path, height):
+    """Bands that the settings give on a slice of this height, bottom up."""
+    values = read_band_settings(path)
+    if "band_height" not in values:
+        raise ValueError("%s sets no band_height" % path)
+    band_height = values["band_height"][0]
+    bottoms = list(values.get("band_bottoms", []))
+    if "band_offset" in values or "band_pitch" in values:
+        if "band_offset" not in values or "band_pitch" not in values or values["band_pitch"][0] <= 0:
+            raise ValueError("%s sets band_offset and band_pitch only together" % path)
+        bottom = values["band_offset"][0]
+        while bottom + band_height <= height + 1e-6:
+            bottoms.append(bottom)
+            bottom += values["band_pitch"][0]
+    if not bottoms:
+        raise ValueError("%s gives no bands" % path)
+    return [(bottom, bottom + band_height) for bottom in sorted(bottoms)], values
+
+
+def m6_tracks(path):
+    """Heights of the horizontal M6 tracks of a DEF, from its header."""
+    with open(check_common.require_file(path)) as handle:
+        for line in handle:
+            if line.startswith(("COMPONENTS", "PINS")):
+                break
+            match = TRACKS.match(line)
+            if match and "M6" in match.group(4).split():
+                start, count, step = (int(value) for value in match.groups()[:3])
+                return start, count, step
+    raise ValueError("%s has no horizontal M6 tracks" % path)
+
+
+def check_bands(verdict, label, paths, placed):
+    x0, y0, x1, y1 = placed.die
+    height = y1 - y0
+
+    # Bands as built
+    bands = sorted(box for layer, box in placed.blockages if layer == "M6")
+    verdict.item(len(bands) > 0, "%s: %d M6 routing blockages" % (label, len(bands)))
+    for index, band in enumerate(bands):
+        band_height = band[3] - band[1]
+        full = band[0] <= x0 + 1e-3 and band[2] >= x1 - 1e-3
+        verdict.item(band_height <= BAND_HEIGHT_MAX and full,
+                     "%s: M6 band %d at %.2f um, %.2f um tall, %s"
+                     % (label, index, band[1], band_height, "full width" if full else "not full width"))
+        if index > 0:
+            pitch = band[1] - bands[index - 1][1]
+            verdict.item(abs(pitch - 3 * band_height) <= 0.01,
+                         "%s: M6 band %d repeats at %.2f um (three heights %.2f um)"
+                         % (label, index, pitch, 3 * band_height))
+
+    # The pattern must run over the whole outline, so no stretch between
+    # bands or at either end of the slice is longer than two band heights.
+    if bands:
+        band_height = bands[0][3] - bands[0][1]
+        below = bands[0][1] - y0
+        above = y1 - bands[-1][3]
+        verdict.item(below <= 2 * band_height + 0.01,
+                     "%s: %.2f um without a band below the first band" % (label, below))
+        verdict.item(above <= 2 * band_height + 0.01,
+                     "%s: %.2f um without a band above the last band (at most %.2f um)"
+                     % (label, above, 2 * band_height))
+
+    # Bands of the settings
+    planned, values = settings_bands(paths["slice_cfg"], height)
+    band_height = values["band_height"][0]
+    if "band_pitch" in values:
+        band_pitch = values["band_pitch"][0]
+        verdict.item(band_height <= BAND_HEIGHT_MAX and abs(band_pitch - 3 * band_height) < 1e-6,
+                     "%s: flow bands %g um at a pitch of %g um" % (label, band_height, band_pitch))
+    else:
+        verdict.item(band_height <= BAND_HEIGHT_MAX, "%s: flow bands %g um tall" % (label, band_height))
+    built = [(band[1] - y0, band[3] - y0) for band in bands]
+    same = len(built) == len(planned) and all(
+        abs(first[0] - second[0]) < 0.002 and abs(first[1] - second[1]) < 0.002
+        for first, second in zip(built, planned))
+    verdict.item(same, "%s: %d M6 bands in the layout, %d from the flow settings, %s"
+                 % (label, len(built), len(planned), "the same" if same else "not the same"))
+    top_planned, _ = settings_bands(paths["top_cfg"], height)
+    verdict.item(top_planned == planned, "%s: the top settings give %s bands"
+                 % (label, "the same" if top_planned == planned else "other"))
+
+    # Share of the M6 tracks, each track counted in a band when its centre
+    # line lies inside
+    start, count, step = m6_tracks(placed.path)
+    scale = placed.units
+    inside = 0
+    for bottom, top in planned:
+        first = max(0, -(-(round((bottom + y0) * scale) - start) // step))
+        last = min(count - 1, (round((top + y0) * scale) - start) // step)
+        inside += max(0, last - first + 1)
+    share = 100.0 * inside / count
+    verdict.bounded(M6_SHARE_KEY, share, "%", 3 * inside >= count,
+                    "%s: flow bands hold %d of %d M6 tracks, %.1f %% (at least a third)"
+                    % (label, inside, count, share))
+    return bands
+
+
+# ============================================================================
 # Top
 # ============================================================================
+
+SPINE_GAP_KEY = "floorplan.spine_gap"
+
 
 def nearest_gap(box, side, obstacles, die):
     x0, y0, x1, y1 = box
@@ -360,15 +467,24 @@ def check_top(verdict, paths, common):
         verdict.item(component.orient == expected, "%s: %s in the %s column, %s (plan %s)"
                      % (label, component.name, "east" if east else "west", component.orient, expected))
 
-    # Channels
+    # Channels, the spine side apart
     obstacles = [box for _, _, box in level.blocks]
     for component, master, box in sorted(slices, key=lambda block: block[0].name):
+        spine = "west" if (box[0] + box[2]) / 2 > centre else "east"
         gaps = {side: nearest_gap(box, side, obstacles, die)
                 for side in ("west", "east", "south", "north")}
-        passed = all(0 < gap < CHANNEL_MAX for gap in gaps.values())
-        verdict.item(passed, "%s: %s channels %s (under %.0f um)" % (
-            label, component.name,
-            ", ".join("%s %.2f" % (side, gap) for side, gap in gaps.items()), CHANNEL_MAX))
+        outer = [side for side in gaps if side != spine]
+        verdict.item(all(0 < gaps[side] < CHANNEL_MAX for side in outer),
+                     "%s: %s channels %s (under %.0f um)" % (
+                         label, component.name,
+                         ", ".join("%s %.2f" % (side, gaps[side]) for side in outer), CHANNEL_MAX))
+        text = "%s: %s spine-side (%s) gap %.2f um (under %.0f um)" % (
+            label, component.name, spine, gaps[spine], CHANNEL_MAX)
+        if gaps[spine] <= 0:
+            verdict.fail(text)
+        else:
+            verdict.bounded(SPINE_GAP_KEY, gaps[spine], "um", gaps[spine] < CHANNEL_MAX, text,
+                            higher_is_worse=True)
 
     # Pins
     def top_rule(name):
@@ -412,11 +528,20 @@ def main():
     parser.add_argument("--slice-start", default=os.path.join(flow, "mkc_slice/4_pdn.def"))
     parser.add_argument("--slice-lef", default=os.path.join(flow, "mkc_slice/views/mkc_slice.lef"))
     parser.add_argument("--top-place", default=os.path.join(flow, "mkc_top/5_place.def"))
-    parser.add_argument("--level", choices=("slice", "top", "both"), default="both")
+    parser.add_argument("--pending", default=check_common.PENDING)
+    parser.add_argument("--level", choices=("slice", "top", "both", "bands"), default="both")
     arguments = parser.parse_args()
     paths = vars(arguments)
 
     def body(verdict):
+        verdict.list_from(arguments.pending, ["floorplan."])
+        unknown = set(verdict.listed) - {SPINE_GAP_KEY, M6_SHARE_KEY}
+        if unknown:
+            raise ValueError("%s lists %s, which this check does not judge"
+                             % (arguments.pending, " ".join(sorted(unknown))))
+        if arguments.level == "bands":
+            check_bands(verdict, "slice", paths, layout.read_def(paths["slice_place"]))
+            return
         common = layout.read_tcl_settings(paths["common_cfg"])
         if "macro_halo" not in common:
             raise ValueError("%s sets no macro_halo" % paths["common_cfg"])

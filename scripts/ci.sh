@@ -12,10 +12,25 @@ failed_steps=()
 
 listed=0
 
-# A project check whose miss stands in signoff/pending under ci.NAME is run
-# and printed, and does not stop the landing.
-is_listed() {
-  [ -f signoff/pending ] && grep -q "^ci\.$1[[:space:]]" signoff/pending
+# A step passes on exit 0. The project's checks exit 0 with the verdict
+# OPEN when every item that fails is listed in signoff/pending and no worse
+# than the figure that its row gives, as sign-off does; such a step is
+# counted as listed.
+count() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ] && grep -Eq '^(CHECK [[:alnum:]_]+|SIGNOFF) OPEN' "build/ci/$name.out"; then
+    listed=$((listed + 1))
+    echo "=== $name: pass, with misses listed in signoff/pending ($seconds s)"
+  elif [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "=== $name: FAIL ($seconds s)"
+  fi
 }
 
 step() {
@@ -23,17 +38,8 @@ step() {
   shift
   echo "=== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  elif is_listed "$name"; then
-    listed=$((listed + 1))
-    echo "=== $name: FAIL, listed in signoff/pending as ci.$name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
+  "$@" 2>&1 | tee "build/ci/$name.out"
+  count "$name" "${PIPESTATUS[0]}" $((SECONDS - start))
 }
 
 # A sign-off run passes on PASS, OPEN or PARTIAL and fails on FAIL or ERROR.
@@ -63,17 +69,7 @@ collect() {
   echo "=== $name"
   cat "build/ci/$name.out" 2>/dev/null
   [ -f "build/ci/$name.status" ] && read -r status seconds < "build/ci/$name.status"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($seconds s)"
-  elif is_listed "$name"; then
-    listed=$((listed + 1))
-    echo "=== $name: FAIL, listed in signoff/pending as ci.$name ($seconds s)"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "=== $name: FAIL ($seconds s)"
-  fi
+  count "$name" "$status" "$seconds"
 }
 
 mkdir -p build/ci
@@ -98,6 +94,7 @@ step flow_gate python3 scripts/flow_gate.py
 step flow_gate_bad make -s check-flow-gate-bad
 step nested_pins_bad make -s check-nested-pins-bad
 step collars_bad make -s check-collars-bad
+step floorplan_bad make -s check-floorplan-bad
 
 wait $functions
 collect function_top
