@@ -15,7 +15,7 @@ SIM_NETLIST      ?=
 XCHECK_SEEDS     ?= 1 2
 
 CHECK_TARGETS := check-floorplan check-scan check-slvt check-collars sim-no-x sim-scan check-ir \
-                 check-nested-pins
+                 check-nested-pins flat-timing
 
 .PHONY: checks $(CHECK_TARGETS) ir-estimate check-flow-gate-bad check-nested-pins-bad check-collars-bad \
         check-floorplan-bad

@@ -27,14 +27,17 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(4) \
   $(PNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad check-flat-timing-bad
 
 # ============================================================================
 # All modes and corners
 # ============================================================================
 
 # One session for each mode and corner, one after another. A failed session
-# leaves no summary, so the report then fails as well.
+# leaves no summary, so the report then fails as well. The report fails on
+# negative setup or hold slack unless signoff/pending lists it under
+# flat.MODE.CORNER.CHECK (flat.estimate.MODE.CORNER.CHECK where the top has
+# only placement estimates), and then on slack worse than that row's figure.
 flat-timing:
 	@test -n "$(FLAT_TOP_STAGE)" || (echo "flat timing: no top netlist in $(FLAT_TOP_DIR)"; exit 1)
 	@rm -rf $(FLAT_BUILD)/runs
@@ -69,9 +72,9 @@ flat-timing:
 # Bad inputs
 # ============================================================================
 
-# Each case must make the flat run fail, with the reason expected: a slice
-# parasitics file that is missing, one that holds a single net, and a summary
-# that stops before its hold figures.
+# Each case must make the flat session fail, with the reason expected: a
+# slice parasitics file that is missing, and one that holds a single net.
+# Both need the top's parasitics of a flat run.
 FLAT_CASES := tests/cases/flat_timing
 
 flat-timing-bad:
@@ -96,12 +99,31 @@ flat-timing-bad:
 	else \
 	  echo "one-net slice parasitics: failed for another reason"; status=1; \
 	fi; \
-	if python3 scripts/flat_timing_report.py --runs $(FLAT_CASES)/truncated --out $(FLAT_BUILD)/bad/truncated \
-	    --modes func --corners slow > $(FLAT_BUILD)/bad/truncated.log 2>&1; then \
-	  echo "truncated summary: passed, but must fail"; status=1; \
-	elif grep -q 'no hold_wns_ps' $(FLAT_BUILD)/bad/truncated.log; then \
-	  echo "truncated summary: failed as expected"; \
-	else \
-	  echo "truncated summary: failed for another reason"; status=1; \
-	fi; \
+	exit $$status
+
+# The report on recorded summaries, which needs no layout: a summary cut off
+# before its hold figures, and negative slack that is unlisted or worse than
+# its row's figure, must fail it; the recorded slack at its rows' figures
+# leaves it open.
+
+# case name, summaries, modes and corners, pending list, verdict, a line that the log must hold
+flat_report_case = python3 scripts/flat_timing_report.py --runs $(FLAT_CASES)/$(2) \
+  --out $(FLAT_BUILD)/report_cases/$(1) $(3) \
+  --pending $(FLAT_CASES)/$(4) > $(FLAT_BUILD)/report_cases/$(1).log 2>&1; \
+  if grep -q '^CHECK FLAT_TIMING $(5)$$' $(FLAT_BUILD)/report_cases/$(1).log && \
+     grep -q '$(6)' $(FLAT_BUILD)/report_cases/$(1).log; then \
+    echo "flat timing report case $(1): $(5), as it must"; \
+  else \
+    echo "flat timing report case $(1): not $(5) on '$(6)'"; \
+    sed -n '/^  /p' $(FLAT_BUILD)/report_cases/$(1).log; status=1; \
+  fi
+
+check-flat-timing-bad:
+	@rm -rf $(FLAT_BUILD)/report_cases
+	@mkdir -p $(FLAT_BUILD)/report_cases
+	@status=0; \
+	$(call flat_report_case,truncated,truncated,--modes func --corners slow,pending_none,FAIL,FAIL .*truncated/func_slow/summary.txt: no hold_wns_ps); \
+	$(call flat_report_case,unlisted,recorded,--modes $(FLAT_MODES) --corners $(FLAT_CORNERS),pending_none,FAIL,shift slow: hold slack -116.9 ps.*not listed as flat.shift.slow.hold); \
+	$(call flat_report_case,listed,recorded,--modes $(FLAT_MODES) --corners $(FLAT_CORNERS),listed,OPEN,open func slow: setup slack -262.1 ps); \
+	$(call flat_report_case,worse,worse,--modes func --corners slow,listed,FAIL,setup slack -300.0 ps.*worse than -262.1 ps listed); \
 	exit $$status

@@ -95,6 +95,7 @@ step flow_gate_bad make -s check-flow-gate-bad
 step nested_pins_bad make -s check-nested-pins-bad
 step collars_bad make -s check-collars-bad
 step floorplan_bad make -s check-floorplan-bad
+step flat_timing_bad make -s check-flat-timing-bad
 
 wait $functions
 collect function_top

@@ -6,12 +6,15 @@
 
 import argparse
 import csv
-import sys
+import re
 from pathlib import Path
+
+import check_common
 
 SLACKS = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 SIDES = ["slice", "top"]
+PARASITICS_KEYS = {"extracted": "flat.", "placement_estimate": "flat.estimate."}
 
 
 class Unreadable(Exception):
@@ -68,6 +71,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--pending", default=check_common.PENDING)
     args = parser.parse_args()
 
     runs = {}
@@ -117,10 +121,31 @@ def main():
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
-    if problems:
-        print(f"flat timing: {len(problems)} of {len(args.modes) * len(args.corners)} runs "
-              "missing or not understood", file=sys.stderr)
-        sys.exit(1)
+    # Slack against zero. A row flat.MODE.CORNER.CHECK of the pending list
+    # holds a miss of the top's extracted layout to its figure, and a row
+    # flat.estimate.MODE.CORNER.CHECK one of its placement, whose figures
+    # differ.
+    def judge(verdict):
+        verdict.list_from(args.pending, ["flat."])
+        for key in verdict.listed:
+            if not re.fullmatch(r"flat\.(estimate\.)?\w+\.\w+\.(setup|hold)", key):
+                raise ValueError(f"{args.pending} lists {key}, which is no mode, corner and check")
+        for problem in problems:
+            verdict.fail(problem)
+        for (mode, corner), run in runs.items():
+            prefix = PARASITICS_KEYS.get(run["top_parasitics"])
+            if prefix is None:
+                verdict.fail(f"{mode} {corner}: top parasitics {run['top_parasitics']} have no pending key")
+                continue
+            for check in ("setup", "hold"):
+                worst = run[f"{check}_wns_ps"]
+                total = run[f"{check}_tns_ps"]
+                verdict.bounded(f"{prefix}{mode}.{corner}.{check}", worst, "ps", worst >= 0,
+                                f"{mode} {corner}: {check} slack {worst:.1f} ps, TNS {total:.1f} ps, "
+                                f"{run['top_parasitics']} top")
+
+    print()
+    check_common.run("FLAT_TIMING", judge)
 
 
 if __name__ == "__main__":
