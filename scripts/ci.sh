@@ -81,9 +81,9 @@ step lock signoff lock
 # Function runs on six threads, beside the flow on four
 (
   quiet_step function_top signoff_step build/ci/function_top signoff/mkc_top.toml \
-    --only lock,design,bench,mutants -j 6
+    --only lock,design,bench,coverage,mutants -j 6
   quiet_step function_slice signoff_step build/ci/function_slice signoff/mkc_slice.toml \
-    --only lock,design,bench,mutants -j 6
+    --only lock,design,bench,coverage,mutants -j 6
 ) &
 functions=$!
 
