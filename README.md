@@ -68,6 +68,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
+| Slice M6 tracks kept for the top's buses | at least a third | 31.2% (1,260 of 4,037 tracks in seven bands 11.52 um tall) | the floorplan check on the flow settings of `e4de47d` |
 | Top setup slack, slow corner | at least 0 | -148.9 ps in the whole sign-off run after the repair stage (TNS -99.9 ns; flow -144.1 ps); -201.0 ps in the flow with the scan strips cut at the slice columns (TNS -161.9 ns, no sign-off run); -262.1 ps in flat timing | `top-verdict-2026-12-25` (1), commit `94e808d`'s flow; (2), commit `57f1531` |
 | Top hold slack, fast corner | at least 0 | -3.0 ps at FF and -4.7 ps in shift mode at FF in the whole sign-off run (request inputs; flow +3.5 ps); +6.3 ps in the flow with the scan strips cut; -123.3 ps at SS in flat timing (output ports against a mean that holds the slices' registers) | `top-verdict-2026-12-25` (1), (2) |
 | Top global route | no overflow | 1 gcell edge short of free tracks, no crowded place left (scan strips cut at the slice columns); before, 11% of the die over its fill | `top-verdict-2026-12-25` (2) |
@@ -105,25 +106,41 @@ versions and the step each runs.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-4state` | the same runs in the four-state simulator |
 | `make model` | the protocol and pipeline models (outside CI) |
-| `make checks` | the project's own checks beyond sign-off |
+| `make checks` | the project's own checks beyond sign-off, flat timing among them (`make signoff` runs them after sign-off) |
 | `make gds-slice views-slice` | the slice from RTL to GDS and its views |
 | `make place-top timing-top` | the top from RTL to placement (`grt-top`, `route-top`, `eco-top`, `gds-top` go further) |
 | `make coverage` | line and branch coverage per level |
 | `make lec-slice lec-top` | equivalence of each level's last netlist with the RTL |
 | `make flat-timing` | both levels timed flat in every mode and corner |
+| `make check-flow-gate-bad check-floorplan-bad check-flat-timing-bad` | the flow gate, floorplan and flat timing checks on their recorded and bad cases in `tests/cases` |
 
 CI runs the slice to GDS and the top through its detailed route (on eight
-threads, since nothing runs beside it by then), sign-off's function checks
-at both levels, equivalence of each level's last netlist (the top's routed
-netlist), flat timing, the early checks on both placements, the flow gate,
-the nested-pin and collar checks on their bad cases (each must fail them)
-and the floorplan and scan checks. The last rehearsal of CI as a whole on a
-clean clone with an empty HOME, at commit `2723257`, took 70.5 minutes (15
-passed, 0 failed, the floorplan check failing on its listed item), over the
-30-minute aim: the slice flow took 18 minutes, the top flow 29 (its
-detailed route closed in 9 minutes at eight threads with the scan strips
-cut at the slice columns), and the function checks, which run beside them,
-19 and 9. The later commits change documents, run records and `signoff/pending`.
+threads, since nothing runs beside it by then), sign-off's lock, design,
+bench, coverage and mutant checks at both levels, equivalence of each
+level's last netlist (the top's routed netlist), flat timing, the early
+checks on both placements, the flow gate, the bad cases of the flow gate
+and of the nested-pin, collar, floorplan and flat timing checks (each must
+fail them), and the floorplan and scan checks.
+
+The flow gate, the floorplan check and flat timing fail on any item that
+`signoff/pending` does not list, and on a listed item worse than the figure
+that starts its row (the key names the item, such as `mkc_top.flow.setup`,
+`floorplan.m6_share` or `flat.func.slow.hold`). When all that fails is
+listed within its figures, a check gives OPEN and exits 0, as sign-off does,
+and CI counts the step as listed. A row whose item passes fails the
+floorplan and flat timing checks until it is removed. In CI the top is timed
+flat on its placement with estimated parasitics, whose misses would stand
+under `flat.estimate.*` and have no row yet, so that step fails until the
+figures of a CI run are listed.
+
+The last rehearsal of CI as a whole on a clean clone with an empty HOME, at
+commit `2723257`, took 70.5 minutes (15 passed, 0 failed, the floorplan
+check failing on its listed item), over the 30-minute aim: the slice flow
+took 18 minutes, the top flow 29 (its detailed route closed in 9 minutes at
+eight threads with the scan strips cut at the slice columns), and the
+function checks, which run beside them, 19 and 9. Coverage, added since,
+took 70 s on the slice and 120 s on the top alone at four threads; the bad
+cases take seconds. CI as a whole has not been rehearsed since.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
