@@ -68,7 +68,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
 | Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Slice M6 tracks kept for the top's buses | at least a third | 31.2% (1,260 of 4,037 tracks in seven bands 11.52 um tall) | the floorplan check on the flow settings of `e4de47d` |
+| Slice M6 tracks kept for the top's buses | at least a third | 35.7% (1,440 of 4,037 tracks in eight bands 11.52 um tall from 2.432 um) | the floorplan check on the slice's placement of this commit's flow |
 | Top setup slack, slow corner | at least 0 | -148.9 ps in the whole sign-off run after the repair stage (TNS -99.9 ns; flow -144.1 ps); -201.0 ps in the flow with the scan strips cut at the slice columns (TNS -161.9 ns, no sign-off run); -262.1 ps in flat timing | `top-verdict-2026-12-25` (1), commit `94e808d`'s flow; (2), commit `57f1531` |
 | Top hold slack, fast corner | at least 0 | -3.0 ps at FF and -4.7 ps in shift mode at FF in the whole sign-off run (request inputs; flow +3.5 ps); +6.3 ps in the flow with the scan strips cut; -123.3 ps at SS in flat timing (output ports against a mean that holds the slices' registers) | `top-verdict-2026-12-25` (1), (2) |
 | Top global route | no overflow | 1 gcell edge short of free tracks, no crowded place left (scan strips cut at the slice columns); before, 11% of the die over its fill | `top-verdict-2026-12-25` (2) |
