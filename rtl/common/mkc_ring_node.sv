@@ -14,6 +14,7 @@ module mkc_ring_node
   output logic [RING_W-1:0]  ring_out_data,
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               ring_rst_core_n,
   input  logic               bist_mode,
   output logic [63:0]        desc_base,
   output logic [63:0]        page_base,
@@ -149,9 +150,13 @@ module mkc_ring_node
   logic req_sync;
   logic ack_q;
 
+  // The core half of the handshake takes the ring reset, as the core domain
+  // sees it, and not the core reset. An access that is open at a core reset
+  // is then answered after the release, and a core reset cannot clear read
+  // data that the ring side has yet to take.
   mkc_sync2 u_req_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (ring_rst_core_n),
     .d     (req_q),
     .q     (req_sync)
   );
@@ -174,7 +179,10 @@ module mkc_ring_node
   assign core_write = hold_header_q[HDR_WRITE];
   assign core_addr  = hold_header_q[7:0];
   assign core_wdata = hold_data_q;
-  assign access     = req_sync && !ack_q;
+
+  // An access waits while the core reset is active, because the registers
+  // that it reads or writes are held in reset, and is made after the release.
+  assign access = req_sync && !ack_q && core_rst_n;
 
   // ==========================================================================
   // Core-side registers
@@ -216,7 +224,7 @@ module mkc_ring_node
 
   // Handshake and read data
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!ring_rst_core_n) begin
       ack_q        <= 1'b0;
       core_rdata_q <= '0;
     end else if (access) begin

@@ -123,6 +123,7 @@ module mkc_top
   // ==========================================================================
 
   logic                  ring_rst_sync_n;
+  logic                  ring_rst_core_n;
   logic                  port_rst_n;
   logic [RST_COPIES-1:0] unit_rst_n;
   logic [SLICES-1:0]     slice_rst_n;
@@ -139,6 +140,7 @@ module mkc_top
     .ring_rst_n      (ring_rst_n),
     .readies_open    (open_count_q),
     .ring_rst_sync_n (ring_rst_sync_n),
+    .ring_rst_core_n (ring_rst_core_n),
     .port_rst_n      (port_rst_n),
     .unit_rst_n      (unit_rst_n),
     .slice_rst_n     (slice_rst_n),
@@ -801,22 +803,23 @@ module mkc_top
   // ==========================================================================
 
   mkc_ring_node u_ring_node (
-    .ring_clk       (ring_tree_clk),
-    .ring_rst_n     (ring_rst_sync_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .core_clk       (core_tree_clk),
-    .core_rst_n     (unit_rst_n[RST_CTRL]),
-    .bist_mode      (bist_mode_core),
-    .desc_base      (desc_base),
-    .page_base      (page_base),
-    .bist_start     (bist_start),
-    .bist_running   (bist_running),
-    .bist_done      (bist_done),
-    .bist_pass      (bist_pass),
-    .bist_fail      (bist_fail_sticky)
+    .ring_clk        (ring_tree_clk),
+    .ring_rst_n      (ring_rst_sync_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .core_clk        (core_tree_clk),
+    .core_rst_n      (unit_rst_n[RST_CTRL]),
+    .ring_rst_core_n (ring_rst_core_n),
+    .bist_mode       (bist_mode_core),
+    .desc_base       (desc_base),
+    .page_base       (page_base),
+    .bist_start      (bist_start),
+    .bist_running    (bist_running),
+    .bist_done       (bist_done),
+    .bist_pass       (bist_pass),
+    .bist_fail       (bist_fail_sticky)
   );
 
   // ==========================================================================

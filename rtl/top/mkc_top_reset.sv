@@ -14,6 +14,7 @@ module mkc_top_reset
   input  logic              ring_rst_n,
   input  logic              readies_open,
   output logic              ring_rst_sync_n,
+  output logic              ring_rst_core_n,
   output logic              port_rst_n,
   output logic [COPIES-1:0] unit_rst_n,
   output logic [SLICES-1:0] slice_rst_n,
@@ -34,7 +35,6 @@ module mkc_top_reset
   // ==========================================================================
 
   logic core_rst_sync_n;
-  logic ring_rst_core_n;
 
   mkc_reset_sync u_core_sync (
     .clk         (core_clk),
@@ -48,7 +48,8 @@ module mkc_top_reset
     .rst_n       (ring_rst_sync_n)
   );
 
-  // Ring reset as the core domain sees it, to tell a combined reset
+  // Ring reset as the core domain sees it. It tells a combined reset and
+  // resets the core half of the ring node's handshake.
   mkc_sync2 u_ring_seen (
     .clk   (core_clk),
     .rst_n (1'b1),
