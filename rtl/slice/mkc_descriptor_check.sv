@@ -6,8 +6,8 @@
 module mkc_descriptor_check
   import mkc_pkg::*;
 (
-  input  logic [DESC_START_W-1:0] address,
-  input  logic                    address_high_zero,
+  input  logic [DESC_START_W:0]   address,
+  input  logic                    address_high,
   input  logic [DESC_START_W:0]   address_end,
   input  logic [PD_W-1:0]         domain,
   input  logic [ACC_W-1:0]        access,
@@ -28,9 +28,11 @@ module mkc_descriptor_check
   // ==========================================================================
 
   // The access end arrives as va + max(len, 1), so a zero-length access
-  // needs only its first byte inside the region.
+  // needs only its first byte inside the region. Every region ends below
+  // 2^49, and an address or access end at or above 2^49 arrives as
+  // address_high alone.
   assign region_end = {1'b0, region_start} + {{(DESC_START_W + 1 - DESC_LEN_W){1'b0}}, region_length};
-  assign bounds_ok  = address_high_zero && (address >= region_start) && (address_end <= region_end);
+  assign bounds_ok  = !address_high && (address >= {1'b0, region_start}) && (address_end <= region_end);
   assign rights_ok  = ((access & ~region_rights) == '0);
   assign domain_ok  = (domain == region_domain);
 

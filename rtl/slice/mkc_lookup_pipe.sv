@@ -243,7 +243,7 @@ module mkc_lookup_pipe
   logic [SET_W-1:0]        s5_row_q;
   logic [DESC_W-1:0]       s5_descriptor_q;
   logic [DESC_START_W:0]   s5_address_end_q;
-  logic                    s5_high_zero_q;
+  logic                    s5_address_high_q;
 
   // S6 register
   logic                    s6_valid_q;
@@ -867,14 +867,18 @@ module mkc_lookup_pipe
   // S4 descriptor read and address end
   // ==========================================================================
 
+  // The address bits above 48 and the carry out of the end sum fold into one
+  // flag at S4, so that the S5 compares stay at 49 bits.
   logic [VA_W-1:0]         address4;
   logic [LEN_W-1:0]        length4;
-  logic [DESC_START_W:0]   address_end4;
+  logic [DESC_START_W+1:0] address_end4;
+  logic                    address_high4;
 
-  assign address4     = s4_data_q[REQ_VA_LSB +: VA_W];
-  assign length4      = s4_data_q[REQ_LEN_LSB +: LEN_W];
-  assign address_end4 = {1'b0, address4[DESC_START_W-1:0]}
-                      + (DESC_START_W + 1)'((length4 == '0) ? LEN_W'(1) : length4);
+  assign address4      = s4_data_q[REQ_VA_LSB +: VA_W];
+  assign length4       = s4_data_q[REQ_LEN_LSB +: LEN_W];
+  assign address_end4  = {1'b0, address4[DESC_START_W:0]}
+                       + (DESC_START_W + 2)'((length4 == '0) ? LEN_W'(1) : length4);
+  assign address_high4 = (address4[VA_W-1:DESC_START_W+1] != '0) || address_end4[DESC_START_W+1];
 
   // ==========================================================================
   // S5 register
@@ -891,39 +895,39 @@ module mkc_lookup_pipe
   end
 
   always_ff @(posedge clk) begin
-    s5_slot_q        <= s4_slot_q;
-    s5_port_q        <= s4_port_q;
-    s5_data_q        <= s4_data_q;
-    s5_entry_q       <= s4_entry_q;
-    s5_status_q      <= s4_status_q;
-    s5_row_q         <= s4_row_q;
-    s5_descriptor_q  <= descriptor4;
-    s5_address_end_q <= address_end4;
-    s5_high_zero_q   <= (address4[VA_W-1:DESC_START_W] == '0);
+    s5_slot_q         <= s4_slot_q;
+    s5_port_q         <= s4_port_q;
+    s5_data_q         <= s4_data_q;
+    s5_entry_q        <= s4_entry_q;
+    s5_status_q       <= s4_status_q;
+    s5_row_q          <= s4_row_q;
+    s5_descriptor_q   <= descriptor4;
+    s5_address_end_q  <= address_end4[DESC_START_W:0];
+    s5_address_high_q <= address_high4;
   end
 
   // ==========================================================================
   // S5 checks
   // ==========================================================================
 
-  logic [DESC_START_W-1:0] address5;
-  logic [ACC_W-1:0]  access5;
-  logic [STAT_W-1:0] check_status;
+  logic [DESC_START_W:0] address5;
+  logic [ACC_W-1:0]      access5;
+  logic [STAT_W-1:0]     check_status;
 
-  assign address5 = s5_data_q[REQ_VA_LSB +: DESC_START_W];
+  assign address5 = s5_data_q[REQ_VA_LSB +: DESC_START_W + 1];
   assign access5  = s5_data_q[REQ_ACC_LSB +: ACC_W];
 
   mkc_descriptor_check u_check (
-    .address           (address5),
-    .address_high_zero (s5_high_zero_q),
-    .address_end       (s5_address_end_q),
-    .domain            (s5_data_q[REQ_PD_LSB +: PD_W]),
-    .access            (access5),
-    .region_start      (s5_descriptor_q[DESC_START_LSB +: DESC_START_W]),
-    .region_length     (s5_descriptor_q[DESC_LEN_LSB +: DESC_LEN_W]),
-    .region_domain     (s5_descriptor_q[DESC_PD_LSB +: PD_W]),
-    .region_rights     (s5_descriptor_q[DESC_RIGHT_LSB +: ACC_W]),
-    .status            (check_status)
+    .address       (address5),
+    .address_high  (s5_address_high_q),
+    .address_end   (s5_address_end_q),
+    .domain        (s5_data_q[REQ_PD_LSB +: PD_W]),
+    .access        (access5),
+    .region_start  (s5_descriptor_q[DESC_START_LSB +: DESC_START_W]),
+    .region_length (s5_descriptor_q[DESC_LEN_LSB +: DESC_LEN_W]),
+    .region_domain (s5_descriptor_q[DESC_PD_LSB +: PD_W]),
+    .region_rights (s5_descriptor_q[DESC_RIGHT_LSB +: ACC_W]),
+    .status        (check_status)
   );
 
   logic              valid5;
@@ -972,7 +976,7 @@ module mkc_lookup_pipe
 
   mkc_page_index u_page_index (
     .clk          (clk),
-    .address_page (address5[DESC_START_W-1:12]),
+    .address_page (address5[DESC_START_W:12]),
     .start_page   (s5_descriptor_q[DESC_START_LSB + 12 +: 36]),
     .shift        (s5_descriptor_q[DESC_SHIFT_LSB +: SHIFT_W]),
     .table_base   (s5_descriptor_q[DESC_BASE_LSB +: DESC_BASE_W]),

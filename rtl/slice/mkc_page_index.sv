@@ -8,8 +8,8 @@ module mkc_page_index
 (
   input  logic                   clk,
 
-  // S5 operands, counted in 4 KiB pages (address bits 47:12)
-  input  logic [35:0]            address_page,
+  // S5 operands, counted in 4 KiB pages (address bits 48:12, start bits 47:12)
+  input  logic [36:0]            address_page,
   input  logic [35:0]            start_page,
   input  logic [SHIFT_W-1:0]     shift,
   input  logic [DESC_BASE_W-1:0] table_base,
