@@ -28,6 +28,9 @@ module mkc_ring_master
   longint unsigned   data_core_cycle;
   longint unsigned   core_release_ring_cycle = 0;
 
+  // Triggered as the data flit of a packet is driven onto ring_in
+  event              data_flit;
+
   initial begin
     in_valid = 1'b0;
     in_data  = '0;
@@ -84,6 +87,7 @@ module mkc_ring_master
     @(negedge ring_clk);
     in_data  = payload;
     data_in  = ring_cycle;
+    -> data_flit;
     @(negedge ring_clk);
     in_valid = 1'b0;
     in_data  = '0;

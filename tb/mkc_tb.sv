@@ -317,10 +317,25 @@ module mkc_tb;
   endtask
 
   // Completions of fetches from before a core reset must all be back before
-  // the next one, which the spacing of core resets gives.
+  // the next one, which the spacing of core resets gives. The spacing counts
+  // from the cycle in which the readies rose after the previous reset.
+  function automatic longint unsigned reset_spacing_end();
+    longint unsigned base;
+    base = last_core_reset;
+    if (u_checker.rise_cycle > base)
+      base = u_checker.rise_cycle;
+    return base + QUARANTINE_CYCLES;
+  endfunction
+
+  // The spacing protects completions from before a reset only, so a test may
+  // set close_resets to place resets closer while no fetch is outstanding.
+  bit close_resets = 1'b0;
+
   task automatic core_reset_rules();
-    if (last_core_reset != 0 && cycle < last_core_reset + QUARANTINE_CYCLES)
-      bench_error("bench error: two core resets closer than 4,096 cycles");
+    if (last_core_reset != 0 && cycle < reset_spacing_end() && !close_resets)
+      bench_error("bench error: a core reset less than 4,096 cycles after the readies rose");
+    if (close_resets && u_host.outstanding() != 0)
+      bench_error("bench error: a close core reset with a fetch outstanding");
     if (u_host.old_outstanding() != 0)
       bench_error("bench error: a completion from before the last core reset is still outstanding");
   endtask
@@ -393,7 +408,7 @@ module mkc_tb;
   endtask
 
   task automatic wait_reset_spacing();
-    while (cycle < last_core_reset + QUARANTINE_CYCLES + 4 || u_host.old_outstanding() != 0)
+    while (cycle < reset_spacing_end() + 4 || u_host.old_outstanding() != 0)
       @(negedge core_clk);
   endtask
 
@@ -1820,21 +1835,124 @@ module mkc_tb;
         change_desc(traffic_keys[pipe][k]);
   endfunction
 
-  task automatic ring_read_through_core_reset(input int offset);
-    logic [15:0] value;
-    bit          ok;
+  // ==========================================================================
+  // Ring accesses across a core reset
+  // ==========================================================================
+
+  // Core cycle of the ring edge that takes the data flit being driven
+  task automatic wait_data_flit(output longint unsigned taken);
+    @(u_ring.data_flit);
+    @(posedge ring_clk);
+    taken = cycle;
+  endtask
+
+  // Core cycles from the data flit of an undisturbed access to its response
+  task automatic ring_access_life(input bit write, output int unsigned life);
+    logic [15:0]     value;
+    bit              ok;
+    longint unsigned taken;
     fork
-      u_ring.read(REG_DESC_BASE, value, ok);
+      if (write)
+        u_ring.write(REG_UNUSED, 16'h1234, ok);
+      else
+        u_ring.read(REG_ID, value, ok);
+      wait_data_flit(taken);
+    join
+    life = u_ring.data_core_cycle - taken;
+  endtask
+
+  // Base word that a write at the given offset goes to, and its value
+  function automatic logic [7:0] offset_address(input int offset);
+    return ((offset % 2 == 0) ? REG_DESC_BASE : REG_PAGE_BASE) + 8'((offset / 2) % 4);
+  endfunction
+
+  function automatic logic [15:0] offset_value(input int offset);
+    return 16'hA500 | 16'(offset);
+  endfunction
+
+  // One ring access with core_rst_n asserted the given number of core cycles
+  // after the ring edge that took its data flit. The access completes after
+  // the release, and a read of ID returns its value, which the reset does
+  // not change. A write goes to the base word of offset_address.
+  task automatic ring_access_at_core_reset(input bit write, input int offset);
+    logic [15:0]     value;
+    bit              ok;
+    longint unsigned taken;
+    fork
+      if (write)
+        u_ring.write(offset_address(offset), offset_value(offset), ok);
+      else
+        u_ring.read(REG_ID, value, ok);
       begin
-        @(posedge ring_in_valid);
+        wait_data_flit(taken);
         repeat (offset) @(posedge core_clk);
         core_reset(CORE_RESET_CYCLES, 1'b0);
       end
     join
-    if (!ok)
-      bench_error($sformatf("ring read was lost across a core reset at offset %0d", offset));
-    else if (value != desc_base[15:0] && value != 16'h0000)
-      bench_error($sformatf("ring read across a core reset gave %04h", value));
+    if (!ok && write)
+      bench_error($sformatf("ring write was lost across a core reset %0d cycles after its data flit", offset));
+    else if (!ok)
+      bench_error($sformatf("ring read was lost across a core reset %0d cycles after its data flit", offset));
+    else if (!write && value != RING_ID_VALUE)
+      bench_error($sformatf("ring read of ID across a core reset %0d cycles after its data flit gave %04h, expected %04h",
+                            offset, value, RING_ID_VALUE));
+  endtask
+
+  // A write open at the reset is kept or cleared, and the word of the other
+  // base with the same index keeps its reset value. Both reads end inside
+  // the scrub, so they cost the sweep no time.
+  task automatic check_write_at_core_reset(input int offset);
+    logic [7:0]  address;
+    logic [7:0]  other;
+    logic [15:0] value;
+    bit          ok;
+    address = offset_address(offset);
+    other   = address ^ (REG_DESC_BASE ^ REG_PAGE_BASE);
+    u_ring.read(address, value, ok);
+    if (ok && value != offset_value(offset) && value != 16'h0000)
+      bench_error($sformatf("ring write %02h across a core reset %0d cycles after its data flit left %04h, expected %04h or 0000",
+                            address, offset, value, offset_value(offset)));
+    u_ring.read(other, value, ok);
+    if (ok && value != 16'h0000)
+      bench_error($sformatf("base word %02h reads %04h after a core reset with a write to %02h open, expected 0000",
+                            other, value, address));
+  endtask
+
+  // Core resets alone at every core cycle of a ring access, from the edge
+  // that takes its data flit to the one that returns its data. Each reset
+  // waits for the readies after the previous one, but not for the spacing
+  // of 4,096 cycles in the integration notes, section 3.2, which only keeps
+  // completions from before a reset apart. No fetch is outstanding during
+  // the sweep, so the condition of the interface specification, section
+  // 10.5, holds, and the sweep takes seconds instead of a minute.
+  task automatic ring_access_sweep(input bit write);
+    int unsigned life;
+    int unsigned fetches;
+
+    while (u_host.outstanding() != 0)
+      @(negedge core_clk);
+    fetches = u_host.fetch_count;
+    ring_access_life(write, life);
+    if (write)
+      $display("NOTE ring writes take %0d core cycles from the data flit to the response", life);
+    else
+      $display("NOTE ring reads take %0d core cycles from the data flit to the response", life);
+
+    close_resets = 1'b1;
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset <= life; offset++) begin
+      ring_access_at_core_reset(write, offset);
+      if (write)
+        check_write_at_core_reset(offset);
+      u_ring.read_expect(REG_ID, RING_ID_VALUE);
+      wait_ready();
+    end
+    close_resets = 1'b0;
+    if (u_host.fetch_count != fetches)
+      bench_error("bench error: fetches were sent during the ring access sweep");
+
+    write_bases();
+    check_bases(desc_base, page_base);
   endtask
 
   // The bases are written first, then every port offers a request before the
@@ -1923,6 +2041,7 @@ module mkc_tb;
 
   // Core reset alone in mid-traffic, twice; old completions come back after
   // each release, with host contents changed meanwhile, so an install shows.
+  // Reads of ID then meet a core reset at every cycle of their access.
   task automatic test_reset_core();
     lines_cleared_by_reset();
     start_traffic();
@@ -1942,6 +2061,7 @@ module mkc_tb;
       wait_cycles(1500);
     end
     stop_traffic("core resets");
+    ring_access_sweep(1'b0);
   endtask
 
   // Ring reset alone in mid-traffic, at each ring cycle of a register access
@@ -1975,14 +2095,15 @@ module mkc_tb;
   endtask
 
   // Core resets at several cycles of a ring access, 4,096 cycles apart, then
-  // both resets together at their minimum length with fetches outstanding
+  // both resets together at their minimum length with fetches outstanding,
+  // and last writes of the bases that meet a core reset at every cycle
   task automatic test_reset_both();
     start_traffic();
-    for (int offset = 0; offset < 20; offset += 4) begin
+    for (int offset = 4; offset <= 20; offset += 4) begin
       wait_reset_spacing();
       change_traffic_keys();
       traffic_paused = 1'b1;
-      ring_read_through_core_reset(offset);
+      ring_access_at_core_reset(1'b0, offset);
       resume_after_core_reset();
     end
     wait_cycles(500);
@@ -2006,6 +2127,7 @@ module mkc_tb;
     wait_quarantine();
     wait_cycles(1500);
     stop_traffic("combined reset");
+    ring_access_sweep(1'b1);
   endtask
 
   // ==========================================================================
