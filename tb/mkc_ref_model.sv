@@ -195,7 +195,9 @@ package mkc_ref_model;
     return access[ACC_LOCAL_WRITE] | access[ACC_REMOTE_WRITE] | access[ACC_ATOMIC];
   endfunction
 
-  // Status of the descriptor stage, checked in the order of the status codes
+  // Status of the descriptor stage, checked in the order of the status codes.
+  // The sums have 65 bits, and a zero-length access needs its first byte
+  // inside the region.
   function automatic logic [3:0] desc_status(input logic [REQ_W-1:0] req, input logic [31:0] host_key,
                                              input logic [127:0] desc);
     logic [64:0] va;
@@ -205,7 +207,7 @@ package mkc_ref_model;
     if (host_key != req_key(req))
       return ST_BAD_KEY;
     va    = {1'b0, req_va(req)};
-    last  = va + {45'd0, req_length(req)};
+    last  = va + ((req_length(req) == 0) ? 65'd1 : {45'd0, req_length(req)});
     start = {17'd0, desc_start(desc)};
     limit = start + {33'd0, desc_length(desc)};
     if (va < start || last > limit)
@@ -519,6 +521,7 @@ package mkc_ref_model;
     outcome_t     seen;
     outcome_t     allowed [$];
     logic [38:0]  indices [$];
+    string        unfetched;
     longint unsigned floor_desc;
     longint unsigned floor_page;
     bit           match;
@@ -563,6 +566,9 @@ package mkc_ref_model;
         end
         index = page_index(dv.desc, req_va(lookup.req));
         indices.push_back(index);
+        if (!page_deliveries.exists(index))
+          unfetched = {unfetched, $sformatf(" (page index %010h not fetched, its entry gives %s)", index,
+                                            outcome_text(page_outcome(lookup.req, dv.desc, host_page(index))))};
         if (page_deliveries.exists(index))
           for (int j = 0; j < page_deliveries[index].size(); j++)
             if (page_deliveries[index][j].pipe == key_pipe(key) && page_deliveries[index][j].fetched >= floor_page)
@@ -585,6 +591,7 @@ package mkc_ref_model;
       expected = "";
       foreach (allowed[i])
         expected = {expected, (i == 0) ? "" : " | ", outcome_text(allowed[i])};
+      expected = {expected, unfetched};
       if (lookup.strict)
         expected = {expected, $sformatf(" (directed: %s only)", status_name(lookup.strict_status))};
       bench_error($sformatf("port %0d tag %04h key %08h va %016h accepted at %0d: seen %s, expected %s",

@@ -1078,6 +1078,7 @@ module mkc_tb;
     drain("page miss in every cycle");
 
     page_tag_aliases();
+    regions_across_2_48();
   endtask
 
   // Each pipe fills the four ways of one page row with page indices whose
@@ -1123,6 +1124,85 @@ module mkc_tb;
           send_strict(n / 4, good_lookup(n / 4, keys[n / 4], alias_page(bit_index, n % 4, cleared), 4'h0), ST_OK, 0);
         drain("page tag aliases");
       end
+  endtask
+
+  // ==========================================================================
+  // Regions across 2^48
+  // ==========================================================================
+
+  // A 48-bit start and a 32-bit length let a region end above 2^48. Every
+  // page shift gets such a region on its own key, from an unaligned start.
+  // Lookups above 2^48 inside it pass and take the page entry of their page
+  // number, counted from the start rounded down to the page size, and its
+  // end is checked with sums that do not wrap. A zero-length access needs
+  // its first byte inside. An address inside the region with some of bits
+  // 63:49 set as well fails the bounds check.
+  localparam logic [63:0] VA_2_48 = 64'h0001_0000_0000_0000;
+
+  function automatic logic [127:0] region_across_2_48(input logic [31:0] key, input int shift);
+    logic [127:0] desc;
+    logic [63:0]  page_size;
+    logic [47:0]  start;
+    logic [31:0]  length;
+    desc      = host_desc(key[31:8]).desc;
+    page_size = 64'd4096 << shift;
+    if (shift == 0) begin
+      start  = 48'hFFFF_FFFB_A52A;
+      length = 32'h490F_FE9A;
+    end else begin
+      start  = 48'(VA_2_48 - page_size * (1 + shift % 3) - (64'h52A << (shift % 4)));
+      length = (shift % 2 == 0) ? 32'hFFFF_F7B3 : 32'(page_size * (3 + shift % 3) + 64'h1D5);
+    end
+    return build_desc(start, length, desc_pd(desc), 4'hF, 4'(shift), desc_table(desc));
+  endfunction
+
+  task automatic regions_across_2_48();
+    logic [31:0]  key;
+    logic [127:0] desc;
+    logic [63:0]  start;
+    logic [63:0]  limit;
+    logic [63:0]  middle;
+    logic [23:0]  pd;
+    int           port;
+
+    u_host.delay_min = 10;
+    u_host.delay_max = 40;
+    u_host.reorder   = 1'b1;
+    /*verilator unroll_disable*/
+    for (int shift = 0; shift < 16; shift++) begin
+      port = shift % PORTS;
+      key  = fresh_key(port, -1);
+      desc = region_across_2_48(key, shift);
+      write_host_desc(key[31:8], key, desc);
+      start  = {16'd0, desc_start(desc)};
+      limit  = start + desc_length(desc);
+      pd     = desc_pd(desc);
+      middle = (shift == 0) ? 64'h0001_0000_33F4_6B3F : VA_2_48 + ((limit - VA_2_48) >> 1) - 64'h1234;
+
+      // Inside, across 2^48 and at both ends
+      send_strict(port, make_request(key, middle, 20'h2285, pd, 4'h0, take_tag(port)), ST_OK, 0);
+      send_strict(port, make_request(key, VA_2_48, 20'd1, pd, 4'h0, take_tag(port)), ST_OK, 0);
+      send_strict(port, make_request(key, VA_2_48 - 8, 20'd16, pd, 4'h0, take_tag(port)), ST_OK, 0);
+      send_strict(port, make_request(key, start, 20'd1, pd, 4'h0, take_tag(port)), ST_OK, 0);
+      send_strict(port, make_request(key, start - 1, 20'd1, pd, 4'h0, take_tag(port)), ST_BOUNDS, 0);
+      send_strict(port, make_request(key, limit - 64, 20'd64, pd, 4'h0, take_tag(port)), ST_OK, 0);
+      send_strict(port, make_request(key, limit - 64, 20'd65, pd, 4'h0, take_tag(port)), ST_BOUNDS, 0);
+      send_strict(port, make_request(key, limit - 1, 20'd1, pd, 4'h0, take_tag(port)), ST_OK, 0);
+      send_strict(port, make_request(key, limit - 1, 20'd0, pd, 4'h0, take_tag(port)), ST_OK, 0);
+      send_strict(port, make_request(key, limit, 20'd1, pd, 4'h0, take_tag(port)), ST_BOUNDS, 0);
+      send_strict(port, make_request(key, limit, 20'd0, pd, 4'h0, take_tag(port)), ST_BOUNDS, 0);
+
+      // High address bits
+      send_strict(port, make_request(key, middle + VA_2_48, 20'd1, pd, 4'h0, take_tag(port)), ST_BOUNDS, 0);
+      send_strict(port, make_request(key, middle | 64'h0002_0000_0000_0000, 20'd1, pd, 4'h0, take_tag(port)),
+                  ST_BOUNDS, 0);
+      send_strict(port, make_request(key, middle | 64'hFFFE_0000_0000_0000, 20'd1, pd, 4'h0, take_tag(port)),
+                  ST_BOUNDS, 0);
+      send_strict(port, make_request(key, middle | 64'h8000_0000_0000_0000, 20'd1, pd, 4'h0, take_tag(port)),
+                  ST_BOUNDS, 0);
+      send_strict(port, make_request(key, 64'hFFFF_FFFF_FFFF_FFF0, 20'h20, pd, 4'h0, take_tag(port)), ST_BOUNDS, 0);
+    end
+    drain("regions across 2^48");
   endtask
 
   // ==========================================================================
@@ -1731,6 +1811,8 @@ module mkc_tb;
       send_strict(1, make_request(key, limit - 16, 20'd16, desc_pd(entry.desc), 4'h0, take_tag(1)), ST_OK, 0);
       send_strict(1, make_request(key, limit - 16, 20'd17, desc_pd(entry.desc), 4'h0, take_tag(1)), ST_BOUNDS, 0);
       send_strict(2, make_request(key, limit, 20'd1, desc_pd(entry.desc), 4'h0, take_tag(2)), ST_BOUNDS, 0);
+      send_strict(3, make_request(key, limit - 1, 20'd0, desc_pd(entry.desc), 4'h0, take_tag(3)), ST_OK, 0);
+      send_strict(3, make_request(key, limit, 20'd0, desc_pd(entry.desc), 4'h0, take_tag(3)), ST_BOUNDS, 0);
       send_strict(2, make_request(key, 64'hFFFF_0000_0000_0000 | start, 20'd1, desc_pd(entry.desc), 4'h0, take_tag(2)),
                   ST_BOUNDS, 0);
     end
