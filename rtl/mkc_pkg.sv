@@ -13,6 +13,8 @@ package mkc_pkg;
   localparam int SLICES       = 4;
   localparam int BANKS        = 2;    // set banks per slice
   localparam int NPIPE        = SLICES * PIPES;
+  localparam int NBANK        = SLICES * BANKS;
+  localparam int PIPE_BANKS   = BANKS / PIPES;  // set banks served by one pipe
   localparam int PORTS        = 8;    // request and result ports
   localparam int SETS         = 256;
   localparam int WAYS         = 4;
@@ -20,7 +22,7 @@ package mkc_pkg;
   localparam int MISS_ENTRIES = 16;   // miss entries per bank
   localparam int INV_ENTRIES  = 4;    // in-flight table entries per bank
   localparam int RSV_DEPTH    = 8;    // slot requests queued per pipe at the crossbar
-  localparam int INVD_DEPTH   = 2;    // invalidate dones queued per pipe at the top
+  localparam int INVD_DEPTH   = 2;    // invalidate dones queued per set bank at the top
   localparam int PAGE_ROWS    = 256;  // rows per page bank
 
   localparam int SLICE_CHAINS = 16;
@@ -143,7 +145,7 @@ package mkc_pkg;
   localparam int FETCH_TID_LSB  = 64;
   localparam int FETCH_KIND     = 72;    // 0 descriptor entry, 1 page entry
 
-  // Transaction identifier: generation, pipe, miss entry
+  // Transaction identifier: generation, set bank, miss entry
   localparam int TID_GEN = 7;
 
   // ==========================================================================

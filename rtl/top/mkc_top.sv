@@ -95,7 +95,7 @@ module mkc_top
   localparam int RST_XBAR   = 0;
   localparam int RST_CTRL   = 1;
   localparam int RST_BANK   = 2;
-  localparam int RST_COPIES = RST_BANK + NPIPE;
+  localparam int RST_COPIES = RST_BANK + NBANK;
 
   // ==========================================================================
   // Clock multiplexers
@@ -160,8 +160,8 @@ module mkc_top
   localparam int OPEN_COPIES = PORTS + 2;
 
   logic                   bist_mode_core;
-  logic [NPIPE-1:0]       scrub_done;
-  logic [NPIPE-1:0]       scrub_seen_q;
+  logic [NBANK-1:0]       scrub_done;
+  logic [NBANK-1:0]       scrub_seen_q;
   logic [1:0]             scrub_row_q;
   logic                   open_west_q;
   logic                   open_east_q;
@@ -256,7 +256,7 @@ module mkc_top
   logic [PORTS-1:0]            t2_valid;
   logic [PORTS-1:0]            t2_ready;
   logic [PORTS-1:0][REQ_W-1:0] t2_data;
-  logic [PORTS-1:0][NPIPE-1:0] t2_pipe;
+  logic [PORTS-1:0][NBANK-1:0] t2_bank;
   logic [PORTS-1:0][SET_W-1:0] t2_set;
 
   for (genvar n = 0; n < PORTS; n++) begin : g_port
@@ -273,7 +273,7 @@ module mkc_top
       .t2_valid  (t2_valid[n]),
       .t2_ready  (t2_ready[n]),
       .t2_data   (t2_data[n]),
-      .t2_pipe   (t2_pipe[n]),
+      .t2_bank   (t2_bank[n]),
       .t2_set    (t2_set[n])
     );
   end
@@ -281,7 +281,7 @@ module mkc_top
   logic             inv_t2_valid;
   logic             inv_t2_ready;
   logic [INV_W-1:0] inv_t2_data;
-  logic [NPIPE-1:0] inv_t2_pipe;
+  logic [NBANK-1:0] inv_t2_bank;
   logic [SET_W-1:0] inv_t2_set;
 
   mkc_top_req_port #(
@@ -297,7 +297,7 @@ module mkc_top
     .t2_valid  (inv_t2_valid),
     .t2_ready  (inv_t2_ready),
     .t2_data   (inv_t2_data),
-    .t2_pipe   (inv_t2_pipe),
+    .t2_bank   (inv_t2_bank),
     .t2_set    (inv_t2_set)
   );
 
@@ -317,10 +317,10 @@ module mkc_top
   logic [NPIPE-1:0]             rsv_replay;
   logic [NPIPE-1:0][PORT_W-1:0] rsv_port;
 
-  logic [NPIPE-1:0]             pg_rel;
-  logic [NPIPE-1:0][SLOT_W-1:0] pg_rel_slot;
-  logic [NPIPE-1:0]             invd_credit;
-  logic [NPIPE-1:0]             queue_credit;
+  logic [NBANK-1:0]             pg_rel;
+  logic [NBANK-1:0][SLOT_W-1:0] pg_rel_slot;
+  logic [NBANK-1:0]             invd_credit;
+  logic [NBANK-1:0]             queue_credit;
 
   mkc_top_req_xbar u_req_xbar (
     .clk         (core_tree_clk),
@@ -329,12 +329,12 @@ module mkc_top
     .port_valid  (t2_valid),
     .port_ready  (t2_ready),
     .port_data   (t2_data),
-    .port_pipe   (t2_pipe),
+    .port_bank   (t2_bank),
     .port_set    (t2_set),
     .inv_valid   (inv_t2_valid),
     .inv_ready   (inv_t2_ready),
     .inv_data    (inv_t2_data),
-    .inv_pipe    (inv_t2_pipe),
+    .inv_bank    (inv_t2_bank),
     .inv_set     (inv_t2_set),
     .rsv_valid   (rsv_valid),
     .rsv_pair    (rsv_pair),
@@ -354,7 +354,9 @@ module mkc_top
   // Slices
   // ==========================================================================
 
-  logic [NPIPE-1:0]               pg_valid;
+  // As on the slice ports, the slots, slot requests and page query fields
+  // are packed by pipe, and pg_valid and every group after it by set bank.
+  logic [NBANK-1:0]               pg_valid;
   logic [NPIPE-1:0][2:0]          pg_op;
   logic [NPIPE-1:0][PI_W-1:0]     pg_index;
   logic [NPIPE-1:0][PE_W-1:0]     pg_entry;
@@ -366,25 +368,25 @@ module mkc_top
   logic [NPIPE-1:0][PORT_W-1:0]   pg_port;
   logic [NPIPE-1:0][SLOT_W-1:0]   pg_slot;
 
-  logic [NPIPE-1:0]               pg_miss;
-  logic [NPIPE-1:0][SLOT_W-1:0]   pg_miss_slot;
-  logic [NPIPE-1:0][PI_W-1:0]     pg_miss_index;
-  logic [NPIPE-1:0][SHIFT_W-1:0]  pg_miss_shift;
+  logic [NBANK-1:0]               pg_miss;
+  logic [NBANK-1:0][SLOT_W-1:0]   pg_miss_slot;
+  logic [NBANK-1:0][PI_W-1:0]     pg_miss_index;
+  logic [NBANK-1:0][SHIFT_W-1:0]  pg_miss_shift;
 
-  logic [NPIPE-1:0]               slice_fetch_valid;
-  logic [NPIPE-1:0]               slice_fetch_ready;
-  logic [NPIPE-1:0]               slice_fetch_page;
-  logic [NPIPE-1:0][ENTRY_W-1:0]  slice_fetch_entry;
-  logic [NPIPE-1:0][PI_W-1:0]     slice_fetch_index;
+  logic [NBANK-1:0]               slice_fetch_valid;
+  logic [NBANK-1:0]               slice_fetch_ready;
+  logic [NBANK-1:0]               slice_fetch_page;
+  logic [NBANK-1:0][ENTRY_W-1:0]  slice_fetch_entry;
+  logic [NBANK-1:0][PI_W-1:0]     slice_fetch_index;
 
-  logic [NPIPE-1:0]               fill_valid;
+  logic [NBANK-1:0]               fill_valid;
   logic [SLICES-1:0][ENTRY_W-1:0] fill_entry;
   logic [SLICES-1:0]              fill_error;
   logic [SLICES-1:0][FILL_W-1:0]  fill_data;
-  logic [NPIPE-1:0]               fill_ready;
+  logic [NBANK-1:0]               fill_ready;
 
-  logic [NPIPE-1:0]               invd_valid;
-  logic [NPIPE-1:0][INVID_W-1:0]  invd_id;
+  logic [NBANK-1:0]               invd_valid;
+  logic [NBANK-1:0][INVID_W-1:0]  invd_id;
 
   logic [SLICES-1:0][BIST_W-1:0]  slice_bist_ctl;
   logic [SLICES-1:0][SLICE_COLLARS-1:0] slice_bist_fail;
@@ -410,7 +412,7 @@ module mkc_top
     .rsv_pair      (rsv_pair[0*PIPES +: PIPES]),
     .rsv_replay    (rsv_replay[0*PIPES +: PIPES]),
     .rsv_port      (rsv_port[0*PIPES +: PIPES]),
-    .pg_valid      (pg_valid[0*PIPES +: PIPES]),
+    .pg_valid      (pg_valid[0*BANKS +: BANKS]),
     .pg_op         (pg_op[0*PIPES +: PIPES]),
     .pg_index      (pg_index[0*PIPES +: PIPES]),
     .pg_entry      (pg_entry[0*PIPES +: PIPES]),
@@ -421,25 +423,25 @@ module mkc_top
     .pg_tag        (pg_tag[0*PIPES +: PIPES]),
     .pg_port       (pg_port[0*PIPES +: PIPES]),
     .pg_slot       (pg_slot[0*PIPES +: PIPES]),
-    .pg_miss       (pg_miss[0*PIPES +: PIPES]),
-    .pg_miss_slot  (pg_miss_slot[0*PIPES +: PIPES]),
-    .pg_miss_index (pg_miss_index[0*PIPES +: PIPES]),
-    .pg_miss_shift (pg_miss_shift[0*PIPES +: PIPES]),
-    .pg_rel        (pg_rel[0*PIPES +: PIPES]),
-    .pg_rel_slot   (pg_rel_slot[0*PIPES +: PIPES]),
-    .fetch_valid   (slice_fetch_valid[0*PIPES +: PIPES]),
-    .fetch_ready   (slice_fetch_ready[0*PIPES +: PIPES]),
-    .fetch_page    (slice_fetch_page[0*PIPES +: PIPES]),
-    .fetch_entry   (slice_fetch_entry[0*PIPES +: PIPES]),
-    .fetch_index   (slice_fetch_index[0*PIPES +: PIPES]),
-    .fill_valid    (fill_valid[0*PIPES +: PIPES]),
-    .fill_entry    ({PIPES{fill_entry[0]}}),
-    .fill_error    ({PIPES{fill_error[0]}}),
-    .fill_data     ({PIPES{fill_data[0]}}),
-    .fill_ready    (fill_ready[0*PIPES +: PIPES]),
-    .invd_valid    (invd_valid[0*PIPES +: PIPES]),
-    .invd_id       (invd_id[0*PIPES +: PIPES]),
-    .invd_credit   (invd_credit[0*PIPES +: PIPES])
+    .pg_miss       (pg_miss[0*BANKS +: BANKS]),
+    .pg_miss_slot  (pg_miss_slot[0*BANKS +: BANKS]),
+    .pg_miss_index (pg_miss_index[0*BANKS +: BANKS]),
+    .pg_miss_shift (pg_miss_shift[0*BANKS +: BANKS]),
+    .pg_rel        (pg_rel[0*BANKS +: BANKS]),
+    .pg_rel_slot   (pg_rel_slot[0*BANKS +: BANKS]),
+    .fetch_valid   (slice_fetch_valid[0*BANKS +: BANKS]),
+    .fetch_ready   (slice_fetch_ready[0*BANKS +: BANKS]),
+    .fetch_page    (slice_fetch_page[0*BANKS +: BANKS]),
+    .fetch_entry   (slice_fetch_entry[0*BANKS +: BANKS]),
+    .fetch_index   (slice_fetch_index[0*BANKS +: BANKS]),
+    .fill_valid    (fill_valid[0*BANKS +: BANKS]),
+    .fill_entry    ({BANKS{fill_entry[0]}}),
+    .fill_error    ({BANKS{fill_error[0]}}),
+    .fill_data     ({BANKS{fill_data[0]}}),
+    .fill_ready    (fill_ready[0*BANKS +: BANKS]),
+    .invd_valid    (invd_valid[0*BANKS +: BANKS]),
+    .invd_id       (invd_id[0*BANKS +: BANKS]),
+    .invd_credit   (invd_credit[0*BANKS +: BANKS])
   );
 
   mkc_slice u_slice1 (
@@ -461,7 +463,7 @@ module mkc_top
     .rsv_pair      (rsv_pair[1*PIPES +: PIPES]),
     .rsv_replay    (rsv_replay[1*PIPES +: PIPES]),
     .rsv_port      (rsv_port[1*PIPES +: PIPES]),
-    .pg_valid      (pg_valid[1*PIPES +: PIPES]),
+    .pg_valid      (pg_valid[1*BANKS +: BANKS]),
     .pg_op         (pg_op[1*PIPES +: PIPES]),
     .pg_index      (pg_index[1*PIPES +: PIPES]),
     .pg_entry      (pg_entry[1*PIPES +: PIPES]),
@@ -472,25 +474,25 @@ module mkc_top
     .pg_tag        (pg_tag[1*PIPES +: PIPES]),
     .pg_port       (pg_port[1*PIPES +: PIPES]),
     .pg_slot       (pg_slot[1*PIPES +: PIPES]),
-    .pg_miss       (pg_miss[1*PIPES +: PIPES]),
-    .pg_miss_slot  (pg_miss_slot[1*PIPES +: PIPES]),
-    .pg_miss_index (pg_miss_index[1*PIPES +: PIPES]),
-    .pg_miss_shift (pg_miss_shift[1*PIPES +: PIPES]),
-    .pg_rel        (pg_rel[1*PIPES +: PIPES]),
-    .pg_rel_slot   (pg_rel_slot[1*PIPES +: PIPES]),
-    .fetch_valid   (slice_fetch_valid[1*PIPES +: PIPES]),
-    .fetch_ready   (slice_fetch_ready[1*PIPES +: PIPES]),
-    .fetch_page    (slice_fetch_page[1*PIPES +: PIPES]),
-    .fetch_entry   (slice_fetch_entry[1*PIPES +: PIPES]),
-    .fetch_index   (slice_fetch_index[1*PIPES +: PIPES]),
-    .fill_valid    (fill_valid[1*PIPES +: PIPES]),
-    .fill_entry    ({PIPES{fill_entry[1]}}),
-    .fill_error    ({PIPES{fill_error[1]}}),
-    .fill_data     ({PIPES{fill_data[1]}}),
-    .fill_ready    (fill_ready[1*PIPES +: PIPES]),
-    .invd_valid    (invd_valid[1*PIPES +: PIPES]),
-    .invd_id       (invd_id[1*PIPES +: PIPES]),
-    .invd_credit   (invd_credit[1*PIPES +: PIPES])
+    .pg_miss       (pg_miss[1*BANKS +: BANKS]),
+    .pg_miss_slot  (pg_miss_slot[1*BANKS +: BANKS]),
+    .pg_miss_index (pg_miss_index[1*BANKS +: BANKS]),
+    .pg_miss_shift (pg_miss_shift[1*BANKS +: BANKS]),
+    .pg_rel        (pg_rel[1*BANKS +: BANKS]),
+    .pg_rel_slot   (pg_rel_slot[1*BANKS +: BANKS]),
+    .fetch_valid   (slice_fetch_valid[1*BANKS +: BANKS]),
+    .fetch_ready   (slice_fetch_ready[1*BANKS +: BANKS]),
+    .fetch_page    (slice_fetch_page[1*BANKS +: BANKS]),
+    .fetch_entry   (slice_fetch_entry[1*BANKS +: BANKS]),
+    .fetch_index   (slice_fetch_index[1*BANKS +: BANKS]),
+    .fill_valid    (fill_valid[1*BANKS +: BANKS]),
+    .fill_entry    ({BANKS{fill_entry[1]}}),
+    .fill_error    ({BANKS{fill_error[1]}}),
+    .fill_data     ({BANKS{fill_data[1]}}),
+    .fill_ready    (fill_ready[1*BANKS +: BANKS]),
+    .invd_valid    (invd_valid[1*BANKS +: BANKS]),
+    .invd_id       (invd_id[1*BANKS +: BANKS]),
+    .invd_credit   (invd_credit[1*BANKS +: BANKS])
   );
 
   mkc_slice u_slice2 (
@@ -512,7 +514,7 @@ module mkc_top
     .rsv_pair      (rsv_pair[2*PIPES +: PIPES]),
     .rsv_replay    (rsv_replay[2*PIPES +: PIPES]),
     .rsv_port      (rsv_port[2*PIPES +: PIPES]),
-    .pg_valid      (pg_valid[2*PIPES +: PIPES]),
+    .pg_valid      (pg_valid[2*BANKS +: BANKS]),
     .pg_op         (pg_op[2*PIPES +: PIPES]),
     .pg_index      (pg_index[2*PIPES +: PIPES]),
     .pg_entry      (pg_entry[2*PIPES +: PIPES]),
@@ -523,25 +525,25 @@ module mkc_top
     .pg_tag        (pg_tag[2*PIPES +: PIPES]),
     .pg_port       (pg_port[2*PIPES +: PIPES]),
     .pg_slot       (pg_slot[2*PIPES +: PIPES]),
-    .pg_miss       (pg_miss[2*PIPES +: PIPES]),
-    .pg_miss_slot  (pg_miss_slot[2*PIPES +: PIPES]),
-    .pg_miss_index (pg_miss_index[2*PIPES +: PIPES]),
-    .pg_miss_shift (pg_miss_shift[2*PIPES +: PIPES]),
-    .pg_rel        (pg_rel[2*PIPES +: PIPES]),
-    .pg_rel_slot   (pg_rel_slot[2*PIPES +: PIPES]),
-    .fetch_valid   (slice_fetch_valid[2*PIPES +: PIPES]),
-    .fetch_ready   (slice_fetch_ready[2*PIPES +: PIPES]),
-    .fetch_page    (slice_fetch_page[2*PIPES +: PIPES]),
-    .fetch_entry   (slice_fetch_entry[2*PIPES +: PIPES]),
-    .fetch_index   (slice_fetch_index[2*PIPES +: PIPES]),
-    .fill_valid    (fill_valid[2*PIPES +: PIPES]),
-    .fill_entry    ({PIPES{fill_entry[2]}}),
-    .fill_error    ({PIPES{fill_error[2]}}),
-    .fill_data     ({PIPES{fill_data[2]}}),
-    .fill_ready    (fill_ready[2*PIPES +: PIPES]),
-    .invd_valid    (invd_valid[2*PIPES +: PIPES]),
-    .invd_id       (invd_id[2*PIPES +: PIPES]),
-    .invd_credit   (invd_credit[2*PIPES +: PIPES])
+    .pg_miss       (pg_miss[2*BANKS +: BANKS]),
+    .pg_miss_slot  (pg_miss_slot[2*BANKS +: BANKS]),
+    .pg_miss_index (pg_miss_index[2*BANKS +: BANKS]),
+    .pg_miss_shift (pg_miss_shift[2*BANKS +: BANKS]),
+    .pg_rel        (pg_rel[2*BANKS +: BANKS]),
+    .pg_rel_slot   (pg_rel_slot[2*BANKS +: BANKS]),
+    .fetch_valid   (slice_fetch_valid[2*BANKS +: BANKS]),
+    .fetch_ready   (slice_fetch_ready[2*BANKS +: BANKS]),
+    .fetch_page    (slice_fetch_page[2*BANKS +: BANKS]),
+    .fetch_entry   (slice_fetch_entry[2*BANKS +: BANKS]),
+    .fetch_index   (slice_fetch_index[2*BANKS +: BANKS]),
+    .fill_valid    (fill_valid[2*BANKS +: BANKS]),
+    .fill_entry    ({BANKS{fill_entry[2]}}),
+    .fill_error    ({BANKS{fill_error[2]}}),
+    .fill_data     ({BANKS{fill_data[2]}}),
+    .fill_ready    (fill_ready[2*BANKS +: BANKS]),
+    .invd_valid    (invd_valid[2*BANKS +: BANKS]),
+    .invd_id       (invd_id[2*BANKS +: BANKS]),
+    .invd_credit   (invd_credit[2*BANKS +: BANKS])
   );
 
   mkc_slice u_slice3 (
@@ -563,7 +565,7 @@ module mkc_top
     .rsv_pair      (rsv_pair[3*PIPES +: PIPES]),
     .rsv_replay    (rsv_replay[3*PIPES +: PIPES]),
     .rsv_port      (rsv_port[3*PIPES +: PIPES]),
-    .pg_valid      (pg_valid[3*PIPES +: PIPES]),
+    .pg_valid      (pg_valid[3*BANKS +: BANKS]),
     .pg_op         (pg_op[3*PIPES +: PIPES]),
     .pg_index      (pg_index[3*PIPES +: PIPES]),
     .pg_entry      (pg_entry[3*PIPES +: PIPES]),
@@ -574,39 +576,42 @@ module mkc_top
     .pg_tag        (pg_tag[3*PIPES +: PIPES]),
     .pg_port       (pg_port[3*PIPES +: PIPES]),
     .pg_slot       (pg_slot[3*PIPES +: PIPES]),
-    .pg_miss       (pg_miss[3*PIPES +: PIPES]),
-    .pg_miss_slot  (pg_miss_slot[3*PIPES +: PIPES]),
-    .pg_miss_index (pg_miss_index[3*PIPES +: PIPES]),
-    .pg_miss_shift (pg_miss_shift[3*PIPES +: PIPES]),
-    .pg_rel        (pg_rel[3*PIPES +: PIPES]),
-    .pg_rel_slot   (pg_rel_slot[3*PIPES +: PIPES]),
-    .fetch_valid   (slice_fetch_valid[3*PIPES +: PIPES]),
-    .fetch_ready   (slice_fetch_ready[3*PIPES +: PIPES]),
-    .fetch_page    (slice_fetch_page[3*PIPES +: PIPES]),
-    .fetch_entry   (slice_fetch_entry[3*PIPES +: PIPES]),
-    .fetch_index   (slice_fetch_index[3*PIPES +: PIPES]),
-    .fill_valid    (fill_valid[3*PIPES +: PIPES]),
-    .fill_entry    ({PIPES{fill_entry[3]}}),
-    .fill_error    ({PIPES{fill_error[3]}}),
-    .fill_data     ({PIPES{fill_data[3]}}),
-    .fill_ready    (fill_ready[3*PIPES +: PIPES]),
-    .invd_valid    (invd_valid[3*PIPES +: PIPES]),
-    .invd_id       (invd_id[3*PIPES +: PIPES]),
-    .invd_credit   (invd_credit[3*PIPES +: PIPES])
+    .pg_miss       (pg_miss[3*BANKS +: BANKS]),
+    .pg_miss_slot  (pg_miss_slot[3*BANKS +: BANKS]),
+    .pg_miss_index (pg_miss_index[3*BANKS +: BANKS]),
+    .pg_miss_shift (pg_miss_shift[3*BANKS +: BANKS]),
+    .pg_rel        (pg_rel[3*BANKS +: BANKS]),
+    .pg_rel_slot   (pg_rel_slot[3*BANKS +: BANKS]),
+    .fetch_valid   (slice_fetch_valid[3*BANKS +: BANKS]),
+    .fetch_ready   (slice_fetch_ready[3*BANKS +: BANKS]),
+    .fetch_page    (slice_fetch_page[3*BANKS +: BANKS]),
+    .fetch_entry   (slice_fetch_entry[3*BANKS +: BANKS]),
+    .fetch_index   (slice_fetch_index[3*BANKS +: BANKS]),
+    .fill_valid    (fill_valid[3*BANKS +: BANKS]),
+    .fill_entry    ({BANKS{fill_entry[3]}}),
+    .fill_error    ({BANKS{fill_error[3]}}),
+    .fill_data     ({BANKS{fill_data[3]}}),
+    .fill_ready    (fill_ready[3*BANKS +: BANKS]),
+    .invd_valid    (invd_valid[3*BANKS +: BANKS]),
+    .invd_id       (invd_id[3*BANKS +: BANKS]),
+    .invd_credit   (invd_credit[3*BANKS +: BANKS])
   );
   // ==========================================================================
   // Page banks, P1 to P3
   // ==========================================================================
 
-  logic [NPIPE-1:0][BIST_W-1:0]  bank_bist_ctl;
-  logic [NPIPE-1:0]              entry_bist_fail;
-  logic [NPIPE-1:0]              tag_bist_fail;
-  logic [NPIPE-1:0]              bank_res_valid;
-  logic [NPIPE-1:0][PORTS-1:0]   bank_res_port;
-  logic [NPIPE-1:0][SLOT_W-1:0]  bank_res_slot;
-  logic [NPIPE-1:0][RES_W-1:0]   bank_res_data;
+  logic [NBANK-1:0][BIST_W-1:0]  bank_bist_ctl;
+  logic [NBANK-1:0]              entry_bist_fail;
+  logic [NBANK-1:0]              tag_bist_fail;
+  logic [NBANK-1:0]              bank_res_valid;
+  logic [NBANK-1:0][PORTS-1:0]   bank_res_port;
+  logic [NBANK-1:0][SLOT_W-1:0]  bank_res_slot;
+  logic [NBANK-1:0][RES_W-1:0]   bank_res_data;
 
-  for (genvar g = 0; g < NPIPE; g++) begin : g_bank
+  // Page bank g serves set bank g and takes the queries of its pipe.
+  for (genvar g = 0; g < NBANK; g++) begin : g_bank
+    localparam int PIPE = g / PIPE_BANKS;
+
     mkc_top_page_bank u_bank (
       .clk             (core_tree_clk),
       .rst_n           (unit_rst_n[RST_BANK + g]),
@@ -615,16 +620,16 @@ module mkc_top
       .entry_bist_fail (entry_bist_fail[g]),
       .tag_bist_fail   (tag_bist_fail[g]),
       .pg_valid        (pg_valid[g]),
-      .pg_op           (pg_op[g]),
-      .pg_index        (pg_index[g]),
-      .pg_entry        (pg_entry[g]),
-      .pg_offset       (pg_offset[g]),
-      .pg_shift        (pg_shift[g]),
-      .pg_write        (pg_write[g]),
-      .pg_status       (pg_status[g]),
-      .pg_tag          (pg_tag[g]),
-      .pg_port         (pg_port[g]),
-      .pg_slot         (pg_slot[g]),
+      .pg_op           (pg_op[PIPE]),
+      .pg_index        (pg_index[PIPE]),
+      .pg_entry        (pg_entry[PIPE]),
+      .pg_offset       (pg_offset[PIPE]),
+      .pg_shift        (pg_shift[PIPE]),
+      .pg_write        (pg_write[PIPE]),
+      .pg_status       (pg_status[PIPE]),
+      .pg_tag          (pg_tag[PIPE]),
+      .pg_port         (pg_port[PIPE]),
+      .pg_slot         (pg_slot[PIPE]),
       .miss_valid      (pg_miss[g]),
       .miss_slot       (pg_miss_slot[g]),
       .miss_index      (pg_miss_index[g]),
@@ -644,10 +649,10 @@ module mkc_top
   mkc_top_res_xbar u_res_xbar (
     .clk        (core_tree_clk),
     .rst_n      (port_rst_n),
-    .pipe_valid (bank_res_valid),
-    .pipe_port  (bank_res_port),
-    .pipe_slot  (bank_res_slot),
-    .pipe_data  (bank_res_data),
+    .bank_valid (bank_res_valid),
+    .bank_port  (bank_res_port),
+    .bank_slot  (bank_res_slot),
+    .bank_data  (bank_res_data),
     .res_valid  (res_valid),
     .res_data   (res_data),
     .rel_valid  (pg_rel),
@@ -685,11 +690,11 @@ module mkc_top
     .quarantine  (quarantine),
     .desc_base   (desc_base),
     .page_base   (page_base),
-    .pipe_valid  (slice_fetch_valid),
-    .pipe_ready  (slice_fetch_ready),
-    .pipe_page   (slice_fetch_page),
-    .pipe_entry  (slice_fetch_entry),
-    .pipe_index  (slice_fetch_index),
+    .bank_valid  (slice_fetch_valid),
+    .bank_ready  (slice_fetch_ready),
+    .bank_page   (slice_fetch_page),
+    .bank_entry  (slice_fetch_entry),
+    .bank_index  (slice_fetch_index),
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),
     .fetch_data  (fetch_data)
@@ -744,8 +749,8 @@ module mkc_top
   end
 
   // The page banks' fail bits take one register on their way as well.
-  logic [NPIPE-1:0] entry_fail_q;
-  logic [NPIPE-1:0] tag_fail_q;
+  logic [NBANK-1:0] entry_fail_q;
+  logic [NBANK-1:0] tag_fail_q;
 
   always_ff @(posedge core_tree_clk) begin
     if (!unit_rst_n[RST_CTRL]) begin
@@ -759,8 +764,8 @@ module mkc_top
 
   // Collar order: slice s collar c at s*16+c, then page entry 0..7, then
   // page tag 0..7
-  assign bist_fail_all[SLICES*SLICE_COLLARS +: NPIPE]         = entry_fail_q;
-  assign bist_fail_all[SLICES*SLICE_COLLARS + NPIPE +: NPIPE] = tag_fail_q;
+  assign bist_fail_all[SLICES*SLICE_COLLARS +: NBANK]         = entry_fail_q;
+  assign bist_fail_all[SLICES*SLICE_COLLARS + NBANK +: NBANK] = tag_fail_q;
 
   // Every fail bit takes one more register beside the controller, so that
   // the wire from the slices' test pins and the controller's pass reduction

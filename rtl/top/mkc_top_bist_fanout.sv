@@ -10,7 +10,7 @@ module mkc_top_bist_fanout
   input  logic                          rst_n,
   input  logic [BIST_W-1:0]             bist_ctl,
   output logic [SLICES-1:0][BIST_W-1:0] slice_ctl,
-  output logic [NPIPE-1:0][BIST_W-1:0]  bank_ctl
+  output logic [NBANK-1:0][BIST_W-1:0]  bank_ctl
 );
 
   // Four stages to every page bank and slice pin: the root, two copies per
@@ -42,7 +42,7 @@ module mkc_top_bist_fanout
     assign slice_ctl[s] = ctl;
   end
 
-  for (genvar g = 0; g < NPIPE; g++) begin : g_bank
+  for (genvar g = 0; g < NBANK; g++) begin : g_bank
     logic [BIST_W-1:0] lead;
     logic [BIST_W-1:0] mid;
     logic [BIST_W-1:0] ctl;

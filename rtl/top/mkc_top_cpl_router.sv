@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // mkc_top_cpl_router.sv
-// Completion router from the DMA engine to the pipes
+// Completion router from the DMA engine to the set banks
 // ----------------------------------------------------------------------------
 
 module mkc_top_cpl_router
@@ -24,14 +24,14 @@ module mkc_top_cpl_router
   input  logic [TID_W-1:0]               cpl_tid,
   input  logic                           cpl_tuser,
 
-  input  logic [NPIPE-1:0]               fill_ready,
-  output logic [NPIPE-1:0]               fill_valid,
+  input  logic [NBANK-1:0]               fill_ready,
+  output logic [NBANK-1:0]               fill_valid,
   output logic [SLICES-1:0][ENTRY_W-1:0] fill_entry,
   output logic [SLICES-1:0]              fill_error,
   output logic [SLICES-1:0][FILL_W-1:0]  fill_data
 );
 
-  localparam int PIPE_W = $clog2(NPIPE);
+  localparam int BANK_W = $clog2(NBANK);
   localparam int ITEM_W = FILL_W + TID_W + 2;
 
   // ==========================================================================
@@ -95,18 +95,18 @@ module mkc_top_cpl_router
   // quarantine are taken and dropped.
   //
   // fill_ready is registered here, because the slices stand far from this
-  // queue, so the router sees it two cycles late. A pipe then gets no beat
+  // queue, so the router sees it two cycles late. A bank then gets no beat
   // in the cycle after its last one, which leaves at most two beats that
   // its fill_ready has not counted, as many as its high level promises.
-  logic [PIPE_W-1:0] target;
+  logic [BANK_W-1:0] target;
   logic              stale;
   logic              deliver;
-  logic [NPIPE-1:0]  ready_seen;
-  logic [NPIPE-1:0]  sent;
-  logic [NPIPE-1:0]  open_to;
+  logic [NBANK-1:0]  ready_seen;
+  logic [NBANK-1:0]  sent;
+  logic [NBANK-1:0]  open_to;
 
   assign open_to = ready_seen & ~sent;
-  assign target  = head_tid[ENTRY_W +: PIPE_W];
+  assign target  = head_tid[ENTRY_W +: BANK_W];
   assign stale   = quarantine | (head_tid[TID_GEN] != generation);
   assign deliver = head_valid & ~stale & open_to[target];
   assign pop     = head_valid & (stale | open_to[target]);
@@ -117,7 +117,7 @@ module mkc_top_cpl_router
       sent       <= '0;
     end else begin
       ready_seen <= fill_ready;
-      sent       <= {NPIPE{deliver}} & (NPIPE'(1) << target);
+      sent       <= {NBANK{deliver}} & (NBANK'(1) << target);
     end
   end
 
@@ -125,9 +125,9 @@ module mkc_top_cpl_router
   // Fill registers beside each slice
   // ==========================================================================
 
-  // Data loads every cycle, since only the valid of the target pipe rises.
+  // Data loads every cycle, since only the valid of the target bank rises.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [PIPES-1:0]   valid;
+    logic [BANKS-1:0]   valid;
     logic [ENTRY_W-1:0] entry;
     logic               error;
     logic [FILL_W-1:0]  data;
@@ -136,8 +136,8 @@ module mkc_top_cpl_router
       if (!rst_n) begin
         valid <= '0;
       end else begin
-        for (int b = 0; b < PIPES; b++) begin
-          valid[b] <= deliver & (target == PIPE_W'(s * PIPES + b));
+        for (int b = 0; b < BANKS; b++) begin
+          valid[b] <= deliver & (target == BANK_W'(s * BANKS + b));
         end
       end
     end
@@ -148,7 +148,7 @@ module mkc_top_cpl_router
       error <= head_user | ~head_last;
     end
 
-    assign fill_valid[s*PIPES +: PIPES] = valid;
+    assign fill_valid[s*BANKS +: BANKS] = valid;
     assign fill_entry[s]                = entry;
     assign fill_error[s]                = error;
     assign fill_data[s]                 = data;

@@ -14,18 +14,18 @@ module mkc_top_fetch_arb
   input  logic [VA_W-1:0]                desc_base,
   input  logic [VA_W-1:0]                page_base,
 
-  input  logic [NPIPE-1:0]               pipe_valid,
-  output logic [NPIPE-1:0]               pipe_ready,
-  input  logic [NPIPE-1:0]               pipe_page,
-  input  logic [NPIPE-1:0][ENTRY_W-1:0]  pipe_entry,
-  input  logic [NPIPE-1:0][PI_W-1:0]     pipe_index,
+  input  logic [NBANK-1:0]               bank_valid,
+  output logic [NBANK-1:0]               bank_ready,
+  input  logic [NBANK-1:0]               bank_page,
+  input  logic [NBANK-1:0][ENTRY_W-1:0]  bank_entry,
+  input  logic [NBANK-1:0][PI_W-1:0]     bank_index,
 
   output logic                           fetch_valid,
   input  logic                           fetch_ready,
   output logic [FETCH_W-1:0]             fetch_data
 );
 
-  localparam int PIPE_W = $clog2(NPIPE);
+  localparam int BANK_W = $clog2(NBANK);
   localparam int ITEM_W = 1 + ENTRY_W + PI_W;
   localparam int OUT_W  = FETCH_KIND + 1;
 
@@ -35,40 +35,42 @@ module mkc_top_fetch_arb
 
   // The slice drives valid from a register and sees ready one cycle before
   // this register does, so a transfer is the pair of the two registered bits.
-  logic [NPIPE-1:0]              in_valid;
-  logic [NPIPE-1:0]              in_ready;
-  logic [NPIPE-1:0]              in_page;
-  logic [NPIPE-1:0][ENTRY_W-1:0] in_entry;
-  logic [NPIPE-1:0][PI_W-1:0]    in_index;
-  logic [NPIPE-1:0]              take;
+  logic [NBANK-1:0]              in_valid;
+  logic [NBANK-1:0]              in_ready;
+  logic [NBANK-1:0]              in_page;
+  logic [NBANK-1:0][ENTRY_W-1:0] in_entry;
+  logic [NBANK-1:0][PI_W-1:0]    in_index;
+  logic [NBANK-1:0]              take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
       in_ready <= '0;
     end else begin
-      in_valid <= pipe_valid;
-      in_ready <= pipe_ready;
+      in_valid <= bank_valid;
+      in_ready <= bank_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_page  <= pipe_page;
-    in_entry <= pipe_entry;
-    in_index <= pipe_index;
+    in_page  <= bank_page;
+    in_entry <= bank_entry;
+    in_index <= bank_index;
   end
 
   assign take = in_valid & in_ready;
 
   // ==========================================================================
-  // Queues per pipe
+  // Queues per set bank
   // ==========================================================================
 
-  logic [NPIPE-1:0]             waiting;
-  logic [NPIPE-1:0][ITEM_W-1:0] head_item;
-  logic [NPIPE-1:0]             grant;
+  logic [NBANK-1:0]             waiting;
+  logic [NBANK-1:0][ITEM_W-1:0] head_item;
+  logic [NBANK-1:0]             grant;
 
-  for (genvar p = 0; p < NPIPE; p++) begin : g_pipe
+  // The loop keeps the name g_pipe, under which the layout places each
+  // ready register beside its slice.
+  for (genvar p = 0; p < NBANK; p++) begin : g_pipe
     logic [1:0] count;
     logic       empty_next;
 
@@ -101,11 +103,11 @@ module mkc_top_fetch_arb
       end
     end
 
-    assign pipe_ready[p] = ready_pin;
+    assign bank_ready[p] = ready_pin;
   end
 
   // ==========================================================================
-  // Round-robin over the pipes
+  // Round-robin over the set banks
   // ==========================================================================
 
   logic             out_ready;
@@ -114,14 +116,14 @@ module mkc_top_fetch_arb
   logic             host_free;
   logic             pick_valid;
   logic             pick_free;
-  logic [NPIPE-1:0] request;
+  logic [NBANK-1:0] request;
 
   assign host_free = ~host_valid | out_room;
   assign pick_free = ~pick_valid | host_free;
-  assign request   = waiting & {NPIPE{pick_free & ~quarantine}};
+  assign request   = waiting & {NBANK{pick_free & ~quarantine}};
 
   mkc_top_rr_arb #(
-    .N (NPIPE)
+    .N (NBANK)
   ) u_arb (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -130,16 +132,16 @@ module mkc_top_fetch_arb
     .grant   (grant)
   );
 
-  // Descriptor entries are 64 bytes and page entries 8 bytes. Each pipe's
+  // Descriptor entries are 64 bytes and page entries 8 bytes. Each bank's
   // displacement is formed from its queue head beside the arbiter, so the
   // grant drives one AND-OR level into the pick register.
-  logic [NPIPE-1:0][VA_W-1:0] head_displacement;
+  logic [NBANK-1:0][VA_W-1:0] head_displacement;
   logic                       item_page;
   logic [ENTRY_W-1:0]         item_entry;
   logic [VA_W-1:0]            item_displacement;
-  logic [PIPE_W-1:0]          pipe;
+  logic [BANK_W-1:0]          bank;
 
-  for (genvar p = 0; p < NPIPE; p++) begin : g_displacement
+  for (genvar p = 0; p < NBANK; p++) begin : g_displacement
     logic [PI_W-1:0] index;
 
     assign index = head_item[p][PI_W-1:0];
@@ -157,12 +159,12 @@ module mkc_top_fetch_arb
     item_page         = 1'b0;
     item_entry        = '0;
     item_displacement = '0;
-    pipe              = '0;
-    for (int p = 0; p < NPIPE; p++) begin
+    bank              = '0;
+    for (int p = 0; p < NBANK; p++) begin
       item_page         = item_page | (grant[p] & head_item[p][ITEM_W-1]);
       item_entry        = item_entry | ({ENTRY_W{grant[p]}} & head_item[p][PI_W +: ENTRY_W]);
       item_displacement = item_displacement | ({VA_W{grant[p]}} & head_displacement[p]);
-      pipe              = pipe | ({PIPE_W{grant[p]}} & PIPE_W'(p));
+      bank              = bank | ({BANK_W{grant[p]}} & BANK_W'(p));
     end
   end
 
@@ -192,10 +194,10 @@ module mkc_top_fetch_arb
   );
 
   // Base and displacement are chosen before this register, so only the sum
-  // follows. Transaction identifier: generation, pipe, miss entry
+  // follows. Transaction identifier: generation, set bank, miss entry
   always_ff @(posedge pick_clk) begin
     pick_page         <= item_page;
-    pick_tid          <= {generation, pipe, item_entry};
+    pick_tid          <= {generation, bank, item_entry};
     pick_displacement <= item_displacement;
     if (item_page) begin
       pick_base <= page_base;
@@ -297,7 +299,7 @@ module mkc_top_fetch_arb
     .enable (checking)
   );
 
-  for (genvar p = 0; p < NPIPE; p++) begin : g_check
+  for (genvar p = 0; p < NBANK; p++) begin : g_check
     no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       take[p] |-> g_pipe[p].count != 2'd2 || grant[p]);
   end

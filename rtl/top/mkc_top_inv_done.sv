@@ -9,10 +9,10 @@ module mkc_top_inv_done
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           test_mode,
-  input  logic [NPIPE-1:0]               invd_valid,
-  input  logic [NPIPE-1:0][INVID_W-1:0]  invd_id,
-  output logic [NPIPE-1:0]               invd_credit,
-  output logic [NPIPE-1:0]               queue_credit,
+  input  logic [NBANK-1:0]               invd_valid,
+  input  logic [NBANK-1:0][INVID_W-1:0]  invd_id,
+  output logic [NBANK-1:0]               invd_credit,
+  output logic [NBANK-1:0]               queue_credit,
   output logic                           done_valid,
   output logic [INVID_W-1:0]             done_id
 );
@@ -23,10 +23,10 @@ module mkc_top_inv_done
 
   // A done takes one register at its slice before the long wire to the
   // queues. The slice's credits count it as held by the top all the while.
-  logic [NPIPE-1:0]              seen_valid;
-  logic [NPIPE-1:0][INVID_W-1:0] seen_id;
+  logic [NBANK-1:0]              seen_valid;
+  logic [NBANK-1:0][INVID_W-1:0] seen_id;
 
-  for (genvar p = 0; p < NPIPE; p++) begin : g_pin
+  for (genvar p = 0; p < NBANK; p++) begin : g_pin
     logic               valid;
     logic [INVID_W-1:0] id;
 
@@ -47,14 +47,14 @@ module mkc_top_inv_done
   end
 
   // ==========================================================================
-  // Queues per pipe
+  // Queues per set bank
   // ==========================================================================
 
-  logic [NPIPE-1:0]              waiting;
-  logic [NPIPE-1:0][INVID_W-1:0] head_id;
-  logic [NPIPE-1:0]              grant;
+  logic [NBANK-1:0]              waiting;
+  logic [NBANK-1:0][INVID_W-1:0] head_id;
+  logic [NBANK-1:0]              grant;
 
-  for (genvar p = 0; p < NPIPE; p++) begin : g_queue
+  for (genvar p = 0; p < NBANK; p++) begin : g_queue
     // verilator lint_off PINCONNECTEMPTY
     mkc_top_queue #(
       .WIDTH (INVID_W),
@@ -78,7 +78,7 @@ module mkc_top_inv_done
   // ==========================================================================
 
   mkc_top_rr_arb #(
-    .N (NPIPE)
+    .N (NBANK)
   ) u_arb (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -91,14 +91,14 @@ module mkc_top_inv_done
 
   always_comb begin
     id_next = '0;
-    for (int p = 0; p < NPIPE; p++) begin
+    for (int p = 0; p < NBANK; p++) begin
       id_next = id_next | ({INVID_W{grant[p]}} & head_id[p]);
     end
   end
 
   logic               pick_valid;
   logic [INVID_W-1:0] pick_id;
-  logic [NPIPE-1:0]   credit_q;
+  logic [NBANK-1:0]   credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

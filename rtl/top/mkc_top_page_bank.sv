@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // mkc_top_page_bank.sv
-// Page bank of one pipe, stages P1 to P3
+// Page bank of one set bank, stages P1 to P3
 // ----------------------------------------------------------------------------
 
 module mkc_top_page_bank

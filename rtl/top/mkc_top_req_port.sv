@@ -18,12 +18,12 @@ module mkc_top_req_port
   output logic             t2_valid,
   input  logic             t2_ready,
   output logic [WIDTH-1:0] t2_data,
-  output logic [NPIPE-1:0] t2_pipe,
+  output logic [NBANK-1:0] t2_bank,
   output logic [SET_W-1:0] t2_set
 );
 
-  localparam int PIPE_W = $clog2(NPIPE);
-  localparam int ITEM_W = SET_W + NPIPE + WIDTH;
+  localparam int BANK_W = $clog2(NBANK);
+  localparam int ITEM_W = SET_W + NBANK + WIDTH;
 
   // ==========================================================================
   // T1 edge registers beside the pins
@@ -59,13 +59,13 @@ module mkc_top_req_port
 
   logic [KEY_W-1:0]  key;
   logic [10:0]       hash;
-  logic [PIPE_W-1:0] pipe;
-  logic [NPIPE-1:0]  pipe_onehot;
+  logic [BANK_W-1:0] bank;
+  logic [NBANK-1:0]  bank_onehot;
 
   assign key         = edge_data[KEY_W-1:0];
   assign hash        = key_hash(key);
-  assign pipe        = hash[PIPE_W-1:0];
-  assign pipe_onehot = NPIPE'(1) << pipe;
+  assign bank        = hash[BANK_W-1:0];
+  assign bank_onehot = NBANK'(1) << bank;
 
   // ==========================================================================
   // T2 buffer in the spine
@@ -83,11 +83,11 @@ module mkc_top_req_port
     .test_mode (test_mode),
     .enable    (enable),
     .in_valid  (edge_valid),
-    .in_data   ({hash[10:3], pipe_onehot, edge_data}),
+    .in_data   ({hash[10:3], bank_onehot, edge_data}),
     .ready     (ready),
     .out_valid (t2_valid),
     .out_ready (t2_ready),
-    .out_data  ({t2_set, t2_pipe, t2_data})
+    .out_data  ({t2_set, t2_bank, t2_data})
   );
 
 endmodule

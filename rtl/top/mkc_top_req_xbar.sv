@@ -13,13 +13,13 @@ module mkc_top_req_xbar
   input  logic [PORTS-1:0]              port_valid,
   output logic [PORTS-1:0]              port_ready,
   input  logic [PORTS-1:0][REQ_W-1:0]   port_data,
-  input  logic [PORTS-1:0][NPIPE-1:0]   port_pipe,
+  input  logic [PORTS-1:0][NBANK-1:0]   port_bank,
   input  logic [PORTS-1:0][SET_W-1:0]   port_set,
 
   input  logic                          inv_valid,
   output logic                          inv_ready,
   input  logic [INV_W-1:0]              inv_data,
-  input  logic [NPIPE-1:0]              inv_pipe,
+  input  logic [NBANK-1:0]              inv_bank,
   input  logic [SET_W-1:0]              inv_set,
 
   input  logic [NPIPE-1:0]              rsv_valid,
@@ -27,8 +27,8 @@ module mkc_top_req_xbar
   input  logic [NPIPE-1:0]              rsv_replay,
   input  logic [NPIPE-1:0][PORT_W-1:0]  rsv_port,
 
-  input  logic [NPIPE-1:0]              rel_valid,
-  input  logic [NPIPE-1:0]              done_credit,
+  input  logic [NBANK-1:0]              rel_valid,
+  input  logic [NBANK-1:0]              done_credit,
 
   output logic [NPIPE-1:0]              lk_valid,
   output logic [NPIPE-1:0]              lk_inv,
@@ -40,8 +40,8 @@ module mkc_top_req_xbar
 
   localparam int SRC     = PORTS + 1;
   localparam int INV_SRC = PORTS;
-  localparam int ITEM_W  = REQ_W + NPIPE + SET_W;
-  localparam int IITEM_W = INV_W + NPIPE + SET_W;
+  localparam int ITEM_W  = REQ_W + NBANK + SET_W;
+  localparam int IITEM_W = INV_W + NBANK + SET_W;
   localparam int PARK_W  = $clog2(SLOTS + 1);
   localparam int INVC_W  = $clog2(INV_ENTRIES + 1);
 
@@ -56,7 +56,7 @@ module mkc_top_req_xbar
   // is empty.
   logic [PORTS-1:0]            head_valid;
   logic [PORTS-1:0][REQ_W-1:0] head_data;
-  logic [PORTS-1:0][NPIPE-1:0] head_pipe;
+  logic [PORTS-1:0][NBANK-1:0] head_bank;
   logic [PORTS-1:0][SET_W-1:0] head_set;
   logic [SRC-1:0]              pop;
 
@@ -70,16 +70,16 @@ module mkc_top_req_xbar
       .enable    (1'b1),
       .in_valid  (port_valid[s]),
       .in_ready  (port_ready[s]),
-      .in_data   ({port_set[s], port_pipe[s], port_data[s]}),
+      .in_data   ({port_set[s], port_bank[s], port_data[s]}),
       .out_valid (head_valid[s]),
       .out_ready (pop[s]),
-      .out_data  ({head_set[s], head_pipe[s], head_data[s]})
+      .out_data  ({head_set[s], head_bank[s], head_data[s]})
     );
   end
 
   logic             inv_head_valid;
   logic [INV_W-1:0] inv_head_data;
-  logic [NPIPE-1:0] inv_head_pipe;
+  logic [NBANK-1:0] inv_head_bank;
   logic [SET_W-1:0] inv_head_set;
 
   mkc_top_skid #(
@@ -91,10 +91,10 @@ module mkc_top_req_xbar
     .enable    (1'b1),
     .in_valid  (inv_valid),
     .in_ready  (inv_ready),
-    .in_data   ({inv_set, inv_pipe, inv_data}),
+    .in_data   ({inv_set, inv_bank, inv_data}),
     .out_valid (inv_head_valid),
     .out_ready (pop[INV_SRC]),
-    .out_data  ({inv_head_set, inv_head_pipe, inv_head_data})
+    .out_data  ({inv_head_set, inv_head_bank, inv_head_data})
   );
 
   // ==========================================================================
@@ -119,45 +119,68 @@ module mkc_top_req_xbar
   // Credits
   // ==========================================================================
 
-  logic [NPIPE-1:0][PARK_W-1:0] park_credit;
+  // Parking credits are kept per set bank and invalidate credits per pipe.
+  logic [NBANK-1:0][PARK_W-1:0] park_credit;
   logic [NPIPE-1:0][INVC_W-1:0] inv_credit;
-  logic [NPIPE-1:0]             park_ok;
+  logic [NBANK-1:0]             park_ok;
   logic [NPIPE-1:0]             inv_ok;
-  logic [NPIPE-1:0]             issue_lookup;
+  logic [NBANK-1:0]             issue_lookup;
+  logic [NPIPE-1:0]             issue_request;
   logic [NPIPE-1:0]             issue_inv;
+  logic [NPIPE-1:0]             pipe_done_credit;
+
+  // A pipe's done credit comes from the done queue of one of its banks. The
+  // top takes one done per cycle, so two never come together.
+  always_comb begin
+    for (int p = 0; p < NPIPE; p++) begin
+      pipe_done_credit[p] = |done_credit[PIPE_BANKS*p +: PIPE_BANKS];
+    end
+  end
 
   // The counters are kept with registered flags of their own, so that the
   // grant starts from flops and not from a compare of the count.
-  for (genvar p = 0; p < NPIPE; p++) begin : g_credit
+  for (genvar b = 0; b < NBANK; b++) begin : g_credit
     logic [PARK_W-1:0] park_next;
+
+    always_comb begin
+      park_next = park_credit[b];
+      if (issue_lookup[b] & ~rel_valid[b]) begin
+        park_next = park_credit[b] - 1'b1;
+      end else if (rel_valid[b] & ~issue_lookup[b]) begin
+        park_next = park_credit[b] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        park_credit[b] <= PARK_W'(SLOTS);
+        park_ok[b]     <= 1'b1;
+      end else begin
+        park_credit[b] <= park_next;
+        park_ok[b]     <= park_next != '0;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < NPIPE; p++) begin : g_inv_credit
     logic [INVC_W-1:0] inv_next;
 
     always_comb begin
-      park_next = park_credit[p];
-      if (issue_lookup[p] & ~rel_valid[p]) begin
-        park_next = park_credit[p] - 1'b1;
-      end else if (rel_valid[p] & ~issue_lookup[p]) begin
-        park_next = park_credit[p] + 1'b1;
-      end
       inv_next = inv_credit[p];
-      if (issue_inv[p] & ~done_credit[p]) begin
+      if (issue_inv[p] & ~pipe_done_credit[p]) begin
         inv_next = inv_credit[p] - 1'b1;
-      end else if (done_credit[p] & ~issue_inv[p]) begin
+      end else if (pipe_done_credit[p] & ~issue_inv[p]) begin
         inv_next = inv_credit[p] + 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        park_credit[p] <= PARK_W'(SLOTS);
-        inv_credit[p]  <= INVC_W'(INV_ENTRIES);
-        park_ok[p]     <= 1'b1;
-        inv_ok[p]      <= 1'b1;
+        inv_credit[p] <= INVC_W'(INV_ENTRIES);
+        inv_ok[p]     <= 1'b1;
       end else begin
-        park_credit[p] <= park_next;
-        inv_credit[p]  <= inv_next;
-        park_ok[p]     <= park_next != '0;
-        inv_ok[p]      <= inv_next != '0;
+        inv_credit[p] <= inv_next;
+        inv_ok[p]     <= inv_next != '0;
       end
     end
   end
@@ -172,9 +195,12 @@ module mkc_top_req_xbar
   always_comb begin
     for (int p = 0; p < NPIPE; p++) begin
       for (int s = 0; s < PORTS; s++) begin
-        request[p][s] = head_valid[s] & head_pipe[s][p] & park_ok[p] & ~port_block[s] & ~rsv_slot[p];
+        request[p][s] = head_valid[s]
+                      & (|(head_bank[s][PIPE_BANKS*p +: PIPE_BANKS] & park_ok[PIPE_BANKS*p +: PIPE_BANKS]))
+                      & ~port_block[s] & ~rsv_slot[p];
       end
-      request[p][INV_SRC] = inv_head_valid & inv_head_pipe[p] & inv_ok[p] & ~rsv_slot[p];
+      request[p][INV_SRC] = inv_head_valid & (|inv_head_bank[PIPE_BANKS*p +: PIPE_BANKS]) & inv_ok[p]
+                          & ~rsv_slot[p];
     end
   end
 
@@ -189,8 +215,23 @@ module mkc_top_req_xbar
       .grant   (grant[p])
     );
 
-    assign issue_lookup[p] = |grant[p][PORTS-1:0];
-    assign issue_inv[p]    = grant[p][INV_SRC];
+    assign issue_request[p] = |grant[p][PORTS-1:0];
+    assign issue_inv[p]     = grant[p][INV_SRC];
+
+    // A lookup takes a parking credit of the bank of its key.
+    if (PIPE_BANKS == 1) begin : g_one_bank
+      assign issue_lookup[p] = issue_request[p];
+    end else begin : g_two_banks
+      for (genvar b = 0; b < PIPE_BANKS; b++) begin : g_bank
+        logic [PORTS-1:0] to_bank;
+
+        for (genvar s = 0; s < PORTS; s++) begin : g_source
+          assign to_bank[s] = grant[p][s] & head_bank[s][PIPE_BANKS*p + b];
+        end
+
+        assign issue_lookup[PIPE_BANKS*p + b] = |to_bank;
+      end
+    end
   end
 
   always_comb begin
@@ -238,7 +279,7 @@ module mkc_top_req_xbar
       t4_inv   <= '0;
       t4_rsv   <= '0;
     end else begin
-      t4_valid <= issue_lookup | issue_inv;
+      t4_valid <= issue_request | issue_inv;
       t4_inv   <= issue_inv;
       t4_rsv   <= rsv_slot;
     end
@@ -304,11 +345,16 @@ module mkc_top_req_xbar
     .enable (checking)
   );
 
-  for (genvar p = 0; p < NPIPE; p++) begin : g_check
+  for (genvar b = 0; b < NBANK; b++) begin : g_check_bank
     park_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
-      rel_valid[p] && !issue_lookup[p] |-> park_credit[p] < PARK_W'(SLOTS));
+      rel_valid[b] && !issue_lookup[b] |-> park_credit[b] < PARK_W'(SLOTS));
+  end
+
+  for (genvar p = 0; p < NPIPE; p++) begin : g_check
     inv_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
-      done_credit[p] && !issue_inv[p] |-> inv_credit[p] < INVC_W'(INV_ENTRIES));
+      pipe_done_credit[p] && !issue_inv[p] |-> inv_credit[p] < INVC_W'(INV_ENTRIES));
+    one_done : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+      $onehot0(done_credit[PIPE_BANKS*p +: PIPE_BANKS]));
     one_issue : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       $onehot0({rsv_slot[p], grant[p]}));
   end

@@ -9,39 +9,39 @@ module mkc_top_res_xbar
   input  logic                          clk,
   input  logic                          rst_n,
 
-  input  logic [NPIPE-1:0]              pipe_valid,
-  input  logic [NPIPE-1:0][PORTS-1:0]   pipe_port,
-  input  logic [NPIPE-1:0][SLOT_W-1:0]  pipe_slot,
-  input  logic [NPIPE-1:0][RES_W-1:0]   pipe_data,
+  input  logic [NBANK-1:0]              bank_valid,
+  input  logic [NBANK-1:0][PORTS-1:0]   bank_port,
+  input  logic [NBANK-1:0][SLOT_W-1:0]  bank_slot,
+  input  logic [NBANK-1:0][RES_W-1:0]   bank_data,
 
   output logic [PORTS-1:0]              res_valid,
   output logic [PORTS-1:0][RES_W-1:0]   res_data,
 
-  output logic [NPIPE-1:0]              rel_valid,
-  output logic [NPIPE-1:0][SLOT_W-1:0]  rel_slot
+  output logic [NBANK-1:0]              rel_valid,
+  output logic [NBANK-1:0][SLOT_W-1:0]  rel_slot
 );
 
   // ==========================================================================
   // R1 crossbar by port
   // ==========================================================================
 
-  // A bank's port register loads in every cycle, so an idle pipe's data is
+  // A bank's port register loads in every cycle, so an idle bank's data is
   // cleared once by its valid before the port bits select it. The valid
   // then drives one word of gates instead of one per port.
-  logic [PORTS-1:0][NPIPE-1:0] select;
-  logic [NPIPE-1:0][RES_W-1:0] live_data;
+  logic [PORTS-1:0][NBANK-1:0] select;
+  logic [NBANK-1:0][RES_W-1:0] live_data;
   logic [PORTS-1:0]            valid_next;
   logic [PORTS-1:0][RES_W-1:0] data_next;
 
   always_comb begin
-    for (int p = 0; p < NPIPE; p++) begin
-      live_data[p] = {RES_W{pipe_valid[p]}} & pipe_data[p];
+    for (int p = 0; p < NBANK; p++) begin
+      live_data[p] = {RES_W{bank_valid[p]}} & bank_data[p];
     end
     for (int q = 0; q < PORTS; q++) begin
       data_next[q] = '0;
-      for (int p = 0; p < NPIPE; p++) begin
-        select[q][p] = pipe_valid[p] & pipe_port[p][q];
-        data_next[q] = data_next[q] | ({RES_W{pipe_port[p][q]}} & live_data[p]);
+      for (int p = 0; p < NBANK; p++) begin
+        select[q][p] = bank_valid[p] & bank_port[p][q];
+        data_next[q] = data_next[q] | ({RES_W{bank_port[p][q]}} & live_data[p]);
       end
       valid_next[q] = |select[q];
     end
@@ -140,7 +140,7 @@ module mkc_top_res_xbar
 
   // A release leaves in the cycle of its result's R2 register, so that no
   // invalidate done can overtake a result of its key.
-  for (genvar p = 0; p < NPIPE; p++) begin : g_rel
+  for (genvar p = 0; p < NBANK; p++) begin : g_rel
     logic [2:0]             delay;
     logic [2:0][SLOT_W-1:0] delay_slot;
     logic                   valid;
@@ -151,13 +151,13 @@ module mkc_top_res_xbar
         delay <= '0;
         valid <= 1'b0;
       end else begin
-        delay <= {delay[1:0], pipe_valid[p]};
+        delay <= {delay[1:0], bank_valid[p]};
         valid <= delay[2];
       end
     end
 
     always_ff @(posedge clk) begin
-      delay_slot <= {delay_slot[1:0], pipe_slot[p]};
+      delay_slot <= {delay_slot[1:0], bank_slot[p]};
       slot       <= delay_slot[2];
     end
 
