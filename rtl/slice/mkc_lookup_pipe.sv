@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // mkc_lookup_pipe.sv
-// Lookup pipe S1 to S6 of one set bank
+// Lookup pipe S1 to S6 and the set banks that it serves
 // ----------------------------------------------------------------------------
 
 module mkc_lookup_pipe
@@ -11,9 +11,9 @@ module mkc_lookup_pipe
   input  logic               port_rst_n,
   input  logic               test_mode,
   input  logic [BIST_W-1:0]  bist_ctl,
-  output logic               bist_fail_tag,
-  output logic [WAYS-1:0]    bist_fail_descriptor,
-  output logic [2:0]         bist_fail_parking,
+  output logic [PIPE_BANKS-1:0]      bist_fail_tag,
+  output logic [PIPE_BANKS*WAYS-1:0] bist_fail_descriptor,
+  output logic [PIPE_BANKS*3-1:0]    bist_fail_parking,
 
   // Slots from the crossbar
   input  logic               lk_valid,
@@ -29,8 +29,8 @@ module mkc_lookup_pipe
   output logic               rsv_replay,
   output logic [PORT_W-1:0]  rsv_port,
 
-  // Page queries
-  output logic               pg_valid,
+  // Page queries, valid for the page bank of the slot's set bank
+  output logic [PIPE_BANKS-1:0] pg_valid,
   output logic [2:0]         pg_op,
   output logic [PI_W-1:0]    pg_index,
   output logic [PE_W-1:0]    pg_entry,
@@ -42,32 +42,32 @@ module mkc_lookup_pipe
   output logic [PORT_W-1:0]  pg_port,
   output logic [SLOT_W-1:0]  pg_slot,
 
-  // Page verdicts
-  input  logic               pg_miss,
-  input  logic [SLOT_W-1:0]  pg_miss_slot,
-  input  logic [PI_W-1:0]    pg_miss_index,
-  input  logic [SHIFT_W-1:0] pg_miss_shift,
-  input  logic               pg_rel,
-  input  logic [SLOT_W-1:0]  pg_rel_slot,
+  // Page verdicts, one group per set bank from here on
+  input  logic [PIPE_BANKS-1:0]         pg_miss,
+  input  logic [PIPE_BANKS*SLOT_W-1:0]  pg_miss_slot,
+  input  logic [PIPE_BANKS*PI_W-1:0]    pg_miss_index,
+  input  logic [PIPE_BANKS*SHIFT_W-1:0] pg_miss_shift,
+  input  logic [PIPE_BANKS-1:0]         pg_rel,
+  input  logic [PIPE_BANKS*SLOT_W-1:0]  pg_rel_slot,
 
   // Fetch requests
-  output logic               fetch_valid,
-  input  logic               fetch_ready,
-  output logic               fetch_page,
-  output logic [ENTRY_W-1:0] fetch_entry,
-  output logic [PI_W-1:0]    fetch_index,
+  output logic [PIPE_BANKS-1:0]         fetch_valid,
+  input  logic [PIPE_BANKS-1:0]         fetch_ready,
+  output logic [PIPE_BANKS-1:0]         fetch_page,
+  output logic [PIPE_BANKS*ENTRY_W-1:0] fetch_entry,
+  output logic [PIPE_BANKS*PI_W-1:0]    fetch_index,
 
   // Fills
-  input  logic               fill_valid,
-  input  logic [ENTRY_W-1:0] fill_entry,
-  input  logic               fill_error,
-  input  logic [FILL_W-1:0]  fill_data,
-  output logic               fill_ready,
+  input  logic [PIPE_BANKS-1:0]         fill_valid,
+  input  logic [PIPE_BANKS*ENTRY_W-1:0] fill_entry,
+  input  logic [PIPE_BANKS-1:0]         fill_error,
+  input  logic [PIPE_BANKS*FILL_W-1:0]  fill_data,
+  output logic [PIPE_BANKS-1:0]         fill_ready,
 
   // Invalidate done
-  output logic               invd_valid,
-  output logic [INVID_W-1:0] invd_id,
-  input  logic               invd_credit
+  output logic [PIPE_BANKS-1:0]         invd_valid,
+  output logic [PIPE_BANKS*INVID_W-1:0] invd_id,
+  input  logic [PIPE_BANKS-1:0]         invd_credit
 );
 
   // ==========================================================================
@@ -99,12 +99,12 @@ module mkc_lookup_pipe
   // ==========================================================================
 
   // Slot request queue
-  logic               descriptor_request;
-  logic               descriptor_accept;
-  logic               page_request;
-  logic               page_accept;
-  logic               scrub_request;
-  logic               scrub_accept;
+  logic [PIPE_BANKS-1:0] descriptor_request;
+  logic [PIPE_BANKS-1:0] descriptor_accept;
+  logic [PIPE_BANKS-1:0] page_request;
+  logic [PIPE_BANKS-1:0] page_accept;
+  logic [PIPE_BANKS-1:0] scrub_request;
+  logic [PIPE_BANKS-1:0] scrub_accept;
   logic               head_replay;
   logic               head_descriptor;
   logic               head_page;
@@ -117,66 +117,61 @@ module mkc_lookup_pipe
   logic               head_report;
   logic [STAT_W-1:0]  head_status;
   logic [SET_W-1:0]   head_row;
+  logic               head_bank;
 
-  // Replay engine
-  logic               pick_valid;
-  logic [SLOT_W-1:0]  pick_slot;
-  logic [PORT_W-1:0]  pick_port;
-  logic               pick_linked;
-  logic [ENTRY_W-1:0] pick_entry;
-  logic               pick_carried;
-  logic               pick_report;
-  logic [STAT_W-1:0]  pick_status;
-  logic               pick_accept;
+  // Replay engines
+  logic [PIPE_BANKS-1:0]         pick_valid;
+  logic [PIPE_BANKS*SLOT_W-1:0]  pick_slot;
+  logic [PIPE_BANKS*PORT_W-1:0]  pick_port;
+  logic [PIPE_BANKS-1:0]         pick_linked;
+  logic [PIPE_BANKS*ENTRY_W-1:0] pick_entry;
+  logic [PIPE_BANKS-1:0]         pick_carried;
+  logic [PIPE_BANKS-1:0]         pick_report;
+  logic [PIPE_BANKS*STAT_W-1:0]  pick_status;
+  logic [PIPE_BANKS-1:0]         pick_accept;
 
-  // Fill engine
-  logic [SET_W-1:0]   fill_set;
-  logic [WAYS-1:0]    fill_victim_q;
-  logic [ENTRY_W-1:0] fill_head_entry;
-  logic [FILL_W-1:0]  fill_head_data;
-  logic               fill_head_live;
-  logic               fill_head_page;
-  logic               fill_head_stale;
-  logic [KEY_W-1:0]   fill_head_key;
-  logic               fill_error_done;
-  logic               fill_stale_done;
-  logic               fill_page_done;
-  logic               fill_write_taken;
+  // Fill engines, and the head of the one that the slot serves
+  logic [PIPE_BANKS*SET_W-1:0]   bank_fill_set;
+  logic [PIPE_BANKS*WAYS-1:0]    fill_victim_q;
+  logic [PIPE_BANKS*ENTRY_W-1:0] bank_fill_entry;
+  logic [PIPE_BANKS*FILL_W-1:0]  bank_fill_data;
+  logic [PIPE_BANKS-1:0]         fill_write_taken;
+  logic [SET_W-1:0]              fill_set;
+  logic [ENTRY_W-1:0]            fill_head_entry;
+  logic [FILL_W-1:0]             fill_head_data;
 
-  // Miss table
-  logic                    park_listed;
-  logic [ENTRY_W-1:0]      park_entry;
-  logic                    page_park;
-  logic [SLOT_W-1:0]       page_park_slot;
-  logic                    page_listed;
-  logic [ENTRY_W-1:0]      page_entry;
-  logic [WAYS-1:0]         pin_ways;
-  logic                    check_stale;
-  logic                    s3_stale_q;
-  logic [PI_W-1:0]         read_index;
-  logic [SHIFT_W-1:0]      read_shift;
-  logic [PE_W-1:0]         read_page_entry;
-  logic [MISS_ENTRIES-1:0] entry_done;
-  logic [MISS_ENTRIES-1:0] entry_stale;
-  logic [MISS_ENTRIES-1:0] entry_error;
-  logic [MISS_ENTRIES-1:0] entry_page;
-  logic                    entry_free;
+  // Miss tables, read for the slot at S2 and S5
+  logic [PIPE_BANKS-1:0]         bank_check_stale;
+  logic [PIPE_BANKS*PI_W-1:0]    bank_read_index;
+  logic [PIPE_BANKS*SHIFT_W-1:0] bank_read_shift;
+  logic [PIPE_BANKS*PE_W-1:0]    bank_read_page_entry;
+  logic                          check_stale;
+  logic                          s3_stale_q;
+  logic [PI_W-1:0]               read_index;
+  logic [SHIFT_W-1:0]            read_shift;
+  logic [PE_W-1:0]               read_page_entry;
 
-  // Parking store
-  logic               park_read_enable;
-  logic [SLOT_W-1:0]  park_read_slot;
-  logic [SLOT_W-1:0]  candidate;
+  // Parking stores
+  logic [PIPE_BANKS-1:0]         park_read_enable;
+  logic [SLOT_W-1:0]             park_read_slot;
+  logic [PIPE_BANKS*SLOT_W-1:0]  bank_candidate;
+  logic [PIPE_BANKS*PARK_W-1:0]  bank_park_read;
+  logic [SLOT_W-1:0]             candidate;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PARK_W-1:0]  park_read;
+  logic [PARK_W-1:0]             park_read;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [SLOTS-1:0]   occupied;
 
-  // Tag bank
-  logic [127:0]       tag_row_read;
-  logic [127:0]       tag_row_write;
-  logic [WAYS-1:0]    s3_hit;
-  logic [WAYS-1:0]    victim;
-  logic               victim_found;
+  // Tag banks
+  logic [PIPE_BANKS*128-1:0]     bank_row_read;
+  logic [PIPE_BANKS*WAYS-1:0]    bank_hit;
+  logic [PIPE_BANKS*WAYS-1:0]    victim;
+  logic [PIPE_BANKS-1:0]         victim_found;
+  logic [127:0]                  tag_row_read;
+  logic [127:0]                  tag_row_write;
+  logic [WAYS-1:0]               s3_hit;
+
+  // Descriptor banks
+  logic [PIPE_BANKS*DESC_W-1:0]  bank_descriptor;
 
   // S1 input register
   logic                    s1_lookup_q;
@@ -258,22 +253,23 @@ module mkc_lookup_pipe
   logic [PORT_W-1:0]       s6_port_q;
   logic [SLOT_W-1:0]       s6_slot_q;
   logic                    scrub_last;
+  logic [PIPE_BANKS-1:0]   s6_query;
 
   // ==========================================================================
   // Verdict input registers
   // ==========================================================================
 
-  logic               release_valid_q;
-  logic [SLOT_W-1:0]  release_slot_q;
-  logic               miss_valid_q;
-  logic [SLOT_W-1:0]  miss_slot_q;
-  logic [PI_W-1:0]    miss_index_q;
-  logic [SHIFT_W-1:0] miss_shift_q;
+  logic [PIPE_BANKS-1:0]         release_valid_q;
+  logic [PIPE_BANKS*SLOT_W-1:0]  release_slot_q;
+  logic [PIPE_BANKS-1:0]         miss_valid_q;
+  logic [PIPE_BANKS*SLOT_W-1:0]  miss_slot_q;
+  logic [PIPE_BANKS*PI_W-1:0]    miss_index_q;
+  logic [PIPE_BANKS*SHIFT_W-1:0] miss_shift_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_valid_q <= 1'b0;
-      miss_valid_q    <= 1'b0;
+      release_valid_q <= '0;
+      miss_valid_q    <= '0;
     end else begin
       release_valid_q <= pg_rel;
       miss_valid_q    <= pg_miss;
@@ -410,7 +406,80 @@ module mkc_lookup_pipe
   assign slot1  = s1_grant_q ? g_slot_q : candidate;
   assign entry1 = fill1 ? fill_head_entry : g_entry_q;
 
-  assign fill_write_taken = (op1 == OP_FILL_WRITE);
+  // ==========================================================================
+  // Set bank of the slot
+  // ==========================================================================
+
+  logic bank1;
+  logic s2_bank;
+  logic s3_bank;
+  logic s4_bank;
+  logic s5_bank;
+  logic s6_bank;
+
+  if (PIPE_BANKS == 1) begin : g_one_bank
+    assign bank1   = 1'b0;
+    assign s2_bank = 1'b0;
+    assign s3_bank = 1'b0;
+    assign s4_bank = 1'b0;
+    assign s5_bank = 1'b0;
+    assign s6_bank = 1'b0;
+  end else begin : g_two_banks
+    // A new lookup or invalidate takes its bank from the key hash, and a
+    // reserved slot from the request that it serves. The bank travels
+    // beside the operation, which qualifies it, so it needs no reset.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0] lookup_hash;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        s1_bank_q;
+    logic        g_bank_q;
+    logic        s2_bank_q;
+    logic        s3_bank_q;
+    logic        s4_bank_q;
+    logic        s5_bank_q;
+    logic        s6_bank_q;
+
+    assign lookup_hash = key_hash(lk_data[KEY_W-1:0]);
+
+    always_ff @(posedge clk) begin
+      s1_bank_q <= lookup_hash[0];
+      g_bank_q  <= head_bank;
+      s2_bank_q <= bank1;
+      s3_bank_q <= s2_bank_q;
+      s4_bank_q <= s3_bank_q;
+      s5_bank_q <= s4_bank_q;
+      s6_bank_q <= s5_bank_q;
+    end
+
+    assign bank1   = s1_grant_q ? g_bank_q : s1_bank_q;
+    assign s2_bank = s2_bank_q;
+    assign s3_bank = s3_bank_q;
+    assign s4_bank = s4_bank_q;
+    assign s5_bank = s5_bank_q;
+    assign s6_bank = s6_bank_q;
+  end
+
+  // Unit outputs for the slot's bank
+  assign park_read       = bank_park_read[PARK_W*head_bank +: PARK_W];
+  assign fill_set        = bank_fill_set[SET_W*head_bank +: SET_W];
+  assign fill_head_entry = bank_fill_entry[ENTRY_W*bank1 +: ENTRY_W];
+  assign fill_head_data  = bank_fill_data[FILL_W*bank1 +: FILL_W];
+  assign candidate       = bank_candidate[SLOT_W*bank1 +: SLOT_W];
+  assign tag_row_read    = bank_row_read[128*s2_bank +: 128];
+  assign check_stale     = bank_check_stale[s2_bank];
+  assign read_index      = bank_read_index[PI_W*s5_bank +: PI_W];
+  assign read_shift      = bank_read_shift[SHIFT_W*s5_bank +: SHIFT_W];
+  assign read_page_entry = bank_read_page_entry[PE_W*s5_bank +: PE_W];
+
+  // Only the slot's bank compares or reads, so the others give zero.
+  always_comb begin
+    s3_hit      = '0;
+    descriptor4 = '0;
+    for (int b = 0; b < PIPE_BANKS; b++) begin
+      s3_hit      = s3_hit | bank_hit[WAYS*b +: WAYS];
+      descriptor4 = descriptor4 | bank_descriptor[DESC_W*b +: DESC_W];
+    end
+  end
 
   // ==========================================================================
   // S2 register
@@ -426,7 +495,7 @@ module mkc_lookup_pipe
     end
   end
 
-  assign victim1 = (op1 == OP_FILL_WRITE) ? s2_victim_q : fill_victim_q;
+  assign victim1 = (op1 == OP_FILL_WRITE) ? s2_victim_q : fill_victim_q[WAYS*bank1 +: WAYS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -472,50 +541,9 @@ module mkc_lookup_pipe
                                                                 : tag_row_read[KEY_W*way +: KEY_W];
   end
 
-  mkc_tag_bank u_tag_bank (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .bist_ctl      (bist_ctl),
-    .bist_fail     (bist_fail_tag),
-    .access        (tag_access),
-    .write         (tag_write),
-    .access_set    (set1),
-    .write_row     (tag_row_write),
-    .read_row      (tag_row_read),
-    .compare       (s2_compare),
-    .compare_set   (s2_set_q),
-    .compare_key   (s2_data_q[KEY_W-1:0]),
-    .hit_q         (s3_hit),
-    .update_set    (s3_set_q),
-    .clear_ways    (clear_ways),
-    .set_ways      (set_ways),
-    .victim_set    (fill_set),
-    .victim_pinned (pin_ways),
-    .victim        (victim),
-    .victim_found  (victim_found)
-  );
-
   logic [PARK_W-1:0] park_write;
 
   assign park_write = {{(PARK_W - REQ_W - SET_W - PORT_W){1'b0}}, s1_port_q, s1_set_q, s1_data_q};
-
-  mkc_parking_store u_parking (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
-    .bist_ctl        (bist_ctl),
-    .bist_fail       (bist_fail_parking),
-    .take            (fresh1),
-    .write_data      (park_write),
-    .candidate       (candidate),
-    .read_enable     (park_read_enable),
-    .read_slot       (park_read_slot),
-    .read_data       (park_read),
-    .release_valid   (release_valid_q),
-    .release_slot    (release_slot_q),
-    .occupied        (occupied)
-  );
 
   // ==========================================================================
   // S2 compare and key match
@@ -635,140 +663,244 @@ module mkc_lookup_pipe
   // A fill that finds its key present pins the present way for its replays
   assign pin_way3 = present_q ? present_way_q : victim_index3;
 
-  // Lookups behind the invalidate see the cleared valid bit, so the slot
-  // taken one cycle earlier is left out of its vector.
-  logic [SLOTS-1:0] fresh_mask;
+  // ==========================================================================
+  // Set banks
+  // ==========================================================================
 
-  assign fresh_mask = s2_fresh_q ? (SLOTS'(1) << s2_slot_q) : '0;
+  for (genvar b = 0; b < PIPE_BANKS; b++) begin : g_bank
+    logic                    s1_here;
+    logic                    s2_here;
+    logic                    s3_here;
+    logic                    s4_here;
+    logic                    s5_here;
+    logic                    s6_here;
+    logic                    park_listed;
+    logic [ENTRY_W-1:0]      park_entry;
+    logic                    page_park;
+    logic [SLOT_W-1:0]       page_park_slot;
+    logic                    page_listed;
+    logic [ENTRY_W-1:0]      page_entry;
+    logic [WAYS-1:0]         pin_ways;
+    logic [MISS_ENTRIES-1:0] entry_done;
+    logic [MISS_ENTRIES-1:0] entry_stale;
+    logic [MISS_ENTRIES-1:0] entry_error;
+    logic [MISS_ENTRIES-1:0] entry_page;
+    logic                    entry_free;
+    logic                    fill_head_live;
+    logic                    fill_head_page;
+    logic                    fill_head_stale;
+    logic [KEY_W-1:0]        fill_head_key;
+    logic                    fill_error_done;
+    logic                    fill_stale_done;
+    logic                    fill_page_done;
+    logic [SLOTS-1:0]        occupied;
+    logic [SLOTS-1:0]        fresh_mask;
 
-  mkc_descriptor_bank u_descriptor_bank (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .bist_ctl    (bist_ctl),
-    .bist_fail   (bist_fail_descriptor),
-    .access_ways (descriptor_ways),
-    .write       (install3),
-    .access_set  (s3_set_q),
-    .write_data  (s3_data_q[REQ_W-1:KEY_W]),
-    .read_select (s4_select_q),
-    .read_data   (descriptor4)
-  );
+    assign s1_here = (bank1 == 1'(b));
+    assign s2_here = (s2_bank == 1'(b));
+    assign s3_here = (s3_bank == 1'(b));
+    assign s4_here = (s4_bank == 1'(b));
+    assign s5_here = (s5_bank == 1'(b));
+    assign s6_here = (s6_bank == 1'(b));
 
-  mkc_miss_table u_miss_table (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .port_rst_n      (port_rst_n),
-    .match_enable    (s2_match),
-    .match_key       (s2_data_q[KEY_W-1:0]),
-    .match_same_key  (s2_same_key),
-    .park_enable     (miss3),
-    .park_key        (s3_data_q[KEY_W-1:0]),
-    .park_set        (s3_set_q),
-    .park_listed     (park_listed),
-    .park_entry      (park_entry),
-    .stale_enable    (invalidate3),
-    .page_enable     (miss_valid_q),
-    .page_slot       (miss_slot_q),
-    .page_index      (miss_index_q),
-    .page_shift      (miss_shift_q),
-    .page_park       (page_park),
-    .page_park_slot  (page_park_slot),
-    .page_listed     (page_listed),
-    .page_entry      (page_entry),
-    .leave_enable    (s5_leave_q),
-    .leave_entry     (s5_entry_q),
-    .head_entry      (fill_head_entry),
-    .head_live       (fill_head_live),
-    .head_page       (fill_head_page),
-    .head_stale      (fill_head_stale),
-    .head_key        (fill_head_key),
-    .head_error_done (fill_error_done),
-    .head_stale_done (fill_stale_done),
-    .head_page_done  (fill_page_done),
-    .head_page_data  (fill_head_data[PE_W-1:0]),
-    .pin_set         (fill_set),
-    .pin_ways        (pin_ways),
-    .check_entry     (s2_entry_q),
-    .check_stale     (check_stale),
-    .install_enable  (fill_write3),
-    .install_entry   (s3_entry_q),
-    .install_pin     (pin3),
-    .install_way     (pin_way3),
-    .read_entry      (s5_entry_q),
-    .read_index      (read_index),
-    .read_shift      (read_shift),
-    .read_page_entry (read_page_entry),
-    .entry_done      (entry_done),
-    .entry_stale     (entry_stale),
-    .entry_error     (entry_error),
-    .entry_page      (entry_page),
-    .entry_free      (entry_free),
-    .fetch_valid     (fetch_valid),
-    .fetch_ready     (fetch_ready),
-    .fetch_page      (fetch_page),
-    .fetch_entry     (fetch_entry),
-    .fetch_index     (fetch_index)
-  );
+    assign fill_write_taken[b] = (op1 == OP_FILL_WRITE) && s1_here;
+    assign s6_query[b]         = s6_valid_q && s6_here;
 
-  mkc_replay_engine u_replay (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .record_enable    (fresh1),
-    .record_slot      (candidate),
-    .record_port      (s1_port_q),
-    .replay_done      (s3_replayed_q),
-    .replay_done_slot (s3_slot_q),
-    .park_enable      (miss3),
-    .park_slot        (s3_slot_q),
-    .park_listed      (park_listed),
-    .park_entry       (park_entry),
-    .page_enable      (page_park),
-    .page_slot        (page_park_slot),
-    .page_listed      (page_listed),
-    .page_entry       (page_entry),
-    .entry_done       (entry_done),
-    .entry_stale      (entry_stale),
-    .entry_error      (entry_error),
-    .entry_page       (entry_page),
-    .entry_free       (entry_free),
-    .pick_valid       (pick_valid),
-    .pick_slot        (pick_slot),
-    .pick_port        (pick_port),
-    .pick_linked      (pick_linked),
-    .pick_entry       (pick_entry),
-    .pick_carried     (pick_carried),
-    .pick_report      (pick_report),
-    .pick_status      (pick_status),
-    .pick_accept      (pick_accept)
-  );
+    // Lookups behind the invalidate see the cleared valid bit, so the slot
+    // taken one cycle earlier is left out of its vector.
+    assign fresh_mask = (s2_fresh_q && s2_here) ? (SLOTS'(1) << s2_slot_q) : '0;
 
-  mkc_fill_engine u_fill (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .port_rst_n         (port_rst_n),
-    .fill_valid         (fill_valid),
-    .fill_entry         (fill_entry),
-    .fill_error         (fill_error),
-    .fill_data          (fill_data),
-    .fill_ready         (fill_ready),
-    .head_entry         (fill_head_entry),
-    .head_data          (fill_head_data),
-    .head_set           (fill_set),
-    .head_live          (fill_head_live),
-    .head_page          (fill_head_page),
-    .head_stale         (fill_head_stale),
-    .head_key           (fill_head_key),
-    .head_victim_found  (victim_found),
-    .head_error_done    (fill_error_done),
-    .head_stale_done    (fill_stale_done),
-    .head_page_done     (fill_page_done),
-    .descriptor_request (descriptor_request),
-    .descriptor_accept  (descriptor_accept),
-    .page_request       (page_request),
-    .page_accept        (page_accept),
-    .write_taken        (fill_write_taken)
-  );
+    mkc_tag_bank u_tag_bank (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .test_mode     (test_mode),
+      .bist_ctl      (bist_ctl),
+      .bist_fail     (bist_fail_tag[b]),
+      .access        (tag_access && s1_here),
+      .write         (tag_write && s1_here),
+      .access_set    (set1),
+      .write_row     (tag_row_write),
+      .read_row      (bank_row_read[128*b +: 128]),
+      .compare       (s2_compare && s2_here),
+      .compare_set   (s2_set_q),
+      .compare_key   (s2_data_q[KEY_W-1:0]),
+      .hit_q         (bank_hit[WAYS*b +: WAYS]),
+      .update_set    (s3_set_q),
+      .clear_ways    (clear_ways & {WAYS{s3_here}}),
+      .set_ways      (set_ways & {WAYS{s3_here}}),
+      .victim_set    (bank_fill_set[SET_W*b +: SET_W]),
+      .victim_pinned (pin_ways),
+      .victim        (victim[WAYS*b +: WAYS]),
+      .victim_found  (victim_found[b])
+    );
+
+    mkc_parking_store u_parking (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .bist_ctl        (bist_ctl),
+      .bist_fail       (bist_fail_parking[3*b +: 3]),
+      .take            (fresh1 && s1_here),
+      .write_data      (park_write),
+      .candidate       (bank_candidate[SLOT_W*b +: SLOT_W]),
+      .read_enable     (park_read_enable[b]),
+      .read_slot       (park_read_slot),
+      .read_data       (bank_park_read[PARK_W*b +: PARK_W]),
+      .release_valid   (release_valid_q[b]),
+      .release_slot    (release_slot_q[SLOT_W*b +: SLOT_W]),
+      .occupied        (occupied)
+    );
+
+    mkc_descriptor_bank u_descriptor_bank (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_mode   (test_mode),
+      .bist_ctl    (bist_ctl),
+      .bist_fail   (bist_fail_descriptor[WAYS*b +: WAYS]),
+      .access_ways (descriptor_ways & {WAYS{s3_here}}),
+      .write       (install3 && s3_here),
+      .access_set  (s3_set_q),
+      .write_data  (s3_data_q[REQ_W-1:KEY_W]),
+      .read_select (s4_select_q & {WAYS{s4_here}}),
+      .read_data   (bank_descriptor[DESC_W*b +: DESC_W])
+    );
+
+    mkc_miss_table u_miss_table (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .port_rst_n      (port_rst_n),
+      .match_enable    (s2_match && s2_here),
+      .match_key       (s2_data_q[KEY_W-1:0]),
+      .match_same_key  (s2_same_key),
+      .park_enable     (miss3 && s3_here),
+      .park_key        (s3_data_q[KEY_W-1:0]),
+      .park_set        (s3_set_q),
+      .park_listed     (park_listed),
+      .park_entry      (park_entry),
+      .stale_enable    (invalidate3 && s3_here),
+      .page_enable     (miss_valid_q[b]),
+      .page_slot       (miss_slot_q[SLOT_W*b +: SLOT_W]),
+      .page_index      (miss_index_q[PI_W*b +: PI_W]),
+      .page_shift      (miss_shift_q[SHIFT_W*b +: SHIFT_W]),
+      .page_park       (page_park),
+      .page_park_slot  (page_park_slot),
+      .page_listed     (page_listed),
+      .page_entry      (page_entry),
+      .leave_enable    (s5_leave_q && s5_here),
+      .leave_entry     (s5_entry_q),
+      .head_entry      (bank_fill_entry[ENTRY_W*b +: ENTRY_W]),
+      .head_live       (fill_head_live),
+      .head_page       (fill_head_page),
+      .head_stale      (fill_head_stale),
+      .head_key        (fill_head_key),
+      .head_error_done (fill_error_done),
+      .head_stale_done (fill_stale_done),
+      .head_page_done  (fill_page_done),
+      .head_page_data  (bank_fill_data[FILL_W*b +: PE_W]),
+      .pin_set         (bank_fill_set[SET_W*b +: SET_W]),
+      .pin_ways        (pin_ways),
+      .check_entry     (s2_entry_q),
+      .check_stale     (bank_check_stale[b]),
+      .install_enable  (fill_write3 && s3_here),
+      .install_entry   (s3_entry_q),
+      .install_pin     (pin3),
+      .install_way     (pin_way3),
+      .read_entry      (s5_entry_q),
+      .read_index      (bank_read_index[PI_W*b +: PI_W]),
+      .read_shift      (bank_read_shift[SHIFT_W*b +: SHIFT_W]),
+      .read_page_entry (bank_read_page_entry[PE_W*b +: PE_W]),
+      .entry_done      (entry_done),
+      .entry_stale     (entry_stale),
+      .entry_error     (entry_error),
+      .entry_page      (entry_page),
+      .entry_free      (entry_free),
+      .fetch_valid     (fetch_valid[b]),
+      .fetch_ready     (fetch_ready[b]),
+      .fetch_page      (fetch_page[b]),
+      .fetch_entry     (fetch_entry[ENTRY_W*b +: ENTRY_W]),
+      .fetch_index     (fetch_index[PI_W*b +: PI_W])
+    );
+
+    mkc_replay_engine u_replay (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .record_enable    (fresh1 && s1_here),
+      .record_slot      (bank_candidate[SLOT_W*b +: SLOT_W]),
+      .record_port      (s1_port_q),
+      .replay_done      (s3_replayed_q && s3_here),
+      .replay_done_slot (s3_slot_q),
+      .park_enable      (miss3 && s3_here),
+      .park_slot        (s3_slot_q),
+      .park_listed      (park_listed),
+      .park_entry       (park_entry),
+      .page_enable      (page_park),
+      .page_slot        (page_park_slot),
+      .page_listed      (page_listed),
+      .page_entry       (page_entry),
+      .entry_done       (entry_done),
+      .entry_stale      (entry_stale),
+      .entry_error      (entry_error),
+      .entry_page       (entry_page),
+      .entry_free       (entry_free),
+      .pick_valid       (pick_valid[b]),
+      .pick_slot        (pick_slot[SLOT_W*b +: SLOT_W]),
+      .pick_port        (pick_port[PORT_W*b +: PORT_W]),
+      .pick_linked      (pick_linked[b]),
+      .pick_entry       (pick_entry[ENTRY_W*b +: ENTRY_W]),
+      .pick_carried     (pick_carried[b]),
+      .pick_report      (pick_report[b]),
+      .pick_status      (pick_status[STAT_W*b +: STAT_W]),
+      .pick_accept      (pick_accept[b])
+    );
+
+    mkc_fill_engine u_fill (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .port_rst_n         (port_rst_n),
+      .fill_valid         (fill_valid[b]),
+      .fill_entry         (fill_entry[ENTRY_W*b +: ENTRY_W]),
+      .fill_error         (fill_error[b]),
+      .fill_data          (fill_data[FILL_W*b +: FILL_W]),
+      .fill_ready         (fill_ready[b]),
+      .head_entry         (bank_fill_entry[ENTRY_W*b +: ENTRY_W]),
+      .head_data          (bank_fill_data[FILL_W*b +: FILL_W]),
+      .head_set           (bank_fill_set[SET_W*b +: SET_W]),
+      .head_live          (fill_head_live),
+      .head_page          (fill_head_page),
+      .head_stale         (fill_head_stale),
+      .head_key           (fill_head_key),
+      .head_victim_found  (victim_found[b]),
+      .head_error_done    (fill_error_done),
+      .head_stale_done    (fill_stale_done),
+      .head_page_done     (fill_page_done),
+      .descriptor_request (descriptor_request[b]),
+      .descriptor_accept  (descriptor_accept[b]),
+      .page_request       (page_request[b]),
+      .page_accept        (page_accept[b]),
+      .write_taken        (fill_write_taken[b])
+    );
+
+    mkc_inflight_table u_inflight (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .port_rst_n    (port_rst_n),
+      .add_enable    (invalidate3 && s3_here),
+      .add_id        (s3_data_q[INV_ID_LSB +: INVID_W]),
+      .add_slots     (occupied & ~fresh_mask),
+      .release_valid (release_valid_q[b]),
+      .release_slot  (release_slot_q[SLOT_W*b +: SLOT_W]),
+      .scrub_request (scrub_request[b]),
+      .scrub_accept  (scrub_accept[b]),
+      .scrub_last    (scrub_last && s6_here),
+      .invd_valid    (invd_valid[b]),
+      .invd_id       (invd_id[INVID_W*b +: INVID_W]),
+      .invd_credit   (invd_credit[b])
+    );
+  end
+
+  // ==========================================================================
+  // Slot requests of the pipe
+  // ==========================================================================
 
   mkc_slot_request u_slot_request (
     .clk                (clk),
@@ -777,7 +909,7 @@ module mkc_lookup_pipe
     .descriptor_request (descriptor_request),
     .descriptor_accept  (descriptor_accept),
     .page_request       (page_request),
-    .page_entry         (fill_head_entry),
+    .page_entry         (bank_fill_entry),
     .page_accept        (page_accept),
     .replay_request     (pick_valid),
     .replay_slot        (pick_slot),
@@ -807,25 +939,9 @@ module mkc_lookup_pipe
     .head_report        (head_report),
     .head_status        (head_status),
     .head_row           (head_row),
+    .head_bank          (head_bank),
     .park_read          (park_read_enable),
     .park_slot          (park_read_slot)
-  );
-
-  mkc_inflight_table u_inflight (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .port_rst_n    (port_rst_n),
-    .add_enable    (invalidate3),
-    .add_id        (s3_data_q[INV_ID_LSB +: INVID_W]),
-    .add_slots     (occupied & ~fresh_mask),
-    .release_valid (release_valid_q),
-    .release_slot  (release_slot_q),
-    .scrub_request (scrub_request),
-    .scrub_accept  (scrub_accept),
-    .scrub_last    (scrub_last),
-    .invd_valid    (invd_valid),
-    .invd_id       (invd_id),
-    .invd_credit   (invd_credit)
   );
 
   // ==========================================================================
@@ -1011,7 +1127,7 @@ module mkc_lookup_pipe
   assign result6  = (s6_code_q == PG_LOOKUP) || (s6_code_q == PG_RESULT) || (s6_code_q == PG_CARRIED);
   assign carries6 = (s6_code_q == PG_CARRIED) || (s6_code_q == PG_READ) || (s6_code_q == PG_WRITE);
 
-  logic               pg_valid_q;
+  logic [PIPE_BANKS-1:0] pg_valid_q;
   logic [2:0]         pg_op_q;
   logic [PI_W-1:0]    pg_index_q;
   logic [PE_W-1:0]    pg_entry_q;
@@ -1027,7 +1143,7 @@ module mkc_lookup_pipe
   // carries data left from a slot type that leaves them unset.
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
-      pg_valid_q  <= 1'b0;
+      pg_valid_q  <= '0;
       pg_op_q     <= '0;
       pg_index_q  <= '0;
       pg_entry_q  <= '0;
@@ -1039,7 +1155,7 @@ module mkc_lookup_pipe
       pg_port_q   <= '0;
       pg_slot_q   <= '0;
     end else begin
-      pg_valid_q <= s6_valid_q;
+      pg_valid_q <= s6_query;
       if (s6_valid_q) begin
         pg_op_q     <= s6_code_q;
         pg_index_q  <= (s6_code_q == PG_LOOKUP) ? lookup_index
@@ -1087,12 +1203,13 @@ module mkc_lookup_pipe
     if (rst_n && checking) begin
       assert (!(s1_grant_q && (s1_lookup_q || s1_invalidate_q)))
         else $error("slot grant and new lookup in one slot");
-      assert (!(op1 == OP_FILL_READ) || victim_found)
+      assert (!(op1 == OP_FILL_READ) || victim_found[bank1])
         else $error("descriptor fill with every way of set %0d pinned", fill_set);
       assert (!(op1 == OP_FILL_WRITE) || (s2_op_q == OP_FILL_READ))
         else $error("fill write slot not behind its read slot");
-      assert (!(op1 == OP_FILL_READ) || ((s2_op_q != OP_FILL_WRITE) && (s3_op_q != OP_FILL_WRITE)))
-        else $error("fill read slot closer than two slots behind a fill write slot");
+      assert (!(op1 == OP_FILL_READ) || (((s2_op_q != OP_FILL_WRITE) || (s2_bank != bank1))
+                                       && ((s3_op_q != OP_FILL_WRITE) || (s3_bank != bank1))))
+        else $error("fill read slot closer than two slots behind a fill write slot of its bank");
     end
   end
 `endif
