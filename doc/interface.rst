@@ -35,7 +35,10 @@ needs are listed below.
    * - Request ports and result ports
      - 8 each
      - ``PORTS``
-   * - Set banks, one lookup pipe each
+   * - Set banks
+     - 8
+     - ``NBANK``
+   * - Lookup pipes, one for each set bank
      - 8
      - ``NPIPE``
    * - Sets per bank, ways per set
@@ -356,11 +359,11 @@ one with ``cpl_tuser`` high, and the block does not wait for a further beat.
 return in any order.
 
 ``cpl_tready`` is low during a core reset and the page-bank scrub that follows
-it, in BIST mode, and while a completion waits for its pipe. A completion waits
-for its pipe when the pipe's fill buffer is full or when every way of the
+it, in BIST mode, and while a completion waits for its set bank. A completion
+waits for its bank when the bank's fill buffer is full or when every way of the
 descriptor set that it fills is pinned by lookups still to repeat (section
 5.2). A completion that waits also holds back the completions behind it. A
-completion that the block discards (section 10.5) never waits for a pipe.
+completion that the block discards (section 10.5) never waits for a bank.
 
 3.4 Fetch
 ---------
@@ -603,8 +606,8 @@ parked, and it allocates a miss entry of its bank for the page index, which
 sends a page fetch, or merges into the live page-miss entry of the same index.
 Page-miss entries share the 16 miss entries with descriptor misses. Outside the
 window of an invalidate (section 6), at most one page fetch for a page index is
-outstanding per pipe. When the page completion arrives without an error, the
-entry is installed in its row (also an entry whose present bit is low). It
+outstanding per set bank. When the page completion arrives without an error,
+the entry is installed in its row (also an entry whose present bit is low). It
 takes the lowest invalid way of the row, or the way of the bank's round-robin
 pointer when every way is valid, and nothing is written when the row already
 holds the page index (specification, section 5.1). Every lookup parked on the
@@ -907,9 +910,9 @@ beyond one round trip.
 7.10 Invalidate dones from several pipes together
 -------------------------------------------------
 
-Invalidates of several pipes can finish in the same cycle. Each pipe holds its
-dones, and the top takes one done per cycle in round-robin order over the
-pipes. Every identifier leaves exactly once, in any order.
+Invalidates of several pipes can finish in the same cycle. Each set bank holds
+its dones, and the top takes one done per cycle in round-robin order over the
+banks. Every identifier leaves exactly once, in any order.
 
 7.11 A completion from before a core reset
 ------------------------------------------
@@ -1199,13 +1202,16 @@ spacing of core resets and a maximum fetch round trip.
 11.1 Rules
 ----------
 
-The partition ``mkc_slice`` has the ports listed in this section. Vectors are
-packed by pipe p = 0 to ``PIPES`` - 1 (p is the bank in the slice), and widths
-are given for ``PIPES = 2``. Every slice output and every top output into a
-slice is driven from a register, so each boundary path is register to register
-plus wire. Functional pins stand on the spine edge of the slice and test pins on
-its south edge. The direction is seen from the slice. Budgets are set from flat
-timing of the top, starting at half the usable period (310 ps) on each side.
+The partition ``mkc_slice`` has the ports listed in this section. The ``lk_``
+and ``rsv_`` vectors and the page query fields from ``pg_op`` to ``pg_slot`` are
+packed by pipe p = 0 to ``PIPES`` - 1, and every other vector, from ``pg_valid``
+on, by the set bank b = 0 to 1 of the slice. With ``PIPES = 2`` pipe p serves
+bank p, and with ``PIPES = 1`` the one pipe serves both. Widths are given for
+``PIPES = 2``. Every slice output and every top output into a slice is driven
+from a register, so each boundary path is register to register plus wire.
+Functional pins stand on the spine edge of the slice and test pins on its south
+edge. The direction is seen from the slice. Budgets are set from flat timing of
+the top, starting at half the usable period (310 ps) on each side.
 
 11.2 Clock, reset and test
 --------------------------
@@ -1322,7 +1328,7 @@ pg_miss          2      in   a page miss at P2, the slot stays parked
 pg_miss_slot     12     in   its slot
 pg_miss_index    78     in   its page index
 pg_miss_shift    8      in   its page shift
-pg_rel           2      in   a result of this pipe left R2, release the slot
+pg_rel           2      in   a result of this bank left R2, release the slot
 pg_rel_slot      12     in   the slot
 ===============  =====  ===  ===========================================================
 
@@ -1332,9 +1338,9 @@ pg_rel_slot      12     in   the slot
 The ``fetch_`` ports follow section 3.1 between slice and top. A transfer takes
 place at an edge at which ``fetch_valid`` and ``fetch_ready`` are both high, and
 the slice holds valid and its data up to that edge. The top drives
-``fetch_ready`` from a register, high while its two-entry buffer for the pipe
-has two free entries. The top builds the identifier from its generation, the
-pipe and the entry, and the address from the configuration registers.
+``fetch_ready`` from a register, high while its two-entry buffer for the set
+bank has two free entries. The top builds the identifier from its generation,
+the set bank and the entry, and the address from the configuration registers.
 
 =============  =====  ===  ==============================================================
 Port           Width  Dir  Meaning
@@ -1357,7 +1363,7 @@ beat after it lowers it.
 =============  =====  ===  ==============================================================
 Port           Width  Dir  Meaning
 =============  =====  ===  ==============================================================
-fill_valid     2      in   one completion beat for the pipe
+fill_valid     2      in   one completion beat for the set bank
 fill_entry     8      in   miss entry, from ``cpl_tid``
 fill_error     2      in   host error, ``cpl_tuser`` high or ``cpl_tlast`` low
 fill_data      320    in   descriptor [127:0] and its key [159:128], or page entry [63:0]
@@ -1367,8 +1373,8 @@ fill_ready     2      out  the slice can take at least two more beats
 11.8 Invalidate done
 --------------------
 
-The ``invd_`` ports pass dones to the top's queue of ``INVD_DEPTH`` (2) per
-pipe. The slice starts with two credits after reset, spends one per done and
+The ``invd_`` ports pass dones to the top's queue of ``INVD_DEPTH`` (2) per set
+bank. The slice starts with two credits after reset, spends one per done and
 regains one per ``invd_credit`` pulse.
 
 =============  =====  ===  ==============================================================

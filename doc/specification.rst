@@ -354,9 +354,10 @@ An invalidate enters its key's pipe through the crossbar. At S3 it clears the
 line's valid bit, marks a live miss entry of the key stale, closes every live
 page-miss entry of the bank to further merging and copies the bank's vector of
 occupied parking slots into its in-flight entry. When every slot in the vector
-has been released, the slice asks for 256 scrub slots for its pipe's page bank.
-It sends the done on ``invd_`` only when the last scrub slot has reached R2, so
-that every result that read the page bank ahead of the scrub has left first.
+has been released, the slice asks for 256 scrub slots for the page bank of the
+invalidate's set bank. It sends the done on ``invd_`` only when the last scrub
+slot has reached R2, so that every result that read the page bank ahead of the
+scrub has left first.
 
 The in-flight entry delays only the done. It does not hold the line from
 refill, because earlier descriptor reads are protected by pipe order and old
@@ -368,8 +369,9 @@ old page entry after the done.
 
 Each in-flight table holds its dones until a round-robin at the top takes one
 per cycle for ``inv_done_valid``. The crossbar keeps a credit per pipe, lowered
-at each invalidate issue and raised when the pipe's done leaves the top queue,
-and ``inv_ready`` falls while the target pipe has no credit.
+at each invalidate issue and raised when a done of one of the pipe's set banks
+leaves the top queues, and ``inv_ready`` falls while the target pipe has no
+credit.
 
 4.5 Models
 ----------
