@@ -117,7 +117,9 @@ module mkc_lookup_pipe
   logic               head_report;
   logic [STAT_W-1:0]  head_status;
   logic [SET_W-1:0]   head_row;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic               head_bank;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Replay engines
   logic [PIPE_BANKS-1:0]         pick_valid;
@@ -410,12 +412,13 @@ module mkc_lookup_pipe
   // Set bank of the slot
   // ==========================================================================
 
-  logic bank1;
-  logic s2_bank;
-  logic s3_bank;
-  logic s4_bank;
-  logic s5_bank;
-  logic s6_bank;
+  logic            bank1;
+  logic            s2_bank;
+  logic            s3_bank;
+  logic            s4_bank;
+  logic            s5_bank;
+  logic            s6_bank;
+  logic [WAYS-1:0] fill_victim1;
 
   if (PIPE_BANKS == 1) begin : g_one_bank
     assign bank1   = 1'b0;
@@ -424,6 +427,18 @@ module mkc_lookup_pipe
     assign s4_bank = 1'b0;
     assign s5_bank = 1'b0;
     assign s6_bank = 1'b0;
+
+    assign park_read       = bank_park_read;
+    assign fill_set        = bank_fill_set;
+    assign fill_head_entry = bank_fill_entry;
+    assign fill_head_data  = bank_fill_data;
+    assign fill_victim1    = fill_victim_q;
+    assign candidate       = bank_candidate;
+    assign tag_row_read    = bank_row_read;
+    assign check_stale     = bank_check_stale[0];
+    assign read_index      = bank_read_index;
+    assign read_shift      = bank_read_shift;
+    assign read_page_entry = bank_read_page_entry;
   end else begin : g_two_banks
     // A new lookup or invalidate takes its bank from the key hash, and a
     // reserved slot from the request that it serves. The bank travels
@@ -457,19 +472,20 @@ module mkc_lookup_pipe
     assign s4_bank = s4_bank_q;
     assign s5_bank = s5_bank_q;
     assign s6_bank = s6_bank_q;
-  end
 
-  // Unit outputs for the slot's bank
-  assign park_read       = bank_park_read[PARK_W*head_bank +: PARK_W];
-  assign fill_set        = bank_fill_set[SET_W*head_bank +: SET_W];
-  assign fill_head_entry = bank_fill_entry[ENTRY_W*bank1 +: ENTRY_W];
-  assign fill_head_data  = bank_fill_data[FILL_W*bank1 +: FILL_W];
-  assign candidate       = bank_candidate[SLOT_W*bank1 +: SLOT_W];
-  assign tag_row_read    = bank_row_read[128*s2_bank +: 128];
-  assign check_stale     = bank_check_stale[s2_bank];
-  assign read_index      = bank_read_index[PI_W*s5_bank +: PI_W];
-  assign read_shift      = bank_read_shift[SHIFT_W*s5_bank +: SHIFT_W];
-  assign read_page_entry = bank_read_page_entry[PE_W*s5_bank +: PE_W];
+    // Unit outputs for the slot's bank
+    assign park_read       = bank_park_read[PARK_W*head_bank +: PARK_W];
+    assign fill_set        = bank_fill_set[SET_W*head_bank +: SET_W];
+    assign fill_head_entry = bank_fill_entry[ENTRY_W*bank1 +: ENTRY_W];
+    assign fill_head_data  = bank_fill_data[FILL_W*bank1 +: FILL_W];
+    assign fill_victim1    = fill_victim_q[WAYS*bank1 +: WAYS];
+    assign candidate       = bank_candidate[SLOT_W*bank1 +: SLOT_W];
+    assign tag_row_read    = bank_row_read[128*s2_bank +: 128];
+    assign check_stale     = bank_check_stale[s2_bank];
+    assign read_index      = bank_read_index[PI_W*s5_bank +: PI_W];
+    assign read_shift      = bank_read_shift[SHIFT_W*s5_bank +: SHIFT_W];
+    assign read_page_entry = bank_read_page_entry[PE_W*s5_bank +: PE_W];
+  end
 
   // Only the slot's bank compares or reads, so the others give zero.
   always_comb begin
@@ -495,7 +511,7 @@ module mkc_lookup_pipe
     end
   end
 
-  assign victim1 = (op1 == OP_FILL_WRITE) ? s2_victim_q : fill_victim_q[WAYS*bank1 +: WAYS];
+  assign victim1 = (op1 == OP_FILL_WRITE) ? s2_victim_q : fill_victim1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

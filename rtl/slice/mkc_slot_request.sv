@@ -207,6 +207,7 @@ module mkc_slot_request
   logic [POINT_W-1:0] read_q;
   logic               second_q;
   logic [PIPE_BANKS*SET_W-1:0] row_q;
+  logic [PIPE_BANKS*SET_W-1:0] row_next;
   logic               pop;
 
   always_ff @(posedge clk) begin
@@ -250,7 +251,7 @@ module mkc_slot_request
         second_q <= head_pair && !second_q;
       end
       if (grant && kind_scrub_q[read_q]) begin
-        row_q[SET_W*head_bank +: SET_W] <= row_q[SET_W*head_bank +: SET_W] + 1'b1;
+        row_q <= row_next;
       end
     end
   end
@@ -277,13 +278,14 @@ module mkc_slot_request
   assign head_carried    = carried_q[read_q];
   assign head_report     = report_q[read_q];
   assign head_status     = status_q[read_q];
-  assign head_row        = row_q[SET_W*head_bank +: SET_W];
 
   // Set bank of each queued request, and the bank whose parking store the
   // read runs in
   if (PIPE_BANKS == 1) begin : g_one_bank_mirror
     assign head_bank = 1'b0;
     assign read_bank = 1'b0;
+    assign head_row  = row_q;
+    assign row_next  = row_q + 1'b1;
   end else begin : g_two_banks_mirror
     logic bank_q [RSV_DEPTH];
 
@@ -295,6 +297,12 @@ module mkc_slot_request
 
     assign head_bank = bank_q[read_q];
     assign read_bank = grant ? bank_q[next_entry] : bank_q[read_q];
+    assign head_row  = row_q[SET_W*head_bank +: SET_W];
+
+    always_comb begin
+      row_next = row_q;
+      row_next[SET_W*head_bank +: SET_W] = head_row + 1'b1;
+    end
   end
 
   for (genvar b = 0; b < PIPE_BANKS; b++) begin : g_read
