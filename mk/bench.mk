@@ -36,7 +36,7 @@ BENCH_RUNS := test=basic \
 
 BENCH_EXE := $(BENCH_BUILD)/verilator/Vmkc_tb
 
-.PHONY: bench bench-build bench-4state
+.PHONY: bench bench-build bench-4state bench-pipes1 bench-pipes1-build
 
 # ============================================================================
 # Two-state runs, built as sign-off builds them
@@ -112,3 +112,26 @@ bench-4state:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Runs with one pipe per slice
+# ============================================================================
+
+# The same runs on a copy of the design package with PIPES = 1 and nothing
+# else changed, in a build folder of its own.
+PIPES1_BUILD := build/tb_pipes1
+PIPES1_PKG   := $(PIPES1_BUILD)/mkc_pkg.sv
+PIPES1_MAKE  := $(MAKE) --no-print-directory BENCH_BUILD=$(PIPES1_BUILD) \
+                BENCH_RTL="$(PIPES1_PKG) $(filter-out rtl/mkc_pkg.sv,$(BENCH_RTL))"
+
+$(PIPES1_PKG): rtl/mkc_pkg.sv
+	@mkdir -p $(PIPES1_BUILD)
+	sed -E 's/^( *localparam int PIPES *= *)2;/\11;/' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 1 ] || ! grep -Eq '^ *localparam int PIPES *= *1;' $@; then \
+	  echo "bench-pipes1: no line 'localparam int PIPES = 2;' in rtl/mkc_pkg.sv to change"; rm -f $@; exit 1; fi
+
+bench-pipes1-build: $(PIPES1_PKG)
+	@$(PIPES1_MAKE) bench-build
+
+bench-pipes1: $(PIPES1_PKG)
+	@$(PIPES1_MAKE) bench

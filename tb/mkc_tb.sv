@@ -597,7 +597,9 @@ module mkc_tb;
     int unsigned     total;
     longint unsigned window;
 
-    // Each port owns one pipe, so no two ports meet in a cycle.
+    // Each port sends to its own bank. With two pipes per slice no two ports
+    // meet in a pipe, and with one pipe the ports of banks 2s and 2s + 1
+    // share pipe s.
     /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++)
       for (int k = 0; k < 4; k++)
@@ -636,10 +638,17 @@ module mkc_tb;
     if (u_host.fetch_count != fetches_before_measure)
       bench_error($sformatf("%0d fetches in the measured phase, where every lookup should hit",
                             u_host.fetch_count - fetches_before_measure));
-    $display("FIGURE pipe_lookups_per_kcycle %0d", total * 1000 / (PORTS * window));
+    $display("FIGURE pipe_lookups_per_kcycle %0d", total * 1000 / (NPIPE * window));
     $display("FIGURE lookups_per_kcycle %0d", total * 1000 / window);
     $display("NOTE slowest port retired %0d results in the window", lowest);
-    print_latency();
+    if (total * 1000 / (NPIPE * window) < 1000)
+      bench_error($sformatf("%0d lookups per pipe per 1,000 cycles, at least 1,000 expected",
+                            total * 1000 / (NPIPE * window)));
+
+    // Ports that share a pipe delay each other, so only two pipes per slice
+    // give a run without contention.
+    if (NPIPE == PORTS)
+      print_latency();
   endtask
 
   function automatic int unsigned g_count(input int port);
@@ -727,12 +736,16 @@ module mkc_tb;
     fetches_before_measure = u_host.fetch_count;
     measure_latency = 1'b1;
 
+    // With one pipe per slice the ports of its two banks take turns, so that
+    // no two requests meet in a pipe.
     /*verilator unroll_disable*/
-    for (int block = 0; block < 8; block++) begin
+    for (int block = 0; block < 8 * BANKS / PIPES; block++) begin
       /*verilator unroll_disable*/
       for (int port = 0; port < PORTS; port++) begin
         int pipe;
-        pipe = (port + block) % PORTS;
+        pipe = (port + block / (BANKS / PIPES)) % PORTS;
+        if (pipe % (BANKS / PIPES) != block % (BANKS / PIPES))
+          continue;
         /*verilator unroll_disable*/
         for (int n = 0; n < 24; n++) begin
           logic [31:0]      key;
@@ -1312,40 +1325,48 @@ module mkc_tb;
     end
     drain("warm");
 
-    for (int port = 0; port < PORTS; port++)
-      result_cycles[port].delete();
-    dones = dones_total;
-    /*verilator unroll_disable*/
-    for (int pipe = 0; pipe < PORTS; pipe++)
-      void'(push_invalidate(fresh_key(pipe, -1), 0));
-    while (inv_queue.size() != 0)
-      @(negedge core_clk);
-    wait_cycles(30);
-    if (dones_total != dones)
-      bench_error("an invalidate finished before the stall burst was sent");
+    // With one pipe per slice the ports of its two banks take turns.
+    for (int turn = 0; turn < BANKS / PIPES; turn++) begin
+      for (int port = 0; port < PORTS; port++)
+        result_cycles[port].delete();
+      dones = dones_total;
+      /*verilator unroll_disable*/
+      for (int pipe = 0; pipe < PORTS; pipe++)
+        if (pipe % (BANKS / PIPES) == turn)
+          void'(push_invalidate(fresh_key(pipe, -1), 0));
+      while (inv_queue.size() != 0)
+        @(negedge core_clk);
+      wait_cycles(30);
+      if (dones_total != dones)
+        bench_error("an invalidate finished before the stall burst was sent");
 
-    record_results = 1'b1;
-    /*verilator unroll_disable*/
-    for (int n = 0; n < 10 * PORTS; n++) begin
-      int port;
-      port = n / 10;
-      req  = good_lookup(port, hot[port], 0, 4'h0);
-      req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
-      send_strict(port, req, ST_DOMAIN, (n % 10 == 2) ? 3 : 0);
-    end
-    drain("port stalls");
-    record_results = 1'b0;
+      record_results = 1'b1;
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 10 * PORTS; n++) begin
+        int port;
+        port = n / 10;
+        if (port % (BANKS / PIPES) != turn)
+          continue;
+        req  = good_lookup(port, hot[port], 0, 4'h0);
+        req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+        send_strict(port, req, ST_DOMAIN, (n % 10 == 2) ? 3 : 0);
+      end
+      drain("port stalls");
+      record_results = 1'b0;
 
-    for (int port = 0; port < PORTS; port++) begin
-      if (result_cycles[port].size() != 10)
-        bench_error($sformatf("port %0d returned %0d results of its stall burst, expected 10",
-                              port, result_cycles[port].size()));
-      for (int n = 1; n < result_cycles[port].size(); n++)
-        if (result_cycles[port][n] != result_cycles[port][n - 1] + 1) begin
-          bench_error($sformatf("port %0d: result %0d of the stall burst left %0d cycles after the one before",
-                                port, n, result_cycles[port][n] - result_cycles[port][n - 1]));
-          break;
-        end
+      for (int port = 0; port < PORTS; port++) begin
+        if (port % (BANKS / PIPES) != turn)
+          continue;
+        if (result_cycles[port].size() != 10)
+          bench_error($sformatf("port %0d returned %0d results of its stall burst, expected 10",
+                                port, result_cycles[port].size()));
+        for (int n = 1; n < result_cycles[port].size(); n++)
+          if (result_cycles[port][n] != result_cycles[port][n - 1] + 1) begin
+            bench_error($sformatf("port %0d: result %0d of the stall burst left %0d cycles after the one before",
+                                  port, n, result_cycles[port][n] - result_cycles[port][n - 1]));
+            break;
+          end
+      end
     end
   endtask
 
