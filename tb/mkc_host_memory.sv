@@ -41,6 +41,10 @@ module mkc_host_memory
   // Generation bit that the next fetch must carry, -1 while unknown
   int          expect_gen    = -1;
 
+  // Identifier of the last fetch of each key_hi and page index
+  logic [7:0]  desc_tids     [int unsigned];
+  logic [7:0]  page_tids     [longint unsigned];
+
   // ==========================================================================
   // Outstanding fetches
   // ==========================================================================
@@ -125,6 +129,17 @@ module mkc_host_memory
     if (expect_gen >= 0 && fetch.tid[TID_GEN] != expect_gen[0])
       bench_error($sformatf("fetch tid %02h has generation %0d, expected %0d", fetch.tid, fetch.tid[TID_GEN], expect_gen));
     expect_gen = fetch.tid[TID_GEN];
+
+    // Set bank
+    if (!mkc_ref_model::fetch_awaited(fetch.page, fetch.key_hi, fetch.index, fetch.tid[6:4]))
+      bench_error($sformatf("%s fetch of %s carries tid %02h, and no lookup of bank %0d waits for it",
+                            fetch.page ? "page" : "descriptor",
+                            fetch.page ? $sformatf("index %010h", fetch.index) : $sformatf("key_hi %06h", fetch.key_hi),
+                            fetch.tid, fetch.tid[6:4]));
+    if (fetch.page)
+      page_tids[fetch.index] = fetch.tid;
+    else
+      desc_tids[fetch.key_hi] = fetch.tid;
 
     // Identifiers, entries per bank and one fetch per key or page index
     begin

@@ -390,6 +390,27 @@ package mkc_ref_model;
     return 0;
   endfunction
 
+  // A fetch names in its identifier the set bank of a lookup that waits for
+  // its entry.
+  function automatic bit fetch_awaited(input bit page, input logic [23:0] key_hi, input logic [38:0] index,
+                                       input int bank);
+    foreach (pending[id]) begin
+      logic [31:0] key;
+      key = req_key(pending[id].req);
+      if (key_pipe(key) != bank)
+        continue;
+      if (!page && key[31:8] == key_hi)
+        return 1;
+      if (page) begin
+        ensure_desc(key[31:8]);
+        foreach (desc_versions[key[31:8]][v])
+          if (page_index(desc_versions[key[31:8]][v].desc, req_va(pending[id].req)) == index)
+            return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void fetch_seen(input bit page, input logic [23:0] key_hi, input logic [38:0] index);
     if (page) begin
       if (!fetches_page.exists(index))

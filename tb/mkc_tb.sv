@@ -780,10 +780,46 @@ module mkc_tb;
   // Merges, the allocation list and fills for one result port
   // ==========================================================================
 
+  // One missing key of every set bank, so that each sends a descriptor and a
+  // page fetch. The bank field of both identifiers names the key's bank.
+  task automatic fetch_banks();
+    logic [31:0]      keys [SLICES * BANKS];
+    logic [38:0]      indices [SLICES * BANKS];
+    logic [REQ_W-1:0] req;
+
+    u_host.delay_min = 20;
+    u_host.delay_max = 20;
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < SLICES * BANKS; bank++) begin
+      keys[bank]    = fresh_key(bank, -1);
+      req           = good_lookup(bank % PORTS, keys[bank], 0, 4'h0);
+      indices[bank] = page_index(host_desc(keys[bank][31:8]).desc, req_va(req));
+      send_strict(bank % PORTS, req, ST_OK, 0);
+    end
+    drain("one miss in every bank");
+
+    for (int bank = 0; bank < SLICES * BANKS; bank++) begin
+      if (!u_host.desc_tids.exists(keys[bank][31:8]))
+        bench_error($sformatf("bank %0d: no descriptor fetch for key %08h", bank, keys[bank]));
+      else if (u_host.desc_tids[keys[bank][31:8]][6:4] != bank)
+        bench_error($sformatf("bank %0d: descriptor fetch of key %08h carries tid %02h, bank field %0d",
+                              bank, keys[bank], u_host.desc_tids[keys[bank][31:8]],
+                              u_host.desc_tids[keys[bank][31:8]][6:4]));
+      if (!u_host.page_tids.exists(indices[bank]))
+        bench_error($sformatf("bank %0d: no page fetch for index %010h", bank, indices[bank]));
+      else if (u_host.page_tids[indices[bank]][6:4] != bank)
+        bench_error($sformatf("bank %0d: page fetch of index %010h carries tid %02h, bank field %0d",
+                              bank, indices[bank], u_host.page_tids[indices[bank]],
+                              u_host.page_tids[indices[bank]][6:4]));
+    end
+  endtask
+
   task automatic test_merge();
     logic [31:0] key;
     logic [31:0] keys [$];
     logic [31:0] busy_keys [$];
+
+    fetch_banks();
 
     // Cold miss, then a hit
     u_host.delay_min = 30;
