@@ -1969,6 +1969,7 @@ module mkc_tb;
 
     foreach (keys[n])
       change_desc(keys[n]);
+    wait_reset_spacing();
     core_reset(CORE_RESET_CYCLES, 1'b0);
     write_bases_fast();
     wait_ready();
@@ -1978,9 +1979,41 @@ module mkc_tb;
     drain("every line after the core reset");
   endtask
 
+  // After the combined reset at power-up, a core reset alone inverts the
+  // generation. A lookup that misses after it must fetch with generation 1
+  // and its own bank in the identifier, and return.
+  localparam int MISS_RETURN_LIMIT = 3000;
+
+  task automatic miss_after_core_reset();
+    logic [31:0] key;
+    int unsigned waited;
+
+    wait_reset_spacing();
+    core_reset(CORE_RESET_CYCLES, 1'b0);
+    wait_ready();
+    write_bases();
+    key = fresh_key(1, -1);
+    send_strict(1, good_lookup(1, key, 0, 4'h0), ST_OK, 0);
+    waited = 0;
+    while ((queued_requests() != 0 || outstanding_lookups() != 0) && waited < MISS_RETURN_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (outstanding_lookups() != 0)
+      bench_error($sformatf("a lookup of key %08h of bank 1 that missed after a core reset alone did not return within %0d cycles",
+                            key, MISS_RETURN_LIMIT));
+    if (!u_host.desc_tids.exists(key[31:8]))
+      bench_error($sformatf("no descriptor fetch of key %08h after the core reset", key));
+    else if (u_host.desc_tids[key[31:8]] !== {1'b1, 3'd1, u_host.desc_tids[key[31:8]][3:0]})
+      bench_error($sformatf("descriptor fetch of key %08h after one core reset alone carries tid %02h, expected generation 1 and bank 1",
+                            key, u_host.desc_tids[key[31:8]]));
+    drain("miss after a core reset alone");
+  endtask
+
   // Core reset alone in mid-traffic, twice; old completions come back after
   // each release, with host contents changed meanwhile, so an install shows.
   task automatic test_reset_core();
+    miss_after_core_reset();
     lines_cleared_by_reset();
     start_traffic();
     for (int round = 0; round < 2; round++) begin
