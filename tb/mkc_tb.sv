@@ -1054,10 +1054,65 @@ module mkc_tb;
   // Page misses
   // ==========================================================================
 
+  // Four keys in one set of every set bank, each with its page entry in one
+  // row of the bank's page bank, so that every set and row is filled exactly.
+  // A set or row that has taken no more than four keys or pages since the
+  // core reset never evicts, so each second lookup hits and fetches nothing.
+  localparam logic [7:0] FULL_SET = 8'd91;
+  localparam logic [7:0] FULL_ROW = 8'hA7;
+
+  task automatic four_keys_per_set();
+    logic [31:0]      keys [$];
+    logic [38:0]      indices [$];
+    logic [127:0]     desc;
+    logic [REQ_W-1:0] req;
+    int unsigned      fetched;
+
+    u_host.delay_min = 10;
+    u_host.delay_max = 40;
+    u_host.reorder   = 1'b1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * SLICES * BANKS; n++) begin
+      keys.push_back(fresh_key(n / 4, FULL_SET));
+      desc = host_desc(keys[n][31:8]).desc;
+      desc = build_desc(48'h0200_0000_0000 + 48'(n) * 48'h0000_1000_0000, 32'h0010_0000, desc_pd(desc), 4'hF,
+                        4'd0, 16'hA000 + 16'(n));
+      write_host_desc(keys[n][31:8], keys[n], desc);
+    end
+
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * SLICES * BANKS; n++) begin
+      req = good_lookup((n / 4) % PORTS, keys[n], FULL_ROW, 4'h0);
+      indices.push_back(page_index(host_desc(keys[n][31:8]).desc, req_va(req)));
+      send_strict((n / 4) % PORTS, req, ST_OK, 0);
+    end
+    drain("four keys in one set of every bank");
+
+    fetched = u_host.fetch_count;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * SLICES * BANKS; n++)
+      send_strict((n / 4) % PORTS, good_lookup((n / 4) % PORTS, keys[n], FULL_ROW, 4'h0), ST_OK, 0);
+    drain("second lookups of four keys per set");
+
+    if (u_host.fetch_count != fetched)
+      bench_error($sformatf("%0d fetches for second lookups of four keys per set and row, where every one should hit",
+                            u_host.fetch_count - fetched));
+    foreach (keys[n]) begin
+      if (fetches_desc[keys[n][31:8]] != 1)
+        bench_error($sformatf("bank %0d set %0d: key %08h, one of four in its set, was fetched %0d times, expected once",
+                              n / 4, FULL_SET, keys[n], fetches_desc[keys[n][31:8]]));
+      if (page_fetches(indices[n]) != 1)
+        bench_error($sformatf("bank %0d row %02h: page index %010h, one of four in its row, was fetched %0d times, expected once",
+                              n / 4, FULL_ROW, indices[n], page_fetches(indices[n])));
+    end
+  endtask
+
   task automatic test_pages();
     logic [31:0] key;
     logic [31:0] set_keys [$];
     logic [31:0] wide_keys [$];
+
+    four_keys_per_set();
 
     // Page misses on a cached descriptor, several pages and ports
     u_host.delay_min = 10;
