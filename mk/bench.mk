@@ -118,9 +118,12 @@ bench-4state:
 # ============================================================================
 
 # The same runs on a copy of the design package with PIPES = 1 and nothing
-# else changed, in a build folder of its own.
+# else changed, in a build folder of its own. The BIST run is repeated from a
+# random register start, because a fail bit that nothing drives reads zero
+# from the simulator's default start.
 PIPES1_BUILD := build/tb_pipes1
 PIPES1_PKG   := $(PIPES1_BUILD)/mkc_pkg.sv
+PIPES1_RUNS  := $(BENCH_RUNS) test=bist,verilator+rand+reset+2,verilator+seed+1
 PIPES1_MAKE  := $(MAKE) --no-print-directory BENCH_BUILD=$(PIPES1_BUILD) \
                 BENCH_RTL="$(PIPES1_PKG) $(filter-out rtl/mkc_pkg.sv,$(BENCH_RTL))"
 
@@ -134,4 +137,4 @@ bench-pipes1-build: $(PIPES1_PKG)
 	@$(PIPES1_MAKE) bench-build
 
 bench-pipes1: $(PIPES1_PKG)
-	@$(PIPES1_MAKE) bench
+	@$(PIPES1_MAKE) BENCH_RUNS="$(PIPES1_RUNS)" bench

@@ -158,7 +158,7 @@ module mkc_ring_master
     read(address, value, ok);
     if (!ok)
       bench_error($sformatf("ring read %02h was lost", address));
-    else if (value != expected)
+    else if (value !== expected)
       bench_error($sformatf("ring read %02h gave %04h, expected %04h", address, value, expected));
   endtask
 

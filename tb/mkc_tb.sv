@@ -2164,34 +2164,50 @@ module mkc_tb;
   localparam int BIST_MARCH_CYCLES = 4 * 10 * 256;
   localparam int BIST_SLACK_CYCLES = 3 * 113 + 64;
 
-  // The run enters BIST mode in the reset at power-up.
-  task automatic test_bist();
+  // Macro behind each BIST_FAIL bit, in the collar order of the register map
+  function automatic string collar_name(input int collar);
+    int slice;
+    int local_index;
+    slice       = collar / SLICE_COLLARS;
+    local_index = collar % SLICE_COLLARS;
+    if (collar >= SLICES * SLICE_COLLARS + 8)
+      return $sformatf("page-tag macro of page bank %0d", collar - SLICES * SLICE_COLLARS - 8);
+    if (collar >= SLICES * SLICE_COLLARS)
+      return $sformatf("page-entry macro of page bank %0d", collar - SLICES * SLICE_COLLARS);
+    if (local_index < 2)
+      return $sformatf("tag macro of slice %0d bank %0d", slice, local_index);
+    if (local_index < 10)
+      return $sformatf("descriptor macro of slice %0d bank %0d way %0d", slice, (local_index - 2) / 4,
+                       (local_index - 2) % 4);
+    return $sformatf("parking macro of slice %0d bank %0d part %0d", slice, (local_index - 10) / 3,
+                     (local_index - 10) % 3);
+  endfunction
+
+  // On good memories no fail bit is ever set, so pass stays high through the
+  // run and every one of the 80 collars reads zero afterwards.
+  task automatic bist_run(input bit print_figure);
     logic [15:0]     value;
     bit              ok;
     longint unsigned started;
     longint unsigned finished;
-    logic [31:0]     key;
 
-    // Ports stay closed in BIST mode, even with requests waiting.
-    key = fresh_key(0, -1);
-    send(0, good_lookup(0, key, 0, 4'h0), 0);
-    void'(push_invalidate(key, 0));
     u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
-
     u_ring.write_checked(REG_BIST_CTRL, 16'h0001);
     started  = u_ring.head_core_cycle;
     finished = 0;
     while (finished == 0 && cycle < started + 14000) begin
       u_ring.read(REG_BIST_STATUS, value, ok);
-      if (ok && value[0])
+      if (ok && value[0] === 1'b1)
         finished = u_ring.data_core_cycle;
-      else if (ok && value[2:0] != 3'b110 && value[2:0] != 3'b100)
-        bench_error($sformatf("BIST_STATUS %04h while the run is active", value));
+      else if (ok && value !== 16'h0006)
+        bench_error($sformatf("BIST_STATUS %04h %0d cycles into the run, expected 0006 (running, pass)", value,
+                              u_ring.data_core_cycle - started));
     end
     if (finished == 0) begin
       bench_error("BIST did not finish within 14,000 cycles");
     end else begin
-      $display("FIGURE bist_cycles %0d", finished - started);
+      if (print_figure)
+        $display("FIGURE bist_cycles %0d", finished - started);
       if (finished - started < BIST_MARCH_CYCLES || finished - started > BIST_MARCH_CYCLES + BIST_SLACK_CYCLES)
         bench_error($sformatf("BIST took %0d cycles, expected %0d to %0d", finished - started,
                               BIST_MARCH_CYCLES, BIST_MARCH_CYCLES + BIST_SLACK_CYCLES));
@@ -2199,18 +2215,31 @@ module mkc_tb;
 
     // Every collar's result, read before BIST mode is left
     u_ring.read(REG_BIST_STATUS, value, ok);
-    if (!ok || value[2:0] != 3'b011)
-      bench_error($sformatf("BIST_STATUS %04h after the run, expected done and pass", value));
+    if (!ok || value !== 16'h0003)
+      bench_error($sformatf("BIST_STATUS %04h after the run, expected 0003 (done, pass)", value));
     /*verilator unroll_disable*/
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < COLLARS / 16; i++) begin
       u_ring.read(REG_BIST_FAIL + i, value, ok);
       if (!ok)
         bench_error($sformatf("BIST_FAIL word %0d was not read", i));
       for (int bit_index = 0; bit_index < 16; bit_index++)
-        if (value[bit_index])
-          bench_error($sformatf("BIST failed on collar %0d", i * 16 + bit_index));
+        if (value[bit_index] !== 1'b0)
+          bench_error($sformatf("BIST_FAIL bit %0d reads %b: %s", i * 16 + bit_index, value[bit_index],
+                                collar_name(i * 16 + bit_index)));
     end
     u_ring.read_expect(REG_BIST_CTRL, 16'h0000);
+  endtask
+
+  // The first run enters BIST mode in the combined reset at power-up, the
+  // second through a core reset alone after functional use.
+  task automatic test_bist();
+    logic [31:0] key;
+
+    // Ports stay closed in BIST mode, even with requests waiting.
+    key = fresh_key(0, -1);
+    send(0, good_lookup(0, key, 0, 4'h0), 0);
+    void'(push_invalidate(key, 0));
+    bist_run(1'b1);
 
     // Leave BIST mode through a core reset; a start is then ignored.
     flush_queues();
@@ -2227,6 +2256,10 @@ module mkc_tb;
     for (int port = 0; port < PORTS; port++)
       send_strict(port, good_lookup(port, fresh_key(port, -1), port, 4'h0), ST_OK, 0);
     drain("lookups after BIST");
+
+    wait_reset_spacing();
+    core_reset(CORE_RESET_CYCLES, 1'b1);
+    bist_run(1'b0);
   endtask
 
   // ==========================================================================
