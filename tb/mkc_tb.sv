@@ -612,7 +612,9 @@ module mkc_tb;
     int unsigned     total;
     longint unsigned window;
 
-    // Each port owns one pipe, so no two ports meet in a cycle.
+    // Each port sends to its own bank. With two pipes per slice no two ports
+    // meet in a pipe, and with one pipe the ports of banks 2s and 2s + 1
+    // share pipe s.
     /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++)
       for (int k = 0; k < 4; k++)
@@ -651,10 +653,17 @@ module mkc_tb;
     if (u_host.fetch_count != fetches_before_measure)
       bench_error($sformatf("%0d fetches in the measured phase, where every lookup should hit",
                             u_host.fetch_count - fetches_before_measure));
-    $display("FIGURE pipe_lookups_per_kcycle %0d", total * 1000 / (PORTS * window));
+    $display("FIGURE pipe_lookups_per_kcycle %0d", total * 1000 / (NPIPE * window));
     $display("FIGURE lookups_per_kcycle %0d", total * 1000 / window);
     $display("NOTE slowest port retired %0d results in the window", lowest);
-    print_latency();
+    if (total * 1000 / (NPIPE * window) < 1000)
+      bench_error($sformatf("%0d lookups per pipe per 1,000 cycles, at least 1,000 expected",
+                            total * 1000 / (NPIPE * window)));
+
+    // Ports that share a pipe delay each other, so only two pipes per slice
+    // give a run without contention.
+    if (NPIPE == PORTS)
+      print_latency();
   endtask
 
   function automatic int unsigned g_count(input int port);
@@ -742,12 +751,16 @@ module mkc_tb;
     fetches_before_measure = u_host.fetch_count;
     measure_latency = 1'b1;
 
+    // With one pipe per slice the ports of its two banks take turns, so that
+    // no two requests meet in a pipe.
     /*verilator unroll_disable*/
-    for (int block = 0; block < 8; block++) begin
+    for (int block = 0; block < 8 * BANKS / PIPES; block++) begin
       /*verilator unroll_disable*/
       for (int port = 0; port < PORTS; port++) begin
         int pipe;
-        pipe = (port + block) % PORTS;
+        pipe = (port + block / (BANKS / PIPES)) % PORTS;
+        if (pipe % (BANKS / PIPES) != block % (BANKS / PIPES))
+          continue;
         /*verilator unroll_disable*/
         for (int n = 0; n < 24; n++) begin
           logic [31:0]      key;
@@ -782,10 +795,46 @@ module mkc_tb;
   // Merges, the allocation list and fills for one result port
   // ==========================================================================
 
+  // One missing key of every set bank, so that each sends a descriptor and a
+  // page fetch. The bank field of both identifiers names the key's bank.
+  task automatic fetch_banks();
+    logic [31:0]      keys [SLICES * BANKS];
+    logic [38:0]      indices [SLICES * BANKS];
+    logic [REQ_W-1:0] req;
+
+    u_host.delay_min = 20;
+    u_host.delay_max = 20;
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < SLICES * BANKS; bank++) begin
+      keys[bank]    = fresh_key(bank, -1);
+      req           = good_lookup(bank % PORTS, keys[bank], 0, 4'h0);
+      indices[bank] = page_index(host_desc(keys[bank][31:8]).desc, req_va(req));
+      send_strict(bank % PORTS, req, ST_OK, 0);
+    end
+    drain("one miss in every bank");
+
+    for (int bank = 0; bank < SLICES * BANKS; bank++) begin
+      if (!u_host.desc_tids.exists(keys[bank][31:8]))
+        bench_error($sformatf("bank %0d: no descriptor fetch for key %08h", bank, keys[bank]));
+      else if (u_host.desc_tids[keys[bank][31:8]][6:4] != bank)
+        bench_error($sformatf("bank %0d: descriptor fetch of key %08h carries tid %02h, bank field %0d",
+                              bank, keys[bank], u_host.desc_tids[keys[bank][31:8]],
+                              u_host.desc_tids[keys[bank][31:8]][6:4]));
+      if (!u_host.page_tids.exists(indices[bank]))
+        bench_error($sformatf("bank %0d: no page fetch for index %010h", bank, indices[bank]));
+      else if (u_host.page_tids[indices[bank]][6:4] != bank)
+        bench_error($sformatf("bank %0d: page fetch of index %010h carries tid %02h, bank field %0d",
+                              bank, indices[bank], u_host.page_tids[indices[bank]],
+                              u_host.page_tids[indices[bank]][6:4]));
+    end
+  endtask
+
   task automatic test_merge();
     logic [31:0] key;
     logic [31:0] keys [$];
     logic [31:0] busy_keys [$];
+
+    fetch_banks();
 
     // Cold miss, then a hit
     u_host.delay_min = 30;
@@ -1020,10 +1069,65 @@ module mkc_tb;
   // Page misses
   // ==========================================================================
 
+  // Four keys in one set of every set bank, each with its page entry in one
+  // row of the bank's page bank, so that every set and row is filled exactly.
+  // A set or row that has taken no more than four keys or pages since the
+  // core reset never evicts, so each second lookup hits and fetches nothing.
+  localparam logic [7:0] FULL_SET = 8'd91;
+  localparam logic [7:0] FULL_ROW = 8'hA7;
+
+  task automatic four_keys_per_set();
+    logic [31:0]      keys [$];
+    logic [38:0]      indices [$];
+    logic [127:0]     desc;
+    logic [REQ_W-1:0] req;
+    int unsigned      fetched;
+
+    u_host.delay_min = 10;
+    u_host.delay_max = 40;
+    u_host.reorder   = 1'b1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * SLICES * BANKS; n++) begin
+      keys.push_back(fresh_key(n / 4, FULL_SET));
+      desc = host_desc(keys[n][31:8]).desc;
+      desc = build_desc(48'h0200_0000_0000 + 48'(n) * 48'h0000_1000_0000, 32'h0010_0000, desc_pd(desc), 4'hF,
+                        4'd0, 16'hA000 + 16'(n));
+      write_host_desc(keys[n][31:8], keys[n], desc);
+    end
+
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * SLICES * BANKS; n++) begin
+      req = good_lookup((n / 4) % PORTS, keys[n], FULL_ROW, 4'h0);
+      indices.push_back(page_index(host_desc(keys[n][31:8]).desc, req_va(req)));
+      send_strict((n / 4) % PORTS, req, ST_OK, 0);
+    end
+    drain("four keys in one set of every bank");
+
+    fetched = u_host.fetch_count;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * SLICES * BANKS; n++)
+      send_strict((n / 4) % PORTS, good_lookup((n / 4) % PORTS, keys[n], FULL_ROW, 4'h0), ST_OK, 0);
+    drain("second lookups of four keys per set");
+
+    if (u_host.fetch_count != fetched)
+      bench_error($sformatf("%0d fetches for second lookups of four keys per set and row, where every one should hit",
+                            u_host.fetch_count - fetched));
+    foreach (keys[n]) begin
+      if (fetches_desc[keys[n][31:8]] != 1)
+        bench_error($sformatf("bank %0d set %0d: key %08h, one of four in its set, was fetched %0d times, expected once",
+                              n / 4, FULL_SET, keys[n], fetches_desc[keys[n][31:8]]));
+      if (page_fetches(indices[n]) != 1)
+        bench_error($sformatf("bank %0d row %02h: page index %010h, one of four in its row, was fetched %0d times, expected once",
+                              n / 4, FULL_ROW, indices[n], page_fetches(indices[n])));
+    end
+  endtask
+
   task automatic test_pages();
     logic [31:0] key;
     logic [31:0] set_keys [$];
     logic [31:0] wide_keys [$];
+
+    four_keys_per_set();
 
     // Page misses on a cached descriptor, several pages and ports
     u_host.delay_min = 10;
@@ -1407,40 +1511,48 @@ module mkc_tb;
     end
     drain("warm");
 
-    for (int port = 0; port < PORTS; port++)
-      result_cycles[port].delete();
-    dones = dones_total;
-    /*verilator unroll_disable*/
-    for (int pipe = 0; pipe < PORTS; pipe++)
-      void'(push_invalidate(fresh_key(pipe, -1), 0));
-    while (inv_queue.size() != 0)
-      @(negedge core_clk);
-    wait_cycles(30);
-    if (dones_total != dones)
-      bench_error("an invalidate finished before the stall burst was sent");
+    // With one pipe per slice the ports of its two banks take turns.
+    for (int turn = 0; turn < BANKS / PIPES; turn++) begin
+      for (int port = 0; port < PORTS; port++)
+        result_cycles[port].delete();
+      dones = dones_total;
+      /*verilator unroll_disable*/
+      for (int pipe = 0; pipe < PORTS; pipe++)
+        if (pipe % (BANKS / PIPES) == turn)
+          void'(push_invalidate(fresh_key(pipe, -1), 0));
+      while (inv_queue.size() != 0)
+        @(negedge core_clk);
+      wait_cycles(30);
+      if (dones_total != dones)
+        bench_error("an invalidate finished before the stall burst was sent");
 
-    record_results = 1'b1;
-    /*verilator unroll_disable*/
-    for (int n = 0; n < 10 * PORTS; n++) begin
-      int port;
-      port = n / 10;
-      req  = good_lookup(port, hot[port], 0, 4'h0);
-      req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
-      send_strict(port, req, ST_DOMAIN, (n % 10 == 2) ? 3 : 0);
-    end
-    drain("port stalls");
-    record_results = 1'b0;
+      record_results = 1'b1;
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 10 * PORTS; n++) begin
+        int port;
+        port = n / 10;
+        if (port % (BANKS / PIPES) != turn)
+          continue;
+        req  = good_lookup(port, hot[port], 0, 4'h0);
+        req[REQ_PD_LSB +: PD_W] = req_pd(req) ^ 24'h000010;
+        send_strict(port, req, ST_DOMAIN, (n % 10 == 2) ? 3 : 0);
+      end
+      drain("port stalls");
+      record_results = 1'b0;
 
-    for (int port = 0; port < PORTS; port++) begin
-      if (result_cycles[port].size() != 10)
-        bench_error($sformatf("port %0d returned %0d results of its stall burst, expected 10",
-                              port, result_cycles[port].size()));
-      for (int n = 1; n < result_cycles[port].size(); n++)
-        if (result_cycles[port][n] != result_cycles[port][n - 1] + 1) begin
-          bench_error($sformatf("port %0d: result %0d of the stall burst left %0d cycles after the one before",
-                                port, n, result_cycles[port][n] - result_cycles[port][n - 1]));
-          break;
-        end
+      for (int port = 0; port < PORTS; port++) begin
+        if (port % (BANKS / PIPES) != turn)
+          continue;
+        if (result_cycles[port].size() != 10)
+          bench_error($sformatf("port %0d returned %0d results of its stall burst, expected 10",
+                                port, result_cycles[port].size()));
+        for (int n = 1; n < result_cycles[port].size(); n++)
+          if (result_cycles[port][n] != result_cycles[port][n - 1] + 1) begin
+            bench_error($sformatf("port %0d: result %0d of the stall burst left %0d cycles after the one before",
+                                  port, n, result_cycles[port][n] - result_cycles[port][n - 1]));
+            break;
+          end
+      end
     end
   endtask
 
@@ -2112,6 +2224,7 @@ module mkc_tb;
 
     foreach (keys[n])
       change_desc(keys[n]);
+    wait_reset_spacing();
     core_reset(CORE_RESET_CYCLES, 1'b0);
     write_bases_fast();
     wait_ready();
@@ -2121,10 +2234,42 @@ module mkc_tb;
     drain("every line after the core reset");
   endtask
 
+  // After the combined reset at power-up, a core reset alone inverts the
+  // generation. A lookup that misses after it must fetch with generation 1
+  // and its own bank in the identifier, and return.
+  localparam int MISS_RETURN_LIMIT = 3000;
+
+  task automatic miss_after_core_reset();
+    logic [31:0] key;
+    int unsigned waited;
+
+    wait_reset_spacing();
+    core_reset(CORE_RESET_CYCLES, 1'b0);
+    wait_ready();
+    write_bases();
+    key = fresh_key(1, -1);
+    send_strict(1, good_lookup(1, key, 0, 4'h0), ST_OK, 0);
+    waited = 0;
+    while ((queued_requests() != 0 || outstanding_lookups() != 0) && waited < MISS_RETURN_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (outstanding_lookups() != 0)
+      bench_error($sformatf("a lookup of key %08h of bank 1 that missed after a core reset alone did not return within %0d cycles",
+                            key, MISS_RETURN_LIMIT));
+    if (!u_host.desc_tids.exists(key[31:8]))
+      bench_error($sformatf("no descriptor fetch of key %08h after the core reset", key));
+    else if (u_host.desc_tids[key[31:8]] !== {1'b1, 3'd1, u_host.desc_tids[key[31:8]][3:0]})
+      bench_error($sformatf("descriptor fetch of key %08h after one core reset alone carries tid %02h, expected generation 1 and bank 1",
+                            key, u_host.desc_tids[key[31:8]]));
+    drain("miss after a core reset alone");
+  endtask
+
   // Core reset alone in mid-traffic, twice; old completions come back after
   // each release, with host contents changed meanwhile, so an install shows.
   // Reads of ID then meet a core reset at every cycle of their access.
   task automatic test_reset_core();
+    miss_after_core_reset();
     lines_cleared_by_reset();
     start_traffic();
     for (int round = 0; round < 2; round++) begin
@@ -2223,34 +2368,50 @@ module mkc_tb;
   localparam int BIST_MARCH_CYCLES = 4 * 10 * 256;
   localparam int BIST_SLACK_CYCLES = 3 * 113 + 64;
 
-  // The run enters BIST mode in the reset at power-up.
-  task automatic test_bist();
+  // Macro behind each BIST_FAIL bit, in the collar order of the register map
+  function automatic string collar_name(input int collar);
+    int slice;
+    int local_index;
+    slice       = collar / SLICE_COLLARS;
+    local_index = collar % SLICE_COLLARS;
+    if (collar >= SLICES * SLICE_COLLARS + 8)
+      return $sformatf("page-tag macro of page bank %0d", collar - SLICES * SLICE_COLLARS - 8);
+    if (collar >= SLICES * SLICE_COLLARS)
+      return $sformatf("page-entry macro of page bank %0d", collar - SLICES * SLICE_COLLARS);
+    if (local_index < 2)
+      return $sformatf("tag macro of slice %0d bank %0d", slice, local_index);
+    if (local_index < 10)
+      return $sformatf("descriptor macro of slice %0d bank %0d way %0d", slice, (local_index - 2) / 4,
+                       (local_index - 2) % 4);
+    return $sformatf("parking macro of slice %0d bank %0d part %0d", slice, (local_index - 10) / 3,
+                     (local_index - 10) % 3);
+  endfunction
+
+  // On good memories no fail bit is ever set, so pass stays high through the
+  // run and every one of the 80 collars reads zero afterwards.
+  task automatic bist_run(input bit print_figure);
     logic [15:0]     value;
     bit              ok;
     longint unsigned started;
     longint unsigned finished;
-    logic [31:0]     key;
 
-    // Ports stay closed in BIST mode, even with requests waiting.
-    key = fresh_key(0, -1);
-    send(0, good_lookup(0, key, 0, 4'h0), 0);
-    void'(push_invalidate(key, 0));
     u_ring.read_expect(REG_BIST_STATUS, 16'h0002);
-
     u_ring.write_checked(REG_BIST_CTRL, 16'h0001);
     started  = u_ring.head_core_cycle;
     finished = 0;
     while (finished == 0 && cycle < started + 14000) begin
       u_ring.read(REG_BIST_STATUS, value, ok);
-      if (ok && value[0])
+      if (ok && value[0] === 1'b1)
         finished = u_ring.data_core_cycle;
-      else if (ok && value[2:0] != 3'b110 && value[2:0] != 3'b100)
-        bench_error($sformatf("BIST_STATUS %04h while the run is active", value));
+      else if (ok && value !== 16'h0006)
+        bench_error($sformatf("BIST_STATUS %04h %0d cycles into the run, expected 0006 (running, pass)", value,
+                              u_ring.data_core_cycle - started));
     end
     if (finished == 0) begin
       bench_error("BIST did not finish within 14,000 cycles");
     end else begin
-      $display("FIGURE bist_cycles %0d", finished - started);
+      if (print_figure)
+        $display("FIGURE bist_cycles %0d", finished - started);
       if (finished - started < BIST_MARCH_CYCLES || finished - started > BIST_MARCH_CYCLES + BIST_SLACK_CYCLES)
         bench_error($sformatf("BIST took %0d cycles, expected %0d to %0d", finished - started,
                               BIST_MARCH_CYCLES, BIST_MARCH_CYCLES + BIST_SLACK_CYCLES));
@@ -2258,18 +2419,31 @@ module mkc_tb;
 
     // Every collar's result, read before BIST mode is left
     u_ring.read(REG_BIST_STATUS, value, ok);
-    if (!ok || value[2:0] != 3'b011)
-      bench_error($sformatf("BIST_STATUS %04h after the run, expected done and pass", value));
+    if (!ok || value !== 16'h0003)
+      bench_error($sformatf("BIST_STATUS %04h after the run, expected 0003 (done, pass)", value));
     /*verilator unroll_disable*/
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < COLLARS / 16; i++) begin
       u_ring.read(REG_BIST_FAIL + i, value, ok);
       if (!ok)
         bench_error($sformatf("BIST_FAIL word %0d was not read", i));
       for (int bit_index = 0; bit_index < 16; bit_index++)
-        if (value[bit_index])
-          bench_error($sformatf("BIST failed on collar %0d", i * 16 + bit_index));
+        if (value[bit_index] !== 1'b0)
+          bench_error($sformatf("BIST_FAIL bit %0d reads %b: %s", i * 16 + bit_index, value[bit_index],
+                                collar_name(i * 16 + bit_index)));
     end
     u_ring.read_expect(REG_BIST_CTRL, 16'h0000);
+  endtask
+
+  // The first run enters BIST mode in the combined reset at power-up, the
+  // second through a core reset alone after functional use.
+  task automatic test_bist();
+    logic [31:0] key;
+
+    // Ports stay closed in BIST mode, even with requests waiting.
+    key = fresh_key(0, -1);
+    send(0, good_lookup(0, key, 0, 4'h0), 0);
+    void'(push_invalidate(key, 0));
+    bist_run(1'b1);
 
     // Leave BIST mode through a core reset; a start is then ignored.
     flush_queues();
@@ -2286,6 +2460,10 @@ module mkc_tb;
     for (int port = 0; port < PORTS; port++)
       send_strict(port, good_lookup(port, fresh_key(port, -1), port, 4'h0), ST_OK, 0);
     drain("lookups after BIST");
+
+    wait_reset_spacing();
+    core_reset(CORE_RESET_CYCLES, 1'b1);
+    bist_run(1'b0);
   endtask
 
   // ==========================================================================
