@@ -130,7 +130,7 @@ route_details $report_dir/eco_drc.rpt $route_seed $eco_time_limit
 # Slew, capacitance, setup and hold are repaired on the parasitics of the
 # routed wires, and only the nets that the repair touched are routed again.
 # The detailed route of these nets shares one time limit.
-repair_routed_design $report_dir/eco_drc.rpt $setup_margin $hold_margin $eco_time_limit
+repair_routed_design $report_dir/eco_drc.rpt $eco_setup_margin $hold_margin $eco_time_limit
 
 # ============================================================================
 # Checks

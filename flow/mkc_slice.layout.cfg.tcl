@@ -79,6 +79,15 @@ set route_start_slack -60
 set route_seed       0
 set route_time_limit 1200
 
+# Repair on the routed layout (eco stage). The routed slice of this flow's
+# first run with eight bands read -22.0 ps on its extracted wires, spread
+# over select, fill and parking paths, where global routes had read -38.8 ps,
+# and a repair aimed at 0 ps left -0.4 ps. It aims 5 ps above.
+set eco_setup_margin  5
+set eco_time_limit    1200
+set final_input_stage 8_eco
+set hold_relief_guard 5
+
 # Rows hold cells of all three flavours, and each flavour's implant needs
 # fill of its own.
 set fill_cells {}

@@ -124,6 +124,7 @@ set route_more_time_limit 1800
 
 # Repair on the routed layout (eco stage): the router's calls for the nets
 # that the repair changed share this many seconds.
+set eco_setup_margin  0
 set eco_time_limit    3600
 set final_input_stage 8_eco
 

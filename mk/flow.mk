@@ -54,13 +54,18 @@ endef
 
 $(eval $(call route_keys,mkc_slice))
 
+# Both levels repair timing and limits on their routed layout (eco) before fill.
+mkc_slice_ECO_KEY   := $(call chain_key,$(mkc_slice_ROUTE_KEY),$(mkc_slice_ROUTE_FLOW) flow/eco.tcl)
+mkc_slice_FINAL_KEY := $(call chain_key,$(mkc_slice_ECO_KEY),$(mkc_slice_ROUTE_FLOW) flow/final.tcl)
+mkc_slice_VIEWS_KEY := $(call chain_key,$(mkc_slice_FINAL_KEY),$(mkc_slice_ROUTE_FLOW) flow/views.tcl)
+mkc_slice_GDS_KEY   := $(call chain_key,$(mkc_slice_FINAL_KEY),flow/gds.py)
+
 mkc_top_GDS_DEPS := $(call stamp,gds,mkc_slice,$(mkc_slice_GDS_KEY))
 
 # The top reads the routed slice's abstract and timing views.
 $(eval $(call level_keys,mkc_top,$(mkc_slice_VIEWS_KEY)))
 $(eval $(call route_keys,mkc_top))
 
-# The top repairs timing and limits on its routed layout (eco) before fill.
 mkc_top_ECO_KEY   := $(call chain_key,$(mkc_top_ROUTE_KEY),$(mkc_top_ROUTE_FLOW) flow/eco.tcl)
 mkc_top_FINAL_KEY := $(call chain_key,$(mkc_top_ECO_KEY),$(mkc_top_ROUTE_FLOW) flow/final.tcl)
 mkc_top_VIEWS_KEY := $(call chain_key,$(mkc_top_FINAL_KEY),$(mkc_top_ROUTE_FLOW) flow/views.tcl)
@@ -136,8 +141,8 @@ endef
 
 $(eval $(call route_rules,mkc_slice))
 $(eval $(call route_rules,mkc_top))
-$(eval $(call stage_rule,mkc_top,eco,$(mkc_top_ECO_KEY),$(call stamp,route,mkc_top,$(mkc_top_ROUTE_KEY)),\
-  $(call route_step,mkc_top,eco)))
+$(foreach level,mkc_slice mkc_top,$(eval $(call stage_rule,$(level),eco,$($(level)_ECO_KEY),\
+  $(call stamp,route,$(level),$($(level)_ROUTE_KEY)),$(call route_step,$(level),eco))))
 
 # ============================================================================
 # Targets
