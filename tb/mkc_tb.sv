@@ -256,7 +256,9 @@ module mkc_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam int SCRUB_CYCLES      = 256;
   localparam int QUARANTINE_CYCLES = 4096;
-  localparam int DRAIN_LIMIT       = 20000;
+  // A pipe that serves both set banks of its slice drains the same lookups
+  // in twice the time.
+  localparam int DRAIN_LIMIT       = 40000 / PIPES;
 
   logic [31:0]     traffic_keys [PORTS][$];
   bit              traffic_on     = 1'b0;
