@@ -65,9 +65,12 @@ The block holds 4 x 16 + 16 = 80 macros and, with ``PIPES = 2``, about
 The sizing parameter is ``PIPES``, the number of lookup pipes per slice, set in
 the design package so that the slice is instantiated without an override. Its
 planned value is 2 and its accepted range 1 to 2. With ``PIPES = 1`` one pipe
-serves both set banks of a slice, the slice loses about a third of its cells
-(about 41,300) and the block reaches four lookups per cycle instead of eight.
-The block then holds about 4 x 41,300 + 38,000 = 203,000 cells.
+serves both set banks of a slice, and the block reaches four lookups per cycle
+instead of eight. Each set bank keeps its own macros, miss table, tag bank,
+replay, fill and in-flight units (about 61,000 of the slice's cells), so the
+slice loses far less than the third that the requirements expect: synthesis
+gives 68,885 cells against 73,113 with ``PIPES = 2`` (5.8% fewer, an estimate
+from synthesis alone, run ``repairs-2026-12-26``).
 
 ``PIPES`` is chosen once, after the first synthesis, as the value that brings
 the whole block nearest 286,000 cells. With the estimates above that is 2. A
@@ -555,8 +558,9 @@ Height                                 1.5 x 157.9 = 236.9 um
 Outline                                158 x 237 um, 61.9% utilization
 =====================================  ===========================================
 
-With ``PIPES = 1`` the cells fall to about 5,170 um2 and the same rule gives
-149 x 223 um. The outline is set again from the synthesized area.
+The outline is set again from the synthesized area (11,716 um2 of cells with
+``PIPES = 2``, a core of 170.9 x 256.2 um). With ``PIPES = 1`` the cells fall by
+about 6% and the same rule gives a core of about 169 x 253 um.
 
 Inside a slice the pipe logic lies along the spine edge and the macros stand
 toward the outer edge, in two rows of 84 um macros whose pin edges face logic.
@@ -828,8 +832,11 @@ The self-checking top-level testbench is written from the interface
 specification by someone other than the RTL's author. It drives the ports with
 engine, DMA and ring models, checks every result against a reference model
 that applies the rules of the interface specification, and asserts the port
-rules of the interface specification (section 3) in every run. Its runs are
-listed below. None of them exists yet.
+rules of the interface specification (section 3) in every run, and the host
+model checks that every fetch names the bank of a lookup waiting for its key or
+page. Its runs are listed below. The same runs are built with ``PIPES = 1``
+(``make bench-pipes1``), with the BIST run once more from a random register
+state.
 
 .. list-table::
    :header-rows: 1
@@ -844,8 +851,9 @@ listed below. None of them exists yet.
      - the sustained workload of eight pipes, for throughput and for the
        activity of power analysis
    * - ``test=merge``
-     - one missing key from several ports, the full miss table with several
-       lookups of a new key, and fills of two pipes for one result port
+     - one missing key of every bank, one missing key from several ports, the
+       full miss table with several lookups of a new key, and fills of two
+       pipes for one result port
    * - ``test=invalidate``
      - invalidates one slot behind a hit and behind a page-missed lookup of
        their key, a fill directly behind an invalidate, lookups during the
@@ -853,26 +861,34 @@ listed below. None of them exists yet.
        pipes together
    * - ``test=parking``
      - all 64 slots of one bank parked on misses while its ports keep sending,
-       and fills that find a pinned set
+       fills that find a pinned set, and 5,000 cycles of new descriptor misses
+       and then of new page misses to one bank from every port, in which no
+       lookup may wait over 2,880 cycles
    * - ``test=errors``
      - host read errors on descriptor and page fetches with merged lookups
-       parked, ``cpl_tlast`` low, and a host entry with another key
+       parked, ``cpl_tlast`` low, a host entry with another key, and
+       zero-length accesses at a region's last byte and at its end
    * - ``test=pages``
-     - page misses on five keys of one descriptor set with interleaved fills,
-       and a page miss in every cycle on one pipe
+     - four keys in one set of every bank with their pages in one row, which
+       must all hit when looked up again, page misses on five keys of one
+       descriptor set with interleaved fills, a page miss in every cycle on one
+       pipe, and regions that end above 2\ :sup:`48` at every page shift
    * - ``test=reset_core``
-     - core reset alone at its minimum length in mid-traffic, completions from
-       before the reset returned after it, and an access in the first cycle
-       with ready high
+     - core reset alone at its minimum length in mid-traffic, a miss after a
+       core reset alone, completions from before the reset returned after it,
+       an access in the first cycle with ready high, and a read of ``ID`` with
+       a core reset starting in each core cycle from its data flit to its
+       response
    * - ``test=reset_ring``
      - ring reset alone at its minimum length in each cycle of a ring access
        and of the crossing to the core
    * - ``test=reset_both``
      - combined reset from a random start state, the quarantine with old
-       completions, and core resets in each cycle of a ring access
+       completions, reads of ``ID`` across core resets, and writes of the
+       bases with a core reset starting in each cycle of the access
    * - ``test=bist``
-     - a BIST run through the ring, its cycle count, and a core reset before
-       functional use
+     - two BIST runs through the ring with the status while running and after,
+       every fail bit, the cycle count, and a core reset before functional use
    * - ``test=random``
      - mixed traffic with contention, misses, invalidates and errors
 

@@ -96,6 +96,7 @@ step nested_pins_bad make -s check-nested-pins-bad
 step collars_bad make -s check-collars-bad
 step floorplan_bad make -s check-floorplan-bad
 step flat_timing_bad make -s check-flat-timing-bad
+step bench_pipes1 make -s bench-pipes1
 
 wait $functions
 collect function_top

@@ -105,6 +105,7 @@ versions and the step each runs.
 | `bash .ci/run` | the continuous-integration test command (it runs `make ci`) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-4state` | the same runs in the four-state simulator |
+| `make bench-pipes1` | the same runs with `PIPES = 1`, and BIST once more from a random register state |
 | `make model` | the protocol and pipeline models (outside CI) |
 | `make checks` | the project's own checks beyond sign-off, flat timing among them (`make signoff` runs them after sign-off) |
 | `make gds-slice views-slice` | the slice from RTL to GDS and its views |
@@ -116,7 +117,8 @@ versions and the step each runs.
 
 CI runs the slice to GDS and the top through its detailed route (on eight
 threads, since nothing runs beside it by then), sign-off's lock, design,
-bench, coverage and mutant checks at both levels, equivalence of each
+bench, coverage and mutant checks at both levels, the testbench with
+`PIPES = 1`, equivalence of each
 level's last netlist (the top's routed netlist), flat timing, the early
 checks on both placements, the flow gate, the bad cases of the flow gate
 and of the nested-pin, collar, floorplan and flat timing checks (each must
