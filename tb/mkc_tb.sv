@@ -1188,6 +1188,10 @@ module mkc_tb;
 
     pinned_set_order();
     port_stalls();
+
+    // Lasting streams of misses to one bank
+    descriptor_miss_stream(2);
+    page_miss_stream(5);
   endtask
 
   // Five keys of one set on each pipe in turn, completed in consecutive
@@ -1347,6 +1351,156 @@ module mkc_tb;
           break;
         end
     end
+  endtask
+
+  // ==========================================================================
+  // Miss streams
+  // ==========================================================================
+
+  // A lookup of a stream has at most 119 others of its bank ahead of it (63 in
+  // the parking slots and 7 in each of the eight ports), and with the
+  // allocation list served in order the 16 miss entries take 16 of them per
+  // round trip of 160 cycles (the 120-cycle fetch and two passes of the
+  // 20-cycle pipe). It therefore gets its entry within 8 round trips and
+  // returns one round trip later, 1,440 cycles after acceptance, and the limit
+  // doubles that.
+  localparam int STREAM_FETCH_CYCLES = 120;
+  localparam int STREAM_CYCLES       = 5000;
+  localparam int STREAM_WAIT_LIMIT   = 2880;
+
+  bit              stream_on = 1'b0;
+  longint unsigned stream_accepted [int unsigned];
+  int unsigned     stream_lookups;
+  int unsigned     stream_fetches;
+  int unsigned     stream_late;
+  longint unsigned stream_stop;
+  longint unsigned worst_wait;
+  int unsigned     worst_port;
+  logic [15:0]     worst_tag;
+  longint unsigned worst_accepted;
+
+  // Acceptance and wait of every lookup of a stream
+  always @(posedge core_clk)
+    for (int port = 0; port < PORTS; port++) begin
+      if (stream_on && req_valid[port] === 1'b1 && req_ready[port] === 1'b1 && core_rst_n) begin
+        stream_accepted[lookup_id(port, req_tag(req_data[port]))] = cycle;
+        stream_lookups++;
+      end
+      if (res_valid[port] === 1'b1) begin
+        int unsigned     id;
+        longint unsigned waited;
+        id = lookup_id(port, res_data[port][RES_TAG_LSB +: TAG_W]);
+        if (stream_accepted.exists(id)) begin
+          waited = cycle - stream_accepted[id];
+          if (waited > STREAM_WAIT_LIMIT)
+            stream_late++;
+          if (waited > worst_wait) begin
+            worst_wait     = waited;
+            worst_port     = port;
+            worst_tag      = res_data[port][RES_TAG_LSB +: TAG_W];
+            worst_accepted = stream_accepted[id];
+          end
+          stream_accepted.delete(id);
+        end
+      end
+    end
+
+  task automatic stream_start();
+    u_host.delay_min     = STREAM_FETCH_CYCLES;
+    u_host.delay_max     = STREAM_FETCH_CYCLES;
+    u_host.reorder       = 1'b0;
+    u_host.ready_percent = 100;
+    stream_accepted.delete();
+    stream_lookups = 0;
+    stream_fetches = u_host.fetch_count;
+    stream_late    = 0;
+    worst_wait     = 0;
+    stream_on      = 1'b1;
+  endtask
+
+  // The limit counts one fetch per lookup, so a stream that needs more is a
+  // bench fault.
+  task automatic stream_end(input string what);
+    wait_accepted();
+    stream_on   = 1'b0;
+    stream_stop = cycle;
+    drain(what);
+    stream_fetches = u_host.fetch_count - stream_fetches;
+    $display("NOTE %s: %0d lookups up to cycle %0d, %0d fetches, longest wait %0d cycles (port %0d tag %04h accepted at %0d), limit %0d",
+             what, stream_lookups, stream_stop, stream_fetches, worst_wait, worst_port, worst_tag, worst_accepted,
+             STREAM_WAIT_LIMIT);
+    if (stream_fetches > stream_lookups)
+      bench_error($sformatf("bench error: %s made %0d fetches for %0d lookups", what, stream_fetches, stream_lookups));
+    if (stream_late != 0)
+      bench_error($sformatf("%s: %0d of %0d lookups waited longer than %0d cycles for their result, the longest %0d cycles (port %0d tag %04h accepted at %0d)",
+                            what, stream_late, stream_lookups, STREAM_WAIT_LIMIT, worst_wait, worst_port,
+                            worst_tag, worst_accepted));
+  endtask
+
+  // New keys of one bank, whose regions of 4 KiB pages share one translation
+  // table, so that after the first fill every lookup hits its page entry and
+  // needs one descriptor fetch.
+  function automatic logic [31:0] stream_key(input int pipe, input logic [15:0] table_base);
+    logic [31:0]  key;
+    logic [127:0] desc;
+    key  = fresh_key(pipe, -1);
+    desc = host_desc(key[31:8]).desc;
+    desc[DESC_SHIFT_LSB +: SHIFT_W]     = 4'd0;
+    desc[DESC_BASE_LSB  +: DESC_BASE_W] = table_base;
+    write_host_desc(key[31:8], key, desc);
+    return key;
+  endfunction
+
+  task automatic descriptor_miss_stream(input int pipe);
+    logic [15:0] table_base;
+
+    table_base = 16'(rand64());
+    send_strict(0, good_lookup(0, stream_key(pipe, table_base), 0, 4'h0), ST_OK, 0);
+    drain("warm");
+
+    stream_start();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < STREAM_CYCLES; n++) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++)
+        while (req_queue[port].size() < 2)
+          send_strict(port, good_lookup(port, stream_key(pipe, table_base), 0, 4'h0), ST_OK, 0);
+      @(negedge core_clk);
+    end
+    stream_end("descriptor miss stream");
+  endtask
+
+  // Four cached keys of one bank with regions of 2^19 pages, and a new page
+  // in every lookup, so that every lookup page-misses.
+  task automatic page_miss_stream(input int pipe);
+    logic [31:0]  keys [4];
+    logic [127:0] desc;
+    int unsigned  page;
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      keys[k] = fresh_key(pipe, -1);
+      desc    = host_desc(keys[k][31:8]).desc;
+      desc    = build_desc(48'h0200_0000_0000 + 48'(k) * 48'h0001_0000_0000, 32'h8000_0000, desc_pd(desc),
+                           4'hF, 4'd0, desc_table(desc));
+      write_host_desc(keys[k][31:8], keys[k], desc);
+      send_strict(k, good_lookup(k, keys[k], 0, 4'h0), ST_OK, 0);
+    end
+    drain("warm");
+
+    stream_start();
+    page = 1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < STREAM_CYCLES; n++) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++)
+        while (req_queue[port].size() < 2) begin
+          send_strict(port, good_lookup(port, keys[page % 4], page / 4 + 1, 4'h0), ST_OK, 0);
+          page++;
+        end
+      @(negedge core_clk);
+    end
+    stream_end("page miss stream");
   endtask
 
   // ==========================================================================
