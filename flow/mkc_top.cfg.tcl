@@ -113,7 +113,6 @@ set place_density    0.55
 set junction_density 35
 set junction_margin  12.0
 set junction_depth   24.0
-set page_channel_density 45
 set bank_margin      4.0
 set place_padding    1
 set scan_chain_bits  {64 65 66 67 68 69 70 71}

@@ -277,23 +277,6 @@ dict for {bank kinds} $page_box {
   }
 }
 
-# The channel between a bank's two macros takes the read data of both on
-# their facing edges. With its compare logic at 59% of the channel, bank 2's
-# detailed route ended with 96 violations there (shorts on M6, more nets than
-# tracks), where the banks at 36% to 42% routed clean. A partial blockage
-# holds each channel to the density below during global placement.
-dict for {bank kinds} $page_box {
-  lassign [dict get $kinds tag]   tx0 ty0 tx1 ty1
-  lassign [dict get $kinds entry] ex0 - ex1 -
-  if {$tx0 < $ex0} {
-    set box [list $tx1 $ty0 $ex0 $ty1]
-  } else {
-    set box [list $ex1 $ty0 $tx0 $ty1]
-  }
-  lappend junction_blockages [create_blockage -region $box -max_density $page_channel_density]
-  puts [format "place: blockage at %d%% density %.2f %.2f %.2f %.2f" $page_channel_density {*}$box]
-}
-
 # ============================================================================
 # Port buffers in the gaps between the west bank rows
 # ============================================================================
@@ -589,7 +572,7 @@ proc global_placement {args} {
   foreach blockage $junction_blockages {
     odb::dbBlockage_destroy $blockage
   }
-  puts "place: junction and page channel blockages released after global placement"
+  puts "place: junction blockages released after global placement"
   route_long_nets_high
 }
 
