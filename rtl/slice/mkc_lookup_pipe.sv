@@ -150,6 +150,8 @@ module mkc_lookup_pipe
   logic [SLOT_W-1:0]       page_park_slot;
   logic                    page_listed;
   logic [ENTRY_W-1:0]      page_entry;
+  logic                    park_claimed;
+  logic                    page_claimed;
   logic [WAYS-1:0]         pin_ways;
   logic                    check_stale;
   logic                    s3_stale_q;
@@ -160,7 +162,9 @@ module mkc_lookup_pipe
   logic [MISS_ENTRIES-1:0] entry_stale;
   logic [MISS_ENTRIES-1:0] entry_error;
   logic [MISS_ENTRIES-1:0] entry_page;
-  logic                    entry_free;
+  logic [ENTRY_W:0]        free_count;
+  logic                    list_open;
+  logic [SLOTS-1:0]        claims;
 
   // Parking store
   logic               park_read_enable;
@@ -662,6 +666,7 @@ module mkc_lookup_pipe
     .match_enable    (s2_match),
     .match_key       (s2_data_q[KEY_W-1:0]),
     .match_same_key  (s2_same_key),
+    .match_slot      (s2_slot_q),
     .park_enable     (miss3),
     .park_key        (s3_data_q[KEY_W-1:0]),
     .park_set        (s3_set_q),
@@ -676,6 +681,10 @@ module mkc_lookup_pipe
     .page_park_slot  (page_park_slot),
     .page_listed     (page_listed),
     .page_entry      (page_entry),
+    .list_open       (list_open),
+    .claims          (claims),
+    .park_claimed    (park_claimed),
+    .page_claimed    (page_claimed),
     .leave_enable    (s5_leave_q),
     .leave_entry     (s5_entry_q),
     .head_entry      (fill_head_entry),
@@ -703,7 +712,7 @@ module mkc_lookup_pipe
     .entry_stale     (entry_stale),
     .entry_error     (entry_error),
     .entry_page      (entry_page),
-    .entry_free      (entry_free),
+    .free_count      (free_count),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (fetch_ready),
     .fetch_page      (fetch_page),
@@ -727,11 +736,17 @@ module mkc_lookup_pipe
     .page_slot        (page_park_slot),
     .page_listed      (page_listed),
     .page_entry       (page_entry),
+    .park_claimed     (park_claimed),
+    .page_claimed     (page_claimed),
+    .release_enable   (release_valid_q),
+    .release_slot     (release_slot_q),
     .entry_done       (entry_done),
     .entry_stale      (entry_stale),
     .entry_error      (entry_error),
     .entry_page       (entry_page),
-    .entry_free       (entry_free),
+    .free_count       (free_count),
+    .list_open        (list_open),
+    .claims           (claims),
     .pick_valid       (pick_valid),
     .pick_slot        (pick_slot),
     .pick_port        (pick_port),

@@ -14,6 +14,7 @@ module mkc_miss_table
   input  logic                    match_enable,
   input  logic [KEY_W-1:0]        match_key,
   input  logic                    match_same_key,
+  input  logic [SLOT_W-1:0]       match_slot,
 
   // S3 descriptor miss and invalidate
   input  logic                    park_enable,
@@ -32,6 +33,12 @@ module mkc_miss_table
   output logic [SLOT_W-1:0]       page_park_slot,
   output logic                    page_listed,
   output logic [ENTRY_W-1:0]      page_entry,
+
+  // Allocation list, and the claims found for S3 and the page miss
+  input  logic                    list_open,
+  input  logic [SLOTS-1:0]        claims,
+  output logic                    park_claimed,
+  output logic                    page_claimed,
 
   // Member leaving at S5
   input  logic                    leave_enable,
@@ -71,7 +78,7 @@ module mkc_miss_table
   output logic [MISS_ENTRIES-1:0] entry_stale,
   output logic [MISS_ENTRIES-1:0] entry_error,
   output logic [MISS_ENTRIES-1:0] entry_page,
-  output logic                    entry_free,
+  output logic [ENTRY_W:0]        free_count,
 
   // Fetch requests
   output logic                    fetch_valid,
@@ -167,19 +174,61 @@ module mkc_miss_table
 
   assign alloc_case = {page_alloc, park_alloc};
 
+  // The free count for the allocation list is kept a cycle behind the
+  // entries and takes off the allocations of both cycles, so it never
+  // exceeds the free entries. The tree of adders has a cycle of its own, and
+  // this cycle's allocations only select at the end.
+  logic [1:0]       free_pair [8];
+  logic [2:0]       free_quad [4];
+  logic [3:0]       free_half [2];
+  logic [ENTRY_W:0] free_now;
+  logic [ENTRY_W:0] free_tree_q;
+  logic [1:0]       alloc_count_q;
+  logic [ENTRY_W:0] free_base;
+  logic [ENTRY_W:0] free_less_one;
+  logic [ENTRY_W:0] free_less_two;
+  logic [ENTRY_W:0] free_count_q;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      free_pair[i] = 2'(!valid_q[2*i]) + 2'(!valid_q[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      free_quad[i] = 3'(free_pair[2*i]) + 3'(free_pair[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      free_half[i] = 4'(free_quad[2*i]) + 4'(free_quad[2*i+1]);
+    end
+    free_now = (ENTRY_W + 1)'(free_half[0]) + (ENTRY_W + 1)'(free_half[1]);
+  end
+
+  assign free_base     = free_tree_q - (ENTRY_W + 1)'(alloc_count_q);
+  assign free_less_one = free_base - (ENTRY_W + 1)'(1);
+  assign free_less_two = free_base - (ENTRY_W + 1)'(2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      any_free_q   <= 1'b1;
-      one_free_q   <= 1'b0;
-      first_free_q <= '0;
-      last_free_q  <= ENTRY_W'(MISS_ENTRIES - 1);
+      any_free_q    <= 1'b1;
+      one_free_q    <= 1'b0;
+      first_free_q  <= '0;
+      last_free_q   <= ENTRY_W'(MISS_ENTRIES - 1);
+      free_tree_q   <= (ENTRY_W + 1)'(MISS_ENTRIES);
+      alloc_count_q <= '0;
+      free_count_q  <= (ENTRY_W + 1)'(MISS_ENTRIES);
     end else begin
-      any_free_q   <= found_case[alloc_case];
-      one_free_q   <= (first_case[alloc_case] == last_case[alloc_case]);
-      first_free_q <= first_case[alloc_case];
-      last_free_q  <= last_case[alloc_case];
+      any_free_q    <= found_case[alloc_case];
+      one_free_q    <= (first_case[alloc_case] == last_case[alloc_case]);
+      first_free_q  <= first_case[alloc_case];
+      last_free_q   <= last_case[alloc_case];
+      free_tree_q   <= free_now;
+      alloc_count_q <= 2'(park_alloc) + 2'(page_alloc);
+      free_count_q  <= (park_alloc && page_alloc) ? free_less_two
+                     : (park_alloc || page_alloc)  ? free_less_one
+                     : free_base;
     end
   end
+
+  assign free_count = free_count_q;
 
   assign any_free = any_free_q;
 
@@ -197,9 +246,26 @@ module mkc_miss_table
     .index (merge_entry)
   );
 
-  assign park_alloc  = park_enable && !park_merge && any_free;
-  assign park_listed = !park_merge && !any_free;
+  // A miss that merges nowhere allocates only while the allocation list is
+  // open, or when its slot holds a claim. The claim is looked up at S2, so
+  // S3 sees two registers.
+  logic park_claim_q;
+  logic park_may;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_claim_q <= 1'b0;
+    end else begin
+      park_claim_q <= match_enable && claims[match_slot];
+    end
+  end
+
+  assign park_may    = list_open || park_claim_q;
+  assign park_alloc  = park_enable && !park_merge && any_free && park_may;
+  assign park_listed = !park_merge && !(any_free && park_may);
   assign park_entry  = park_merge ? merge_entry : first_free_q;
+
+  assign park_claimed = park_claim_q;
 
   // ==========================================================================
   // S2 key match
@@ -255,6 +321,8 @@ module mkc_miss_table
   logic                    page_merge;
   logic [ENTRY_W-1:0]      page_merge_entry;
   logic                    page_free;
+  logic                    page_claim_q;
+  logic                    page_may;
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
@@ -271,9 +339,11 @@ module mkc_miss_table
     if (!rst_n) begin
       page_park_q  <= 1'b0;
       page_match_q <= '0;
+      page_claim_q <= 1'b0;
     end else begin
       page_park_q  <= page_enable;
       page_match_q <= page_enable ? page_equal : '0;
+      page_claim_q <= page_enable && claims[page_slot];
     end
   end
 
@@ -292,13 +362,16 @@ module mkc_miss_table
   );
 
   // S3 takes the lowest free entry and a page miss the highest, so both
-  // allocate in one cycle unless a single entry is free.
+  // allocate in one cycle unless a single entry is free. A page miss obeys
+  // the allocation list as a miss at S3 does.
   assign page_free      = any_free && !(park_alloc && one_free_q);
-  assign page_alloc     = page_park_q && !page_merge && page_free;
+  assign page_may       = list_open || page_claim_q;
+  assign page_alloc     = page_park_q && !page_merge && page_free && page_may;
   assign page_park      = page_park_q;
   assign page_park_slot = page_slot_q;
-  assign page_listed    = !page_merge && !page_free;
+  assign page_listed    = !page_merge && !(page_free && page_may);
   assign page_entry     = page_merge ? page_merge_entry : last_free_q;
+  assign page_claimed   = page_claim_q;
 
   // ==========================================================================
   // Fetch requests
@@ -486,7 +559,6 @@ module mkc_miss_table
   assign entry_stale = stale_flag_q;
   assign entry_error = error_q;
   assign entry_page  = page_q;
-  assign entry_free  = any_free;
 
   // A filled line, or the line that a fill found present, stays pinned until
   // the last request parked on it has replayed past S5.
