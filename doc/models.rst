@@ -29,11 +29,11 @@ that a state does not expect is an error.
 
 The pipeline model (``model/mkc_pipeline.m``) moves every item through T4, S1
 to S4, P2 and R2 one clock at a time. It holds the valid bits and tag ways, the
-miss table, the parking slots, the in-flight entry, the allocation list, the
-slot-request queue with the credits of the crossbar, and the page row. S2 reads
-the tables as they stood at the start of the cycle, except through the three
-bypasses from S3 that the specification states: the valid bit, a miss
-allocation of the same key, and the stale mark.
+miss table, the parking slots, the in-flight entry, the allocation list with
+its claims, the slot-request queue with the credits of the crossbar, and the
+page row. S2 reads the tables as they stood at the start of the cycle, except
+through the three bypasses from S3 that the specification states: the valid
+bit, a miss allocation of the same key, and the stale mark.
 
 The sizes of the models are listed below.
 
@@ -45,14 +45,18 @@ Ways of the one set        2                             2
 Parking slots              3, or 2 in the reset run      3
 Miss entries               2                             2
 In-flight entries          1                             1
-Invalidates per run        1                             1
+Invalidates per run        1                             1, or 0 in the list run
 Resets per run             0, or 1 in the reset run      0
 Page rows                  1 per key                     1
 Scrub slots                1                             1
 =========================  ============================  ==================
 
 The reset run is the same model with ``RESET_BUDGET`` set to 1, which also
-takes the slot count to 2. Make generates it from the model source.
+takes the slot count to 2. The list run is the pipeline model with
+``LIST_RUN`` set to 1. It has no invalidate, lists the page miss of a slot
+that has left the list once at the head of the list, and counts for every
+listed slot the allocations that other slots make while it waits. Make
+generates both runs from the model sources.
 
 2. Properties
 =============
@@ -80,8 +84,13 @@ No state is left with no rule enabled             messages  deadlock check
 A lookup reaches S1 only with a free slot (DR-3)  pipeline  assertion at S1
 No lookup after an invalidate waits on an entry   pipeline  invariant
 that it marked stale
-Every waiting slot, entry, hold and scrub still   pipeline  invariants (the clock is always
-has its wake-up event                                       enabled)
+A slot that leaves the list head finds a free     pipeline  invariant (claims never exceed free
+entry when it allocates                                     entries), error at the allocation
+A listed lookup is passed by at most four         pipeline  assertion at every allocation, in
+allocations of other slots (two for each other              the list run
+slot)
+Every waiting slot, entry, hold, scrub and claim  pipeline  invariants (the clock is always
+still has its wake-up event                                 enabled)
 ================================================  ========  ====================================
 
 The liveness check of rumur could not finish on the pipeline model, so that
@@ -91,15 +100,16 @@ livelock of the pipeline is therefore not checked.
 3. Results
 ==========
 
-The runs below were made with ``make model`` on 2026-12-23, with every rule of
-section 5 in place.
+The runs below were made with ``make model`` on 2026-12-26, with every rule of
+sections 5 and 6 in place.
 
 =====================  ============  ============  ======  ==============
 Run                    States        Rules fired   Time    Result
 =====================  ============  ============  ======  ==============
-mkc_messages           5,434,854     14,792,476    115 s   no error found
-mkc_messages_reset     690,559       4,709,357     20 s    no error found
-mkc_pipeline           23,897,712    48,700,070    131 s   no error found
+mkc_messages           5,434,854     14,792,476    147 s   no error found
+mkc_messages_reset     690,559       4,709,357     25 s    no error found
+mkc_pipeline           25,093,691    51,214,234    202 s   no error found
+mkc_pipeline_list      1,426,244     2,822,215     11 s    no error found
 =====================  ============  ============  ======  ==============
 
 About 90 s of the first run are spent on the liveness check. A first version of
@@ -107,14 +117,18 @@ the message model, with two invalidates and two resets per run and one replay
 request per step, ran for 900 s past 168,000,000 states without finishing and
 was cut down to the sizes of section 1. A pipeline model with all twelve
 registers from T4 to R2 ran past 280 s and 65,000,000 states and was cut to
-seven registers.
+seven registers. A pipeline model that listed page misses at the head and
+counted passes as well as holding the invalidate was stopped after 570 s and
+77,000,000 states, and one without the count after 400 s and 51,000,000
+states, so these two parts were moved to the list run.
 
 4. Counterexamples
 ==================
 
 Each rule of the design was taken out of a copy of a model, one at a time, to
 see the check that protects it fail. The runs and the first error that each
-printed are listed below. Runs marked "reset" use the reset configuration.
+printed are listed below. Runs marked "reset" use the reset configuration,
+and runs marked "list" the list run.
 
 =========================================  ========================  =============================================
 Rule taken out                             Run                       First error
@@ -133,6 +147,13 @@ Quarantine after a combined reset          messages, reset           completion 
 Slot-vector hold of the invalidate         messages, reset           a lookup accepted before the invalidate is
                                                                      still without its result at the done
 Stale mark of a live miss entry            messages, reset           no revoked descriptor is cached after its done
+List closed to new misses and claims kept  pipeline, list            a listed lookup is passed by more allocations
+                                                                     than slots can make
+List closed to new misses                  pipeline, list            every claim is backed by a free entry
+Claim only while more entries are free     pipeline, list            every claim is backed by a free entry
+than claims are held
+Head listing once in a lookup              pipeline, list            a listed lookup is passed by more allocations
+                                                                     than slots can make
 =========================================  ========================  =============================================
 
 The first five lines are hazards of the design as first decided. They are
@@ -191,6 +212,16 @@ pipeline model found no error in a complete run, so the allocation bypass
 saves a fetch and an entry, but the key-present rule is the one that prevents
 DR-8. Both are kept.
 
+4.6 A listed lookup under a lasting miss stream
+-----------------------------------------------
+
+All entries are busy and lookup L1 is listed. Whenever an entry frees, a new
+miss passes S3 or gets its page-miss verdict before the replay of L1 arrives,
+takes the entry, and L1 is listed again. With the list open to new misses and
+no claims, the list run finds L1 passed by a fifth allocation. The first RTL
+behaved so, and under a lasting stream L1 returned only after the stream had
+stopped. The list decision of section 6 fixes it.
+
 5. Rules taken into the design
 ==============================
 
@@ -246,9 +277,18 @@ follows, and the RTL must either do the same or be checked again.
   unpinned way exists. A reserved way counts as pinned.
 * A request merges only into an entry that still waits for its fill. An entry
   whose fill has arrived takes no more requests.
-* The allocation list is served in order. A free entry is kept for the slot
-  that leaves the list head until that slot parks or gets its result, and a
-  new miss joins the list while the list is not empty.
+* The allocation list is served in order. The head leaves the list when its
+  replay is requested, which it may do while more entries are free than
+  claims are held, and from then holds a claim on one free entry until it
+  parks or gets its result. While the list holds a slot or a claim is held,
+  only slots with a claim allocate, and every other miss joins the tail of
+  the list. Merges are not affected. A slot that has left the list once and
+  then finds no entry for its page miss joins the head instead, once in a
+  lookup. The rule reads the list and the claims as they stood at the start
+  of the cycle. In the RTL ``mkc_replay_engine`` keeps the list and the
+  claims (``next_q``, ``claimed_q``, ``waited_q``, ``fronted_q``), and
+  ``mkc_miss_table`` lets a miss allocate only with ``list_open`` or a claim
+  that it looked up one cycle earlier (``park_claim_q``, ``page_claim_q``).
 * A page-miss verdict that finds the miss table full puts the slot on the
   allocation list, and its replay repeats the whole lookup.
 * A page fill whose read slot finds its index present installs nothing.
@@ -284,6 +324,13 @@ The models leave out the items below, which the testbench must cover.
   rights and domain checks (every check passes), the data path, the ring and
   BIST.
 * Livelock in the pipeline model.
+* The head listing of page misses and the count of passes together with an
+  invalidate. The main pipeline run lists every page miss at the tail and
+  counts no passes, and the list run has no invalidate.
+* The wait of a listed lookup in cycles. The models bound the allocations
+  that pass it, and the testbench must measure the wait under a lasting miss
+  stream.
+* The message model keeps a single claim and lists every miss at the tail.
 
 8. Testbench runs
 =================
@@ -321,4 +368,8 @@ Slot-vector hold                           invalidate one slot behind a hit of i
 Stale mark                                 invalidate of K while K's fetch is outstanding, fill
                                            returned afterwards. Check for the invalid-key status
                                            and no later hit on the old descriptor.
+4.6 Listed lookup under a lasting stream   every port sends a lookup of a new key of one bank in
+                                           every cycle for 12,000 cycles, the DMA engine answers
+                                           every fetch 120 cycles after it. Check that every
+                                           lookup returns within a bound while the stream lasts.
 =========================================  =====================================================

@@ -10,7 +10,7 @@ MODEL_CC      := cc -O2 -mcx16
 RUMUR         := rumur
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
-MODEL_RUNS := mkc_messages mkc_messages_reset mkc_pipeline
+MODEL_RUNS := mkc_messages mkc_messages_reset mkc_pipeline mkc_pipeline_list
 
 .SECONDARY: $(MODEL_RUNS:%=$(MODEL_DIR)/%.m) $(MODEL_RUNS:%=$(MODEL_DIR)/%.c) \
             $(MODEL_RUNS:%=$(MODEL_DIR)/%.bin)
@@ -38,6 +38,13 @@ $(MODEL_DIR)/mkc_messages_reset.m: model/mkc_messages.m
 $(MODEL_DIR)/mkc_pipeline.m: model/mkc_pipeline.m
 	mkdir -p $(MODEL_DIR)
 	cp $< $@
+
+# Second configuration of the pipeline model: the allocation list without
+# the invalidate.
+$(MODEL_DIR)/mkc_pipeline_list.m: model/mkc_pipeline.m
+	mkdir -p $(MODEL_DIR)
+	grep -q '^  LIST_RUN    : 0;$$' $<
+	sed 's/^  LIST_RUN    : 0;$$/  LIST_RUN    : 1;/' $< > $@
 
 # ============================================================================
 # Verifier build and run

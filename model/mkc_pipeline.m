@@ -8,12 +8,21 @@
 -- ============================================================================
 
 const
+  -- The list run has no invalidate and checks the head listing of page
+  -- misses and the bound on passes. Make sets it from this source.
+  LIST_RUN    : 0;
+
   KEYS        : 2;
   WAYS        : 2;
   SLOTS       : 3;
   ENTRIES     : 2;
-  INV_BUDGET  : 1;
+  INV_BUDGET  : 1 - LIST_RUN;
   RSV_DEPTH   : SLOTS + ENTRIES + 1;
+
+  -- Allocations by other slots that a listed slot may see while it waits:
+  -- each other slot at most once from ahead of it and once from the list
+  -- head after waiting before.
+  PASS_BOUND  : 2 * (SLOTS - 1);
 
   -- Pipeline registers. T4 is the crossbar's output register. S5, S6, P1,
   -- P3 and R1 only add latency and are left out.
@@ -33,6 +42,11 @@ const
 
   -- An invalidate closes every page-miss entry of its bank to later merges.
   CLOSE_PAGE_MISS : true;
+
+  -- A page miss of a slot that has left the list once is listed at the
+  -- head, and every listed slot counts the allocations that pass it.
+  HEAD_LISTING : LIST_RUN = 1;
+  PASS_CHECK   : LIST_RUN = 1;
 
 -- ============================================================================
 -- Types
@@ -74,17 +88,24 @@ type
     status : Status;
   end;
 
+  -- A slot that has left the list once may list its page miss at the head,
+  -- and does so once in a lookup.
+  Turn      : enum { TURN_NONE, TURN_WAITED, TURN_FRONTED };
+
   SlotState : enum { SLOT_FREE, SLOT_PIPE, SLOT_PARKED, SLOT_PAGE_PARKED,
                      SLOT_LISTED, SLOT_RESULT };
   Request   : enum { REQ_NONE, REQ_WANT, REQ_QUEUED };
 
   ParkingSlot : record
-    state  : SlotState;
-    key    : Key;
-    era    : Version;
-    entry  : Entry;
-    desc   : Data;
-    replay : Request;
+    state   : SlotState;
+    key     : Key;
+    era     : Version;
+    entry   : Entry;
+    desc    : Data;
+    replay  : Request;
+    claim   : boolean;           -- left the list and keeps a free entry
+    turn    : Turn;              -- list head for a page miss, once a lookup
+    passed  : 0..PASS_BOUND;     -- allocations by others while on the list
   end;
 
   EntryState : enum { ENTRY_FREE, ENTRY_WAIT, ENTRY_FILL, ENTRY_REPLAY };
@@ -148,8 +169,6 @@ var
 
   alloc_list  : array[0..SLOTS-1] of Slot;
   alloc_count : 0..SLOTS;
-  claimed     : boolean;
-  claim       : Slot;
 
   -- crossbar
   rsv          : array[0..RSV_DEPTH-1] of SlotRequest;
@@ -229,6 +248,18 @@ begin
   alloc_count := alloc_count + 1;
 end;
 
+procedure PushFront(s: Slot);
+begin
+  assert alloc_count < SLOTS "allocation list overflow";
+  for i: 0..SLOTS-2 do
+    if SLOTS - 1 - i <= alloc_count then
+      alloc_list[SLOTS - 1 - i] := alloc_list[SLOTS - 2 - i];
+    end;
+  end;
+  alloc_list[0] := s;
+  alloc_count := alloc_count + 1;
+end;
+
 procedure PopList();
 begin
   for i: 0..SLOTS-2 do
@@ -259,20 +290,58 @@ begin
   return exists w: Way do ways[w].valid & ways[w].key = k end;
 end;
 
-function MayAllocate(s: Slot): boolean;
+function HasClaim(s: Slot): boolean;
 begin
-  if claimed then
-    return claim = s;
+  if slots[s].state = SLOT_FREE then
+    return false;
   end;
-  return alloc_count = 0;
+  return slots[s].claim;
+end;
+
+function Claims(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for s: Slot do
+    if HasClaim(s) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function FreeEntries(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: Entry do
+    if entries[e].state = ENTRY_FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 procedure DropClaim(s: Slot);
 begin
-  if claimed then
-    if claim = s then
-      claimed := false;
-      undefine claim;
+  slots[s].claim := false;
+end;
+
+-- Every slot still on the list counts an allocation by another slot.
+procedure CountPass(s: Slot);
+var t: Slot;
+begin
+  if !PASS_CHECK then
+    return;
+  end;
+  for i: 0..SLOTS-1 do
+    if i < alloc_count then
+      t := alloc_list[i];
+      if t != s then
+        assert slots[t].passed < PASS_BOUND
+          "a listed lookup is passed by more allocations than slots can make";
+        slots[t].passed := slots[t].passed + 1;
+      end;
     end;
   end;
 end;
@@ -313,6 +382,7 @@ begin
   end;
   if page then
     slots[s].state := SLOT_PAGE_PARKED;
+    undefine slots[s].turn;
   else
     slots[s].state := SLOT_PARKED;
   end;
@@ -320,14 +390,17 @@ begin
   DropClaim(s);
 end;
 
--- Allocate a free entry and send its fetch, else wait on the list.
-procedure Allocate(s: Slot; page: boolean);
+-- Allocate a free entry and send its fetch, else wait on the list. The
+-- caller decides from the list and the claims as they stood at the start of
+-- the cycle whether the slot may allocate.
+procedure Allocate(s: Slot; page: boolean; may: boolean);
 var k: Key;
 begin
   k := slots[s].key;
-  if MayAllocate(s) then
+  if may then
     for e: Entry do
       if entries[e].state = ENTRY_FREE then
+        CountPass(s);
         entries[e].state := ENTRY_WAIT;
         entries[e].page := page;
         entries[e].key := k;
@@ -342,11 +415,21 @@ begin
     end;
   end;
 
-  DropClaim(s);
+  if slots[s].claim then
+    error "a slot that holds a claim finds no free entry";
+  end;
   slots[s].state := SLOT_LISTED;
   undefine slots[s].entry;
   undefine slots[s].desc;
-  PushList(s);
+  if PASS_CHECK then
+    slots[s].passed := 0;
+  end;
+  if HEAD_LISTING & page & slots[s].turn = TURN_WAITED then
+    slots[s].turn := TURN_FRONTED;
+    PushFront(s);
+  else
+    PushList(s);
+  end;
 end;
 
 -- ============================================================================
@@ -398,7 +481,13 @@ var
   k           : Key;
   head        : SlotRequest;
   issue       : Item;
+  open_start  : boolean;
+  claim_start : array[Slot] of boolean;
 begin
+  open_start := alloc_count = 0 & Claims() = 0;
+  for t: Slot do
+    claim_start[t] := HasClaim(t);
+  end;
   old_ways := ways;
   old_entries := entries;
   released := rel_valid;
@@ -450,7 +539,7 @@ begin
           if pipe[S3].match then
             Park(s, pipe[S3].entry, false);
           else
-            Allocate(s, false);
+            Allocate(s, false, open_start | claim_start[s]);
           end;
           ClearItem(S3);
         end;
@@ -547,7 +636,7 @@ begin
       end;
     end;
     if slots[s].state = SLOT_PIPE then
-      Allocate(s, true);
+      Allocate(s, true, open_start | claim_start[s]);
     end;
     if slots[s].state = SLOT_PAGE_PARKED then
       slots[s].desc := miss_desc;
@@ -653,6 +742,10 @@ begin
       slots[s].key := pipe[S1].key;
       slots[s].era := version[pipe[S1].key];
       slots[s].replay := REQ_NONE;
+      slots[s].claim := false;
+      if HEAD_LISTING then
+        slots[s].turn := TURN_NONE;
+      end;
 
     -- the host table is rewritten before the invalidate is sent
     case K_INV:
@@ -691,12 +784,9 @@ begin
         undefine slots[s].desc;
         TryRetire(e);
       case SLOT_LISTED:
-        if alloc_list[0] != s then
-          error "replay from the allocation list out of order";
+        if !slots[s].claim then
+          error "replay of a listed slot that holds no claim";
         end;
-        PopList();
-        claimed := true;
-        claim := s;
         slots[s].state := SLOT_PIPE;
       else
         error "replay slot for a slot that is not waiting";
@@ -823,8 +913,6 @@ begin
   inflight.state := INV_FREE;
   undefine alloc_list;
   alloc_count := 0;
-  claimed := false;
-  undefine claim;
   undefine rsv;
   rsv_count := 0;
   write_next := false;
@@ -962,16 +1050,26 @@ begin
   requested := true;
 end;
 
+-- The head leaves the list with its request and claims one free entry. It
+-- goes only while more entries are free than claims are held.
 rule "slice requests list replay"
-  !requested & alloc_count > 0 & !claimed
-  & exists e: Entry do entries[e].state = ENTRY_FREE end
-  & slots[alloc_list[0]].replay = REQ_NONE
+  !requested & alloc_count > 0 & FreeEntries() > Claims()
 ==>
 var e: Entry;
+    s: Slot;
 begin
   undefine e;
-  PushRsv(RSV_REPLAY, alloc_list[0], e, true, false);
-  slots[alloc_list[0]].replay := REQ_QUEUED;
+  s := alloc_list[0];
+  PopList();
+  PushRsv(RSV_REPLAY, s, e, true, false);
+  slots[s].replay := REQ_QUEUED;
+  slots[s].claim := true;
+  if HEAD_LISTING then
+    if slots[s].turn = TURN_NONE then
+      slots[s].turn := TURN_WAITED;
+    end;
+  end;
+  undefine slots[s].passed;
   requested := true;
 end;
 
@@ -1048,6 +1146,16 @@ invariant "no entry in replay is left without a parked slot"
         (slots[s].state = SLOT_PARKED | slots[s].state = SLOT_PAGE_PARKED)
         & slots[s].entry = e
       end
+  end;
+
+invariant "every claim is backed by a free entry"
+  Claims() <= FreeEntries();
+
+invariant "every claim belongs to a slot on its way to S3 or the page stage"
+  forall s: Slot do
+    HasClaim(s) ->
+      ((slots[s].state = SLOT_LISTED & slots[s].replay = REQ_QUEUED)
+       | slots[s].state = SLOT_PIPE)
   end;
 
 invariant "every held slot is occupied"
