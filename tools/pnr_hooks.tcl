@@ -37,6 +37,11 @@ proc route_details {drc_file seed time_limit} {
   detailed_route -output_drc $drc_file -or_seed $seed -droute_time_limit $time_limit
 }
 
+proc route_details_off_track {drc_file seed time_limit} {
+  detailed_route -output_drc $drc_file -or_seed $seed -droute_time_limit $time_limit \
+    -spread_off_track
+}
+
 # laypnr repairs a routed layout in rounds: it extracts, repairs, routes the
 # changed nets and extracts again, and takes back a round that loses.
 proc repair_routed_design {drc_file setup_margin hold_margin time_limit} {
