@@ -14,6 +14,12 @@ proc route_details {drc_file seed time_limit} {
   detailed_route -output_drc $drc_file -or_seed $seed
 }
 
+# The plain tool keeps its wires on the tracks, so the second call is the
+# same as the first.
+proc route_details_off_track {drc_file seed time_limit} {
+  route_details $drc_file $seed $time_limit
+}
+
 proc count_route_violations {drc_file} {
   drt::check_drc -output_file $drc_file
   set source [open $drc_file]

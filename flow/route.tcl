@@ -30,12 +30,15 @@ if {$worst < $route_start_slack} {
 route_details $report_dir/route_drc.rpt $route_seed $route_time_limit
 
 # A call that its time limit stops leaves wire ends unfinished. A second call
-# on the same wires finishes them and goes on with what is left.
+# on the same wires finishes them and goes on with what is left, with wires
+# free to leave the tracks. On a top route that settled at 96 violations
+# where a page bank's read data meet its compare logic (more nets than
+# tracks), such a call left 67 and a call on the tracks 96.
 if {[info exists route_more_time_limit]} {
   set violations [count_route_violations $report_dir/route_drc.rpt]
   puts "route: $violations router violations after the first call"
   if {$violations != 0} {
-    route_details $report_dir/route_drc.rpt $route_seed $route_more_time_limit
+    route_details_off_track $report_dir/route_drc.rpt $route_seed $route_more_time_limit
   }
 }
 
