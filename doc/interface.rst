@@ -887,8 +887,12 @@ When all 16 miss entries of a bank are busy, further missing lookups of that
 bank wait on an allocation list without a fetch. A lookup leaves the list by
 passing the pipe again, where it allocates a freed entry or merges into a live
 entry of its key. Several lookups of one new key on the list therefore share
-one miss entry and one fetch, and the set never holds the key in two ways. The
-order in which waiting lookups get entries is free.
+one miss entry and one fetch, and the set never holds the key in two ways.
+Waiting lookups get entries in the order in which they joined the list, and
+while the list holds a lookup every new miss of the bank joins its tail, so a
+lookup on the list gets an entry within a bounded time under any stream of
+misses. A lookup that leaves the list and finds the table full again on its
+page miss rejoins at the head, once.
 
 7.8 Page fills and five keys of one set
 ---------------------------------------

@@ -327,7 +327,12 @@ into the live entry of the same key, and links its slot to that entry. The S2
 key match and a bypass from S3 to S2 catch an allocation of the same key one
 slot ahead. When the table is full the slot waits on an allocation list, which
 it leaves only by a repeated lookup through the pipe, so the key match and the
-bypass apply to it as well.
+bypass apply to it as well. The list is served in order. The slot that leaves
+its head claims a free entry and holds the claim until it allocates, merges or
+is released, and more than one slot may hold a claim while more entries are
+free than claims are held. While the list holds a slot or a claim is held, a
+new descriptor miss or page-miss verdict joins the tail of the list instead of
+allocating. The pipeline model checks this rule (models document, section 6).
 
 A page miss at P2 returns a verdict to the slice, which allocates a page-miss
 entry in the same table, or merges into the live page-miss entry of the same
