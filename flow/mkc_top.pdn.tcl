@@ -34,6 +34,30 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: [llength $pdn_temporary_obstructions] M6 bands kept free of straps"
 
+# The read data of a page bank's two macros meet in the channel between
+# them. M6 straps there took about half the tracks of each gcell that they
+# crossed, and the detailed route of two layouts ended with 52 and 96
+# violations (M6 shorts, more nets than tracks) at bank 2's facing pins.
+# The channels get no M6 strap. Their M5 straps reach M7 through the M6
+# straps above and below the macros.
+set pages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_cells} {
+    lappend pages [$inst getBBox]
+  }
+}
+set page_channels 0
+foreach left $pages {
+  foreach right $pages {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {[$left yMin] != [$right yMin] || $gap <= 0 || $gap > [block_um 20.0]} continue
+    lappend pdn_temporary_obstructions \
+      [odb::dbObstruction_create $block $m6 [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    incr page_channels
+  }
+}
+puts "pdn: $page_channels page-bank channels kept free of M6 straps"
+
 # Rails and straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
