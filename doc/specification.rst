@@ -606,7 +606,7 @@ record of the top's trees and routes).
 The die follows from the columns, the spine and the channels. Across, it holds
 two slices, the spine and four channels (two edge channels and two beside the
 spine). Up, it holds two slices and three channels. The layout uses the routed
-slice's outline, 173.07 x 258.39 um, with channels of 11.88 um between blocks
+slice's outline, 177.12 x 264.60 um, with channels of 11.88 um between blocks
 and along the die edges, the widest under 12 um on the row grid, as listed
 below. The channels were 10.8 um until the top's global route showed the
 middle channels crowded.
@@ -614,10 +614,10 @@ middle channels crowded.
 =====================================  ===========================================
 Quantity                               Value
 =====================================  ===========================================
-Die width                              4 x 11.88 + 2 x 173.07 + 200
-                                       = 593.66 um, 593.622 um as laid out
-Die height                             3 x 11.88 + 2 x 258.39 = 552.42 um
-Spine                                  x = 196.830 to 396.830 um as laid out
+Die width                              4 x 11.88 + 2 x 177.12 + 200
+                                       = 601.76 um, 601.722 um as laid out
+Die height                             3 x 11.88 + 2 x 264.60 = 564.84 um
+Spine                                  x = 200.880 to 400.880 um as laid out
 =====================================  ===========================================
 
 The top floorplan stage of the layout flow prints these die and spine figures.
@@ -645,7 +645,7 @@ Band height                            11.52 um (section 8.2)
 Band pitch                             34.56 um, three times the height
 Bands in a slice                       8, at 2.432 + 34.56k um, k = 0 to 7
 Tracks per band                        11.52 / 0.064 = 180
-Band tracks per slice                  8 x 180 = 1,440, 35.7% of the slice's M6
+Band tracks per slice                  8 x 180 = 1,440, 34.8% of the slice's M6
 Band tracks in a column of two         2,880
 Channel tracks, M4 and M6              3 x 11.88 um x (1 / 0.048 + 1 / 0.064) = 1,299
 Tracks for the west buses              4,179, of which 2,139 are used (51%)

@@ -28,9 +28,9 @@ set aspect_ratio     1.5
 set core_margin      1.08
 
 # Horizontal M6 bands left to the top. Each band is at most 12 um tall and
-# the bands repeat at three times their height. The offset centres eight
-# bands on the 258 um outline, which then leaves the top 35.7% of the
-# slice's M6 tracks, over the third that it keeps.
+# the bands repeat at three times their height. Eight bands from this
+# offset leave the top 34.8% of the M6 tracks of the 264.6 um outline, over
+# the third that it keeps.
 set band_height      11.52
 set band_pitch       34.56
 set band_offset      2.432
