@@ -11,47 +11,33 @@ has 80 SRAM macros, muxed scan and a March C- BIST at core speed.
 
 ![Routed slice partition](doc/images/mkc_slice.png)
 
-The picture shows the routed slice (layout (g) of run `slice-tree-2026-12-24`,
-see `runs/`): descriptor macros in face-to-face pairs toward the outer edge,
+The picture shows the routed slice of run `repairs-2026-12-26` (see `runs/`):
+the eight M6 bands that the top's buses cross on, free of the slice's M6
+straps, the descriptor and tag macros in two rows toward the outer edge,
 the parking macros beside the miss logic, and the pipe logic and functional
 pins along the spine edge on the right.
 
-**Status: the slice is signed off, the top is not.** The slice of layout (g)
-passed a whole sign-off run, `SIGNOFF PASS mkc_slice` (`slice-signoff-2026-12-24`:
-slack +2.2 ps, hold +7.3 ps, port skew 25.9 ps, DRC, LVS, IR 0.385%,
-coverage 99.4% and 98.6%, mutants 90%). The top's whole sign-off run on
-its layout after the repair stage (commit `94e808d`'s flow on the route of
-`a507a17`, record `top-verdict-2026-12-25`) passes lock, size, design,
-structure, bench, coverage, equiv, rtl, gatesim, mutants, grid, crossings,
-power, placement, parasitics, corners, LVS and macros. Open: slack (-148.9
-ps setup at SS, -17.9 ps at TT, -4.7 ps hold), electrical (702 slew pins)
-and DRC, whose two failing rules (11,280 markers) all lie on the pins of the
-macros inside the slices, which the top's DRC does not take as their pins
-(listed with a `tool:` reason; `make check-nested-pins` stands in and
-passes). IR (0.23% and 0.26% with ideal supplies on the M7 pins) and
-routing (no marker) pass as well. The run gave no verdict by this landing:
-its clock, constraint, exception, level, goal and fault checks had not
-ended after 5.4 hours. The input ports take most of the setup miss: the port
-registers' clock is earlier than the mean arrival that the input budgets
-count from at the slow corner and later at the fast one, and the 5% derate
-falls in full on both clock paths of a deep tree. Flat timing of both
-levels on that layout (`make flat-timing`) reads -262.1 ps setup and -123.3
-ps hold at the slow corner, since flat the slices' registers, 85 to 105 ps
-later than the top's, join the mean. The flow now cuts the scan strips at
-the slice columns (commit `57f1531`): the top's global route has no crowded
-place left and its detailed route closes in 9 minutes at eight threads,
-but its setup reads -201.0 ps in the flow, and that layout has had no
-sign-off run. The routed top under the sign-off run:
+**Status: neither level is signed off.** The layout of commit `165cb91`'s
+flow (record `repairs-2026-12-26`) takes four RTL repairs (ring reads across
+a core reset, accesses above 2^48, the allocation list, `PIPES = 1`), eight
+M6 bands in each slice (34.8% of its M6 tracks for the top), a repair stage
+on the slice's routed layout, routing stages that fail on router
+violations, antennas and opens, and no M6 strap in the page banks' channels.
+Both levels route with no violation, antenna or open. The slice misses setup
+by 7.7 ps in the flow and by 2.7 ps in sign-off (2 of 36,116 endpoints, the
+reserved-slot path into a parking macro's read address); SLICE-VERDICT
+The top reads -251.6 ps setup and +8.1 ps hold in the flow; TOP-VERDICT
+Flat timing of both levels reads -250.2 ps setup at the slow corner and
+-46.3 ps hold at the fast one (input ports against the mean clock arrival),
+and every miss stands in `signoff/pending` with its figure. The routed top:
 
 ![Routed top](doc/images/mkc_top.png)
 
-The picture shows the top after the repair stage (`top-signoff-2026-12-25`
-(2), the layout of `top-verdict-2026-12-25`): the four slices with the east pair mirrored, and the spine with its
-eight page banks. Where the earlier
-layout's route stopped is in
-[doc/images/mkc_top_route_drc.png](doc/images/mkc_top_route_drc.png), and
-its placement in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png).
-Every open item stands in `signoff/pending`.
+The picture shows the top of the same run: the four slices with the east
+pair mirrored, and the spine with its eight page banks. An earlier layout's
+placement is in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png),
+and where an earlier route stopped in
+[doc/images/mkc_top_route_drc.png](doc/images/mkc_top_route_drc.png).
 
 ## Targets and measured results
 
@@ -62,27 +48,27 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
 | Hit latency, request port to result port | at most 20 cycles | 20 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner | at least 0 | +2.2 ps (sign-off, layout (g)) | `slice-signoff-2026-12-24` |
-| Slice hold slack, fast corner | at least 0 | +7.3 ps (sign-off, layout (g)) | as above |
-| Slice port skew | at most 32 ps | 25.9 ps (functional mode, slow corner) | `slice-signoff-2026-12-24` |
-| Slice static IR drop | at most 1% (own share) | 0.385% (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power) | `slice-signoff-2026-12-24`; `make check-ir` |
-| Slice router violations, DRC | 0 | 0, DRC pass on 94 of 468 windows | `slice-signoff-2026-12-24` |
-| Slice starting utilization | 62% | 62% | `make check-floorplan` |
-| Slice M6 tracks kept for the top's buses | at least a third | 35.7% (1,440 of 4,037 tracks in eight bands 11.52 um tall from 2.432 um) | the floorplan check on the slice's placement of this commit's flow |
-| Top setup slack, slow corner | at least 0 | -148.9 ps in the whole sign-off run after the repair stage (TNS -99.9 ns; flow -144.1 ps); -201.0 ps in the flow with the scan strips cut at the slice columns (TNS -161.9 ns, no sign-off run); -262.1 ps in flat timing | `top-verdict-2026-12-25` (1), commit `94e808d`'s flow; (2), commit `57f1531` |
-| Top hold slack, fast corner | at least 0 | -3.0 ps at FF and -4.7 ps in shift mode at FF in the whole sign-off run (request inputs; flow +3.5 ps); +6.3 ps in the flow with the scan strips cut; -123.3 ps at SS in flat timing (output ports against a mean that holds the slices' registers) | `top-verdict-2026-12-25` (1), (2) |
-| Top global route | no overflow | 1 gcell edge short of free tracks, no crowded place left (scan strips cut at the slice columns); before, 11% of the die over its fill | `top-verdict-2026-12-25` (2) |
-| Top detailed route | no violations | 0 in the flow (9 minutes at eight threads in CI, 12.5 at four); 0 after the repair stage; sign-off's routing check passes (no marker, no open, no short) | `top-verdict-2026-12-25` |
-| Top DRC | no marker | 11,280 markers of two rules in 672 of 3,360 windows, all on the M4 pins of the macros inside the slices (`tool:` row); `make check-nested-pins` passes | `top-verdict-2026-12-25` (1) |
-| SLVT share of cells | at most 28% | slice 8.6%, top 0% | `make check-slvt` |
-| Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed (an inverter pair that repair put on a parking-macro address counts as a buffer since commit `2723257`) | `make check-collars` on the layout of `top-verdict-2026-12-25` (1) |
-| Top slew limit, 0.32 ns | no pin over | 702 pins in the whole sign-off run (worst 0.86 ns, 670 on nets across the west slice column); 374 in the flow with the scan strips cut | `top-verdict-2026-12-25` (1), (2) |
+| Slice setup slack, slow corner | at least 0 | -2.7 ps (sign-off, 2 of 36,116 endpoints, a reserved-slot path into a parking macro's read address); -7.7 ps in the flow | `repairs-2026-12-26` |
+| Slice hold slack, fast corner | at least 0 | +7.3 ps (sign-off); +11.1 ps in the flow | `repairs-2026-12-26` |
+| Slice port skew | at most 32 ps | passes in sign-off's slack check | `repairs-2026-12-26` |
+| Slice static IR drop | at most 1% (own share) | 0.30% VDD, 0.48% VSS (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power, an earlier placement) | `repairs-2026-12-26`; `make check-ir` |
+| Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `repairs-2026-12-26` |
+| Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `repairs-2026-12-26` |
+| Slice M6 tracks kept for the top's buses | at least a third | 34.8% (1,440 of 4,134 tracks in eight bands 11.52 um tall from 2.432 um) | `make check-floorplan` on `repairs-2026-12-26` |
+| Top setup slack, slow corner | at least 0 | TOP-SETUP; -251.6 ps in the flow (TNS -246.6 ns); -250.2 ps in flat timing | `repairs-2026-12-26` |
+| Top hold slack, fast corner | at least 0 | TOP-HOLD; +8.1 ps in the flow; -46.3 ps in flat timing (input ports against the mean clock arrival) | `repairs-2026-12-26` |
+| Top global route | no overflow | 2 gcell edges short of free tracks | `repairs-2026-12-26` |
+| Top detailed route | no violations | 0, no antenna, no open, closed in its first call (4.8 minutes at eight threads) with no M6 strap in the page channels; 96 and 52 before | `repairs-2026-12-26` |
+| Top DRC | no marker | not run on this layout; on the layout before, 11,280 markers of two rules, all on the M4 pins of the macros inside the slices (`tool:` row), `make check-nested-pins` passing | `top-verdict-2026-12-25` (1) |
+| SLVT share of cells | at most 28% | slice 7.6%, top 0% | `make check-slvt` on `repairs-2026-12-26` |
+| Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `repairs-2026-12-26` |
+| Top slew limit, 0.32 ns | no pin over | TOP-SLEW; 332 pins in the flow | `repairs-2026-12-26` |
 | Static IR drop, top share | at most 2% | 7.98% VDD, 9.24% VSS (estimate, placement of `top-routability-2026-12-24` (3)) | `make check-ir` |
-| Scan chains, slice | 16 within 5% | 16 of 990 to 991 flops | `make check-scan` |
-| Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch, each crossing a slice column at most once | `make check-scan` on `top-verdict-2026-12-25` (2) |
-| Line and branch coverage | at least 90% | slice 99.4% and 98.6% (sign-off); top 100% and 99.2% | `slice-signoff-2026-12-24`; top from `make coverage` before the four-key reset sequence |
-| Twelve testbench runs together | under 40 s | 16.5 s wall, six at a time, beside three layout jobs | `make bench` |
-| Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 73,097 synthesized, 97,382 placed | `slice-tree-2026-12-24` |
+| Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `repairs-2026-12-26` |
+| Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `repairs-2026-12-26` |
+| Line and branch coverage | at least 90% | COVERAGE | `repairs-2026-12-26` |
+| Twelve testbench runs together | under 40 s | 12.6 s wall, six at a time (13 runs with `PIPES = 1`: 14.7 s) | `make bench`, `make bench-pipes1` at commit `69eb31c` |
+| Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,975 synthesized, 109,304 placed | `repairs-2026-12-26` |
 
 The top's IR figure comes from an earlier placement and an activity of 0.1,
 and every figure that touches an SRAM rests on the kit's typical-only views,
@@ -155,12 +141,12 @@ and the design review table are in `doc/`.
 
 ## RTL freeze
 
-RTL freeze is declared at commit `b888079`, the last commit that changed
-`rtl/`. The slice's whole sign-off run of `slice-signoff-2026-12-24` ran its
-bench, coverage and mutants on it, and the function runs of CI (bench and
-mutants at both levels) passed on it at the last landing; the top's mutant
-count in the table above comes from the RTL before it. From here on every RTL change names in its commit message the report,
-review finding or failing test that calls for it. One change is known to be
+RTL freeze was declared at commit `b888079`. Since then the RTL has changed
+for four failing tests of the testbench (a ring read across a core reset,
+accesses above 2^48, lookups on the allocation list under a lasting miss
+stream, and the `PIPES = 1` configuration), each named in its commit message
+and listed in record `repairs-2026-12-26`. Every RTL change names in its
+commit message the report, review finding or failing test that calls for it. One change is known to be
 needed: at the top's placement the page banks' fill write takes the tag
 compare into the macros' write enables (a tag macro's own read data into its
 write enable, about -100 ps with ideal clocks); the change that gives the
