@@ -95,4 +95,20 @@ top-verdict-2026-12-25 (2)        top        placement   -53.3      -826        
 top-verdict-2026-12-25 (2)        top        clock tree  -131.1     -123,918     -40.2   -         -          -            as above
 top-verdict-2026-12-25 (2)        top        global      -274.6     -195,357     -178.8  1         -          -            no crowded places left; stretched clock leaves
 top-verdict-2026-12-25 (2)        top        final       -201.0     -161,903     +7.4    0         0          -            route 12.5 min at 4 threads; 374 slew pins (flow)
+repairs-2026-12-26 (a)            slice      global      -12.1      -34          +8.4    0         -          -            e4de47d, seven bands: layout (g) again
+repairs-2026-12-26 (b)            slice      global      -70.4      -678         +8.4    0         -          -            e4de47d, eight bands from 2.432 um
+repairs-2026-12-26 (c)            slice      global      -27.9      -328         +8.1    0         -          -            ring and bounds repairs, seven bands
+repairs-2026-12-26 (d)            slice      global      -38.8      -2,430       +8.2    0         -          -            ring and bounds repairs, eight bands
+repairs-2026-12-26 (d)            slice      final       -22.0      -579         +7.0    0         0          -            no repair on the routed slice
+repairs-2026-12-26 (d)            slice      final       -0.6       -1           +8.1    0         0          -            repair stage aimed at 0 ps
+repairs-2026-12-26 (e)            top        detailed    -          -            -       -         96         -            allocation list of an earlier draft; page channel
+repairs-2026-12-26 (f)            top        placement   -278.8     -98,854      -       -         -          -            page channels held to 45%, taken out
+repairs-2026-12-26                slice      global      -43.7      -1,928       +8.4    0         -          -            commit 165cb91, all four repairs
+repairs-2026-12-26                slice      final       -7.7       -35          +11.1   0         0          45,916       repair stage aimed at +5 ps
+repairs-2026-12-26                slice      sign-off    -2.7       -4           +7.3    -         0          45,916       whole run; slack and mutants fail
+repairs-2026-12-26 (g)            top        detailed    -          -            -       -         52         -            second call off the tracks: 82 to 52
+repairs-2026-12-26                top        placement   -14.2      -138         -       -         -          -            no M6 strap in the page channels
+repairs-2026-12-26                top        clock tree  -243.9     -142,365     -139.9  -         -          -            as above
+repairs-2026-12-26                top        global      -320.3     -425,995     -32.9   2         -          -            as above
+repairs-2026-12-26                top        final       -251.6     -246,580     +8.1    0         0          -            route closes in its first call
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================

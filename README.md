@@ -51,27 +51,26 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice setup slack, slow corner | at least 0 | -2.7 ps (sign-off, 2 of 36,116 endpoints, a reserved-slot path into a parking macro's read address); -7.7 ps in the flow | `repairs-2026-12-26` |
 | Slice hold slack, fast corner | at least 0 | +7.3 ps (sign-off); +11.1 ps in the flow | `repairs-2026-12-26` |
 | Slice port skew | at most 32 ps | passes in sign-off's slack check | `repairs-2026-12-26` |
-| Slice static IR drop | at most 1% (own share) | 0.30% VDD, 0.48% VSS (sign-off, ideal supplies on the M6 pins); 1.45% VDD, 1.70% VSS (estimate with the stated macro power, an earlier placement) | `repairs-2026-12-26`; `make check-ir` |
+| Slice static IR drop | at most 1% (own share) | 0.30% VDD, 0.48% VSS (sign-off, ideal supplies on the M6 pins); 1.22% VDD, 1.42% VSS (estimate with the stated macro power) | `repairs-2026-12-26`; `make check-ir` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `repairs-2026-12-26` |
 | Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `repairs-2026-12-26` |
 | Slice M6 tracks kept for the top's buses | at least a third | 34.8% (1,440 of 4,134 tracks in eight bands 11.52 um tall from 2.432 um) | `make check-floorplan` on `repairs-2026-12-26` |
 | Top setup slack, slow corner | at least 0 | TOP-SETUP; -251.6 ps in the flow (TNS -246.6 ns); -250.2 ps in flat timing | `repairs-2026-12-26` |
 | Top hold slack, fast corner | at least 0 | TOP-HOLD; +8.1 ps in the flow; -46.3 ps in flat timing (input ports against the mean clock arrival) | `repairs-2026-12-26` |
 | Top global route | no overflow | 2 gcell edges short of free tracks | `repairs-2026-12-26` |
-| Top detailed route | no violations | 0, no antenna, no open, closed in its first call (4.8 minutes at eight threads) with no M6 strap in the page channels; 96 and 52 before | `repairs-2026-12-26` |
+| Top detailed route | no violations | 0, no antenna, no open, closed in its first call (5.3 minutes at eight threads for the stage) with no M6 strap in the page channels; 96 and 52 before | `repairs-2026-12-26` |
 | Top DRC | no marker | not run on this layout; on the layout before, 11,280 markers of two rules, all on the M4 pins of the macros inside the slices (`tool:` row), `make check-nested-pins` passing | `top-verdict-2026-12-25` (1) |
 | SLVT share of cells | at most 28% | slice 7.6%, top 0% | `make check-slvt` on `repairs-2026-12-26` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `repairs-2026-12-26` |
 | Top slew limit, 0.32 ns | no pin over | TOP-SLEW; 332 pins in the flow | `repairs-2026-12-26` |
-| Static IR drop, top share | at most 2% | 7.98% VDD, 9.24% VSS (estimate, placement of `top-routability-2026-12-24` (3)) | `make check-ir` |
+| Static IR drop, top share | at most 2% | 9.97% VDD, 12.35% VSS (estimate on the placed grid, activity 0.1) | `make check-ir` on `repairs-2026-12-26` |
 | Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `repairs-2026-12-26` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `repairs-2026-12-26` |
 | Line and branch coverage | at least 90% | COVERAGE | `repairs-2026-12-26` |
 | Twelve testbench runs together | under 40 s | 12.6 s wall, six at a time (13 runs with `PIPES = 1`: 14.7 s) | `make bench`, `make bench-pipes1` at commit `69eb31c` |
 | Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,975 synthesized, 109,304 placed | `repairs-2026-12-26` |
 
-The top's IR figure comes from an earlier placement and an activity of 0.1,
-and every figure that touches an SRAM rests on the kit's typical-only views,
+The IR estimates use an activity of 0.1, and every figure that touches an SRAM rests on the kit's typical-only views,
 so these are estimates. Mutants: 26 of 30 caught at the top (86.7%, bar 85%)
 and 27 of 30 in the slice (90%, in `slice-signoff-2026-12-24`), with the
 control draws passing (`runs/2026-12-23-mutants.rst`). The slice's control
@@ -126,9 +125,12 @@ commit `2723257`, took 70.5 minutes (15 passed, 0 failed, the floorplan
 check failing on its listed item), over the 30-minute aim: the slice flow
 took 18 minutes, the top flow 29 (its detailed route closed in 9 minutes at
 eight threads with the scan strips cut at the slice columns), and the
-function checks, which run beside them, 19 and 9. Coverage, added since,
-took 70 s on the slice and 120 s on the top alone at four threads; the bad
-cases take seconds. CI as a whole has not been rehearsed since.
+function checks, which run beside them, 19 and 9. CI as a whole has not
+been rehearsed since. Its steps changed since then: coverage (70 s on the
+slice and 120 s on the top alone at four threads), the testbench with
+`PIPES = 1` (about 2 minutes with its build), the bad cases (seconds), and
+the slice's repair stage, which took under a minute at eight threads in run
+`repairs-2026-12-26`, whose top routing stage took 5.3 minutes at eight threads.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
