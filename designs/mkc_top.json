@@ -64,7 +64,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=bist",
+      "+test=bist +verilator+rand+reset+2 +verilator+seed+1",
       "+test=random +seed=1"
     ]
   },

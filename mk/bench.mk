@@ -31,7 +31,7 @@ BENCH_RUNS := test=basic \
               test=reset_core \
               test=reset_ring \
               test=reset_both \
-              test=bist \
+              test=bist,verilator+rand+reset+2,verilator+seed+1 \
               test=random,seed=1
 
 BENCH_EXE := $(BENCH_BUILD)/verilator/Vmkc_tb
@@ -118,12 +118,10 @@ bench-4state:
 # ============================================================================
 
 # The same runs on a copy of the design package with PIPES = 1 and nothing
-# else changed, in a build folder of its own. The BIST run is repeated from a
-# random register start, because a fail bit that nothing drives reads zero
-# from the simulator's default start.
+# else changed, in a build folder of its own.
 PIPES1_BUILD := build/tb_pipes1
 PIPES1_PKG   := $(PIPES1_BUILD)/mkc_pkg.sv
-PIPES1_RUNS  := $(BENCH_RUNS) test=bist,verilator+rand+reset+2,verilator+seed+1
+PIPES1_RUNS  := $(BENCH_RUNS)
 PIPES1_MAKE  := $(MAKE) --no-print-directory BENCH_BUILD=$(PIPES1_BUILD) \
                 BENCH_RTL="$(PIPES1_PKG) $(filter-out rtl/mkc_pkg.sv,$(BENCH_RTL))"
 
