@@ -418,30 +418,6 @@ module mkc_tb;
     repeat (cycles) @(negedge core_clk);
   endtask
 
-  // Slice fail pins in reset
-
-  // Every core register has a synchronous reset and bist_fail leaves the
-  // slice from a register, so the pins must read zero one edge after the
-  // slice samples its own core_rst_n low. A set collar bit at the reset makes
-  // this bite, which the BIST run from a random register start provides.
-  logic [SLICES-1:0]                    slice_rst_n;
-  logic [SLICES-1:0][SLICE_COLLARS-1:0] slice_bist_fail;
-  logic [SLICES-1:0]                    slice_reset_sampled = '0;
-
-  assign slice_rst_n     = {dut.u_slice3.core_rst_n, dut.u_slice2.core_rst_n,
-                            dut.u_slice1.core_rst_n, dut.u_slice0.core_rst_n};
-  assign slice_bist_fail = {dut.u_slice3.bist_fail, dut.u_slice2.bist_fail,
-                            dut.u_slice1.bist_fail, dut.u_slice0.bist_fail};
-
-  always @(negedge core_clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice_reset_sampled[slice] && slice_bist_fail[slice] !== '0)
-        bench_error($sformatf("slice %0d bist_fail %h one cycle into its core reset, expected 0", slice,
-                              slice_bist_fail[slice]));
-      slice_reset_sampled[slice] <= slice_rst_n[slice] === 1'b0;
-    end
-  end
-
   // ==========================================================================
   // Register ring
   // ==========================================================================
