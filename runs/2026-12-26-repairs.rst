@@ -194,9 +194,117 @@ flops, SLVT 7.6% of the slice's logic cells and none at the top.
 4. Sign-off
 ===========
 
-RESULTS-SIGNOFF
+4.1 Slice
+---------
+
+A whole run, ``signoff run signoff/mkc_slice.toml -j 6``, on the layout of
+section 3 from a clean worktree of commit ``40722f4`` (its slice files equal
+those of ``165cb91``), beside the top's flow runs. Its checks, in the order in
+which they ended:
+
+.. code-block:: text
+
+   PASS  lock  placement  size  structure (6/6)  grid  design (14/14)
+   PASS  crossings (6/6)  equiv  lvs (7/7)  rtl  bench (15/15)
+   PASS  electrical (19/19)  parasitics  corners (14/14)  macros (11/11)
+   PASS  coverage  power  gatesim (24/24)  routing  ir  drc
+   FAIL  slack        52 of 54 items passed, 1403 s
+           fail setup/func/SS: -0.002707 ns (at least 0),
+             g_pipe[1].u_pipe.u_slot_request.read_q[1]$_SDFFE_PP0P_/QN to
+             g_pipe[1].u_pipe.g_bank[0].u_parking.g_part[1].u_rf.u_macro/raddr_in[5];
+             2 of 36116 endpoints miss, by 0.004411 ns in all
+           fail setup/bist/SS: the same path
+   FAIL  mutants      1 of 2 items passed, 3752 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+Hold passes (+7.3 ps at FF), IR drop is 0.30% on VDD and 0.48% on VSS with
+ideal supplies on the M6 pins, and DRC passes on 98 of the die's 486
+windows. The run was ended by the machine's memory limit after its mutant
+check, while the top's runs went beside it, so its audits (clocks, sdc,
+constrained, exceptions, levels, goals, faults) did not end. A run of the
+audits alone (``--only clocks,sdc,constrained,exceptions,levels,goals,faults
+-j 3``) had not ended after 32 minutes at this landing. The early run on the
+slice's placed DEF (``--early``, as CI runs it) passed its sdc (29 of 29),
+constrained (26 of 26) and exceptions checks.
+
+The RTL repairs changed the mutant draw. Survivor 16 (the slice's BIST fail
+bits not cleared by the core reset) is invisible from the simulator's
+default start, in which the collars' control word already clears every fail
+bit. A check of the slices' ``bist_fail`` pins one edge into their core
+reset, with the BIST run started from a random register state
+(``+verilator+rand+reset+2``), caught it: ``signoff run
+signoff/mkc_slice.toml --only mutants`` then caught 25 of 30 (83.3%). The
+check reads the slices by hierarchical name, and the top's mutant bench,
+which is built from a flat netlist, then failed to build (``dut.u_slice3``
+not found), so the check was taken out again; the random start of the BIST
+run stays. Sign-off's function checks at commit ``aa5ead3`` (lock, design,
+bench, coverage, mutants, as CI runs them) then caught 24 of 30 (80%), with
+the control draw at 15 of 20. Survivors 7 and 18 hold a parking macro's read or
+write clock-gate enable on, which changes only power. 22 (a miss entry's
+stale check with its enable inverted) and 29 (a parking collar's control
+bit) are taken as unreachable by reasoning, not by proof: the fill's write
+slot always follows its own read slot, and no BIST control word has read set
+and run clear. 26 (one waited flag of the allocation list) is reachable and
+changes only where slot 57 rejoins the list; it has no test yet.
+
+4.2 Top
+-------
+
+No whole run of the top was made: its audits alone took over 2.5 hours each
+on the layout before. Sign-off's function checks as CI runs them
+(``--only lock,design,bench,coverage,mutants -j 4``) passed lock, design,
+bench (17/17) and coverage, and failed mutants with 23 of 30 caught (76.7%).
+Its survivors are resets of slice registers that the testbench had never
+seen dirty (tag valid bits 11, fill count 15, reserved replay 18), a done bit
+of an in-flight entry (2), a hit-way select that only later ways override
+(3), one hash bit of the fill engine's same-set test (16) and a clock-gate
+enable held on in the invalidate done queue (24, power only). A second run
+at commit ``aa5ead3``, with the BIST run from a random start, gave the same
+23 of 30 and the same survivors, with the control draw at 15 of 20. Coverage
+at that commit is 99.7% of lines and 99.1% of branches at the top, and 99.5%
+and 98.8% in the slice.
+
+A run of the layout checks (``--only lock,size,design,structure,placement,
+parasitics,corners,slack,electrical,macros,grid,power,ir,routing,lvs,
+crossings,rtl,equiv -j 6``), beside the slice's run:
+
+.. code-block:: text
+
+   PASS  lock  size  design  structure (7/7)  equiv  rtl  placement
+   PASS  crossings (12/12)  grid (7/7)  parasitics  macros (15/15)  corners (14/14)
+   PASS  power (5/5)
+   OPEN  electrical   10 of 19 items passed, 3079 s
+           fail slew/func/SS: 359 pins over; worst rebuffer11544/A 0.6829 ns (at most 0.32)
+   OPEN  slack        56 of 63 items passed, 3108 s
+           fail setup/func/SS: -0.25801 ns (at least 0), u_slice1/fetch_index[62] to
+             u_fetch_arb.in_index[140]$_DFF_P_/D; 5702 of 63514 endpoints miss, by 221.4 ns in all
+           fail min_period/func/SS: -0.004252 ns (at least 0), u_slice0/core_clk; 4 of 4 endpoints
+           fail setup/func/TT: -0.07316 ns, cpl_tdata[100] to u_cpl_router.u_skid.head_data[100]
+           fail hold/shift/FF: -0.000983 ns, req3_data[74] to g_port[3].u_port.edge_data[74]
+
+Against the layout before (record ``top-verdict-2026-12-25``): setup -258.0
+ps against -148.9 ps, hold met in func mode (-3.0 ps before) and -1.0 ps in
+shift mode (-4.7 ps), slew pins 359 against 702. The IR and routing checks of that run had not
+ended at this landing, after 80 minutes. The early run on the top's placed
+DEF passed its sdc (31 of 31), constrained (26 of 26) and exceptions checks.
 
 5. Not run
 ==========
 
-NOT-RUN
+* No whole sign-off run of the top: its audits (clocks, sdc, constrained,
+  exceptions, levels, goals, faults), its DRC, gatesim and the 'tool:' rows
+  of its DRC were not run on this layout.
+* The slice's whole run was ended by the machine's memory limit after its
+  mutant check, while the top's runs went beside it, so its audits did not
+  end there, nor in a run of them alone (section 4.1).
+* CI as a whole was not rehearsed on a clean clone. Each step that it runs
+  was run here on the layout of section 3, apart from the early checks and
+  the flow of the top at four threads.
+* The flow scripts place the slice's macros by the names of ``PIPES = 2``;
+  a layout with ``PIPES = 1`` was not built, and would misplace them.
+* The sweeps of core resets across ring accesses in ``test=reset_core`` and
+  ``test=reset_both`` space their resets closer than the 4,096 cycles of the
+  integration notes (section 3.2), with no fetch outstanding at any of them.
+* ``test=reset_core`` drains its four keys of every set within its limit of
+  20,000 cycles by a margin of about 600 cycles with the allocation-list
+  repair; 3 of 32 drains over seeds 1 to 16 went over it.

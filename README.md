@@ -25,8 +25,8 @@ on the slice's routed layout, routing stages that fail on router
 violations, antennas and opens, and no M6 strap in the page banks' channels.
 Both levels route with no violation, antenna or open. The slice misses setup
 by 7.7 ps in the flow and by 2.7 ps in sign-off (2 of 36,116 endpoints, the
-reserved-slot path into a parking macro's read address); SLICE-VERDICT
-The top reads -251.6 ps setup and +8.1 ps hold in the flow; TOP-VERDICT
+reserved-slot path into a parking macro's read address); its whole sign-off run passed every other check that ended (lock to DRC, LVS, IR 0.30% and 0.48%, electrical, gatesim, coverage) except mutants, 80% against 85% (the RTL repairs changed the draw; survivors in `signoff/pending`), and its audits did not end: the machine's memory limit ended that run, and a run of them alone had not ended at this landing.
+The top reads -251.6 ps setup and +8.1 ps hold in the flow; sign-off's layout checks pass lock, size, design, structure, equiv, rtl, placement, crossings, grid, parasitics, macros, corners, power and LVS, and leave slack (-258.0 ps setup at SS, -1.0 ps hold in shift mode) and electrical (359 slew pins) open, and its mutant check catches 76.7% (bar 85%). No whole run of the top was made on this layout (its audits, DRC and gatesim were not run).
 Flat timing of both levels reads -250.2 ps setup at the slow corner and
 -46.3 ps hold at the fast one (input ports against the mean clock arrival),
 and every miss stands in `signoff/pending` with its figure. The routed top:
@@ -55,27 +55,27 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `repairs-2026-12-26` |
 | Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `repairs-2026-12-26` |
 | Slice M6 tracks kept for the top's buses | at least a third | 34.8% (1,440 of 4,134 tracks in eight bands 11.52 um tall from 2.432 um) | `make check-floorplan` on `repairs-2026-12-26` |
-| Top setup slack, slow corner | at least 0 | TOP-SETUP; -251.6 ps in the flow (TNS -246.6 ns); -250.2 ps in flat timing | `repairs-2026-12-26` |
-| Top hold slack, fast corner | at least 0 | TOP-HOLD; +8.1 ps in the flow; -46.3 ps in flat timing (input ports against the mean clock arrival) | `repairs-2026-12-26` |
+| Top setup slack, slow corner | at least 0 | -258.0 ps in sign-off's layout checks (TNS -221.4 ns, -73.2 ps at TT); -251.6 ps in the flow (TNS -246.6 ns); -250.2 ps in flat timing | `repairs-2026-12-26` |
+| Top hold slack, fast corner | at least 0 | met in func mode and -1.0 ps in shift mode at FF in sign-off (2 endpoints); +8.1 ps in the flow; -46.3 ps in flat timing (input ports against the mean clock arrival) | `repairs-2026-12-26` |
 | Top global route | no overflow | 2 gcell edges short of free tracks | `repairs-2026-12-26` |
 | Top detailed route | no violations | 0, no antenna, no open, closed in its first call (5.3 minutes at eight threads for the stage) with no M6 strap in the page channels; 96 and 52 before | `repairs-2026-12-26` |
 | Top DRC | no marker | not run on this layout; on the layout before, 11,280 markers of two rules, all on the M4 pins of the macros inside the slices (`tool:` row), `make check-nested-pins` passing | `top-verdict-2026-12-25` (1) |
 | SLVT share of cells | at most 28% | slice 7.6%, top 0% | `make check-slvt` on `repairs-2026-12-26` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `repairs-2026-12-26` |
-| Top slew limit, 0.32 ns | no pin over | TOP-SLEW; 332 pins in the flow | `repairs-2026-12-26` |
+| Top slew limit, 0.32 ns | no pin over | 359 pins in sign-off (worst 0.68 ns; 702 on the layout before); 332 in the flow | `repairs-2026-12-26` |
 | Static IR drop, top share | at most 2% | 9.97% VDD, 12.35% VSS (estimate on the placed grid, activity 0.1) | `make check-ir` on `repairs-2026-12-26` |
 | Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `repairs-2026-12-26` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `repairs-2026-12-26` |
-| Line and branch coverage | at least 90% | COVERAGE | `repairs-2026-12-26` |
+| Line and branch coverage | at least 90% | slice 99.5% lines and 98.8% branches, top 99.7% and 99.1% (sign-off's function checks at commit `aa5ead3`) | `repairs-2026-12-26` |
 | Twelve testbench runs together | under 40 s | 12.6 s wall, six at a time (13 runs with `PIPES = 1`: 14.7 s) | `make bench`, `make bench-pipes1` at commit `69eb31c` |
 | Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,975 synthesized, 109,304 placed | `repairs-2026-12-26` |
 
 The IR estimates use an activity of 0.1, and every figure that touches an SRAM rests on the kit's typical-only views,
-so these are estimates. Mutants: 26 of 30 caught at the top (86.7%, bar 85%)
-and 27 of 30 in the slice (90%, in `slice-signoff-2026-12-24`), with the
-control draws passing (`runs/2026-12-23-mutants.rst`). The slice's control
-draw now catches 19 of 20 (95%): mutant 107 of the miss table fell to a
-corrected parking run (`mutant-107-2026-12-24`).
+so these are estimates. Mutants: the RTL repairs of `repairs-2026-12-26`
+changed the draw, and sign-off's function checks at commit `aa5ead3` catch
+23 of 30 at the top (76.7%) and 24 of 30 in the slice (80%), against a bar of
+85%, with the control draws passing (15 of 20 at each level). The survivors
+and what is known of each stand in `signoff/pending`.
 
 ## Building and testing
 
