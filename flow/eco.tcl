@@ -62,6 +62,28 @@ proc spare_hold {inst} {
   return 1
 }
 
+# ============================================================================
+# Collar cells on late paths
+# ============================================================================
+
+# Collar multiplexers are kept out of repair, so that none is split in front
+# of a macro input. One on a path with less setup slack than
+# collar_swap_slack takes the level's fastest threshold here instead. The footprint is the same, so its wires
+# stay as they are.
+if {[info exists collar_fast_suffix]} {
+  set swapped 0
+  foreach cell [get_cells -quiet -hierarchical *u_collar_mux.g_bit*] {
+    set output [get_pins -quiet [get_full_name $cell]/Y]
+    if {$output eq "" || [get_property $output slack_max] >= $collar_swap_slack} continue
+    set master [get_property $cell ref_name]
+    regsub {_ASAP7_75t_[A-Z]+$} $master $collar_fast_suffix faster
+    if {$faster eq $master} continue
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    incr swapped
+  }
+  puts "eco: $swapped collar cells on late paths take $collar_fast_suffix"
+}
+
 set candidates {}
 foreach pin [get_pins -quiet hold*/Y] {
   set slack [get_property $pin slack_max]

@@ -88,6 +88,13 @@ set eco_time_limit    1200
 set final_input_stage 8_eco
 set hold_relief_guard 5
 
+# The collar multiplexers are kept out of repair. The routed slice of
+# 165cb91's flow missed by 2.7 ps at sign-off through an RVT collar cell in
+# front of a parking macro's read address, so collar cells on paths with
+# less than 20 ps of setup slack take SLVT on the routed layout.
+set collar_swap_slack  20
+set collar_fast_suffix _ASAP7_75t_SL
+
 # Rows hold cells of all three flavours, and each flavour's implant needs
 # fill of its own.
 set fill_cells {}
