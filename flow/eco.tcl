@@ -78,7 +78,9 @@ if {[info exists collar_fast_suffix]} {
     set master [get_property $cell ref_name]
     regsub {_ASAP7_75t_[A-Z]+$} $master $collar_fast_suffix faster
     if {$faster eq $master} continue
+    unset_dont_touch $cell
     replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    set_dont_touch $cell
     incr swapped
   }
   puts "eco: $swapped collar cells on late paths take $collar_fast_suffix"
