@@ -57,7 +57,10 @@ puts "cts: [llength $macro_clock_pins] macro clock pins and macro gates off the 
 # ============================================================================
 
 estimate_parasitics -placement
-build_clock_tree $clock_max_skew $clock_max_slew
+if {![info exists clock_tree_buffers]} {
+  set clock_tree_buffers {}
+}
+build_clock_tree $clock_max_skew $clock_max_slew $clock_tree_buffers
 
 # ============================================================================
 # Macro clock pins on the register tree

@@ -6,8 +6,12 @@
 # These steps take options that differ between layout tools. The defaults
 # below use plain OpenROAD commands, and FLOW_HOOKS may name a file that
 # replaces them.
-proc build_clock_tree {max_skew max_slew} {
-  clock_tree_synthesis
+proc build_clock_tree {max_skew max_slew {buffers {}}} {
+  if {[llength $buffers]} {
+    clock_tree_synthesis -buf_list $buffers
+  } else {
+    clock_tree_synthesis
+  }
 }
 
 proc route_details {drc_file seed time_limit} {

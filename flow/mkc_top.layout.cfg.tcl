@@ -37,6 +37,13 @@ set clock_balance_cell BUFx4_ASAP7_75t_R
 set clock_max_skew   20
 set clock_max_slew   50
 
+# Left to choose, the tree builder kept to BUFx10 cells, 12 to 16 levels
+# deep and 654 to 701 ps late on the placement of 165cb91's flow. The
+# strong LVT buffers took it to 10 to 14 levels and 530 to 577 ps, and the
+# global routes from -330.4 to -252.2 ps of setup slack, with less of the
+# period lost to the derate on the tree.
+set clock_tree_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 # Port registers further than this from their mean arrival move to another
 # tree net within the reach (um), and their clock gates within a wider one.
 set port_skew_target 20
