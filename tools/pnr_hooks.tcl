@@ -15,13 +15,17 @@
 # set_wire_rc -clock alone; under it the top's tree came out 400 ps slower
 # (1,080 to 1,119 ps against 685 to 700 ps). The tree is built on the
 # default estimate, which prices trunks by the layers they will route on.
-proc build_clock_tree {max_skew max_slew} {
+proc build_clock_tree {max_skew max_slew {buffers {}}} {
   global route_estimate
   set straight [expr {[info exists route_estimate] && $route_estimate eq "straight"}]
   if {$straight} {
     set_global_route_estimate taut
   }
-  clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+  set options [list -max_skew $max_skew -max_slew $max_slew]
+  if {[llength $buffers]} {
+    lappend options -buf_list $buffers
+  }
+  clock_tree_synthesis {*}$options
   if {$straight} {
     set_global_route_estimate centers
   }
