@@ -15,6 +15,18 @@ set corner_kit     {slow SS typical TT fast FF}
 set repair_modes   {shift constraints/mkc_top_shift.sdc}
 
 # ============================================================================
+# Repeaters
+# ============================================================================
+
+# On the routed top of closure-2026-12-26 the failing paths spent 278 ps on
+# average in buffers where the best wires would take 61 ps, in chains of x2
+# and x3 repeaters some 20 um apart on nets that cross the spine or a slice
+# column (12 buffers, 568 ps, over 186 um on the worst). Without these two
+# sizes the global routes read -204.1 ps against -252.2 ps, and hold at the
+# fast corner -13.0 ps against -111.7 ps.
+lappend dont_use_cells BUFx2_ASAP7* BUFx3_ASAP7*
+
+# ============================================================================
 # Port buffers
 # ============================================================================
 
@@ -63,7 +75,7 @@ set macro_net_strength 8
 # one buffer every block_branch_step um, and delay buffers at its end.
 set block_branch_cell       BUFx12f_ASAP7_75t_R
 set block_branch_step       80.0
-set block_branch_delay_cell BUFx2_ASAP7_75t_R
+set block_branch_delay_cell BUFx4f_ASAP7_75t_R
 
 # A line starts at the root or at a strong tree net, whichever reaches the
 # pin first at this many ps a um (0.74 on the first top lines).

@@ -6,6 +6,10 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Repeaters of x2 and x3 drive the spine's long nets poorly (see the top's
+# layout settings), so placement repair leaves them out as well.
+set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+
 proc box_um {box} {
   global units
   list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
