@@ -1,0 +1,100 @@
+.. ---------------------------------------------------------------------------
+.. 2026-12-26-closure.rst
+.. Collar thresholds, top tree and repeaters, sign-off of the new layout
+.. ---------------------------------------------------------------------------
+
+==================================================================
+Run record: collar thresholds, top tree and repeaters, sign-off
+==================================================================
+
+This record covers the layout that follows ``repairs-2026-12-26``: the same
+RTL, a threshold swap of late collar cells on the routed slice, and a faster
+clock tree and larger repeaters at the top. Every flow run is from a clean
+worktree of the commit named, at eight threads unless stated; the flow is
+deterministic at a fixed thread count, and the trials of section 2 repeat the
+full runs' figures exactly.
+
+1. Slice: collar cells on late paths
+====================================
+
+The whole sign-off run of ``repairs-2026-12-26`` missed setup by 2.7 ps on
+two endpoints, from ``u_slot_request.read_q`` into the read address of a
+parking macro. The last cell of that path is the macro input's collar
+multiplexer, an ``AO22x2`` in RVT (74 ps of the 556 ps data path at SS). The
+collar cells are kept out of repair so that none is split in front of a
+macro input, so the repair stage could neither resize nor swap it.
+
+The repair stage now gives every collar cell on a path with less than 20 ps
+of setup slack (``collar_swap_slack``) the fastest threshold of its level
+(``collar_fast_suffix``, SLVT in the slice), before its other repairs. Its
+footprint is the same, so no wire moves. The first run of the swap stopped on
+the database's refusal to change a kept cell (``ODB-0368``); the stage now
+releases the cell for the swap and keeps it again after it.
+
+On the same RTL and floorplan (commit ``3010078``), the repair stage swapped
+25 collar cells, and the routed slice went from -18.6 ps to +5.3 ps:
+
+===========  ===============  ===============  ==============  =======
+Stage        Setup WNS / TNS  Hold (fast)      Violations      Cells
+===========  ===============  ===============  ==============  =======
+route        -18.6 / -358     +8.7             0, 0 antennas   108,898
+repair       +5.3 / 0         +11.1            0, 0 antennas   109,274
+final        +5.3 / 0         +11.1            0, 0, 0 opens   109,274
+===========  ===============  ===============  ==============  =======
+
+2. Top: clock tree and repeaters
+================================
+
+2.1 Where the time goes
+-----------------------
+
+The layout tool's report of failing paths splits each path's time into
+launch, logic, buffers, wire and skew, and gives what the best wires would
+take for the same distance. On the routed top of ``repairs-2026-12-26`` the
+325 failing registers spent on average 270 ps in buffers against 57 ps for
+the best wires, and the worst path, from slice 1's ``fetch_index`` into the
+fetch arbiter, ran through 21 ``BUFx3`` repeaters about 20 um apart: 570 ps
+of buffers over 410 um, where the best wires take 134 ps. The chains were
+placed by the repair after the clock tree, which took the worst slack from
+-243.9 ps to -283.5 ps while it inserted 27,153 buffers.
+
+The tree itself cost the rest. Left to choose its cells, the tree builder
+kept to ``BUFx10`` cells 12 to 16 levels deep, 654 to 701 ps late at SS, and
+the 5% derate falls in full on both clock paths of every path between
+registers of different branches.
+
+2.2 Trials
+----------
+
+Each trial reran the clock tree and global route stages on the same placed
+top (from commit ``b14021c``'s flow), at four threads. Figures are in ps at
+the slow corner for setup and at the fast corner for hold.
+
+==========================================  ============  =================  =================  ============
+Trial                                       Tree latency  Clock tree         Global route       Hold, global
+==========================================  ============  =================  =================  ============
+stock buffer choice (the flow before)       654 to 701    -276.3 / -350,672  -330.4 / -470,126  -37.5
+repair aimed at -230 ps after the tree      654 to 701    -256.3 / -463,458  -411.5 / -859,602  -204.3
+``BUFx16f``, ``BUFx24``, ``BUFx12f`` (LVT)  530 to 577    -202.6 / -168,829  -252.2 / -353,476  -111.7
+LVT tree, ``BUFx24`` lines to the slices    530 to 577    -196.5 / -176,874  -283.4 / -325,981  -9.7
+LVT tree, no ``BUFx2`` or ``BUFx3``         561 to 590    -194.3 / -115,363  -204.1 / -181,979  -13.0
+==========================================  ============  =================  =================  ============
+
+A repair aimed short of zero buffered less and lost 81 ps on the global
+routes, so it was dropped. The stronger tree buffers were kept (commit
+``343d914``): the tree is two levels shallower and 120 ps earlier. Stronger
+cells on the slices' own clock lines brought the slice pins 50 ps nearer
+their aim but no better worst slack, since the worst path there was a
+single fanout net of request port 1, and they were not kept.
+
+The full layout with the stronger tree alone (commit ``2b8d3d2``) read
+-187.3 ps on its routed wires, and its repair stage then ended at -275.9 ps
+(TNS -159,932 ps): the round that mended 920 pins of slew and load put x2
+repeaters on the result valid of page bank 3, which fans out across the
+spine's middle, and lost 88 ps there. Its failing paths still spent 278 ps
+in buffers on average against 61 ps for the best wires (568 ps over 186 um
+on the worst).
+
+The last trial leaves the ``BUFx2`` and ``BUFx3`` repeaters out of every
+repair at the top, and gives the slices' clock lines ``BUFx4f`` delay cells
+for finer steps; it was kept (commit ``0f2d0a6``).
