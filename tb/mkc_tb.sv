@@ -2341,29 +2341,38 @@ module mkc_tb;
     drain(what);
   endtask
 
-  // Every way of every set of slice 0 holds a line when the host entries
-  // change and a core reset alone follows. The reset empties the cache, so
-  // every lookup after it must fetch its new descriptor. Four keys per set
-  // replace, through the round-robin pointer, a way that a faulty reset left
-  // valid. Slice 0 is the instance that the partition's own runs judge, and
-  // one slice keeps the run short.
-  localparam int RESET_PIPES = 2;
-  localparam int RESET_KEYS  = RESET_PIPES * SETS * 4;
+  // Every way of every set of slice 0, and of every 64th set of the other
+  // slices, holds a line when the host entries change and a core reset alone
+  // follows. The reset empties the cache, so every lookup after it must fetch
+  // its new descriptor. Four keys per set replace, through the round-robin
+  // pointer, a way that a faulty reset left valid. Slice 0 is the instance
+  // that the partition's own runs judge, and a few sets of each other bank
+  // keep the run short.
+  localparam int RESET_PIPES  = 2;
+  localparam int RESET_STRIDE = 64;
+  localparam int RESET_SLOTS  = RESET_PIPES * SETS + (NBANK - RESET_PIPES) * (SETS / RESET_STRIDE);
+
+  function automatic bit reset_line_wanted(input int bank, input int set);
+    return bank < RESET_PIPES || set % RESET_STRIDE == 0;
+  endfunction
 
   task automatic lines_cleared_by_reset();
-    logic [31:0] keys  [RESET_KEYS];
-    int unsigned count [RESET_PIPES * SETS];
+    logic [31:0] keys  [NBANK * SETS][4];
+    int unsigned count [NBANK * SETS];
+    int unsigned slots [$];
     int unsigned found;
 
     found = 0;
-    while (found < RESET_KEYS) begin
+    while (found < 4 * RESET_SLOTS) begin
       logic [31:0] key;
       int          slot;
       key_cursor = key_cursor + 24'd1;
       key  = live_key(key_cursor);
       slot = key_pipe(key) * SETS + key_set(key);
-      if (key_pipe(key) < RESET_PIPES && count[slot] < 4) begin
-        keys[4 * slot + count[slot]] = key;
+      if (reset_line_wanted(key_pipe(key), key_set(key)) && count[slot] < 4) begin
+        if (count[slot] == 0)
+          slots.push_back(slot);
+        keys[slot][count[slot]] = key;
         count[slot]++;
         found++;
       end
@@ -2374,19 +2383,20 @@ module mkc_tb;
     u_host.delay_min = 5;
     u_host.delay_max = 10;
     /*verilator unroll_disable*/
-    for (int n = 0; n < RESET_KEYS; n++)
-      send(n % PORTS, good_lookup(n % PORTS, keys[4 * (n % (RESET_KEYS / 4)) + n / (RESET_KEYS / 4)], 0, 4'h0), 0);
+    for (int n = 0; n < 4 * RESET_SLOTS; n++)
+      send(n % PORTS, good_lookup(n % PORTS, keys[slots[n % RESET_SLOTS]][n / RESET_SLOTS], 0, 4'h0), 0);
     drain("four lines in every set");
 
-    foreach (keys[n])
-      change_desc(keys[n]);
+    foreach (slots[n])
+      for (int way = 0; way < 4; way++)
+        change_desc(keys[slots[n]][way]);
     wait_reset_spacing();
     core_reset(CORE_RESET_CYCLES, 1'b0);
     write_bases_fast();
     wait_ready();
     /*verilator unroll_disable*/
-    for (int n = 0; n < RESET_KEYS; n++)
-      send(n % PORTS, good_lookup(n % PORTS, keys[4 * (n % (RESET_KEYS / 4)) + n / (RESET_KEYS / 4)], 0, 4'h0), 0);
+    for (int n = 0; n < 4 * RESET_SLOTS; n++)
+      send(n % PORTS, good_lookup(n % PORTS, keys[slots[n % RESET_SLOTS]][n / RESET_SLOTS], 0, 4'h0), 0);
     drain("every line after the core reset");
   endtask
 
