@@ -1719,6 +1719,7 @@ module mkc_tb;
   task automatic test_invalidate();
     logic [31:0] key;
     logic [31:0] keys [$];
+    logic [31:0] missed [PORTS];
     logic [REQ_W-1:0] req;
 
     u_host.delay_min = 20;
@@ -1747,18 +1748,28 @@ module mkc_tb;
     send_strict(3, good_lookup(3, key, 0, 4'h0), ST_OK, 0);
     drain("lookup after invalidate");
 
-    // Invalidate behind a page-missed lookup: the done waits for its result.
-    key = fresh_key(7, -1);
-    send(4, good_lookup(4, key, 0, 4'h0), 0);
+    // Invalidates behind page-missed lookups on every pipe: each done waits
+    // for the results of its key, whose page fetches take longer than the
+    // scrub.
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      missed[pipe] = roomy_key(pipe, 3);
+      send(pipe, good_lookup(pipe, missed[pipe], 0, 4'h0), 0);
+    end
     drain("warm");
-    u_host.delay_min = 300;
-    u_host.delay_max = 300;
-    send(4, good_lookup(4, key, 1, 4'h0), 0);
-    send(5, good_lookup(5, key, 2, 4'h0), 0);
+    u_host.delay_min = 600;
+    u_host.delay_max = 600;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      send(pipe, good_lookup(pipe, missed[pipe], 1, 4'h0), 0);
+      send((pipe + 1) % PORTS, good_lookup((pipe + 1) % PORTS, missed[pipe], 2, 4'h0), 0);
+    end
     wait_accepted();
     wait_cycles(20);
-    void'(push_invalidate(key, 0));
-    drain("invalidate behind page miss");
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++)
+      void'(push_invalidate(missed[pipe], 0));
+    drain("invalidates behind page misses");
     u_host.delay_min = 20;
     u_host.delay_max = 40;
 
@@ -1776,8 +1787,8 @@ module mkc_tb;
     for (int n = 0; n < 2 * INV_ENTRIES + 2; n++)
       void'(push_invalidate(fresh_key(1, -1), 0));
     drain("invalidates on all pipes");
-    if (dones_total != 3 + PORTS + 2 * INV_ENTRIES + 2)
-      bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, 3 + PORTS + 2 * INV_ENTRIES + 2));
+    if (dones_total != 2 + 2 * PORTS + 2 * INV_ENTRIES + 2)
+      bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, 2 + 2 * PORTS + 2 * INV_ENTRIES + 2));
 
     // Every in-flight entry of every pipe holds an invalidate at once.
     /*verilator unroll_disable*/
