@@ -1796,6 +1796,28 @@ module mkc_tb;
       void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
     drain("full in-flight tables");
 
+    // Every pipe holds four invalidates behind a lookup parked on a held
+    // fetch, so that one scrub serves all four and the dones of all pipes
+    // meet at the top queues within a few cycles.
+    u_host.delay_min = 20;
+    u_host.delay_max = 20;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      missed[pipe] = fresh_key(pipe, -1);
+      u_host.held_keys.push_back(missed[pipe][31:8]);
+      send(pipe, good_lookup(pipe, missed[pipe], 0, 4'h0), 0);
+    end
+    wait_accepted();
+    wait_cycles(40);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < INV_ENTRIES * PORTS; n++)
+      void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
+    while (inv_queue.size() != 0)
+      @(negedge core_clk);
+    wait_cycles(20);
+    u_host.held_keys.delete();
+    drain("dones of every pipe together");
+
     // A fill directly behind the invalidate of its key, at several distances
     /*verilator unroll_disable*/
     for (int distance = 0; distance < 8; distance++) begin
