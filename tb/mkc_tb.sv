@@ -1796,9 +1796,10 @@ module mkc_tb;
       void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
     drain("full in-flight tables");
 
-    // Every pipe holds four invalidates behind a lookup parked on a held
-    // fetch, so that one scrub serves all four and the dones of all pipes
-    // meet at the top queues within a few cycles.
+    // Every pipe holds a full in-flight table of invalidates behind a lookup
+    // parked on a held fetch, so that one scrub serves them all and the
+    // dones of all pipes meet at the top queues within a few cycles. The
+    // invalidates must all be taken before the fetches are let go.
     u_host.delay_min = 20;
     u_host.delay_max = 20;
     /*verilator unroll_disable*/
@@ -1810,7 +1811,7 @@ module mkc_tb;
     wait_accepted();
     wait_cycles(40);
     /*verilator unroll_disable*/
-    for (int n = 0; n < INV_ENTRIES * PORTS; n++)
+    for (int n = 0; n < INV_ENTRIES / PIPE_BANKS * PORTS; n++)
       void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
     while (inv_queue.size() != 0)
       @(negedge core_clk);
