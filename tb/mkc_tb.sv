@@ -2375,20 +2375,11 @@ module mkc_tb;
     drain(what);
   endtask
 
-  // Every way of every set of slice 0, and of every 64th set of the other
-  // slices, holds a line when the host entries change and a core reset alone
-  // follows. The reset empties the cache, so every lookup after it must fetch
-  // its new descriptor. Four keys per set replace, through the round-robin
-  // pointer, a way that a faulty reset left valid. Slice 0 is the instance
-  // that the partition's own runs judge, and a few sets of each other bank
-  // keep the run short.
-  localparam int RESET_PIPES  = 2;
-  localparam int RESET_STRIDE = 64;
-  localparam int RESET_SLOTS  = RESET_PIPES * SETS + (NBANK - RESET_PIPES) * (SETS / RESET_STRIDE);
-
-  function automatic bit reset_line_wanted(input int bank, input int set);
-    return bank < RESET_PIPES || set % RESET_STRIDE == 0;
-  endfunction
+  // Every way of every set holds a line when the host entries change and a
+  // core reset alone follows. The reset empties the cache, so every lookup
+  // after it must fetch its new descriptor. Four keys per set replace,
+  // through the round-robin pointer, a way that a faulty reset left valid.
+  localparam int RESET_SLOTS = NBANK * SETS;
 
   task automatic lines_cleared_by_reset();
     logic [31:0] keys  [NBANK * SETS][4];
@@ -2403,7 +2394,7 @@ module mkc_tb;
       key_cursor = key_cursor + 24'd1;
       key  = live_key(key_cursor);
       slot = key_pipe(key) * SETS + key_set(key);
-      if (reset_line_wanted(key_pipe(key), key_set(key)) && count[slot] < 4) begin
+      if (count[slot] < 4) begin
         if (count[slot] == 0)
           slots.push_back(slot);
         keys[slot][count[slot]] = key;
