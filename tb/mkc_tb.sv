@@ -1720,6 +1720,7 @@ module mkc_tb;
     logic [31:0] key;
     logic [31:0] keys [$];
     logic [31:0] missed [PORTS];
+    int unsigned expected_dones;
     logic [REQ_W-1:0] req;
 
     u_host.delay_min = 20;
@@ -1748,9 +1749,9 @@ module mkc_tb;
     send_strict(3, good_lookup(3, key, 0, 4'h0), ST_OK, 0);
     drain("lookup after invalidate");
 
-    // Invalidates behind page-missed lookups on every pipe: each done waits
-    // for the results of its key, whose page fetches take longer than the
-    // scrub.
+    // A full in-flight table of invalidates behind page-missed lookups on
+    // every pipe: each done waits for the results of the key, whose page
+    // fetches take longer than the scrub.
     /*verilator unroll_disable*/
     for (int pipe = 0; pipe < PORTS; pipe++) begin
       missed[pipe] = roomy_key(pipe, 3);
@@ -1767,8 +1768,8 @@ module mkc_tb;
     wait_accepted();
     wait_cycles(20);
     /*verilator unroll_disable*/
-    for (int pipe = 0; pipe < PORTS; pipe++)
-      void'(push_invalidate(missed[pipe], 0));
+    for (int n = 0; n < INV_ENTRIES / PIPE_BANKS * PORTS; n++)
+      void'(push_invalidate(missed[n % PORTS], 0));
     drain("invalidates behind page misses");
     u_host.delay_min = 20;
     u_host.delay_max = 40;
@@ -1787,8 +1788,9 @@ module mkc_tb;
     for (int n = 0; n < 2 * INV_ENTRIES + 2; n++)
       void'(push_invalidate(fresh_key(1, -1), 0));
     drain("invalidates on all pipes");
-    if (dones_total != 2 + 2 * PORTS + 2 * INV_ENTRIES + 2)
-      bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, 2 + 2 * PORTS + 2 * INV_ENTRIES + 2));
+    expected_dones = 2 + PORTS + INV_ENTRIES / PIPE_BANKS * PORTS + 2 * INV_ENTRIES + 2;
+    if (dones_total != expected_dones)
+      bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, expected_dones));
 
     // Every in-flight entry of every pipe holds an invalidate at once.
     /*verilator unroll_disable*/
