@@ -1402,9 +1402,10 @@ module mkc_tb;
   // before it. The first four lines are then all still pinned when the fifth
   // fill looks for a way, so it must wait, and a line whose pin falls early
   // is evicted and its key fetched twice. Held fillers of other sets push
-  // the first four keys into miss entries 4 * (pipe / 2) and up, so that the
-  // pipes of each slice position reach all 16 entries between them.
+  // the first four keys into miss entries 4 * ((pipe / 2 + round) % 4) and
+  // up, so that over four rounds every pipe reaches all 16 entries.
   localparam int PINNED_LOOKUPS = 15;
+  localparam int PINNED_ROUNDS  = 4;
 
   task automatic pinned_set_order();
     logic [31:0]      keys [5];
@@ -1416,19 +1417,25 @@ module mkc_tb;
     u_host.delay_max = 0;
     u_host.reorder   = 1'b0;
     /*verilator unroll_disable*/
-    for (int pipe = 0; pipe < PORTS; pipe++) begin
+    for (int run = 0; run < PINNED_ROUNDS * PORTS; run++) begin
+      int pipe;
+      int round;
+      int set;
+      pipe  = run % PORTS;
+      round = run / PORTS;
+      set   = 60 + 16 * round;
       for (int k = 0; k < 5; k++) begin
-        keys[k] = fresh_key(pipe, 60);
+        keys[k] = fresh_key(pipe, set);
         u_host.held_keys.push_back(keys[k][31:8]);
       end
 
       // Fillers in the lowest miss entries
       fillers.delete();
       /*verilator unroll_disable*/
-      while (fillers.size() < 4 * (pipe / 2)) begin
+      while (fillers.size() < 4 * ((pipe / 2 + round) % 4)) begin
         logic [31:0] key;
         key = fresh_key(pipe, -1);
-        if (key_set(key) == 60)
+        if (key_set(key) == set)
           continue;
         fillers.push_back(key);
         u_host.held_keys.push_back(key[31:8]);
