@@ -1402,9 +1402,10 @@ module mkc_tb;
   // before it. The first four lines are then all still pinned when the fifth
   // fill looks for a way, so it must wait, and a line whose pin falls early
   // is evicted and its key fetched twice. Held fillers of other sets push
-  // the first four keys into miss entries 4 * (pipe / 2) and up, so that the
-  // pipes of each slice position reach all 16 entries between them.
+  // the first four keys into miss entries 4 * ((pipe / 2 + round) % 4) and
+  // up, so that over four rounds every pipe reaches all 16 entries.
   localparam int PINNED_LOOKUPS = 15;
+  localparam int PINNED_ROUNDS  = 4;
 
   task automatic pinned_set_order();
     logic [31:0]      keys [5];
@@ -1416,19 +1417,25 @@ module mkc_tb;
     u_host.delay_max = 0;
     u_host.reorder   = 1'b0;
     /*verilator unroll_disable*/
-    for (int pipe = 0; pipe < PORTS; pipe++) begin
+    for (int run = 0; run < PINNED_ROUNDS * PORTS; run++) begin
+      int pipe;
+      int round;
+      int set;
+      pipe  = run % PORTS;
+      round = run / PORTS;
+      set   = 60 + 16 * round;
       for (int k = 0; k < 5; k++) begin
-        keys[k] = fresh_key(pipe, 60);
+        keys[k] = fresh_key(pipe, set);
         u_host.held_keys.push_back(keys[k][31:8]);
       end
 
       // Fillers in the lowest miss entries
       fillers.delete();
       /*verilator unroll_disable*/
-      while (fillers.size() < 4 * (pipe / 2)) begin
+      while (fillers.size() < 4 * ((pipe / 2 + round) % 4)) begin
         logic [31:0] key;
         key = fresh_key(pipe, -1);
-        if (key_set(key) == 60)
+        if (key_set(key) == set)
           continue;
         fillers.push_back(key);
         u_host.held_keys.push_back(key[31:8]);
@@ -1719,6 +1726,8 @@ module mkc_tb;
   task automatic test_invalidate();
     logic [31:0] key;
     logic [31:0] keys [$];
+    logic [31:0] missed [PORTS];
+    int unsigned expected_dones;
     logic [REQ_W-1:0] req;
 
     u_host.delay_min = 20;
@@ -1747,18 +1756,28 @@ module mkc_tb;
     send_strict(3, good_lookup(3, key, 0, 4'h0), ST_OK, 0);
     drain("lookup after invalidate");
 
-    // Invalidate behind a page-missed lookup: the done waits for its result.
-    key = fresh_key(7, -1);
-    send(4, good_lookup(4, key, 0, 4'h0), 0);
+    // A full in-flight table of invalidates behind page-missed lookups on
+    // every pipe: each done waits for the results of the key, whose page
+    // fetches take longer than the scrub.
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      missed[pipe] = roomy_key(pipe, 3);
+      send(pipe, good_lookup(pipe, missed[pipe], 0, 4'h0), 0);
+    end
     drain("warm");
-    u_host.delay_min = 300;
-    u_host.delay_max = 300;
-    send(4, good_lookup(4, key, 1, 4'h0), 0);
-    send(5, good_lookup(5, key, 2, 4'h0), 0);
+    u_host.delay_min = 600;
+    u_host.delay_max = 600;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      send(pipe, good_lookup(pipe, missed[pipe], 1, 4'h0), 0);
+      send((pipe + 1) % PORTS, good_lookup((pipe + 1) % PORTS, missed[pipe], 2, 4'h0), 0);
+    end
     wait_accepted();
     wait_cycles(20);
-    void'(push_invalidate(key, 0));
-    drain("invalidate behind page miss");
+    /*verilator unroll_disable*/
+    for (int n = 0; n < INV_ENTRIES / PIPE_BANKS * PORTS; n++)
+      void'(push_invalidate(missed[n % PORTS], 0));
+    drain("invalidates behind page misses");
     u_host.delay_min = 20;
     u_host.delay_max = 40;
 
@@ -1776,14 +1795,38 @@ module mkc_tb;
     for (int n = 0; n < 2 * INV_ENTRIES + 2; n++)
       void'(push_invalidate(fresh_key(1, -1), 0));
     drain("invalidates on all pipes");
-    if (dones_total != 3 + PORTS + 2 * INV_ENTRIES + 2)
-      bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, 3 + PORTS + 2 * INV_ENTRIES + 2));
+    expected_dones = 2 + PORTS + INV_ENTRIES / PIPE_BANKS * PORTS + 2 * INV_ENTRIES + 2;
+    if (dones_total != expected_dones)
+      bench_error($sformatf("%0d invalidate dones, expected %0d", dones_total, expected_dones));
 
     // Every in-flight entry of every pipe holds an invalidate at once.
     /*verilator unroll_disable*/
     for (int n = 0; n < (INV_ENTRIES + 1) * PORTS; n++)
       void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
     drain("full in-flight tables");
+
+    // Every pipe holds a full in-flight table of invalidates behind a lookup
+    // parked on a held fetch, so that one scrub serves them all and the
+    // dones of all pipes meet at the top queues within a few cycles. The
+    // invalidates must all be taken before the fetches are let go.
+    u_host.delay_min = 20;
+    u_host.delay_max = 20;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe++) begin
+      missed[pipe] = fresh_key(pipe, -1);
+      u_host.held_keys.push_back(missed[pipe][31:8]);
+      send(pipe, good_lookup(pipe, missed[pipe], 0, 4'h0), 0);
+    end
+    wait_accepted();
+    wait_cycles(40);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < INV_ENTRIES / PIPE_BANKS * PORTS; n++)
+      void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
+    while (inv_queue.size() != 0)
+      @(negedge core_clk);
+    wait_cycles(20);
+    u_host.held_keys.delete();
+    drain("dones of every pipe together");
 
     // A fill directly behind the invalidate of its key, at several distances
     /*verilator unroll_disable*/
@@ -2341,29 +2384,29 @@ module mkc_tb;
     drain(what);
   endtask
 
-  // Every way of every set of slice 0 holds a line when the host entries
-  // change and a core reset alone follows. The reset empties the cache, so
-  // every lookup after it must fetch its new descriptor. Four keys per set
-  // replace, through the round-robin pointer, a way that a faulty reset left
-  // valid. Slice 0 is the instance that the partition's own runs judge, and
-  // one slice keeps the run short.
-  localparam int RESET_PIPES = 2;
-  localparam int RESET_KEYS  = RESET_PIPES * SETS * 4;
+  // Every way of every set holds a line when the host entries change and a
+  // core reset alone follows. The reset empties the cache, so every lookup
+  // after it must fetch its new descriptor. Four keys per set replace,
+  // through the round-robin pointer, a way that a faulty reset left valid.
+  localparam int RESET_SLOTS = NBANK * SETS;
 
   task automatic lines_cleared_by_reset();
-    logic [31:0] keys  [RESET_KEYS];
-    int unsigned count [RESET_PIPES * SETS];
+    logic [31:0] keys  [NBANK * SETS][4];
+    int unsigned count [NBANK * SETS];
+    int unsigned slots [$];
     int unsigned found;
 
     found = 0;
-    while (found < RESET_KEYS) begin
+    while (found < 4 * RESET_SLOTS) begin
       logic [31:0] key;
       int          slot;
       key_cursor = key_cursor + 24'd1;
       key  = live_key(key_cursor);
       slot = key_pipe(key) * SETS + key_set(key);
-      if (key_pipe(key) < RESET_PIPES && count[slot] < 4) begin
-        keys[4 * slot + count[slot]] = key;
+      if (count[slot] < 4) begin
+        if (count[slot] == 0)
+          slots.push_back(slot);
+        keys[slot][count[slot]] = key;
         count[slot]++;
         found++;
       end
@@ -2374,19 +2417,20 @@ module mkc_tb;
     u_host.delay_min = 5;
     u_host.delay_max = 10;
     /*verilator unroll_disable*/
-    for (int n = 0; n < RESET_KEYS; n++)
-      send(n % PORTS, good_lookup(n % PORTS, keys[4 * (n % (RESET_KEYS / 4)) + n / (RESET_KEYS / 4)], 0, 4'h0), 0);
+    for (int n = 0; n < 4 * RESET_SLOTS; n++)
+      send(n % PORTS, good_lookup(n % PORTS, keys[slots[n % RESET_SLOTS]][n / RESET_SLOTS], 0, 4'h0), 0);
     drain("four lines in every set");
 
-    foreach (keys[n])
-      change_desc(keys[n]);
+    foreach (slots[n])
+      for (int way = 0; way < 4; way++)
+        change_desc(keys[slots[n]][way]);
     wait_reset_spacing();
     core_reset(CORE_RESET_CYCLES, 1'b0);
     write_bases_fast();
     wait_ready();
     /*verilator unroll_disable*/
-    for (int n = 0; n < RESET_KEYS; n++)
-      send(n % PORTS, good_lookup(n % PORTS, keys[4 * (n % (RESET_KEYS / 4)) + n / (RESET_KEYS / 4)], 0, 4'h0), 0);
+    for (int n = 0; n < 4 * RESET_SLOTS; n++)
+      send(n % PORTS, good_lookup(n % PORTS, keys[slots[n % RESET_SLOTS]][n / RESET_SLOTS], 0, 4'h0), 0);
     drain("every line after the core reset");
   endtask
 
