@@ -97,4 +97,70 @@ on the worst).
 
 The last trial leaves the ``BUFx2`` and ``BUFx3`` repeaters out of every
 repair at the top, and gives the slices' clock lines ``BUFx4f`` delay cells
-for finer steps; it was kept (commit ``0f2d0a6``).
+for finer steps; it was kept (commit ``0f2d0a6``). Leaving out the x4 and
+x5 repeaters as well gave -175.7 ps after the tree but -241.3 ps on the
+global routes (TNS -176,541 ps, hold -68.7 ps at the fast corner in shift
+mode), no better, and was not kept.
+
+3. The new layout
+=================
+
+The layout that this record signs off is that of commit ``0f2d0a6``'s flow:
+the slice of section 1 (its stages up to the route repeat those of
+``repairs-2026-12-26`` exactly) and the top with the tree and repeaters of
+section 2. The top took 22 minutes from placement to GDS at eight threads
+(placement 2, tree 3, global route 1.5, route 5.5, repair 9).
+
+===========  ===================  ===============  ==================  =======
+Stage        Setup WNS / TNS      Hold (fast)      Violations          Cells
+===========  ===================  ===============  ==================  =======
+placement    -56.1 / -1,294       -                -                   -
+clock tree   -194.3 / -115,363    +2.0             -                   -
+global       -204.1 / -181,979    -13.0            -                   164,155
+route        -203.1 / -130,912    -2.9             0, 0 antennas       -
+repair       -210.6 / -117,427    +8.1             0, 0 antennas       167,675
+final        -210.7 / -114,268    +8.1             0, 0, 0 opens       167,675
+===========  ===================  ===============  ==================  =======
+
+The route row is the repair stage's reading of the routed wires before it
+repairs. Of its rounds, the third took the pins at or over their slew and
+load limits from 6,858 to 5,790 and cost 5.8 ps of worst slack; the stage
+took 760 of 4,945 hold cells off late paths. Hold at the fast corner in shift mode read -66.9 ps on the global
+routes and +8.1 ps after the repair. The final stage counts 277 pins over
+the slew limit (98 on the layout of ``2b8d3d2``, 332 on that of
+``repairs-2026-12-26``). The top has 24,423 cells fewer than with the stock
+tree and repeaters (191,098).
+
+The worst path runs from page bank 7's scrub flag to the top's
+``scrub_seen_q``, 541 um through 12 repeaters (607 ps where the best wires
+take 172 ps); the failing registers spent 217 ps in buffers on average
+against 47 ps for the best wires, 195 registers against 325 on the layout
+of ``repairs-2026-12-26``.
+
+``make flat-timing`` on the final layouts of both levels:
+
+=====  ======  =========================  =========================
+Mode   Corner  Setup WNS / TNS (ps)       Hold WNS / TNS (ps)
+=====  ======  =========================  =========================
+func   slow    -210.7 / -222,644          +14.8 / 0
+func   fast    +71.2 / 0                  -36.7 / -38,352
+bist   slow    -210.7 / -222,629          +14.8 / 0
+bist   fast    +71.2 / 0                  -36.7 / -38,352
+shift  slow    +3,669.6 / 0               +17.5 / 0
+shift  fast    +4,731.2 / 0               -32.7 / -31,636
+=====  ======  =========================  =========================
+
+The hold misses are ``cpl_tdata`` into the completion skid's registers,
+whose budget flat timing counts from a mean clock arrival that takes in the
+slices' own registers. With the top on its placement estimates, as CI times
+it, the same command gives -271.1 ps setup and -60.1 ps hold in func mode,
+and -120.0 ps hold in shift mode. Each figure stands in ``signoff/pending``
+under its key, and so do the top flow's figures.
+
+The floorplan check gives OPEN (every item passes except the listed
+spine-side gap of 36.9 um), and the scan, SLVT and collar checks pass: 16
+slice chains of 1,070 to 1,071 flops and 8 top chains of 3,565 to 3,566
+flops, SLVT 7.6% of the slice's logic cells and none at the top.
+``make check-ir`` gives the same estimates as before (slice 1.22% and
+1.42%, top 9.97% and 12.35%, against shares of 1% and 2%) and fails, as
+listed under ``ir_split``.

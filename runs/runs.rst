@@ -111,4 +111,14 @@ repairs-2026-12-26                top        placement   -14.2      -138        
 repairs-2026-12-26                top        clock tree  -243.9     -142,365     -139.9  -         -          -            as above
 repairs-2026-12-26                top        global      -320.3     -425,995     -32.9   2         -          -            as above
 repairs-2026-12-26                top        final       -251.6     -246,580     +8.1    0         0          -            route closes in its first call
+closure-2026-12-26                slice      final       +5.3       0            +11.1   0         0          -            collar cells on late paths in SLVT, commit 3010078
+closure-2026-12-26 (a)            top        clock tree  -276.3     -350,672     +7.3    -         -          -            stock tree buffers, commit b14021c
+closure-2026-12-26 (a)            top        global      -330.4     -470,126     -37.5   -         -          -            as above
+closure-2026-12-26 (b)            top        global      -252.2     -353,476     -111.7  -         -          -            LVT tree buffers, commit 2b8d3d2
+closure-2026-12-26 (b)            top        final       -275.9     -159,932     +8.0    0         0          -            repair's slew round cost 88 ps
+closure-2026-12-26                top        placement   -56.1      -1,294       -       -         -          -            no x2 or x3 repeaters, commit 0f2d0a6
+closure-2026-12-26                top        clock tree  -194.3     -115,363     +2.0    -         -          -            as above
+closure-2026-12-26                top        global      -204.1     -181,979     -13.0   -         -          -            as above
+closure-2026-12-26                top        final       -210.7     -114,268     +8.1    0         0          -            route in 5.5 minutes, 277 slew pins (flow)
+closure-2026-12-26                top        sign-off    -229.9     -92,370      met     -         -          -            layout checks; 324 slew pins
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
