@@ -164,3 +164,137 @@ flops, SLVT 7.6% of the slice's logic cells and none at the top.
 ``make check-ir`` gives the same estimates as before (slice 1.22% and
 1.42%, top 9.97% and 12.35%, against shares of 1% and 2%) and fails, as
 listed under ``ir_split``.
+
+4. Sign-off
+===========
+
+4.1 Slice
+---------
+
+A whole run, ``signoff run signoff/mkc_slice.toml -j 4``, on the layout of
+commit ``0f2d0a6``'s flow (two earlier starts of it were ended by the
+machine's memory limit while the top's flow and other runs shared the
+machine):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 329 s
+   PASS  equiv        6 of 6 items passed, 403 s
+   PASS  electrical   19 of 19 items passed, 1794 s
+   FAIL  slack        54 of 55 items passed, 1804 s
+           fail pending/*: nothing fails under the pending row mkc_slice:slack: remove the row
+   PASS  ir           2 of 2 items passed, 2736 s
+   PASS  gatesim      24 of 24 items passed, 3870 s
+   PASS  drc          3 of 3 items passed, 4359 s
+   OPEN  mutants      1 of 2 items passed, 4903 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  clocks       15 of 15 items passed, 5424 s
+   PASS  sdc          29 of 29 items passed, 5426 s
+   FAIL  record       11 of 18 items passed, 0 s
+   SIGNOFF FAIL mkc_slice (not signed off): 25 passed; failed: slack, record; open: mutants
+
+Setup slack is +9.5 ps and hold slack +8.1 ps over every mode and corner,
+port skew 19.2 ps, the worse rail's static drop 0.48%, clock slew 50.9 ps,
+and coverage 99.5% of lines and 98.8% of branches. The slack check failed
+only on its pending row, which is removed. The record's figures predated
+the RTL repairs (73,136 synthesized cells against 83,959, 43,792 um2 of core
+against 45,917), so the record was renewed from a run of the checks that
+give them (``--only placement,size,power,constrained,routing --record``),
+which passed and wrote ``runs/signoff.csv`` anew (the slack figures, within
+the record's 2% of the period, were kept). A whole run after these changes
+was not made.
+
+4.2 Top
+-------
+
+A whole run of the top takes over 5.4 hours (record
+``top-verdict-2026-12-25``). Its layout, logic and timing checks were run
+on the layout of commit ``0f2d0a6``'s flow, ``signoff run
+signoff/mkc_top.toml --only lock,size,design,structure,equiv,rtl,placement,
+crossings,grid,electrical,parasitics,macros,corners,slack,clocks,power,lvs,drc
+-j 4``; IR, routing, the constraint audits, gatesim and the function checks
+were left out:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  rtl          6 of 6 items passed, 254 s
+   PASS  grid         7 of 7 items passed, 450 s
+   PASS  power        5 of 5 items passed, 1841 s
+   PASS  crossings    12 of 12 items passed, 1972 s
+   OPEN  electrical   10 of 19 items passed, 2808 s
+           fail slew/func/SS: 324 pins over; worst _099382_/A 0.6694 ns (at most 0.32)
+   OPEN  slack        59 of 63 items passed, 2819 s
+           fail setup/func/SS: -0.22991 ns (at least 0), g_bank[7].u_bank.scrub_active$_DFFE_PP_/QN
+             to scrub_seen_q[7]$_DFF_P_/D; 2750 of 63514 endpoints miss, by 92.37 ns in all
+           fail setup/func/TT: -0.052136 ns (at least 0), fetch_ready to
+             u_fetch_arb.u_out.head_data[63]$_DFFE_PP_/D; 44 of 63514 endpoints miss
+   PASS  lvs          7 of 7 items passed, 2885 s
+   OPEN  drc          3 of 5 items passed, 10172 s
+           fail rule/M4.S.2: 36 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/M4.W.3: 11767 of 'M4 vertical width may not be an even integer multiple of its
+             minimum width'
+           note: the deck ran on 696 of the die's 3477 windows; --seed draws others
+
+Setup misses by 229.9 ps at SS (-258.0 ps and 5,702 endpoints on the layout
+of ``repairs-2026-12-26``) and hold is met in every mode at every corner,
+shift mode included (-1.0 ps before). Of the 324 pins over the slew limit,
+310 are inputs in the channels on either side of the west slice column, on
+nets that cross the column with no room for a repeater over the slice. The
+DRC markers of both rules lie on the M4 pins of the macros inside the
+slices, as on the layout before; ``make check-nested-pins`` on this run's
+markers passes, and the two ``tool:`` rows stand with the new counts.
+The clocks check had not ended when this record was written (its audit
+sessions at SS had run for over two hours); its result is not part of this
+record.
+
+5. Mutants
+==========
+
+The draws depend on the RTL alone, which this record leaves as it was, so
+the survivors of ``repairs-2026-12-26`` stand. Four testbench additions
+(commits ``5ba141a`` to ``49955da``) check behaviour that the documents
+state, at the top's ports; each was seen to fail on a copy of the RTL
+outside the repository with the mutant made by hand, and the unchanged RTL
+passes:
+
+* a core reset alone clears every line: four ways of every set of all eight
+  set banks are filled before it, not of slice 0 alone (top mutant 11, a
+  tag bank's valid bits kept through the reset);
+* invalidates behind page-missed lookups run on all eight pipes, four per
+  pipe, so that every in-flight entry must hold its done until the lookups
+  leave (it catches no mutant of these draws);
+* a full in-flight table of invalidates behind a parked lookup on every
+  pipe makes the dones of all pipes meet at the top's queues (top mutant
+  24, a done queue's clock gate held on);
+* the pinned-set check runs four rounds, so that every set bank's keys pass
+  through all 16 miss entries (top control mutant 109).
+
+``signoff run ... --only mutants`` at commit ``49955da``:
+
+=====  ================  ==============  ===============================
+Level  All (bar 85%)     Control (70%)   Survivors of the draw over all
+=====  ================  ==============  ===============================
+top    83.3% (25 of 30)  80% (16 of 20)  2, 3, 15, 16, 18
+slice  80% (24 of 30)    75% (15 of 20)  7, 16, 18, 22, 26, 29
+=====  ================  ==============  ===============================
+
+What is known of each survivor stands under ``mkc_top:mutants`` and
+``mkc_slice:mutants`` in ``signoff/pending``. The equivalence and
+unreachability given there rest on reasoning and one probe of the twelve
+runs, not on a proof. ``make bench`` passes 12 of 12 in 17.2 s and
+``make bench-pipes1`` 12 of 12 in 15.2 s; ``make bench-4state`` was not run.
+
+6. Not run or not ended
+=======================
+
+* A whole run of the top; its IR, routing, constraint audits and gatesim
+  were not run on this layout, and its clocks check had not ended.
+* A second whole run of the slice after its pending row and record were
+  settled.
+* ``make checks`` as a whole; its steps were run one by one (flow gate,
+  flat timing, floorplan, scan, SLVT, collars, IR estimate, nested pins).
+  ``check-ir`` fails, as listed under ``ir_split``.
+* A top trial with LVT repeaters only was ended by the machine's memory
+  limit during its clock tree stage, and was not run again.
+* CI as a whole on a clean clone.

@@ -11,25 +11,43 @@ has 80 SRAM macros, muxed scan and a March C- BIST at core speed.
 
 ![Routed slice partition](doc/images/mkc_slice.png)
 
-The picture shows the routed slice of run `repairs-2026-12-26` (see `runs/`):
+The picture shows the routed slice of run `closure-2026-12-26` (see `runs/`):
 the eight M6 bands that the top's buses cross on, free of the slice's M6
 straps, the descriptor and tag macros in two rows toward the outer edge,
 the parking macros beside the miss logic, and the pipe logic and functional
 pins along the spine edge on the right.
 
-**Status: neither level is signed off.** The layout of commit `165cb91`'s
-flow (record `repairs-2026-12-26`) takes four RTL repairs (ring reads across
-a core reset, accesses above 2^48, the allocation list, `PIPES = 1`), eight
-M6 bands in each slice (34.8% of its M6 tracks for the top), a repair stage
-on the slice's routed layout, routing stages that fail on router
-violations, antennas and opens, and no M6 strap in the page banks' channels.
-Both levels route with no violation, antenna or open. The slice misses setup
-by 7.7 ps in the flow and by 2.7 ps in sign-off (2 of 36,116 endpoints, the
-reserved-slot path into a parking macro's read address); its whole sign-off run passed every other check that ended (lock to DRC, LVS, IR 0.30% and 0.48%, electrical, gatesim, coverage) except mutants, 80% against 85% (the RTL repairs changed the draw; survivors in `signoff/pending`), and its audits did not end: the machine's memory limit ended that run, and a run of them alone had not ended at this landing.
-The top reads -251.6 ps setup and +8.1 ps hold in the flow; sign-off's layout checks pass lock, size, design, structure, equiv, rtl, placement, crossings, grid, parasitics, macros, corners, power and LVS, and leave slack (-258.0 ps setup at SS, -1.0 ps hold in shift mode) and electrical (359 slew pins) open, and its mutant check catches 76.7% (bar 85%). No whole run of the top was made on this layout (its audits, DRC and gatesim were not run).
-Flat timing of both levels reads -250.2 ps setup at the slow corner and
--46.3 ps hold at the fast one (input ports against the mean clock arrival),
-and every miss stands in `signoff/pending` with its figure. The routed top:
+**Status: neither level is signed off.** The layout of commit `0f2d0a6`'s
+flow (record `closure-2026-12-26`) takes the RTL of `repairs-2026-12-26`
+(four repairs, eight M6 bands in each slice), a threshold swap of late
+collar cells in the slice's repair stage, and at the top a clock tree of
+strong LVT buffers and repair without x2 and x3 repeaters. Both levels
+route with no violation, antenna or open.
+
+The slice's whole sign-off run on this layout passed every design check:
+setup +9.5 ps and hold +8.1 ps in every mode, port skew 19.2 ps, IR 0.48%,
+electrical, clocks, the constraint audits, DRC, LVS, routing, gatesim and
+coverage (99.5% of lines, 98.8% of branches). It failed on two items that
+are settled since: a pending row that nothing failed under any more, and
+the record of main figures that the RTL repairs had moved (renewed with
+`--record`). Its mutant check stays open at 80% against 85%.
+
+The top reads -210.7 ps setup and +8.1 ps hold in the flow (-251.6 ps on the
+layout before). Sign-off's layout, logic and timing checks on it (run without IR, routing,
+the constraint audits, gatesim and the function checks, which together take
+hours at the top) pass lock, size, design, structure, equiv, rtl,
+placement, crossings, grid, power, parasitics, corners, macros and LVS,
+and leave open slack (-229.9 ps setup at SS over 2,750 endpoints, TNS
+-92.4 ns, and -52.1 ps at TT; -258.0 ps over 5,702 endpoints before), with
+hold met in every mode, electrical (324 slew pins on nets across the west
+slice column) and DRC (two rules on the M4 pins of the macros inside the
+slices, `tool:` rows that `make check-nested-pins` holds to those pins).
+Its clocks check had not ended at this landing.
+Sign-off's mutant check catches 83.3% at the top (bar 85%). Flat timing of
+both levels reads -210.7 ps setup at the slow corner and -36.7 ps hold at
+the fast one (an input port against a mean clock arrival that takes in the
+slices' registers). Every miss stands in `signoff/pending` with its
+figure. The routed top:
 
 ![Routed top](doc/images/mkc_top.png)
 
@@ -48,34 +66,33 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
 | Hit latency, request port to result port | at most 20 cycles | 20 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner | at least 0 | -2.7 ps (sign-off, 2 of 36,116 endpoints, a reserved-slot path into a parking macro's read address); -7.7 ps in the flow | `repairs-2026-12-26` |
-| Slice hold slack, fast corner | at least 0 | +7.3 ps (sign-off); +11.1 ps in the flow | `repairs-2026-12-26` |
-| Slice port skew | at most 32 ps | passes in sign-off's slack check | `repairs-2026-12-26` |
-| Slice static IR drop | at most 1% (own share) | 0.30% VDD, 0.48% VSS (sign-off, ideal supplies on the M6 pins); 1.22% VDD, 1.42% VSS (estimate with the stated macro power) | `repairs-2026-12-26`; `make check-ir` |
-| Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `repairs-2026-12-26` |
-| Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `repairs-2026-12-26` |
+| Slice setup slack, slow corner | at least 0 | +9.5 ps (sign-off, whole run); +5.3 ps in the flow | `closure-2026-12-26` |
+| Slice hold slack, fast corner | at least 0 | +8.1 ps (sign-off); +11.1 ps in the flow | `closure-2026-12-26` |
+| Slice port skew | at most 32 ps | 19.2 ps (sign-off's clocks check) | `closure-2026-12-26` |
+| Slice static IR drop | at most 1% (own share) | 0.48% on the worse rail (sign-off, ideal supplies on the M6 pins); 1.22% VDD, 1.42% VSS (estimate with the stated macro power) | `closure-2026-12-26`; `make check-ir` |
+| Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `closure-2026-12-26` |
+| Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `closure-2026-12-26` |
 | Slice M6 tracks kept for the top's buses | at least a third | 34.8% (1,440 of 4,134 tracks in eight bands 11.52 um tall from 2.432 um) | `make check-floorplan` on `repairs-2026-12-26` |
-| Top setup slack, slow corner | at least 0 | -258.0 ps in sign-off's layout checks (TNS -221.4 ns, -73.2 ps at TT); -251.6 ps in the flow (TNS -246.6 ns); -250.2 ps in flat timing | `repairs-2026-12-26` |
-| Top hold slack, fast corner | at least 0 | met in func mode and -1.0 ps in shift mode at FF in sign-off (2 endpoints); +8.1 ps in the flow; -46.3 ps in flat timing (input ports against the mean clock arrival) | `repairs-2026-12-26` |
-| Top global route | no overflow | 2 gcell edges short of free tracks | `repairs-2026-12-26` |
-| Top detailed route | no violations | 0, no antenna, no open, closed in its first call (5.3 minutes at eight threads for the stage) with no M6 strap in the page channels; 96 and 52 before | `repairs-2026-12-26` |
-| Top DRC | no marker | not run on this layout; on the layout before, 11,280 markers of two rules, all on the M4 pins of the macros inside the slices (`tool:` row), `make check-nested-pins` passing | `top-verdict-2026-12-25` (1) |
-| SLVT share of cells | at most 28% | slice 7.6%, top 0% | `make check-slvt` on `repairs-2026-12-26` |
-| Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `repairs-2026-12-26` |
-| Top slew limit, 0.32 ns | no pin over | 359 pins in sign-off (worst 0.68 ns; 702 on the layout before); 332 in the flow | `repairs-2026-12-26` |
-| Static IR drop, top share | at most 2% | 9.97% VDD, 12.35% VSS (estimate on the placed grid, activity 0.1) | `make check-ir` on `repairs-2026-12-26` |
-| Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `repairs-2026-12-26` |
-| Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `repairs-2026-12-26` |
-| Line and branch coverage | at least 90% | slice 99.5% lines and 98.8% branches, top 99.7% and 99.1% (sign-off's function checks at commit `aa5ead3`) | `repairs-2026-12-26` |
-| Twelve testbench runs together | under 40 s | 12.6 s wall, six at a time (13 runs with `PIPES = 1`: 14.7 s) | `make bench`, `make bench-pipes1` at commit `69eb31c` |
-| Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,975 synthesized, 109,304 placed | `repairs-2026-12-26` |
+| Top setup slack, slow corner | at least 0 | -229.9 ps in sign-off's layout checks (2,750 endpoints, TNS -92.4 ns; -52.1 ps at TT); -210.7 ps in the flow (TNS -114.3 ns); -210.7 ps in flat timing | `closure-2026-12-26` |
+| Top hold slack, fast corner | at least 0 | met in every mode in sign-off; +8.1 ps in the flow; -36.7 ps in flat timing (cpl_tdata against a mean clock arrival that takes in the slices' registers) | `closure-2026-12-26` |
+| Top global route | no overflow | ends with congested gcell edges, which the detailed route clears | `closure-2026-12-26` |
+| Top detailed route | no violations | 0, no antenna, no open, closed in its first call (5.5 minutes at eight threads for the stage) | `closure-2026-12-26` |
+| Top DRC | no marker | 11,803 markers of two rules on 696 of 3,477 windows, all on the M4 pins of the macros inside the slices (`tool:` rows), `make check-nested-pins` passing | `closure-2026-12-26` |
+| SLVT share of cells | at most 28% | slice 7.6%, top 0% | `make check-slvt` on `closure-2026-12-26` |
+| Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `closure-2026-12-26` |
+| Top slew limit, 0.32 ns | no pin over | 324 pins in sign-off (worst 0.67 ns; 359 on the layout before), 310 of them on nets across the west slice column; 277 in the flow | `closure-2026-12-26` |
+| Static IR drop, top share | at most 2% | 9.97% VDD, 12.35% VSS (estimate on the placed grid, activity 0.1) | `make check-ir` on `closure-2026-12-26` |
+| Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `closure-2026-12-26` |
+| Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `closure-2026-12-26` |
+| Line and branch coverage | at least 90% | slice 99.5% lines and 98.8% branches (whole run at `0f2d0a6`), top 99.7% and 99.1% (sign-off's coverage check at `49955da`) | `closure-2026-12-26` |
+| Twelve testbench runs together | under 40 s | 17.2 s wall, six at a time (`PIPES = 1`: 15.2 s); sign-off's bench check notes 44 s for its runs one after another | `make bench` at commit `423fc31`, `make bench-pipes1` at `49955da` |
+| Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,959 synthesized, 109,274 placed | `closure-2026-12-26` |
 
 The IR estimates use an activity of 0.1, and every figure that touches an SRAM rests on the kit's typical-only views,
-so these are estimates. Mutants: the RTL repairs of `repairs-2026-12-26`
-changed the draw, and sign-off's function checks at commit `aa5ead3` catch
-23 of 30 at the top (76.7%) and 24 of 30 in the slice (80%), against a bar of
-85%, with the control draws passing (15 of 20 at each level). The survivors
-and what is known of each stand in `signoff/pending`.
+so these are estimates. Mutants: sign-off's mutant checks at commit
+`49955da` catch 25 of 30 at the top (83.3%) and 24 of 30 in the slice (80%),
+against a bar of 85%, with the control draws passing (80% and 75%). The
+survivors and what is known of each stand in `signoff/pending`.
 
 ## Building and testing
 
@@ -116,21 +133,13 @@ that starts its row (the key names the item, such as `mkc_top.flow.setup`,
 listed within its figures, a check gives OPEN and exits 0, as sign-off does,
 and CI counts the step as listed. A row whose item passes fails the
 floorplan and flat timing checks until it is removed. In CI the top is timed
-flat on its placement with estimated parasitics, whose misses would stand
-under `flat.estimate.*` and have no row yet, so that step fails until the
-figures of a CI run are listed.
+flat on its placement with estimated parasitics, whose misses stand under
+`flat.estimate.*`.
 
-The last rehearsal of CI as a whole on a clean clone with an empty HOME, at
-commit `2723257`, took 70.5 minutes (15 passed, 0 failed, the floorplan
-check failing on its listed item), over the 30-minute aim: the slice flow
-took 18 minutes, the top flow 29 (its detailed route closed in 9 minutes at
-eight threads with the scan strips cut at the slice columns), and the
-function checks, which run beside them, 19 and 9. CI as a whole has not
-been rehearsed since. Its steps changed since then: coverage (70 s on the
-slice and 120 s on the top alone at four threads), the testbench with
-`PIPES = 1` (about 2 minutes with its build), the bad cases (seconds), and
-the slice's repair stage, which took under a minute at eight threads in run
-`repairs-2026-12-26`, whose top routing stage took 5.3 minutes at eight threads.
+CI at the landing of commit `1eaec33` passed in 46 minutes (2,760 s) on a
+clean checkout, over the 30-minute aim. It has not been rehearsed on the
+commits since; the top's flow to GDS now takes 22 minutes at eight threads
+(record `closure-2026-12-26`), against 35 before, and the slice's about 15.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
@@ -153,6 +162,5 @@ needed: at the top's placement the page banks' fill write takes the tag
 compare into the macros' write enables (a tag macro's own read data into its
 write enable, about -100 ps with ideal clocks); the change that gives the
 compare a second cycle leaves a pipe slot empty after every fill pair, an
-architectural change that has not been made (`signoff/pending`,
-`mkc_top.flow.setup`).
+architectural change that has not been made.
 
