@@ -86,6 +86,54 @@ if {[info exists collar_fast_suffix]} {
   puts "eco: $swapped collar cells on late paths take $collar_fast_suffix"
 }
 
+# ============================================================================
+# Logic cells on late paths
+# ============================================================================
+
+# A level that keeps its fastest threshold out of synthesis and repair may
+# give it here to the logic cells of paths with less setup slack than
+# late_path_swap_slack. Flops, clock gates and hold delay cells keep theirs,
+# so that hold moves only through the data path. The footprint is the same,
+# so the wires stay as they are.
+if {[info exists late_path_fast_suffix]} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 0} {$round < $late_path_swap_rounds} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max [expr {$late_path_swap_slack * 1e-12}]] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_property $pin instance]
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+    set round_count 0
+    dict for {name cell} $cells {
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} continue
+      if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} continue
+      if {[regexp {^(HB|TIE)} $base]} continue
+      set faster [get_lib_cells -quiet */$base$late_path_fast_suffix]
+      if {$faster eq ""} continue
+      set held [[$block findInst $name] isDoNotTouch]
+      if {$held} {
+        unset_dont_touch $cell
+      }
+      replace_cell $cell [lindex $faster 0]
+      if {$held} {
+        set_dont_touch $cell
+      }
+      incr round_count
+    }
+    incr swapped $round_count
+    if {$round_count == 0} break
+  }
+  puts "eco: $swapped logic cells on late paths take $late_path_fast_suffix"
+  report_corners eco_swap
+}
+
 set candidates {}
 foreach pin [get_pins -quiet hold*/Y] {
   set slack [get_property $pin slack_max]

@@ -23,9 +23,9 @@ set rtl_files [concat \
 set rtl_blackboxes {mkc_slice fakeram_256x128 fakeram7_256x256}
 set macro_cells    {fakeram_256x128 fakeram7_256x256}
 
-# The top's late paths are wire paths, which SLVT cells barely shorten, and
-# repair had taken the top's SLVT share far past its limit. The top uses RVT
-# and LVT alone.
+# Repair had taken the top's SLVT share far past its limit, so synthesis and
+# repair use RVT and LVT alone. SLVT comes only from the repair stage on the
+# routed layout, on late paths (see mkc_top.layout.cfg.tcl).
 lappend dont_use_cells *_ASAP7_75t_SL
 
 # The slice's views come from its routed database, one corner a session.

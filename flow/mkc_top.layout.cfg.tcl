@@ -94,6 +94,14 @@ set macro_insertion_delay {mkc_slice 312.0}
 set setup_margin 0
 set hold_margin  8
 
+# Synthesis and repair keep SLVT off the top. The repair stage on the routed
+# layout gives it to the logic cells of paths with less setup slack than
+# this (ps), whose repeater chains take most of their time in the cells
+# (run record slvt-swap-2026-12-26).
+set late_path_fast_suffix _ASAP7_75t_SL
+set late_path_swap_slack  20
+set late_path_swap_rounds 3
+
 # After the tree, hold repair put 28,000 buffers into the top, about five
 # on each input port and each page-bank input from a slice, and they crowd
 # the spine. The kit's delay cells give the same delay in fewer cells.
@@ -152,9 +160,10 @@ set final_input_stage 8_eco
 # takes over.
 set hold_relief_guard 5
 
-# The top places no SLVT cell, so it needs no SLVT fill.
+# Rows hold cells of all three flavours, and each flavour's implant needs
+# fill of its own.
 set fill_cells {}
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
