@@ -20,12 +20,14 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERx|DECAP)")
 VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
+# The last netlist of the level counts, since the repair stage on the routed
+# layout swaps thresholds.
 def level_netlist(level):
-    for stage in ("6_final.v", "5_place.v"):
+    for stage in ("final.v", "8_route.v", "5_place.v"):
         path = os.path.join(check_common.FLOW_DIR, level, stage)
         if os.path.isfile(path):
             return path
-    raise FileNotFoundError("no placed or final netlist of %s" % level)
+    raise FileNotFoundError("no placed, routed or final netlist of %s" % level)
 
 
 def check(verdict, netlists):
