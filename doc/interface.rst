@@ -1258,6 +1258,16 @@ Bits     Meaning
 [15:8]   address, a 64-word macro ignores words with address 64 or above
 =======  =========================================================================
 
+A word without the run bit leaves every macro to the function. Its write
+reaches no macro, and its read is not compared. A fail bit stays set until a
+word with the clear bit or a core reset.
+
+The slice takes ``core_rst_n`` as a synchronous reset. ``bist_fail`` and the
+event outputs (``rsv_valid``, ``pg_valid``, ``fetch_valid`` and ``invd_valid``)
+read zero from the first rising edge of ``core_clk`` that samples it low until
+the release. An invalidate in flight at a core reset returns no done (section
+10.2).
+
 11.3 Slots from the crossbar
 ----------------------------
 

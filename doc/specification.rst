@@ -897,6 +897,15 @@ state.
    * - ``test=random``
      - mixed traffic with contention, misses, invalidates and errors
 
+A second bench (``make bench-slice``, and ``bench-slice-pipes1`` with
+``PIPES = 1``) drives one slice at its own pins, where the top's bench cannot
+reach it. It acts as the crossbar for slot requests, grants and done credits,
+and checks the collars against every background and its complement, sticky
+fail bits and the clear bit, the 64-word limit of the parking macros, BIST
+words without the run bit, the pins in a core reset and an invalidate's scrub
+pass, done and credits (interface specification, section 11). Sign-off's
+coverage and mutant checks of the slice run it beside the top's bench.
+
 11.2 Flow runs
 --------------
 

@@ -36,7 +36,7 @@ BENCH_RUNS := test=basic \
 
 BENCH_EXE := $(BENCH_BUILD)/verilator/Vmkc_tb
 
-.PHONY: bench bench-build bench-4state bench-pipes1 bench-pipes1-build
+.PHONY: bench bench-build bench-4state bench-pipes1 bench-pipes1-build bench-slice bench-slice-pipes1
 
 # ============================================================================
 # Two-state runs, built as sign-off builds them
@@ -136,3 +136,32 @@ bench-pipes1-build: $(PIPES1_PKG)
 
 bench-pipes1: $(PIPES1_PKG)
 	@$(PIPES1_MAKE) BENCH_RUNS="$(PIPES1_RUNS)" bench
+
+# ============================================================================
+# Slice bench at its own pins
+# ============================================================================
+
+SLICE_BENCH_RTL := $(filter-out rtl/top/%,$(BENCH_RTL))
+SLICE_BENCH_EXE := $(BENCH_BUILD)/slice/Vmkc_slice_tb
+
+$(SLICE_BENCH_EXE): $(SLICE_BENCH_RTL) tb/mkc_slice_tb.sv
+	@mkdir -p $(BENCH_BUILD)/slice
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module mkc_slice_tb -j 4 \
+	  --Mdir $(BENCH_BUILD)/slice $(BENCH_LIBS) $(SLICE_BENCH_RTL) tb/mkc_slice_tb.sv \
+	  > $(BENCH_BUILD)/slice.log 2>&1 || (tail -30 $(BENCH_BUILD)/slice.log; exit 1)
+
+# From registers of zeros and of ones, as the mutant check starts its runs
+bench-slice: $(SLICE_BENCH_EXE)
+	@for start in zeros ones; do \
+	  log=$(BENCH_BUILD)/slice/run_$$start.log; \
+	  if [ $$start = ones ]; then args=+verilator+rand+reset+1; else args=; fi; \
+	  timeout $(BENCH_LIMIT) $(SLICE_BENCH_EXE) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
+	    echo "slice bench from $$start: FAIL $$(grep -m1 '%Error' $$log | cut -c1-160)"; exit 1; \
+	  fi; \
+	  echo "slice bench from $$start: pass"; \
+	done
+
+bench-slice-pipes1: $(PIPES1_PKG)
+	@$(PIPES1_MAKE) bench-slice

@@ -97,6 +97,7 @@ step collars_bad make -s check-collars-bad
 step floorplan_bad make -s check-floorplan-bad
 step flat_timing_bad make -s check-flat-timing-bad
 step bench_pipes1 make -s bench-pipes1
+step bench_slice make -s bench-slice bench-slice-pipes1
 
 wait $functions
 collect function_top

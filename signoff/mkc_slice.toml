@@ -82,3 +82,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ============================================================================
+# Benches
+# ============================================================================
+
+# The top's bench sees the slice only through the top's registers, so a
+# second bench drives the slice at its own pins: collars, reset and dones.
+[[extra_bench]]
+top       = "mkc_slice_tb"
+files     = ["tb/mkc_slice_tb.sv"]
+timescale = "1ns/1ps"
