@@ -758,11 +758,18 @@ writing every row invalid, and its done leaves on ``inv_done_valid`` after the
 last scrub slot and after every result that read the page bank ahead of it.
 
 Every accepted invalidate returns its identifier on ``inv_done_id`` exactly once.
-Dones leave in any order, at most one per cycle. Each pipe holds at most four
-invalidates from their issue into the pipe to their done, and further ones wait
-in the invalidate port's buffers. ``inv_ready`` falls while the invalidate
-that the port holds addresses a pipe with four invalidates in flight, which
-also holds back invalidates for other pipes behind it.
+Dones leave at most one per cycle, and in any order within one bound. An
+invalidate waits for no lookup that a later invalidate of its set bank does not
+also wait for, so it is complete no later than the later one. Its done leaves
+at most 128 cycles after the done of any invalidate of the same set bank that
+was accepted after it. When the scrubs of all eight banks end together, their
+dones (at most 32, at one per cycle) leave well inside that bound.
+
+Each pipe holds at most four invalidates from their issue into the pipe to
+their done, and further ones wait in the invalidate port's buffers.
+``inv_ready`` falls while the invalidate that the port holds addresses a pipe
+with four invalidates in flight, which also holds back invalidates for other
+pipes behind it.
 
 6.2 What lookups of the key return
 ----------------------------------
@@ -922,7 +929,7 @@ beyond one round trip.
 
 Invalidates of several pipes can finish in the same cycle. Each set bank holds
 its dones, and the top takes one done per cycle in round-robin order over the
-banks. Every identifier leaves exactly once, in any order.
+banks. Every identifier leaves exactly once, in any order that section 6.1 allows.
 
 7.11 A completion from before a core reset
 ------------------------------------------

@@ -862,8 +862,9 @@ state.
    * - ``test=invalidate``
      - invalidates one slot behind a hit and behind a page-missed lookup of
        their key, a fill directly behind an invalidate, lookups during the
-       scrub, a repeat that misses after the invalidate, and dones of several
-       pipes together
+       scrub, a repeat that misses after the invalidate, dones of several
+       pipes together, and an older invalidate done in one scrub with newer
+       ones of its bank while another arrives as that scrub ends
    * - ``test=parking``
      - all 64 slots of one bank parked on misses while its ports keep sending,
        fills that find a pinned set, and 5,000 cycles of new descriptor misses

@@ -343,6 +343,8 @@ package mkc_ref_model;
     strict_marks[lookup_id(port, tag)] = status;
   endfunction
 
+  localparam int DONE_TRAIL = 128;
+
   function automatic void invalidate_accepted(input logic [INV_W-1:0] data);
     inval_t inval;
     inval.key      = data[INV_KEY_LSB +: KEY_W];
@@ -369,6 +371,14 @@ package mkc_ref_model;
     invals[found].done    = 1;
     invals[found].done_at = cycle;
     dones_total++;
+
+    // Interface specification, section 6.1: a done trails the done of a
+    // later invalidate of the same set bank by at most DONE_TRAIL cycles.
+    for (int i = found + 1; i < invals.size(); i++)
+      if (invals[i].done && key_pipe(invals[i].key) == key_pipe(invals[found].key) &&
+          cycle > invals[i].done_at + DONE_TRAIL)
+        bench_error($sformatf("inv_done_id %04h (accepted at %0d) %0d cycles after the done of %04h of the same bank, accepted later at %0d",
+                              id, invals[found].accepted, cycle - invals[i].done_at, invals[i].id, invals[i].accepted));
   endfunction
 
   // Keys that share one host entry may each have a fetch of it outstanding.

@@ -1828,6 +1828,11 @@ module mkc_tb;
     u_host.held_keys.delete();
     drain("dones of every pipe together");
 
+    // Older and newer invalidates of one bank done in one scrub, with one
+    // more arriving as that scrub ends
+    dones_behind_newer(8);
+    dones_behind_newer(11);
+
     // A fill directly behind the invalidate of its key, at several distances
     /*verilator unroll_disable*/
     for (int distance = 0; distance < 8; distance++) begin
@@ -1890,6 +1895,103 @@ module mkc_tb;
     drain("lookups during the scrub");
 
     model_cases();
+  endtask
+
+  task automatic wait_invalidates_taken();
+    while (inv_queue.size() != 0)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_dones(input int unsigned count, input string what);
+    int unsigned waited;
+    waited = 0;
+    while (dones_total < count && waited < DRAIN_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (dones_total < count)
+      bench_error($sformatf("%s: %0d dones, expected %0d", what, dones_total, count));
+  endtask
+
+  // An older invalidate done in one scrub with two newer ones of its bank,
+  // which leave first, while one more invalidate arrives as that scrub ends,
+  // a scrub's length and offset cycles after the result that they waited
+  // for. The older done may trail the newer ones only within the bound of
+  // the interface specification, section 6.1. A pipe holds four
+  // invalidates, so with one pipe per slice only the first bank of each
+  // pipe takes part.
+  task automatic dones_behind_newer(input int offset);
+    logic [31:0]      early [PORTS];
+    logic [REQ_W-1:0] held [PORTS];
+    int unsigned      base;
+    int unsigned      sent;
+    int unsigned      delay_min;
+    int unsigned      delay_max;
+
+    delay_min = u_host.delay_min;
+    delay_max = u_host.delay_max;
+
+    // Two early invalidates per bank behind a short miss
+    u_host.delay_min = 40;
+    u_host.delay_max = 40;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe += PIPE_BANKS) begin
+      early[pipe] = fresh_key(pipe, -1);
+      send(pipe, good_lookup(pipe, early[pipe], 0, 4'h0), 0);
+    end
+    wait_accepted();
+    base = dones_total;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 2 * PORTS; n += PIPE_BANKS)
+      void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
+    wait_invalidates_taken();
+
+    // A held miss, and the older invalidate behind it
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe += PIPE_BANKS) begin
+      logic [31:0] key;
+      key = fresh_key(pipe, -1);
+      u_host.held_keys.push_back(key[31:8]);
+      held[pipe] = good_lookup(pipe, key, 0, 4'h0);
+      send(pipe, held[pipe], 0);
+    end
+    wait_accepted();
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe += PIPE_BANKS)
+      void'(push_invalidate(fresh_key(pipe, -1), 0));
+    wait_invalidates_taken();
+
+    // Two newer ones once the early ones are done
+    wait_dones(base + 2 * PORTS / PIPE_BANKS, "early invalidates");
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 2 * PORTS; n += PIPE_BANKS)
+      void'(push_invalidate(fresh_key(n % PORTS, -1), 0));
+    wait_invalidates_taken();
+    wait_cycles(10);
+
+    // One more per bank as the scrub of the three ends
+    u_host.delay_min = 20;
+    u_host.delay_max = 20;
+    u_host.held_keys.delete();
+    sent = 0;
+    /*verilator unroll_disable*/
+    for (int pipe = 0; pipe < PORTS; pipe += PIPE_BANKS) begin
+      automatic int bank = pipe;
+      fork
+        begin
+          while (pending.exists(lookup_id(bank, req_tag(held[bank]))))
+            @(negedge core_clk);
+          wait_cycles(SCRUB_CYCLES + offset);
+          void'(push_invalidate(fresh_key(bank, -1), 0));
+          sent++;
+        end
+      join_none
+    end
+    while (sent < PORTS / PIPE_BANKS)
+      @(negedge core_clk);
+    drain("dones behind newer invalidates");
+    u_host.delay_min = delay_min;
+    u_host.delay_max = delay_max;
   endtask
 
   // ==========================================================================
