@@ -900,12 +900,16 @@ state.
 
 A second bench (``make bench-slice``, and ``bench-slice-pipes1`` with
 ``PIPES = 1``) drives one slice at its own pins, where the top's bench cannot
-reach it. It acts as the crossbar for slot requests, grants and done credits,
-and checks the collars against every background and its complement, sticky
-fail bits and the clear bit, the 64-word limit of the parking macros, BIST
-words without the run bit, the pins in a core reset and an invalidate's scrub
-pass, done and credits (interface specification, section 11). Sign-off's
-coverage and mutant checks of the slice run it beside the top's bench.
+reach it. It stands in for the top: it grants slot requests, answers page
+queries with verdicts and releases at the top's delays, takes fetches, sends
+fills and returns done credits. It checks the collars against every background
+and its complement, sticky fail bits and the clear bit, the 64-word limit of
+the parking macros, BIST words without the run bit, the pins in a core reset,
+an invalidate's scrub pass, done and credits (interface specification, section
+11), and in each bank the order of the allocation list with the miss table
+full, with a lookup that rejoins at the head and every parking slot held
+(section 7.7). Sign-off's coverage and mutant checks of the slice run it beside
+the top's bench.
 
 11.2 Flow runs
 --------------

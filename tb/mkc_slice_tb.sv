@@ -61,6 +61,16 @@ module mkc_slice_tb;
   logic [PIPES*SET_W-1:0]      lk_set      = '0;
   logic [PIPES*REQ_W-1:0]      lk_data     = '0;
   logic [PIPES-1:0]            lk_rsv      = '0;
+  logic [PIPES*PORT_W-1:0]     lk_port     = '0;
+  logic [BANKS-1:0]            pg_miss       = '0;
+  logic [BANKS*SLOT_W-1:0]     pg_miss_slot  = '0;
+  logic [BANKS*PI_W-1:0]       pg_miss_index = '0;
+  logic [BANKS*SHIFT_W-1:0]    pg_miss_shift = '0;
+  logic [BANKS-1:0]            pg_rel        = '0;
+  logic [BANKS*SLOT_W-1:0]     pg_rel_slot   = '0;
+  logic [BANKS-1:0]            fill_valid  = '0;
+  logic [BANKS*ENTRY_W-1:0]    fill_entry  = '0;
+  logic [BANKS*FILL_W-1:0]     fill_data   = '0;
   logic [BANKS-1:0]            invd_credit = '0;
   logic [SLICE_COLLARS-1:0]    bist_fail;
   logic [SLICE_CHAINS-1:0]     scan_out;
@@ -100,7 +110,7 @@ module mkc_slice_tb;
     .lk_valid      (lk_valid),
     .lk_inv        (lk_inv),
     .lk_set        (lk_set),
-    .lk_port       ('0),
+    .lk_port       (lk_port),
     .lk_data       (lk_data),
     .lk_rsv        (lk_rsv),
     .rsv_valid     (rsv_valid),
@@ -118,19 +128,19 @@ module mkc_slice_tb;
     .pg_tag        (pg_tag),
     .pg_port       (pg_port),
     .pg_slot       (pg_slot),
-    .pg_miss       ('0),
-    .pg_miss_slot  ('0),
-    .pg_miss_index ('0),
-    .pg_miss_shift ('0),
-    .pg_rel        ('0),
-    .pg_rel_slot   ('0),
-    .fill_valid    ('0),
-    .fill_entry    ('0),
+    .pg_miss       (pg_miss),
+    .pg_miss_slot  (pg_miss_slot),
+    .pg_miss_index (pg_miss_index),
+    .pg_miss_shift (pg_miss_shift),
+    .pg_rel        (pg_rel),
+    .pg_rel_slot   (pg_rel_slot),
+    .fill_valid    (fill_valid),
+    .fill_entry    (fill_entry),
     .fill_error    ('0),
-    .fill_data     ('0),
+    .fill_data     (fill_data),
     .fill_ready    (fill_ready),
     .fetch_valid   (fetch_valid),
-    .fetch_ready   ('0),
+    .fetch_ready   ('1),
     .fetch_page    (fetch_page),
     .fetch_entry   (fetch_entry),
     .fetch_index   (fetch_index),
@@ -156,20 +166,56 @@ module mkc_slice_tb;
                             bist_fail, rsv_valid, pg_valid, fetch_valid, invd_valid));
 
   // ==========================================================================
-  // Crossbar side of the slot requests and dones
+  // Top side of the slice ports
   // ==========================================================================
 
   // Section 11.4: requests queue at the top in order, at most RSV_DEPTH per
   // pipe, and a pair is granted as two slots in consecutive cycles. A queued
-  // request goes ahead of a new invalidate for the pipe. A grant comes three
-  // cycles after its request at the soonest.
-  localparam int GRANT_DELAY = 3;
+  // request goes ahead of a new lookup or invalidate for the pipe. The
+  // delays are those of the top's registers: a grant four cycles after its
+  // request, a page verdict three cycles after its query and a release
+  // eight cycles after it.
+  localparam int GRANT_DELAY   = 4;
+  localparam int VERDICT_DELAY = 3;
+  localparam int RELEASE_DELAY = 8;
 
   typedef struct {
     logic [31:0]     key;
     logic [15:0]     id;
     longint unsigned issued;
   } invalidate_t;
+
+  typedef struct {
+    logic [31:0]      key;
+    logic [REQ_W-1:0] request;
+    logic [2:0]       port;
+  } lookup_t;
+
+  typedef struct {
+    longint unsigned  due;
+    bit               miss;
+    logic [5:0]       slot;
+    logic [PI_W-1:0]  index;
+    logic [3:0]       shift;
+  } verdict_t;
+
+  typedef struct {
+    bit               page;
+    logic [3:0]       entry;
+    logic [PI_W-1:0]  index;
+  } fetch_t;
+
+  typedef struct {
+    logic [3:0]       entry;
+    logic [159:0]     data;
+  } fill_t;
+
+  lookup_t         lookups [BANKS][$];
+  verdict_t        verdicts [BANKS][$];
+  fetch_t          fetches [BANKS][$];
+  fill_t           fills [BANKS][$];
+  bit              page_present [BANKS][int];
+  int unsigned     slots_held [BANKS] = '{default: 0};
 
   longint unsigned request_seen [BANKS][$];
   bit              request_pair [BANKS][$];
@@ -182,6 +228,7 @@ module mkc_slice_tb;
   bit              hold_grants  = 1'b0;
   int unsigned     dones = 0;
   logic [15:0]     next_id = '0;
+  logic [15:0]     next_tag = '0;
 
   // Scrub passes: every 256 scrub queries of a bank cover each row once.
   logic [PAGE_ROWS-1:0] rows_seen [BANKS] = '{default: '0};
@@ -213,6 +260,14 @@ module mkc_slice_tb;
         second_slot[pipe] = 1'b0;
       end
       for (int bank = 0; bank < BANKS; bank++) begin
+        lookups[bank].delete();
+        verdicts[bank].delete();
+        fetches[bank].delete();
+        fills[bank].delete();
+        slots_held[bank]  = 0;
+        pg_miss[bank]     = 1'b0;
+        pg_rel[bank]      = 1'b0;
+        fill_valid[bank]  = 1'b0;
         in_flight[bank].delete();
         credits[bank]     = INVD_DEPTH;
         credits_due[bank] = 0;
@@ -220,16 +275,30 @@ module mkc_slice_tb;
         rows_seen[bank]   = '0;
       end
     end else if (armed) begin
-      // Page queries: only scrubs are expected here
+      // Page queries: verdicts and releases as the page bank gives them, and
+      // scrub passes
       for (int bank = 0; bank < BANKS; bank++) begin
+        pg_miss[bank]    = 1'b0;
+        pg_rel[bank]     = 1'b0;
+        fill_valid[bank] = 1'b0;
         if (pg_valid[bank] === 1'b1) begin
-          int          pipe;
-          logic [7:0]  row;
-          pipe = pipe_of(bank);
-          row  = pg_index[PI_W * pipe +: 8];
-          if (pg_op[3 * pipe +: 3] !== 3'd5)
-            bench_error($sformatf("bank %0d: page query with operation %0d, only scrubs expected", bank, pg_op[3 * pipe +: 3]));
-          else begin
+          int              pipe;
+          logic [2:0]      op;
+          logic [PI_W-1:0] index;
+          logic [7:0]      row;
+          pipe  = pipe_of(bank);
+          op    = pg_op[3 * pipe +: 3];
+          index = pg_index[PI_W * pipe +: PI_W];
+          row   = index[7:0];
+          if (op <= 3'd2) begin
+            verdict_t verdict;
+            verdict.miss  = (op == 3'd0) && !page_present[bank].exists(int'(index[22:0]));
+            verdict.due   = cycle + (verdict.miss ? VERDICT_DELAY : RELEASE_DELAY);
+            verdict.slot  = pg_slot[SLOT_W * pipe +: SLOT_W];
+            verdict.index = index;
+            verdict.shift = pg_shift[SHIFT_W * pipe +: SHIFT_W];
+            verdicts[bank].push_back(verdict);
+          end else if (op == 3'd5) begin
             if (pass_rows[bank] == 0)
               pass_start[bank] = cycle;
             if (rows_seen[bank][row])
@@ -242,7 +311,38 @@ module mkc_slice_tb;
               passed_start[bank]  = pass_start[bank];
               pass_complete[bank] = 1'b1;
             end
+          end else if (op > 3'd5) begin
+            bench_error($sformatf("bank %0d: page query with operation %0d", bank, op));
           end
+        end
+
+        // Verdicts and releases that fall due
+        for (int i = verdicts[bank].size() - 1; i >= 0; i--) begin
+          if (verdicts[bank][i].due == cycle) begin
+            if (verdicts[bank][i].miss) begin
+              pg_miss[bank]                            = 1'b1;
+              pg_miss_slot[SLOT_W * bank +: SLOT_W]    = verdicts[bank][i].slot;
+              pg_miss_index[PI_W * bank +: PI_W]       = verdicts[bank][i].index;
+              pg_miss_shift[SHIFT_W * bank +: SHIFT_W] = verdicts[bank][i].shift;
+            end else begin
+              pg_rel[bank]                         = 1'b1;
+              pg_rel_slot[SLOT_W * bank +: SLOT_W] = verdicts[bank][i].slot;
+              slots_held[bank]--;
+            end
+            verdicts[bank].delete(i);
+          end
+        end
+
+        // Fetches are taken at once, and fills go while the slice has room.
+        if (fetch_valid[bank] === 1'b1)
+          fetches[bank].push_back('{page: fetch_page[bank], entry: fetch_entry[ENTRY_W * bank +: ENTRY_W],
+                                    index: fetch_index[PI_W * bank +: PI_W]});
+        if (fills[bank].size() != 0 && fill_ready[bank] === 1'b1) begin
+          fill_t fill;
+          fill = fills[bank].pop_front();
+          fill_valid[bank]                      = 1'b1;
+          fill_entry[ENTRY_W * bank +: ENTRY_W] = fill.entry;
+          fill_data[FILL_W * bank +: FILL_W]    = fill.data;
         end
       end
 
@@ -293,6 +393,18 @@ module mkc_slice_tb;
           lk_rsv[pipe]      = 1'b1;
           second_slot[pipe] = request_pair[pipe].pop_front();
           void'(request_seen[pipe].pop_front());
+        end else if (lookups[pipe].size() != 0) begin
+          lookup_t lookup;
+          logic [2:0] bank;
+          lookup = lookups[pipe].pop_front();
+          bank   = key_pipe(lookup.key);
+          lk_valid[pipe]                   = 1'b1;
+          lk_set[SET_W * pipe +: SET_W]    = key_set(lookup.key);
+          lk_port[PORT_W * pipe +: PORT_W] = lookup.port;
+          lk_data[REQ_W * pipe +: REQ_W]   = lookup.request;
+          slots_held[bank[0]]++;
+          if (slots_held[bank[0]] > SLOTS)
+            bench_error($sformatf("bench error: more than %0d lookups held in bank %0d", SLOTS, bank[0]));
         end else if (offered[pipe].size() != 0) begin
           invalidate_t item;
           logic [2:0]  bank;
@@ -317,6 +429,130 @@ module mkc_slice_tb;
     key[2:0] = 3'(bank) ^ key[13:11] ^ key[24:22];
     return key;
   endfunction
+
+  // A key of bank bank of slice 0 in set set
+  function automatic logic [31:0] set_key(input int bank, input int set, input int number);
+    logic [31:0] key;
+    key        = '0;
+    key[31:11] = 21'(number + 1);
+    key[10:0]  = {8'(set), 3'(bank)} ^ key[21:11] ^ {1'b0, key[31:22]};
+    return key;
+  endfunction
+
+  // Every key of the lookups has one descriptor: 16 MB of 4 KB pages from
+  // 1 MB, domain 0x123, every right, and the bank in the table base.
+  function automatic logic [127:0] descriptor(input int bank);
+    logic [127:0] desc;
+    desc = '0;
+    desc[DESC_START_LSB +: DESC_START_W] = 48'h10_0000;
+    desc[DESC_LEN_LSB +: DESC_LEN_W]     = 32'h100_0000;
+    desc[DESC_PD_LSB +: PD_W]            = 24'h000123;
+    desc[DESC_RIGHT_LSB +: 4]            = 4'hF;
+    desc[DESC_BASE_LSB +: DESC_BASE_W]   = 16'h0B00 + 16'(bank);
+    return desc;
+  endfunction
+
+  function automatic logic [PI_W-1:0] page_index(input int bank, input int page);
+    return {16'h0B00 + 16'(bank), 23'(page)};
+  endfunction
+
+  task automatic offer_lookup(input int bank, input logic [31:0] key, input int page);
+    lookup_t lookup;
+    lookup.key     = key;
+    lookup.port    = 3'(next_tag);
+    lookup.request = '0;
+    lookup.request[REQ_KEY_LSB +: KEY_W] = key;
+    lookup.request[REQ_VA_LSB +: VA_W]   = 64'h10_0000 + 64'(page) * 64'd4096 + 64'd64;
+    lookup.request[REQ_LEN_LSB +: LEN_W] = 20'd16;
+    lookup.request[REQ_PD_LSB +: PD_W]   = 24'h000123;
+    lookup.request[REQ_TAG_LSB +: TAG_W] = next_tag;
+    next_tag = next_tag + 1;
+    lookups[pipe_of(bank)].push_back(lookup);
+  endtask
+
+  // The next fetch of a bank, which must be the one expected
+  task automatic expect_fetch(input int bank, input bit page, input logic [PI_W-1:0] index, input string what,
+                              output logic [3:0] entry);
+    fetch_t fetch;
+    int     waited;
+    waited = 0;
+    entry  = '0;
+    while (fetches[bank].size() == 0 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (fetches[bank].size() == 0) begin
+      bench_error($sformatf("bank %0d, %s: no fetch in 200 cycles", bank, what));
+      return;
+    end
+    fetch = fetches[bank].pop_front();
+    entry = fetch.entry;
+    if (fetch.page !== page || fetch.index !== index)
+      bench_error($sformatf("bank %0d, %s: fetch of %s %h, expected %s %h", bank, what,
+                            fetch.page ? "page" : "key", fetch.index, page ? "page" : "key", index));
+  endtask
+
+  task automatic expect_no_fetch(input int bank, input string what);
+    repeat (40) @(negedge core_clk);
+    if (fetches[bank].size() != 0)
+      bench_error($sformatf("bank %0d, %s: fetch of %h while the miss table is full", bank, what, fetches[bank][0].index));
+    fetches[bank].delete();
+  endtask
+
+  // Section 7.7. With sixteen descriptor misses held, lookup X waits for an
+  // entry and 32 page misses join the list behind it. One fill lets X fetch
+  // its descriptor, and X's own fill frees the entry that the first page
+  // miss takes, so X finds the table full on its page miss and rejoins at
+  // the head. Sixteen more page misses then join at the tail, which takes
+  // the bank's last parking slots. As the held misses are filled one by one,
+  // the page fetches must serve X first and then the list in order.
+  task automatic list_order(input int bank);
+    logic [31:0] page_key;
+    logic [31:0] x_key;
+    logic [31:0] held [16];
+    logic [3:0]  held_entry [16];
+    logic [3:0]  entry;
+
+    page_key = set_key(bank, 1, 1000);
+    x_key    = set_key(bank, 2, 1001);
+    for (int k = 0; k < 16; k++)
+      held[k] = set_key(bank, 3 + k, 1002 + k);
+    page_present[bank].delete();
+    page_present[bank][0] = 1'b1;
+
+    // Descriptor of the key whose pages miss
+    offer_lookup(bank, page_key, 0);
+    expect_fetch(bank, 1'b0, PI_W'(page_key), "first lookup", entry);
+    fills[bank].push_back('{entry: entry, data: {page_key, descriptor(bank)}});
+    repeat (60) @(negedge core_clk);
+
+    // A full miss table, X, and 32 page misses behind it
+    for (int k = 0; k < 16; k++) begin
+      offer_lookup(bank, held[k], 0);
+      expect_fetch(bank, 1'b0, PI_W'(held[k]), "descriptor miss", held_entry[k]);
+    end
+    offer_lookup(bank, x_key, 60);
+    expect_no_fetch(bank, "lookup X");
+    for (int page = 1; page <= 32; page++)
+      offer_lookup(bank, page_key, page);
+    expect_no_fetch(bank, "page misses");
+
+    // X fetches and is filled, and the first page miss takes its entry.
+    fills[bank].push_back('{entry: held_entry[0], data: {held[0], descriptor(bank)}});
+    expect_fetch(bank, 1'b0, PI_W'(x_key), "lookup X leaving the list", entry);
+    fills[bank].push_back('{entry: entry, data: {x_key, descriptor(bank)}});
+    expect_fetch(bank, 1'b1, page_index(bank, 1), "first page miss on the list", entry);
+
+    // Page misses listed for the first time go to the tail.
+    for (int page = 33; page <= 48; page++)
+      offer_lookup(bank, page_key, page);
+    expect_no_fetch(bank, "later page misses");
+
+    for (int k = 1; k < 16; k++) begin
+      fills[bank].push_back('{entry: held_entry[k], data: {held[k], descriptor(bank)}});
+      expect_fetch(bank, 1'b1, page_index(bank, k == 1 ? 60 : k), $sformatf("entry %0d freed", k), entry);
+    end
+  endtask
 
   task automatic offer_invalidate(input int bank, input int number);
     invalidate_t item;
@@ -515,6 +751,15 @@ module mkc_slice_tb;
     repeat (20) @(negedge core_clk);
     if (dones != 2)
       bench_error($sformatf("%0d dones after the resets, expected 2", dones));
+
+    // Allocation list order in each bank, each from a core reset
+    for (int bank = 0; bank < BANKS; bank++) begin
+      core_reset(16);
+      repeat (4) @(negedge core_clk);
+      list_order(bank);
+    end
+    core_reset(16);
+    repeat (4) @(negedge core_clk);
 
     finish_run();
   end
