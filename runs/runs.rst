@@ -121,4 +121,6 @@ closure-2026-12-26                top        clock tree  -194.3     -115,363    
 closure-2026-12-26                top        global      -204.1     -181,979     -13.0   -         -          -            as above
 closure-2026-12-26                top        final       -210.7     -114,268     +8.1    0         0          -            route in 5.5 minutes, 277 slew pins (flow)
 closure-2026-12-26                top        sign-off    -229.9     -92,370      met     -         -          -            layout checks; 324 slew pins
+mutants-2026-12-26                top        mutants     -          -            -       -         -          -            26 of 30, control 16 of 20, commit bb03df5
+mutants-2026-12-26                slice      mutants     -          -            -       -         -          -            26 of 30, control 15 of 20, commit 1083fd8
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================

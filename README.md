@@ -30,7 +30,9 @@ electrical, clocks, the constraint audits, DRC, LVS, routing, gatesim and
 coverage (99.5% of lines, 98.8% of branches). It failed on two items that
 are settled since: a pending row that nothing failed under any more, and
 the record of main figures that the RTL repairs had moved (renewed with
-`--record`). Its mutant check stays open at 80% against 85%.
+`--record`). Its mutant check, run again with the slice's own bench at commit
+`1083fd8`, passes at 86.7% against 85% (80% by the top's bench alone, which
+is what a release counts).
 
 The top reads -210.7 ps setup and +8.1 ps hold in the flow (-251.6 ps on the
 layout before). Sign-off's layout, logic and timing checks on it (run without IR, routing,
@@ -43,7 +45,8 @@ hold met in every mode, electrical (324 slew pins on nets across the west
 slice column) and DRC (two rules on the M4 pins of the macros inside the
 slices, `tool:` rows that `make check-nested-pins` holds to those pins).
 Its clocks check had not ended at this landing.
-Sign-off's mutant check catches 83.3% at the top (bar 85%). Flat timing of
+Sign-off's mutant check catches 86.7% at the top (bar 85%, commit
+`bb03df5`). Flat timing of
 both levels reads -210.7 ps setup at the slow corner and -36.7 ps hold at
 the fast one (an input port against a mean clock arrival that takes in the
 slices' registers). Every miss stands in `signoff/pending` with its
@@ -89,10 +92,12 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,959 synthesized, 109,274 placed | `closure-2026-12-26` |
 
 The IR estimates use an activity of 0.1, and every figure that touches an SRAM rests on the kit's typical-only views,
-so these are estimates. Mutants: sign-off's mutant checks at commit
-`49955da` catch 25 of 30 at the top (83.3%) and 24 of 30 in the slice (80%),
-against a bar of 85%, with the control draws passing (80% and 75%). The
-survivors and what is known of each stand in `signoff/pending`.
+so these are estimates. Mutants: sign-off's mutant checks catch 26 of 30 at
+the top (86.7%, commit `bb03df5`) and 26 of 30 in the slice (86.7%, commit
+`1083fd8`) against a bar of 85%, with the control draws passing (80% and
+75%). Two of the slice's catches come from its own bench, which a release
+does not count. The survivors and what is known of each stand in the run
+record `mutants-2026-12-26`.
 
 ## Building and testing
 
