@@ -88,7 +88,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `closure-2026-12-26` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `closure-2026-12-26` |
 | Line and branch coverage | at least 90% | slice 99.5% lines and 98.8% branches (whole run at `0f2d0a6`), top 99.7% and 99.1% (sign-off's coverage check at `49955da`) | `closure-2026-12-26` |
-| Twelve testbench runs together | under 40 s | 17.2 s wall, six at a time (`PIPES = 1`: 15.2 s); sign-off's bench check notes 44 s for its runs one after another | `make bench` at commit `423fc31`, `make bench-pipes1` at `49955da` |
+| Twelve testbench runs together | under 40 s | 23.3 s wall, four at a time (`PIPES = 1`: 24.1 s); sign-off's bench check notes 48 s for its runs one after another on a machine loaded to about 9, where the bench of `08ad591` also takes 58 s of processor time against 59 s; the slice's own bench adds 0.08 s | `make bench` and `make bench-pipes1` at commit `eac7ab2` |
 | Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,959 synthesized, 109,274 placed | `closure-2026-12-26` |
 
 The IR estimates use an activity of 0.1, and every figure that touches an SRAM rests on the kit's typical-only views,
