@@ -862,8 +862,9 @@ state.
    * - ``test=invalidate``
      - invalidates one slot behind a hit and behind a page-missed lookup of
        their key, a fill directly behind an invalidate, lookups during the
-       scrub, a repeat that misses after the invalidate, and dones of several
-       pipes together
+       scrub, a repeat that misses after the invalidate, dones of several
+       pipes together, and an older invalidate done in one scrub with newer
+       ones of its bank while another arrives as that scrub ends
    * - ``test=parking``
      - all 64 slots of one bank parked on misses while its ports keep sending,
        fills that find a pinned set, and 5,000 cycles of new descriptor misses
@@ -896,6 +897,19 @@ state.
        every fail bit, the cycle count, and a core reset before functional use
    * - ``test=random``
      - mixed traffic with contention, misses, invalidates and errors
+
+A second bench (``make bench-slice``, and ``bench-slice-pipes1`` with
+``PIPES = 1``) drives one slice at its own pins, where the top's bench cannot
+reach it. It stands in for the top: it grants slot requests, answers page
+queries with verdicts and releases at the top's delays, takes fetches, sends
+fills and returns done credits. It checks the collars against every background
+and its complement, sticky fail bits and the clear bit, the 64-word limit of
+the parking macros, BIST words without the run bit, the pins in a core reset,
+an invalidate's scrub pass, done and credits (interface specification, section
+11), and in each bank the order of the allocation list with the miss table
+full, with a lookup that rejoins at the head and every parking slot held
+(section 7.7). Sign-off's coverage and mutant checks of the slice run it beside
+the top's bench.
 
 11.2 Flow runs
 --------------
