@@ -14,7 +14,7 @@ import check_common
 RAILS = ("VDD", "VSS")
 RAIL_LINE = re.compile(r"^net (\w+)\s+sources\s+(\d+) pins\s+(\d+) worst_v ([\d.]+) "
                        r"drop_mv ([\d.]+) drop_pct ([\d.]+)$")
-VALUE_LINE = re.compile(r"^(design|supply_v|macros|macro_mw|cells_mw|total_mw)\s+(\S+)$")
+VALUE_LINE = re.compile(r"^(design|supply_v|macros|macro_mw|clock_pins|unjoined|cells_mw|total_mw)\s+(\S+)$")
 
 
 def read_share(limits_path):
@@ -66,6 +66,8 @@ def main():
                          % (level, path, values.get("design")))
             verdict.note("%s: %s macros, %s mW in macros, %s mW in all"
                          % (level, values.get("macros"), values.get("macro_mw"), values.get("total_mw")))
+            verdict.note("%s: %s clock pins set to their clock's activity, %s block supply pin pieces "
+                         "left out as unjoined" % (level, values.get("clock_pins"), values.get("unjoined")))
             worst = 0.0
             for rail in RAILS:
                 figures = rails.get(rail)
