@@ -121,4 +121,6 @@ closure-2026-12-26                top        clock tree  -194.3     -115,363    
 closure-2026-12-26                top        global      -204.1     -181,979     -13.0   -         -          -            as above
 closure-2026-12-26                top        final       -210.7     -114,268     +8.1    0         0          -            route in 5.5 minutes, 277 slew pins (flow)
 closure-2026-12-26                top        sign-off    -229.9     -92,370      met     -         -          -            layout checks; 324 slew pins
+ir-grid-2026-12-26                slice      placement   -175.0     -795         -       -         -          29,267       M6 pairs spread between bands, IR 0.84%, ea22c05
+ir-grid-2026-12-26                top        placement   -75.6      -1,875       -       -         -          245,133      M6 pairs in page channels, IR 1.77%, 0ba2d42
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
