@@ -123,4 +123,6 @@ closure-2026-12-26                top        final       -210.7     -114,268    
 closure-2026-12-26                top        sign-off    -229.9     -92,370      met     -         -          -            layout checks; 324 slew pins
 mutants-2026-12-26                top        mutants     -          -            -       -         -          -            26 of 30, control 16 of 20, commit bb03df5
 mutants-2026-12-26                slice      mutants     -          -            -       -         -          -            26 of 30, control 15 of 20, commit 1083fd8
+ir-grid-2026-12-26                slice      placement   -175.0     -795         -       -         -          29,267       M6 pairs spread between bands, IR 0.84%, ea22c05
+ir-grid-2026-12-26                top        placement   -75.6      -1,875       -       -         -          245,133      M6 pairs in page channels, IR 1.77%, 0ba2d42
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
