@@ -80,8 +80,6 @@ set m6_width     0.544
 set m6_spacing   0.896
 set m6_pitch     2.88
 set m6_clearance 0.32
-set m6_sets      5
-set m6_track     0.064
 
 # ============================================================================
 # Placement and scan

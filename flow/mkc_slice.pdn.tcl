@@ -21,24 +21,18 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset -extend_to_boundary
 
 # M6 straps fill the space between two bands only, so the top keeps every
-# M6 track of a band. A macro row under a band draws its current over M5
-# from the nearest M6 strap on either side, so the outer pairs of a gap
-# stand next to the bands and the others are spread evenly between them.
-# Stacked at the grid pitch from the lower band, the pairs had left 4 um
-# free at the top of each gap, and the first ground strap, 48 nm from the
-# band, was never laid.
+# M6 track of a band.
 for {set y 0} {$y < $die_height} {set y [expr {$y + $band_pitch}]} {
-  set first [expr {$y + $band_offset + $band_height + $m6_clearance + $m6_width / 2}]
-  set top   [expr {min($y + $band_offset + $band_pitch - $m6_clearance, $die_height - $core_y0)}]
-  set last  [expr {$top - $m6_width / 2 - $m6_width - $m6_spacing}]
-  if {$last < $first} continue
-  set sets [expr {min($m6_sets, int(($last - $first) / $m6_pitch) + 1)}]
-  set pitch $m6_pitch
-  if {$sets > 1} {
-    set pitch [expr {floor(($last - $first) / ($sets - 1) / $m6_track + 1e-6) * $m6_track}]
+  set gap_start [expr {$y + $band_offset + $band_height + $m6_clearance}]
+  set gap_end   [expr {$y + $band_offset + $band_pitch - $m6_clearance}]
+  if {$y == 0} {
+    set gap_start [expr {max($gap_start, $core_y0)}]
   }
+  set gap_end [expr {min($gap_end, $die_height - $core_y0)}]
+  set sets [expr {int(($gap_end - $gap_start - $m6_width) / $m6_pitch)}]
+  if {$sets < 1} continue
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
-    -pitch $pitch -offset [expr {$first - $core_y0}] -number_of_straps $sets \
+    -pitch $m6_pitch -offset [expr {$gap_start - $core_y0}] -number_of_straps $sets \
     -extend_to_boundary
 }
 # Straps below the first band

@@ -101,14 +101,9 @@ set m5_offset  0.54
 set m6_width   0.288
 set m6_spacing 0.896
 set m6_pitch   2.88
-set m6_offset  1.0
 set m7_width   0.544
 set m7_spacing 0.896
 set m7_pitch   5.76
-
-# M6 pairs across each page-bank channel, one above each of these buses
-set page_window_buses     {rd_out wd_in}
-set page_window_clearance 0.32
 
 # ============================================================================
 # Placement and scan

@@ -38,92 +38,25 @@ puts "pdn: [llength $pdn_temporary_obstructions] M6 bands kept free of straps"
 # them. M6 straps there took about half the tracks of each gcell that they
 # crossed, and the detailed route of two layouts ended with 52 and 96
 # violations (M6 shorts, more nets than tracks) at bank 2's facing pins.
-# The channels are kept free of M6 but for two pairs of straps, which cross
-# just above the macros' read-data and write-data pins, on the heights of
-# the straps over the macros. Without them the channel's M5 straps were fed
-# only from the M6 straps 84 um apart above and below the bank, and its
-# cells drew the top's worst drop (31 mV against 4 mV elsewhere).
-set core_y0 [[$block getCoreArea] yMin]
-set pair_height [block_um [expr {2 * $m6_width + $m6_spacing}]]
-
-# Lowest pair of M6 straps that starts at or above y, from its lower edge
-# to its upper edge
-proc page_window {y} {
-  global core_y0 m6_offset m6_pitch m6_width pair_height
-  set first [expr {$core_y0 + [block_um [expr {$m6_offset - $m6_width / 2}]]}]
-  set pitch [block_um $m6_pitch]
-  set low [expr {$first + int(ceil(double($y - $first) / $pitch)) * $pitch}]
-  return [list $low [expr {$low + $pair_height}]]
-}
-
-proc bus_top {insts bus} {
-  set top {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {![string match "$bus\\\[*" [[$iterm getMTerm] getName]]} continue
-      set y [[$iterm getBBox] yMax]
-      if {$top eq {} || $y > $top} {
-        set top $y
-      }
-    }
-  }
-  if {$top eq {}} {
-    error "pdn: no $bus pins on the page macros"
-  }
-  return $top
-}
-
+# The channels get no M6 strap. Their M5 straps reach M7 through the M6
+# straps above and below the macros.
 set pages {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $macro_cells} {
-    lappend pages $inst
+    lappend pages [$inst getBBox]
   }
 }
-set page_windows {}
+set page_channels 0
 foreach left $pages {
   foreach right $pages {
-    set left_box  [$left getBBox]
-    set right_box [$right getBBox]
-    set gap [expr {[$right_box xMin] - [$left_box xMax]}]
-    if {[$left_box yMin] != [$right_box yMin] || $gap <= 0 || $gap > [block_um 20.0]} continue
-    set x0 [$left_box xMax]
-    set x1 [$right_box xMin]
-    set y0 [$left_box yMin]
-    foreach bus $page_window_buses {
-      lassign [page_window [bus_top [list $left $right] $bus]] low high
-      lappend page_windows [list $x0 $low $x1 $high]
-      lappend pdn_temporary_obstructions [odb::dbObstruction_create $block $m6 \
-        $x0 $y0 $x1 [expr {$low - [block_um $page_window_clearance]}]]
-      set y0 [expr {$high + [block_um $page_window_clearance]}]
-    }
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {[$left yMin] != [$right yMin] || $gap <= 0 || $gap > [block_um 20.0]} continue
     lappend pdn_temporary_obstructions \
-      [odb::dbObstruction_create $block $m6 $x0 $y0 $x1 [$left_box yMax]]
+      [odb::dbObstruction_create $block $m6 [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    incr page_channels
   }
 }
-puts "pdn: [llength $page_windows] M6 strap pairs across the page-bank channels"
-
-# Each window must hold a strap of either net across the whole channel.
-proc check_level_grid {} {
-  global page_windows
-  set block [ord::get_db_block]
-  foreach window $page_windows {
-    lassign $window x0 y0 x1 y1
-    foreach net_name {VDD VSS} {
-      set found 0
-      foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-          if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            set found 1
-          }
-        }
-      }
-      if {!$found} {
-        error "pdn: no $net_name strap across the page channel at [expr {$y0 / 1000.0}] um"
-      }
-    }
-  }
-}
+puts "pdn: $page_channels page-bank channels kept free of M6 straps"
 
 # Rails and straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -131,7 +64,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
-  -pitch $m6_pitch -offset $m6_offset
+  -pitch $m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset 2.0 -extend_to_boundary
 

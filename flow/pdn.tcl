@@ -31,8 +31,5 @@ if {[info exists pdn_temporary_obstructions]} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
-if {[info procs check_level_grid] ne {}} {
-  check_level_grid
-}
 
 save_stage 4_pdn
