@@ -196,3 +196,34 @@ vias where an M5 strap overlaps descriptor way 2's west edge by 16 nm. The
 slice's M5 straps run to its outline, which puts the pieces that the top's
 estimate leaves out into the abstract; ending them at the core would take
 those pieces out, but only a routed slice's abstract can show it.
+
+6. Routed, and not taken
+========================
+
+Both grids were then built through routing from an empty folder, at eight
+threads, on commit ``ae743f6``'s flow with the two grid commits added. The
+slice with its spread M6 pairs routed as cleanly as before: +5.5 ps setup
+and +8.7 ps hold at the end of its flow, no router violation and no slew
+pin, with 105,913 cells against 109,274. The top did worse on the new slice
+views, with its own grid and without it.
+
+=====================================  ===============  ================  =======
+Top                                    Global route     Repair stage      Cells
+                                       WNS / TNS        WNS / TNS
+=====================================  ===============  ================  =======
+both grids as before (``ae743f6``)     -204.1 / -182    -147.9 / -61.9    164,976
+slice grid only                        -267.0 / -273    -173.1 / -119.5   186,304
+slice and top grids                    -423.1 / -274    not run           187,654
+=====================================  ===============  ================  =======
+
+Times are in ps and TNS in ns, at the slow corner. With the slice's grid
+alone, the top's worst path runs from the fetch arbiter's ready register
+into slice 0's ``fetch_ready``, whose setup in the slice's timing model rose
+by about 13 ps; the rest of the loss follows from a different placement and
+tree, with 20,000 more hold cells after the tree. The flow's slew report of
+that top counts 187 pins against 328, at -173.2 ps setup after fill. Because the top's estimate
+fails its 2% share with either slice (4.93% and 5.17% on the grid before),
+the layout keeps both grids as they were, and only the estimate's fixes stay
+(``make check-ir`` on the layout of ``slvt-swap-2026-12-26``: slice 1.217%
+and 1.421%, top 4.927% and 5.174%). The grid changes stand in this record
+for the next layout, which has to gain the top's timing back with them.
