@@ -1120,6 +1120,9 @@ below. ``core_clk`` and ``ring_clk`` must run throughout.
      - both of the above, overlapping by at least 16 ``core_clk`` cycles
      - The core domain must see the ring reset while its own is active.
 
+Between two core resets ``core_rst_n`` stays high for at least four
+``core_clk`` cycles.
+
 Resets that overlap by fewer than 16 ``core_clk`` cycles may be taken as two
 resets alone or as a combined one. What each reset clears is listed below.
 
