@@ -133,6 +133,26 @@ Hold                    met                 met
 Slew pins at SS         324                 375
 ======================  ==================  ==================
 
+The slice's whole sign-off run on this build, at commit ``09b629e`` (which
+adds the slice's own bench of record ``mutants-2026-12-26``), passed. An
+earlier start of the same run ended when the disk filled, and a second when
+the machine ran out of memory beside two other sign-off runs; this one ran
+alone at eight jobs in 49 minutes.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 946 s
+   PASS  drc          3 of 3 items passed, 2596 s
+   PASS  clocks       15 of 15 items passed, 2892 s
+   PASS  mutants      2 of 2 items passed, 2922 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mkc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+At the top, a run of gatesim alone passed (24 of 24 items), and the function
+checks (lock, design, bench, coverage and mutants) passed at ``09b629e``
+(lines 99.7%, branches 99.1%, mutants 86.7%, control 80%). Its routing, IR
+and clocks checks were stopped unfinished to make room for the slice's run.
+
 5. Rejected: more M6 for the global route
 =========================================
 

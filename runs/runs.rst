@@ -128,6 +128,7 @@ ir-grid-2026-12-26                top        placement   -75.6      -1,875      
 slvt-swap-2026-12-26 (trial)      top        final       -125.1     -8,496       +0.8    -         -          -            SLVT on late paths by script on closure's final
 slvt-swap-2026-12-26              top        final       -148.1     -60,931      +8.2    0         0          -            commit ae743f6, 5,489 cells to SLVT; 328 slew pins (flow)
 slvt-swap-2026-12-26              top        sign-off    -132.5     -39,640      met     -         -          -            layout checks; 375 slew pins
+slvt-swap-2026-12-26              slice      sign-off    +9.5       0            +8.1    -         0          45,916       whole run at 09b629e: SIGNOFF PASS
 slvt-swap-2026-12-26 (a)          top        final       -147.3     -59,596      +8.1    0         0          -            10% of M6 kept back in global route; 474 slew pins
 ir-grid-2026-12-26                slice      final       +5.5       0            +8.7    0         0          -            spread M6 pairs routed; not taken
 ir-grid-2026-12-26 (a)            top        global      -267.0     -273,315     -9.7    -         -          -            on the slice of spread M6 pairs

@@ -17,44 +17,44 @@ straps, the descriptor and tag macros in two rows toward the outer edge,
 the parking macros beside the miss logic, and the pipe logic and functional
 pins along the spine edge on the right.
 
-**Status: neither level is signed off.** The layout of commit `0f2d0a6`'s
-flow (record `closure-2026-12-26`) takes the RTL of `repairs-2026-12-26`
-(four repairs, eight M6 bands in each slice), a threshold swap of late
-collar cells in the slice's repair stage, and at the top a clock tree of
-strong LVT buffers and repair without x2 and x3 repeaters. Both levels
-route with no violation, antenna or open.
+**Status: neither level is signed off.** The layout of commit `ae743f6`'s
+flow (record `slvt-swap-2026-12-26`) takes the RTL and slice of
+`closure-2026-12-26`, and at the top a repair stage that gives SLVT to the
+logic cells of late paths on the routed layout. Both levels route with no
+violation, antenna or open.
 
-The slice's whole sign-off run on this layout passed every design check:
-setup +9.5 ps and hold +8.1 ps in every mode, port skew 19.2 ps, IR 0.48%,
-electrical, clocks, the constraint audits, DRC, LVS, routing, gatesim and
-coverage (99.5% of lines, 98.8% of branches). It failed on two items that
-are settled since: a pending row that nothing failed under any more, and
-the record of main figures that the RTL repairs had moved (renewed with
-`--record`). Its mutant check, run again with the slice's own bench at commit
-`1083fd8`, passes at 86.7% against 85% (80% by the top's bench alone, which
-is what a release counts).
+The slice's whole sign-off run on this layout at commit `09b629e` gives
+SIGNOFF PASS: setup +9.5 ps and hold +8.1 ps in every mode, port skew
+19.2 ps, IR 0.48%, electrical, clocks, the constraint audits, DRC, LVS,
+routing, gatesim, coverage (99.5% of lines, 98.8% of branches), the record,
+and mutants at 86.7% against 85%. Two of those catches come from the slice's
+own bench, which a release does not count, so a release run would read 80%.
+The slice is still not signed off, because the project's IR estimate puts
+it over its share of the rail budget (below).
 
-The top reads -210.7 ps setup and +8.1 ps hold in the flow (-251.6 ps on the
-layout before). Sign-off's layout, logic and timing checks on it (run without IR, routing,
-the constraint audits, gatesim and the function checks, which together take
-hours at the top) pass lock, size, design, structure, equiv, rtl,
-placement, crossings, grid, power, parasitics, corners, macros and LVS,
-and leave open slack (-229.9 ps setup at SS over 2,750 endpoints, TNS
--92.4 ns, and -52.1 ps at TT; -258.0 ps over 5,702 endpoints before), with
-hold met in every mode, electrical (324 slew pins on nets across the west
-slice column) and DRC (two rules on the M4 pins of the macros inside the
-slices, `tool:` rows that `make check-nested-pins` holds to those pins).
-Its clocks check had not ended at this landing.
-Sign-off's mutant check catches 86.7% at the top (bar 85%, commit
-`bb03df5`). Flat timing of
-both levels reads -210.7 ps setup at the slow corner and -36.7 ps hold at
-the fast one (an input port against a mean clock arrival that takes in the
-slices' registers). Every miss stands in `signoff/pending` with its
-figure. The routed top:
+The top reads -148.1 ps setup and +8.2 ps hold in the flow (-210.7 ps on
+the layout before). Sign-off's checks on it, run with `--only` (lock, size,
+structure, equiv, rtl, placement, crossings, grid, power, macros, LVS,
+corners, parasitics, slack and electrical), pass all but two: slack (-132.5
+ps setup at SS over 1,490 endpoints, TNS -39.6 ns, and -21.6 ps at TT;
+-229.9 ps over 2,750 endpoints before), with hold met in every mode, and
+electrical (375 slew pins on nets across the west slice column, 324
+before). Sign-off's gatesim check passes on the top's netlists, and its
+lock, design, bench, coverage and mutant checks pass at commit `09b629e`.
+Routing, IR, clocks, the constraint audits and DRC were not run on this
+layout; the slices' macro pins that DRC's two `tool:` rows name are
+unchanged. Flat timing of both
+levels reads -141.3 ps setup at the slow corner and -38.9 ps hold at the
+fast one (an input port against a mean clock arrival that takes in the
+slices' registers). The project's IR estimate, with three of its faults
+mended (record `ir-grid-2026-12-26`), gives the slice 1.42% and the top
+5.17% against shares of 1% and 2%; grids that meet both were routed and
+cost the top 25 to 219 ps of setup, so they are recorded and not taken.
+Every miss stands in `signoff/pending` with its figure. The routed top:
 
 ![Routed top](doc/images/mkc_top.png)
 
-The picture shows the top of the same run: the four slices with the east
+The picture shows the top of the same layout: the four slices with the east
 pair mirrored, and the spine with its eight page banks. An earlier layout's
 placement is in [doc/images/mkc_top_place.png](doc/images/mkc_top_place.png),
 and where an earlier route stopped in
@@ -69,25 +69,25 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Lookups per pipe per 1,000 cycles | at least 1,000 | 1,000 (8,000 for the block) | testbench `test=workload` |
 | Hit latency, request port to result port | at most 20 cycles | 20 | testbench `test=basic`, `test=workload` |
 | BIST of all 80 macros | at most 12,000 cycles | 10,366 | testbench `test=bist` |
-| Slice setup slack, slow corner | at least 0 | +9.5 ps (sign-off, whole run); +5.3 ps in the flow | `closure-2026-12-26` |
-| Slice hold slack, fast corner | at least 0 | +8.1 ps (sign-off); +11.1 ps in the flow | `closure-2026-12-26` |
-| Slice port skew | at most 32 ps | 19.2 ps (sign-off's clocks check) | `closure-2026-12-26` |
-| Slice static IR drop | at most 1% (own share) | 0.48% on the worse rail (sign-off, ideal supplies on the M6 pins); 1.22% VDD, 1.42% VSS (estimate with the stated macro power) | `closure-2026-12-26`; `make check-ir` |
+| Slice setup slack, slow corner | at least 0 | +9.5 ps (sign-off, whole run at `09b629e`); +5.3 ps in the flow | `slvt-swap-2026-12-26` |
+| Slice hold slack, fast corner | at least 0 | +8.1 ps (sign-off); +11.1 ps in the flow | `slvt-swap-2026-12-26` |
+| Slice port skew | at most 32 ps | 19.2 ps (sign-off's clocks check) | `slvt-swap-2026-12-26` |
+| Slice static IR drop | at most 1% (own share) | 0.48% on the worse rail (sign-off, ideal supplies on the M6 pins); 1.217% VDD, 1.421% VSS (estimate with the stated macro power, faults mended) | `closure-2026-12-26`; `make check-ir` on `slvt-swap-2026-12-26` |
 | Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `closure-2026-12-26` |
 | Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `closure-2026-12-26` |
 | Slice M6 tracks kept for the top's buses | at least a third | 34.8% (1,440 of 4,134 tracks in eight bands 11.52 um tall from 2.432 um) | `make check-floorplan` on `repairs-2026-12-26` |
-| Top setup slack, slow corner | at least 0 | -229.9 ps in sign-off's layout checks (2,750 endpoints, TNS -92.4 ns; -52.1 ps at TT); -210.7 ps in the flow (TNS -114.3 ns); -210.7 ps in flat timing | `closure-2026-12-26` |
-| Top hold slack, fast corner | at least 0 | met in every mode in sign-off; +8.1 ps in the flow; -36.7 ps in flat timing (cpl_tdata against a mean clock arrival that takes in the slices' registers) | `closure-2026-12-26` |
-| Top global route | no overflow | ends with congested gcell edges, which the detailed route clears | `closure-2026-12-26` |
-| Top detailed route | no violations | 0, no antenna, no open, closed in its first call (5.5 minutes at eight threads for the stage) | `closure-2026-12-26` |
-| Top DRC | no marker | 11,803 markers of two rules on 696 of 3,477 windows, all on the M4 pins of the macros inside the slices (`tool:` rows), `make check-nested-pins` passing | `closure-2026-12-26` |
-| SLVT share of cells | at most 28% | slice 7.6%, top 0% | `make check-slvt` on `closure-2026-12-26` |
+| Top setup slack, slow corner | at least 0 | -132.5 ps in sign-off's layout checks (1,490 endpoints, TNS -39.6 ns; -21.6 ps at TT); -148.1 ps in the flow (TNS -60.9 ns); -141.3 ps in flat timing | `slvt-swap-2026-12-26` |
+| Top hold slack, fast corner | at least 0 | met in every mode in sign-off; +8.2 ps in the flow; -38.9 ps in flat timing (cpl_tdata against a mean clock arrival that takes in the slices' registers) | `slvt-swap-2026-12-26` |
+| Top global route | no overflow | ends with 16,664 congested gcell edges, which the detailed route clears | `slvt-swap-2026-12-26` |
+| Top detailed route | no violations | 0, no antenna, no open, closed in its first call | `slvt-swap-2026-12-26` |
+| Top DRC | no marker | 11,803 markers of two rules on 696 of 3,477 windows, all on the M4 pins of the macros inside the slices (`tool:` rows), `make check-nested-pins` passing; not run again on the later layout, whose slices are the same | `closure-2026-12-26` |
+| SLVT share of cells | at most 28% | slice 12.4%, top 3.3% (final netlists) | `make check-slvt` on `slvt-swap-2026-12-26` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `closure-2026-12-26` |
-| Top slew limit, 0.32 ns | no pin over | 324 pins in sign-off (worst 0.67 ns; 359 on the layout before), 310 of them on nets across the west slice column; 277 in the flow | `closure-2026-12-26` |
-| Static IR drop, top share | at most 2% | 9.97% VDD, 12.35% VSS (estimate on the placed grid, activity 0.1) | `make check-ir` on `closure-2026-12-26` |
+| Top slew limit, 0.32 ns | no pin over | 375 pins in sign-off (worst 0.67 ns; 324 on the layout before), most on nets across the west slice column; 328 in the flow | `slvt-swap-2026-12-26` |
+| Static IR drop, top share | at most 2% | 4.927% VDD, 5.174% VSS (estimate on the placed grid, activity 0.1, faults mended; 9.97% and 12.35% before the mends) | `make check-ir` on `slvt-swap-2026-12-26` |
 | Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `closure-2026-12-26` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `closure-2026-12-26` |
-| Line and branch coverage | at least 90% | slice 99.5% lines and 98.8% branches (whole run at `0f2d0a6`), top 99.7% and 99.1% (sign-off's coverage check at `49955da`) | `closure-2026-12-26` |
+| Line and branch coverage | at least 90% | slice 99.5% lines and 98.8% branches (sign-off's coverage check at `da66581`, with the slice's own bench), top 99.7% and 99.1% (sign-off's coverage check at `09b629e`) | `mutants-2026-12-26`, `slvt-swap-2026-12-26` |
 | Twelve testbench runs together | under 40 s | 23.3 s wall, four at a time (`PIPES = 1`: 24.1 s); sign-off's bench check notes 48 s for its runs one after another on a machine loaded to about 9, where the bench of `08ad591` also takes 58 s of processor time against 59 s; the slice's own bench adds 0.08 s | `make bench` and `make bench-pipes1` at commit `eac7ab2` |
 | Cells, slice (synthesized, placed) | plan 62,000, limit 124,000 | 83,959 synthesized, 109,274 placed | `closure-2026-12-26` |
 
@@ -113,6 +113,7 @@ versions and the step each runs.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-4state` | the same runs in the four-state simulator |
 | `make bench-pipes1` | the same runs with `PIPES = 1`, and BIST once more from a random register state |
+| `make bench-slice bench-slice-pipes1` | the slice's own bench at its pins, from zeros and from all ones, with `PIPES = 2` and `PIPES = 1` |
 | `make model` | the protocol and pipeline models (outside CI) |
 | `make checks` | the project's own checks beyond sign-off, flat timing among them (`make signoff` runs them after sign-off) |
 | `make gds-slice views-slice` | the slice from RTL to GDS and its views |
@@ -125,7 +126,7 @@ versions and the step each runs.
 CI runs the slice to GDS and the top through its detailed route (on eight
 threads, since nothing runs beside it by then), sign-off's lock, design,
 bench, coverage and mutant checks at both levels, the testbench with
-`PIPES = 1`, equivalence of each
+`PIPES = 1`, the slice's own bench, equivalence of each
 level's last netlist (the top's routed netlist), flat timing, the early
 checks on both placements, the flow gate, the bad cases of the flow gate
 and of the nested-pin, collar, floorplan and flat timing checks (each must
@@ -141,10 +142,8 @@ floorplan and flat timing checks until it is removed. In CI the top is timed
 flat on its placement with estimated parasitics, whose misses stand under
 `flat.estimate.*`.
 
-CI at the landing of commit `1eaec33` passed in 46 minutes (2,760 s) on a
-clean checkout, over the 30-minute aim. It has not been rehearsed on the
-commits since; the top's flow to GDS now takes 22 minutes at eight threads
-(record `closure-2026-12-26`), against 35 before, and the slice's about 15.
+CI at the landing of commit `08ad591` passed in 46 minutes (2,766 s) on a
+clean checkout, over the 30-minute aim.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
