@@ -92,12 +92,15 @@ if {[info exists collar_fast_suffix]} {
 
 # A level that keeps its fastest threshold out of synthesis and repair may
 # give it here to the logic cells of paths with less setup slack than
-# late_path_swap_slack. Flops, clock gates and hold delay cells keep theirs,
-# so that hold moves only through the data path. The footprint is the same,
-# so the wires stay as they are.
+# late_path_swap_slack. Flops and clock gates keep theirs. Hold delay cells
+# on those paths take late_path_hold_suffix where the level sets one: such a
+# cell slows less from the fast corner to the slow one, so the hold delay
+# that the repair below restores with eco_hold_cells costs less setup. The
+# footprint is the same, so the wires stay as they are.
 if {[info exists late_path_fast_suffix]} {
   set block [ord::get_db_block]
   set swapped 0
+  set hold_swapped 0
   for {set round 0} {$round < $late_path_swap_rounds} {incr round} {
     set cells {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
@@ -114,8 +117,13 @@ if {[info exists late_path_fast_suffix]} {
       set master [get_property $cell ref_name]
       if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} continue
       if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} continue
-      if {[regexp {^(HB|TIE)} $base]} continue
-      set faster [get_lib_cells -quiet */$base$late_path_fast_suffix]
+      if {[regexp {^TIE} $base]} continue
+      set suffix $late_path_fast_suffix
+      if {[regexp {^HB} $base]} {
+        if {![info exists late_path_hold_suffix]} continue
+        set suffix $late_path_hold_suffix
+      }
+      set faster [get_lib_cells -quiet */$base$suffix]
       if {$faster eq ""} continue
       set held [[$block findInst $name] isDoNotTouch]
       if {$held} {
@@ -125,12 +133,15 @@ if {[info exists late_path_fast_suffix]} {
       if {$held} {
         set_dont_touch $cell
       }
+      if {[regexp {^HB} $base]} {
+        incr hold_swapped
+      }
       incr round_count
     }
     incr swapped $round_count
     if {$round_count == 0} break
   }
-  puts "eco: $swapped logic cells on late paths take $late_path_fast_suffix"
+  puts "eco: $swapped cells on late paths take a faster threshold, $hold_swapped of them hold cells"
   report_corners eco_swap
 }
 
@@ -202,6 +213,9 @@ route_details $report_dir/eco_drc.rpt $route_seed $eco_time_limit
 # Slew, capacitance, setup and hold are repaired on the parasitics of the
 # routed wires, and only the nets that the repair touched are routed again.
 # The detailed route of these nets shares one time limit.
+if {[info exists eco_hold_cells]} {
+  unset_dont_use $eco_hold_cells
+}
 repair_routed_design $report_dir/eco_drc.rpt $eco_setup_margin $hold_margin $eco_time_limit
 
 # ============================================================================

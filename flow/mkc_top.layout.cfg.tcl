@@ -102,6 +102,15 @@ set late_path_fast_suffix _ASAP7_75t_SL
 set late_path_swap_slack  20
 set late_path_swap_rounds 3
 
+# On the input ports the hold repair put 160 to 225 ps of RVT delay cells
+# at the slow corner for 70 to 90 ps at the fast one (req1_data[1] of
+# slvt-swap-2026-12-26: HB4, HB2 and HB1, 192 ps against 76 ps). The kit's
+# SLVT delay cells give a fast-corner delay for about 1.75 times as much at
+# the slow corner, where the RVT ones take about 2.1. On late paths the
+# hold cells take SLVT, and the repair restores hold with SLVT cells.
+set late_path_hold_suffix _ASAP7_75t_SL
+set eco_hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
 # After the tree, hold repair put 28,000 buffers into the top, about five
 # on each input port and each page-bank input from a slice, and they crowd
 # the spine. The kit's delay cells give the same delay in fewer cells.
