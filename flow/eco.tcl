@@ -216,7 +216,10 @@ route_details $report_dir/eco_drc.rpt $route_seed $eco_time_limit
 if {[info exists eco_hold_cells]} {
   unset_dont_use $eco_hold_cells
 }
-repair_routed_design $report_dir/eco_drc.rpt $eco_setup_margin $hold_margin $eco_time_limit
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
+repair_routed_design $report_dir/eco_drc.rpt $eco_setup_margin $eco_hold_margin $eco_time_limit
 
 # ============================================================================
 # Checks

@@ -161,6 +161,13 @@ set route_more_time_limit 1800
 # Repair on the routed layout (eco stage): the router's calls for the nets
 # that the repair changed share this many seconds.
 set eco_setup_margin  0
+
+# The router's extraction gives the long clock wires into the west edge
+# channel up to 13 ps less delay at the fast corner than sign-off's, so
+# sign-off read hold at the request ports' edge registers 18 ps worse than
+# the repair stage did (-3.6 ps against +14.2 ps). The repair on the routed
+# layout aims that much more hold slack.
+set eco_hold_margin   16
 set eco_time_limit    3600
 set final_input_stage 8_eco
 
