@@ -134,4 +134,9 @@ ir-grid-2026-12-26                slice      final       +5.5       0           
 ir-grid-2026-12-26 (a)            top        global      -267.0     -273,315     -9.7    -         -          -            on the slice of spread M6 pairs
 ir-grid-2026-12-26 (a)            top        final       -173.2     -117,256     +3.0    0         0          -            as above, repair stage; not taken
 ir-grid-2026-12-26 (b)            top        global      -423.1     -274,159     -39.6   -         -          -            both grids; not taken
+hold-slvt-2026-12-26 (A)          top        final       -124.0     -12,275      -1.4    0         0          -            commit 836d481, 4,889 hold cells to SLVT
+hold-slvt-2026-12-26 (A)          top        sign-off    -107.0     -7,476       -6.3    -         -          -            slack and electrical; 373 slew pins
+hold-slvt-2026-12-26 (B)          top        repair      -138.6     -15,086      -1.4    0         0          -            fetch_ready trees planned anew; not taken
+hold-slvt-2026-12-26 (C)          top        final       -124.0     -12,335      +1.3    0         0          -            commit 0c01f03, repair hold margin 16 ps
+hold-slvt-2026-12-26 (C)          top        sign-off    -107.1     -7,518       -5.2    -         -          -            slack and electrical; 374 slew pins
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================
