@@ -198,6 +198,29 @@ page banks' macro inputs (-44.5 ps), and the result crossbar's west stage,
 whose wires cross the west slice column (-44.4 ps). The request ports no
 longer miss setup (worst +9.5 ps).
 
+The third run (``--only`` lock, size, structure, equiv, rtl, placement,
+gatesim, crossings, LVS, power, parasitics, corners, grid, macros, routing,
+antenna, IR, clocks, sdc, constrained and exceptions, six jobs) passed the
+following before this record was written. Macros, routing, antenna, IR,
+clocks and the three constraint audits had not finished after two hours and
+are not judged on this layout.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  rtl          6 of 6 items passed, 354 s
+   PASS  placement    4 of 4 items passed, 419 s
+   PASS  gatesim      24 of 24 items passed, 1159 s
+   PASS  crossings    12 of 12 items passed, 2399 s
+   PASS  lvs          7 of 7 items passed, 2769 s
+   PASS  power        5 of 5 items passed, 3746 s
+   PASS  parasitics   3 of 3 items passed, 4275 s
+   PASS  corners      14 of 14 items passed, 4280 s
+   PASS  grid         7 of 7 items passed, 4509 s
+
 DRC gives the same two rules and the same marker counts as on the layout
 of ``closure-2026-12-26``, all on the M4 pins of the macros inside the
 slices, so the two ``tool:`` rows stand, and ``make check-nested-pins``
@@ -206,6 +229,7 @@ passes on this run's markers. ``make check-slvt`` gives the top 6.1% SLVT
 reads -117.3 ps setup at the slow corner (-141.3 ps before) and -44.4 ps
 hold at the fast one (-38.9 ps before), on ``cpl_tdata`` into the
 completion skid, whose budget flat timing counts from a mean clock arrival
-of 278 ps at FF against sign-off's 337 ps. The floorplan, scan, collar,
-no-X and scan-shift checks pass as before, and the IR estimate is that of
-the placed grids, unchanged.
+of 278 ps at FF against sign-off's 337 ps. The scan, collar, no-X and
+scan-shift checks pass, the floorplan check stays open on its listed row,
+and the IR estimate, which reads the placed grids, fails its shares as
+before.

@@ -17,10 +17,11 @@ straps, the descriptor and tag macros in two rows toward the outer edge,
 the parking macros beside the miss logic, and the pipe logic and functional
 pins along the spine edge on the right.
 
-**Status: neither level is signed off.** The layout of commit `ae743f6`'s
-flow (record `slvt-swap-2026-12-26`) takes the RTL and slice of
+**Status: neither level is signed off.** The layout of commit `0c01f03`'s
+flow (record `hold-slvt-2026-12-26`) takes the RTL and slice of
 `closure-2026-12-26`, and at the top a repair stage that gives SLVT to the
-logic cells of late paths on the routed layout. Both levels route with no
+logic cells and the hold delay cells of late paths on the routed layout and
+then restores hold with a margin of its own. Both levels route with no
 violation, antenna or open.
 
 The slice's whole sign-off run on this layout at commit `09b629e` gives
@@ -32,25 +33,26 @@ own bench, which a release does not count, so a release run would read 80%.
 The slice is still not signed off, because the project's IR estimate puts
 it over its share of the rail budget (below).
 
-The top reads -148.1 ps setup and +8.2 ps hold in the flow (-210.7 ps on
-the layout before). Sign-off's checks on it, run with `--only` (lock, size,
-structure, equiv, rtl, placement, crossings, grid, power, macros, LVS,
-corners, parasitics, slack and electrical), pass all but two: slack (-132.5
-ps setup at SS over 1,490 endpoints, TNS -39.6 ns, and -21.6 ps at TT;
--229.9 ps over 2,750 endpoints before), with hold met in every mode, and
-electrical (375 slew pins on nets across the west slice column, 324
-before). Sign-off's gatesim check passes on the top's netlists, and its
-lock, design, bench, coverage and mutant checks pass at commit `09b629e`.
-Routing, IR, clocks, the constraint audits and DRC were not run on this
-layout; the slices' macro pins that DRC's two `tool:` rows name are
-unchanged. Flat timing of both
-levels reads -141.3 ps setup at the slow corner and -38.9 ps hold at the
-fast one (an input port against a mean clock arrival that takes in the
-slices' registers). The project's IR estimate, with three of its faults
-mended (record `ir-grid-2026-12-26`), gives the slice 1.42% and the top
-5.17% against shares of 1% and 2%; grids that meet both were routed and
-cost the top 25 to 219 ps of setup, so they are recorded and not taken.
-Every miss stands in `signoff/pending` with its figure. The routed top:
+The top reads -124.0 ps setup in the flow (-148.1 ps on the layout before).
+Sign-off's slack check reads -107.1 ps setup at SS over 282 endpoints (TNS
+-7.5 ns; -132.5 ps over 1,490 before) and -6.9 ps at TT, and hold misses by
+up to 5.2 ps at FF on 14 completion-port bits, where it was met before. Its
+electrical check counts 374 slew pins on nets across the west slice column.
+Its lock, size, structure, equivalence, RTL, placement, gatesim, crossings,
+LVS, power, parasitics, corners and grid checks pass on this layout. Its
+macros, routing, antenna, IR, clocks and constraint-audit checks had not
+finished when this stop closed, over two hours into their run, so they are
+not judged on this layout. DRC reads 11,767 and 36 markers of two rules,
+all on the M4 pins of the macros inside the slices (the two `tool:` rows,
+tried again on this layout), and `make check-nested-pins` passes on them.
+Flat timing of both levels reads -117.3 ps setup at the slow corner and
+-44.4 ps hold at the fast one (an input port against a mean clock arrival
+that takes in the slices' registers). The project's IR estimate, with three
+of its faults mended (record `ir-grid-2026-12-26`), gives the slice 1.42%
+and the top 5.17% against shares of 1% and 2%; grids that meet both were
+routed and cost the top 25 to 219 ps of setup, so they are recorded and not
+taken. Every miss stands in `signoff/pending` with its figure. The routed
+top:
 
 ![Routed top](doc/images/mkc_top.png)
 
@@ -76,14 +78,14 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `closure-2026-12-26` |
 | Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `closure-2026-12-26` |
 | Slice M6 tracks kept for the top's buses | at least a third | 34.8% (1,440 of 4,134 tracks in eight bands 11.52 um tall from 2.432 um) | `make check-floorplan` on `repairs-2026-12-26` |
-| Top setup slack, slow corner | at least 0 | -132.5 ps in sign-off's layout checks (1,490 endpoints, TNS -39.6 ns; -21.6 ps at TT); -148.1 ps in the flow (TNS -60.9 ns); -141.3 ps in flat timing | `slvt-swap-2026-12-26` |
-| Top hold slack, fast corner | at least 0 | met in every mode in sign-off; +8.2 ps in the flow; -38.9 ps in flat timing (cpl_tdata against a mean clock arrival that takes in the slices' registers) | `slvt-swap-2026-12-26` |
-| Top global route | no overflow | ends with 16,664 congested gcell edges, which the detailed route clears | `slvt-swap-2026-12-26` |
-| Top detailed route | no violations | 0, no antenna, no open, closed in its first call | `slvt-swap-2026-12-26` |
-| Top DRC | no marker | 11,803 markers of two rules on 696 of 3,477 windows, all on the M4 pins of the macros inside the slices (`tool:` rows), `make check-nested-pins` passing; not run again on the later layout, whose slices are the same | `closure-2026-12-26` |
-| SLVT share of cells | at most 28% | slice 12.4%, top 3.3% (final netlists) | `make check-slvt` on `slvt-swap-2026-12-26` |
+| Top setup slack, slow corner | at least 0 | -107.1 ps in sign-off's slack check (282 endpoints, TNS -7.5 ns; -6.9 ps at TT); -124.0 ps in the flow (TNS -12.3 ns); -117.3 ps in flat timing | `hold-slvt-2026-12-26` |
+| Top hold slack, fast corner | at least 0 | -5.2 ps in sign-off's slack check (14 completion-port bits in shift mode, 2 in func mode at -3.2 ps; -3.0 ps at TT); +1.3 ps in the flow; -44.4 ps in flat timing (cpl_tdata against a mean clock arrival that takes in the slices' registers) | `hold-slvt-2026-12-26` |
+| Top global route | no overflow | ends with 16,664 congested gcell edges, which the detailed route clears | `slvt-swap-2026-12-26` (same routes in `hold-slvt-2026-12-26`) |
+| Top detailed route | no violations | 0, no antenna, no open, after the repair stage and fill | `hold-slvt-2026-12-26` |
+| Top DRC | no marker | 11,803 markers of two rules on 696 of 3,477 windows, all on the M4 pins of the macros inside the slices (`tool:` rows), `make check-nested-pins` passing | `hold-slvt-2026-12-26` |
+| SLVT share of cells | at most 28% | slice 12.4%, top 6.1% (final netlists) | `make check-slvt` on `hold-slvt-2026-12-26` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `closure-2026-12-26` |
-| Top slew limit, 0.32 ns | no pin over | 375 pins in sign-off (worst 0.67 ns; 324 on the layout before), most on nets across the west slice column; 328 in the flow | `slvt-swap-2026-12-26` |
+| Top slew limit, 0.32 ns | no pin over | 374 pins in sign-off (worst 0.67 ns; 375 on the layout before), most on nets across the west slice column | `hold-slvt-2026-12-26` |
 | Static IR drop, top share | at most 2% | 4.927% VDD, 5.174% VSS (estimate on the placed grid, activity 0.1, faults mended; 9.97% and 12.35% before the mends) | `make check-ir` on `slvt-swap-2026-12-26` |
 | Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `closure-2026-12-26` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `closure-2026-12-26` |
