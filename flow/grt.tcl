@@ -78,6 +78,96 @@ foreach name {VDD VSS} {
 puts "grt: [llength $cut_spans] M5 straps cut back over south pins"
 
 # ============================================================================
+# M6 straps across the page-bank channels
+# ============================================================================
+
+# The grid leaves the channel between a page bank's two macros free of M6
+# (see mkc_top.pdn.tcl), so the channel's M5 straps reached M7 only through
+# the M6 straps above and below the 84 um macros. A level that sets
+# page_channel_strap_window bridges the core grid's M6 straps across each
+# channel within that window at the channel's middle, with the grid's own
+# M5-M6 and M6-M7 vias at each crossing of a strap of the same net. This
+# is done once the cells are placed, so that placement and tree stand as
+# they were.
+if {[info exists page_channel_strap_window]} {
+  set tech    [$block getTech]
+  set m6      [$tech findLayer M6]
+  set m7      [$tech findLayer M7]
+  set reach   [expr {round(2.0 * $units)}]
+  set half    [expr {round($page_channel_strap_window * $units / 2)}]
+  set pages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_cells} {
+      lappend pages [$inst getBBox]
+    }
+  }
+  set channels {}
+  foreach left $pages {
+    foreach right $pages {
+      set gap [expr {[$right xMin] - [$left xMax]}]
+      if {[$left yMin] != [$right yMin] || $gap <= 0 || $gap > round(20.0 * $units)} continue
+      lappend channels [list [$left xMax] [$right xMin] [$left yMin] [$left yMax]]
+    }
+  }
+  # The grid's vias, found by the layers and widths that they join
+  proc grid_via {block pattern} {
+    foreach via [$block getVias] {
+      if {[regexp $pattern [$via getName]]} { return $via }
+    }
+    error "grt: no grid via matches $pattern"
+  }
+  set via56 [grid_via $block {^via5_6_216_288_}]
+  set via67 [grid_via $block {^via6_7_544_288_}]
+  set bridges 0
+  set vias 0
+  foreach name {VDD VSS} {
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set boxes {}
+    foreach sw [[$block findNet $name] getSWires] {
+      foreach box [$sw getWires] { lappend boxes $box }
+    }
+    foreach channel $channels {
+      lassign $channel cx0 cx1 cy0 cy1
+      set middle [expr {($cy0 + $cy1) / 2}]
+      foreach left $boxes {
+        if {[$left isVia] || [$left getTechLayer] ne $m6} continue
+        set y0 [$left yMin]
+        set y1 [$left yMax]
+        set yc [expr {($y0 + $y1) / 2}]
+        if {abs($yc - $middle) > $half || [$left xMax] > $cx0 || [$left xMax] < $cx0 - $reach} continue
+        set right ""
+        foreach box $boxes {
+          if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box yMin] == $y0 && [$box yMax] == $y1 &&
+              [$box xMin] >= $cx1 && [$box xMin] <= $cx1 + $reach} {
+            set right $box
+          }
+        }
+        if {$right eq ""} continue
+        set bx0 [$left xMax]
+        set bx1 [$right xMin]
+        odb::dbSBox_create $swire $m6 $bx0 $y0 $bx1 $y1 [$left getWireShapeType]
+        incr bridges
+        foreach box $boxes {
+          if {[$box isVia] || [$box yMin] > $y0 || [$box yMax] < $y1} continue
+          set xc [expr {([$box xMin] + [$box xMax]) / 2}]
+          if {[$box getTechLayer] eq $m5 && [$box xMin] >= $bx0 && [$box xMax] <= $bx1} {
+            odb::dbSBox_create $swire $via56 $xc $yc STRIPE
+            incr vias
+          } elseif {[$box getTechLayer] eq $m7 && [$box xMin] >= $bx0 && [$box xMax] <= $bx1} {
+            odb::dbSBox_create $swire $via67 $xc $yc STRIPE
+            incr vias
+          }
+        }
+      }
+    }
+  }
+  puts "grt: $bridges M6 straps bridged across [llength $channels] page-bank channels, $vias vias"
+  if {$bridges == 0} {
+    error "grt: page_channel_strap_window is set, and no strap was bridged"
+  }
+}
+
+# ============================================================================
 # Global route
 # ============================================================================
 

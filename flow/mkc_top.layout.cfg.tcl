@@ -88,6 +88,18 @@ set block_branch_delay 0.74
 set macro_insertion_delay {mkc_slice 312.0}
 
 # ============================================================================
+# Grid
+# ============================================================================
+
+# The core grid's M6 straps are bridged across each page-bank channel
+# within a window of this height (um) at its middle, once the cells are
+# placed (grt.tcl). Without them sign-off's IR check read 14.3 mV (2.04%)
+# on VDD at the middle of bank 2's channel, whose M5 straps reached M7 only
+# through the M6 straps above and below the 84 um macros (run record
+# top-ir-2026-12-27).
+set page_channel_strap_window 5.76
+
+# ============================================================================
 # Repair
 # ============================================================================
 
