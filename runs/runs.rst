@@ -139,4 +139,8 @@ hold-slvt-2026-12-26 (A)          top        sign-off    -107.0     -7,476      
 hold-slvt-2026-12-26 (B)          top        repair      -138.6     -15,086      -1.4    0         0          -            fetch_ready trees planned anew; not taken
 hold-slvt-2026-12-26 (C)          top        final       -124.0     -12,335      +1.3    0         0          -            commit 0c01f03, repair hold margin 16 ps
 hold-slvt-2026-12-26 (C)          top        sign-off    -107.1     -7,518       -5.2    -         -          -            slack and electrical; 374 slew pins
+top-ir-2026-12-27 (a)             top        global      -266.0     -281,729     -70.6   -         -          -            M6 window in the grid; placement moved; not taken
+top-ir-2026-12-27 (b)             top        global      -214.0     -183,420     -64.5   -         -          -            M6 straps bridged after placement
+top-ir-2026-12-27 (b)             top        final       -124.1     -12,440      +1.5    0         0          -            commit d5bdec0, also from an empty folder
+top-ir-2026-12-27 (b)             top        sign-off    -107.3     -7,949       -2.3    -         -          -            IR 0.89% and 0.95%; 382 slew pins
 ================================  =========  ==========  =========  ===========  ======  ========  =========  ===========  ====================================================

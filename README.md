@@ -17,12 +17,13 @@ straps, the descriptor and tag macros in two rows toward the outer edge,
 the parking macros beside the miss logic, and the pipe logic and functional
 pins along the spine edge on the right.
 
-**Status: neither level is signed off.** The layout of commit `0c01f03`'s
-flow (record `hold-slvt-2026-12-26`) takes the RTL and slice of
-`closure-2026-12-26`, and at the top a repair stage that gives SLVT to the
-logic cells and the hold delay cells of late paths on the routed layout and
-then restores hold with a margin of its own. Both levels route with no
-violation, antenna or open.
+**Status: neither level is signed off.** The layout of commit `d5bdec0`'s
+flow (record `top-ir-2026-12-27`) is that of `0c01f03` (record
+`hold-slvt-2026-12-26`) with M6 straps that the top's global-route stage
+lays across the channel between each page bank's two macros. The RTL, the
+slice and the top's placement and tree are unchanged; a build of the
+commit from an empty folder gives the same final netlist and DEF as the
+trial. Both levels route with no violation, antenna or open.
 
 The slice's whole sign-off run on this layout at commit `09b629e` gives
 SIGNOFF PASS: setup +9.5 ps and hold +8.1 ps in every mode, port skew
@@ -33,26 +34,32 @@ own bench, which a release does not count, so a release run would read 80%.
 The slice is still not signed off, because the project's IR estimate puts
 it over its share of the rail budget (below).
 
-The top reads -124.0 ps setup in the flow (-148.1 ps on the layout before).
-Sign-off's slack check reads -107.1 ps setup at SS over 282 endpoints (TNS
--7.5 ns; -132.5 ps over 1,490 before) and -6.9 ps at TT, and hold misses by
-up to 5.2 ps at FF on 14 completion-port bits, where it was met before. Its
-electrical check counts 374 slew pins on nets across the west slice column.
-Its lock, size, structure, equivalence, RTL, placement, gatesim, crossings,
-LVS, power, parasitics, corners and grid checks pass on this layout. Its
-macros, routing, antenna, IR, clocks and constraint-audit checks had not
-finished when this stop closed, over two hours into their run, so they are
-not judged on this layout. DRC reads 11,767 and 36 markers of two rules,
-all on the M4 pins of the macros inside the slices (the two `tool:` rows,
-tried again on this layout), and `make check-nested-pins` passes on them.
-Flat timing of both levels reads -117.3 ps setup at the slow corner and
--44.4 ps hold at the fast one (an input port against a mean clock arrival
+On the top, sign-off's IR check read 2.04% on VDD against the top's 2%
+on the layout of `0c01f03`, at the middle of a page-bank channel; with the
+channel straps it reads 0.89% on VDD and 0.95% on VSS and passes. Sign-off's
+slack check reads -107.3 ps setup at SS over 307 endpoints (TNS -7.9 ns)
+and -7.3 ps at TT; hold misses by up to 2.3 ps at FF in shift mode on 13
+completion-port bits and by 0.1 ps on one in func mode (5.2 ps and 3.2 ps
+before). Its electrical check counts 382 slew pins on nets across the west
+slice column. Its DRC check reads 12,052 and 36 markers of two rules, all
+on the M4 pins of the macros inside the slices (the two `tool:` rows, tried
+again on this layout), and `make check-nested-pins` passes on them. Its
+grid, size, structure, equivalence, RTL, placement, crossings, LVS,
+power, macros and gatesim (24 of 24) checks pass on this layout; its
+parasitics and corners checks had not finished when this stop closed. On the layout of
+`0c01f03`, which differs in the channel straps and the routes, its macros,
+routing, clocks (port skew 19.0 ps against 32 ps) and constraint-audit
+(sdc, constrained, exceptions) checks passed, and antenna reads N/A (the
+kit has no antenna rules). The function checks (design, bench, coverage,
+mutants) last passed at `09b629e`, with the same RTL and bench. The flow
+reads -124.1 ps setup after its repair stage. Flat timing of both levels reads -117.6 ps setup at the slow corner and
+-45.1 ps hold at the fast one (an input port against a mean clock arrival
 that takes in the slices' registers). The project's IR estimate, with three
 of its faults mended (record `ir-grid-2026-12-26`), gives the slice 1.42%
-and the top 5.17% against shares of 1% and 2%; grids that meet both were
-routed and cost the top 25 to 219 ps of setup, so they are recorded and not
-taken. Every miss stands in `signoff/pending` with its figure. The routed
-top:
+and the top 5.17% against shares of 1% and 2% on the placed grids, which
+do not hold the channel straps; grids that meet both were routed and cost
+the top 25 to 219 ps of setup, so they are recorded and not taken. Every
+miss stands in `signoff/pending` with its figure. The routed top:
 
 ![Routed top](doc/images/mkc_top.png)
 
@@ -78,15 +85,16 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | Slice router violations, DRC | 0 | 0, DRC pass on 98 of 486 windows | `closure-2026-12-26` |
 | Slice starting utilization | 62% | 62.5% | `make check-floorplan` on `closure-2026-12-26` |
 | Slice M6 tracks kept for the top's buses | at least a third | 34.8% (1,440 of 4,134 tracks in eight bands 11.52 um tall from 2.432 um) | `make check-floorplan` on `repairs-2026-12-26` |
-| Top setup slack, slow corner | at least 0 | -107.1 ps in sign-off's slack check (282 endpoints, TNS -7.5 ns; -6.9 ps at TT); -124.0 ps in the flow (TNS -12.3 ns); -117.3 ps in flat timing | `hold-slvt-2026-12-26` |
-| Top hold slack, fast corner | at least 0 | -5.2 ps in sign-off's slack check (14 completion-port bits in shift mode, 2 in func mode at -3.2 ps; -3.0 ps at TT); +1.3 ps in the flow; -44.4 ps in flat timing (cpl_tdata against a mean clock arrival that takes in the slices' registers) | `hold-slvt-2026-12-26` |
-| Top global route | no overflow | ends with 16,664 congested gcell edges, which the detailed route clears | `slvt-swap-2026-12-26` (same routes in `hold-slvt-2026-12-26`) |
-| Top detailed route | no violations | 0, no antenna, no open, after the repair stage and fill | `hold-slvt-2026-12-26` |
-| Top DRC | no marker | 11,803 markers of two rules on 696 of 3,477 windows, all on the M4 pins of the macros inside the slices (`tool:` rows), `make check-nested-pins` passing | `hold-slvt-2026-12-26` |
-| SLVT share of cells | at most 28% | slice 12.4%, top 6.1% (final netlists) | `make check-slvt` on `hold-slvt-2026-12-26` |
+| Top setup slack, slow corner | at least 0 | -107.3 ps in sign-off's slack check (307 endpoints, TNS -7.9 ns; -7.3 ps at TT); -124.1 ps in the flow (TNS -12.4 ns); -117.6 ps in flat timing | `top-ir-2026-12-27` |
+| Top hold slack, fast corner | at least 0 | -2.3 ps in sign-off's slack check (13 completion-port bits in shift mode; one in func mode at -0.1 ps; -1.4 ps at TT in shift mode); +1.5 ps in the flow; -45.1 ps in flat timing (cpl_tdata against a mean clock arrival that takes in the slices' registers) | `top-ir-2026-12-27` |
+| Top port skew | at most 32 ps | 19.0 ps at FF, 16.2 ps at TT, 12.6 ps at SS (sign-off's clocks check on the layout of `0c01f03`, whose tree this layout keeps) | `top-ir-2026-12-27` |
+| Top global route | no overflow | ends with 16,887 congested gcell edges, which the detailed route clears | `top-ir-2026-12-27` |
+| Top detailed route | no violations | 0, no antenna, no open, after the repair stage and fill | `top-ir-2026-12-27` |
+| Top DRC | no marker | 12,088 markers of two rules on 696 of 3,477 windows, all on the M4 pins of the macros inside the slices (`tool:` rows), `make check-nested-pins` passing | `top-ir-2026-12-27` |
+| SLVT share of cells | at most 28% | slice 12.4%, top 6.2% (final netlists) | `make check-slvt` on `top-ir-2026-12-27` |
 | Collar levels on macro inputs, no mux on read data | at most 1, none | 1 and none, synthesized and placed | `make check-collars` on `closure-2026-12-26` |
-| Top slew limit, 0.32 ns | no pin over | 374 pins in sign-off (worst 0.67 ns; 375 on the layout before), most on nets across the west slice column | `hold-slvt-2026-12-26` |
-| Static IR drop, top share | at most 2% | 4.927% VDD, 5.174% VSS (estimate on the placed grid, activity 0.1, faults mended; 9.97% and 12.35% before the mends) | `make check-ir` on `slvt-swap-2026-12-26` |
+| Top slew limit, 0.32 ns | no pin over | 382 pins in sign-off (worst 0.692 ns; 374 on the layout before), most on nets across the west slice column | `top-ir-2026-12-27` |
+| Static IR drop, top share | at most 2% | 0.95% on the worse rail in sign-off's IR check (0.89% VDD, ideal supplies on the M7 pins; 2.04% VDD before the channel straps); 4.927% VDD, 5.174% VSS in the project's estimate on the placed grid, which does not hold the channel straps (activity 0.1, faults mended; 9.97% and 12.35% before the mends) | `top-ir-2026-12-27`; `make check-ir` on `slvt-swap-2026-12-26` |
 | Scan chains, slice | 16 within 5% | 16 of 1,070 to 1,071 flops | `make check-scan` on `closure-2026-12-26` |
 | Scan chains, top | 8 within 5%, one clock branch or a lockup latch | 8 of 3,565 to 3,566 flops, one lockup latch | `make check-scan` on `closure-2026-12-26` |
 | Line and branch coverage | at least 90% | slice 99.5% lines and 98.8% branches (sign-off's coverage check at `da66581`, with the slice's own bench), top 99.7% and 99.1% (sign-off's coverage check at `09b629e`) | `mutants-2026-12-26`, `slvt-swap-2026-12-26` |
@@ -145,7 +153,10 @@ flat on its placement with estimated parasitics, whose misses stand under
 `flat.estimate.*`.
 
 CI at the landing of commit `08ad591` passed in 46 minutes (2,766 s) on a
-clean checkout, over the 30-minute aim.
+clean checkout, over the 30-minute aim. A rehearsal on a clean clone of
+commit `3f87b77` with an empty HOME passed its 17 steps, 3 of them on
+listed misses, in 58 minutes (3,461 s) on a machine shared with sign-off
+runs.
 
 `signoff` is the project's sign-off. Its configurations are
 `signoff/mkc_slice.toml` and `signoff/mkc_top.toml`; the locked limits are
