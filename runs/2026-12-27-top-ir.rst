@@ -274,10 +274,8 @@ run after its RTL check. Run D3 took up the rest at two jobs
 
    PASS  macros       15 of 15 items passed, 4577 s
    PASS  gatesim      24 of 24 items passed, 4622 s
-
-Its parasitics and corners checks had not finished when this stop closed,
-and are not judged on this layout (both passed on the layout of
-``0c01f03``, record ``hold-slvt-2026-12-26``, section 6).
+   PASS  parasitics   3 of 3 items passed, 4972 s
+   PASS  corners      14 of 14 items passed, 4975 s
 
 7. Open
 =======

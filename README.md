@@ -45,8 +45,8 @@ slice column. Its DRC check reads 12,052 and 36 markers of two rules, all
 on the M4 pins of the macros inside the slices (the two `tool:` rows, tried
 again on this layout), and `make check-nested-pins` passes on them. Its
 grid, size, structure, equivalence, RTL, placement, crossings, LVS,
-power, macros and gatesim (24 of 24) checks pass on this layout; its
-parasitics and corners checks had not finished when this stop closed. On the layout of
+power, macros, gatesim (24 of 24), parasitics and corners checks pass on
+this layout. On the layout of
 `0c01f03`, which differs in the channel straps and the routes, its macros,
 routing, clocks (port skew 19.0 ps against 32 ps) and constraint-audit
 (sdc, constrained, exceptions) checks passed, and antenna reads N/A (the
